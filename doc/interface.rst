@@ -555,11 +555,13 @@ Register bus between top and partitions
 
 The top decodes every AXI access in the core domain. A partition access goes
 out on the broadcast register bus as a one-cycle request (``reg_req_valid``
-with ``reg_req_write``, ``reg_req_broadcast``, the 12-bit offset
-``reg_req_addr`` and ``reg_req_wdata``). The partition whose ``partition_id``
-equals the window's p answers once with a one-cycle ``reg_rsp_valid``, and
-``reg_rsp_error`` and ``reg_rsp_rdata``. For the broadcast window every
-partition performs a write, and only partition 0 answers. The top issues one
+with ``reg_req_write``, ``reg_req_broadcast``, the window's partition number
+``reg_req_target``, the 12-bit offset ``reg_req_addr`` and ``reg_req_wdata``).
+The partition whose ``partition_id`` equals ``reg_req_target`` answers once
+with a one-cycle ``reg_rsp_valid``, and ``reg_rsp_error`` and
+``reg_rsp_rdata``. For the broadcast window every partition performs a write,
+and only partition 0 answers. Partitions that do not answer drive their
+response outputs low, and the top ORs the eight responses. The top issues one
 request at a time. A register answers 2 cycles after its request, a ``TAP``
 read within 40 cycles.
 
