@@ -1,0 +1,204 @@
+Dogwood-DFE design review
+=========================
+
+The plan was reviewed before design work began. Each finding is a fault shown
+by a concrete case worked through the plan, and each was either fixed in the
+plan and the specification or is listed as open. Findings R1 to R10 come from
+the review of the first plan against the Dogwood-DFE requirements. Findings S1
+to S6 come from a second review, by reading only, of the revised plan and the
+Dogwood-DFE interface.
+
+A finding is serious where it gives wrong results, a hang or a missed limit in
+normal operation, moderate where it does so only after a reset, a fault or at
+an extreme setting, and minor where it costs visibility or margin.
+
+Testbench runs are named by their plusarg ``+test=NAME`` of ``dogwood_tb``.
+Physical findings are covered by sign-off runs and reports of the layouts,
+which come after the RTL. The table names the covering test or run. Its result
+is recorded with that run, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The error was defined as y - A d and the butterfly update as
+       W + mu conj(X) E. For a bin with X = 1, a correct tap of 1 and a
+       current tap of 1.10, E = +0.10 and the tap moves to 1.10 + 0.10 mu.
+       It moves away from 1 at every update until it saturates.
+     - serious
+     - The error is e = A d - y. Butterfly taps step along +conj(X) E and
+       feedback taps along -e conj(d[n - k]).
+     - Reference model, and ``converge``, which starts from perturbed taps
+       and shows both tap sets converging.
+   * - R2
+     - With two gradient multipliers and a 6-block round trip, blocks 0, 2,
+       4 and 6 fill the four history slots. Block 0's passes end in block 9,
+       and block 8 finds no slot. One selection in five is lost, updates come
+       every 2.5 blocks, and the peak workload no longer has every tap update
+       enabled.
+     - moderate
+     - The round trip is at most 4 blocks (``ERROR_OFFSET`` up to 128
+       cycles). One multiplier then holds at most three slots and two
+       multipliers at most four, as the plan derives (Dogwood-DFE
+       implementation plan, Update timing). Skipped selections are counted in
+       ``SKIP_COUNT``.
+     - ``roundtrip``, at the largest round trip, checks the update interval
+       and a zero skip count. It runs the package's value of
+       ``GRADIENT_MULTIPLIERS``. The other value rests on the plan's
+       derivation and is not simulated.
+   * - R3
+     - Error blocks were paired with input blocks by arrival order. With
+       errors 5 blocks late, a 4-cycle core reset in block 100 leaves the
+       errors of blocks 96 to 100 in flight at the neighbor, which is not
+       reset. The count restarts at zero, and block 0 after the reset is
+       updated with the error of block 96 or 97, an uncorrelated pair, from
+       then on.
+     - serious
+     - The round trip is a register (``ERROR_OFFSET``). An error block is
+       stored only when it starts exactly that many cycles after a selected
+       butterfly block. Every other error block is dropped and counted in
+       ``DROP_COUNT``.
+     - ``core_reset``, a core reset in mid-traffic with error blocks in
+       flight, after which outputs and taps match the model.
+   * - R4
+     - A readback of partition 3, bin 30 waits for beat 30. ``cfg_rst_n``
+       pulses, and the core domain keeps the request. A read of partition 6,
+       bin 31 issued in the first cycle after the reset receives the answer
+       for bin 30 with OKAY.
+     - moderate
+     - Each request carries a sequence tag, and the AXI slave discards a
+       response whose tag is not the one it waits for.
+     - ``cfg_reset``, a cfg reset during a pending readback followed by a
+       read in the first cycle after the reset.
+   * - R5
+     - With ``core_rst_n`` low, the AXI slave, itself out of reset, raised
+       AWREADY and WREADY and answered SLVERR while the registers behind it
+       were in reset. No port may accept a transfer while the logic behind it
+       is in reset.
+     - moderate
+     - The AXI ready outputs stay low until the core reset, as the
+       ``cfg_clk`` domain sees it, has ended. An access presented in the
+       first cycle after that completes normally.
+     - ``core_reset`` and ``reset_access``, each reset alone in mid-traffic
+       with an AXI access in the first cycle after it ends.
+   * - R6
+     - A request strobe of one ``cfg_clk`` cycle is sampled on two
+       ``core_clk`` edges and starts two requests. A response strobe of one
+       ``core_clk`` cycle can fall between ``cfg_clk`` edges, and RVALID
+       never rises. Static timing passes both.
+     - moderate
+     - Every request and response crosses as a level handshake, as the
+       Dogwood-DFE interface specifies (section Control crossing).
+     - ``phase``, register and readback accesses issued at both phases of
+       ``cfg_clk`` against ``core_clk``.
+   * - R7
+     - Clearing the update enable in block 5 still lets block 4's selection
+       run and swap at block 16, and software cannot tell when the taps have
+       settled. A step-size write in mid-update gives one update two step
+       sizes.
+     - minor
+     - Clearing the enable cancels every selection whose passes have not
+       begun, ``UPDATE_STATUS.busy`` shows an update in progress, and the
+       step size is sampled once per update.
+     - ``midupdate``, which clears the enable and writes the step size in
+       mid-update.
+   * - R8
+     - With bumps at 25 + 50 i um on a 420 um die, the last VDD column stands
+       at 325 um, and the 95 um east strip gets VDD only through M8. At
+       2.2 W/mm2 and the densest legal M8 share, that strip alone drops
+       12.2 mV (1.74%), over the top's share of 1.40%.
+     - serious
+     - The bump array is centered on the die, and the die width is 50 um
+       times a whole number plus about 20 um. Both outer columns are then VDD
+       and lie within 15 um of the die edges.
+     - The top's IR run with one source set for each bump, and its IR map at
+       1.25 times peak power, from the top layout.
+   * - R9
+     - The platform's Liberty gives the register files 1.345 pJ on each
+       clock edge, 2.29 mW a clock pin at 850 MHz, and sign-off adds the
+       2.0 mW estimate on top. A tap macro would count 4.3 to 6.6 mW, and
+       both IR shares would be judged at up to twice the planned current.
+     - moderate
+     - The flow and sign-off read a run-time copy of the macros' Liberty with
+       internal power set to zero, so the requirement's estimates alone
+       stand.
+     - The power report of the partition's sign-off run, showing each macro
+       at its estimate.
+   * - R10
+     - A straight clock trunk from the middle vertical channel reaches the
+       inner partitions' clock pins after 48 um and the outer ones after
+       144 um, about 15 ps apart, which is twice the hold uncertainty.
+     - minor
+     - An H-tree in the middle channel with taps between columns 0 and 1 and
+       between columns 2 and 3, each 48 um from its partition pins.
+     - The top's clock latency report and flat timing of the hierarchy, from
+       the top layout.
+   * - S1
+     - A read is accepted and its request reaches the core side. A core reset
+       then returns the core side of the handshake to idle, and no
+       acknowledge ever comes. The ``cfg_clk`` side waits, and RVALID stays
+       low forever. A core reset shorter than one ``cfg_clk`` cycle can also
+       pass unseen by the ``cfg_clk`` side.
+     - serious
+     - An access cut by a core reset is answered SLVERR, exactly once. The
+       core domain's reset is stretched to at least four ``core_clk``
+       cycles, so that the ``cfg_clk`` side sees it.
+     - ``core_reset``
+   * - S2
+     - A ``TAP`` read with tag 0 waits on the core side. ``cfg_rst_n``
+       pulses, the tag restarts at 0, and the next read is issued with tag 0.
+       The stale response arrives first and matches the new request.
+     - moderate
+     - After a cfg reset the AXI ready outputs stay low until the core side
+       is idle, so no stale response is left when the next request is
+       issued.
+     - ``cfg_reset``
+   * - S3
+     - The bins pause while both error slots are busy. The passes wait for
+       beats, but error blocks of earlier butterfly blocks keep arriving, and
+       a third paired error block would overwrite one of the two slots. An
+       update would then run with another block's error.
+     - moderate
+     - A selection whose error block finds no free error slot, or whose error
+       block does not start at its expected cycle, is cancelled and counted
+       in ``CANCEL_COUNT``.
+     - ``pause``
+   * - S4
+     - With ``cfg_clk`` at half rate in ``shift``, its flops shift once for
+       every two shifts of the ``core_clk`` flops, which breaks every chain
+       that mixes the two domains. At 20 ns they also shift at 50 MHz, below
+       the required 100 MHz.
+     - serious
+     - In ``shift`` both clocks run at 10 ns and in phase. Shift timing is
+       signed off at 10 ns for both clocks, tighter than the 20 ns limit for
+       ``cfg_clk``.
+     - The shift-mode timing of the top's sign-off run, and the scan shift
+       simulation of the final netlists.
+   * - S5
+     - Against the clock at the block's port, as the neighbor sees it, the
+       time-domain error output leaves 1,176 - 765 - 35 = 376 ps for clock
+       insertion, clock-to-output and the output buffer. Balancing the east
+       registers to the partitions' insertion delay uses that up.
+     - moderate
+     - Open until the clock tree is built. The time-domain error output
+       registers will be clocked from an early branch with a stated latency
+       limit, and listed in the top's sign-off configuration as registers
+       clocked apart for pin timing, with that reason.
+     - The top's clock latency report and the port timing of its sign-off
+       run.
+   * - S6
+     - The timed crossing between ``core_clk`` and ``cfg_clk`` assumes that
+       the two clock ports switch together. An offset of more than the 8 ps
+       hold uncertainty between them at the ports can fail a hold path
+       between the clocks with little slack, which sign-off passed.
+     - moderate
+     - The Dogwood-DFE integration notes allow an offset of up to 20 ps. The
+       constraints add it to the uncertainty of paths between the clocks in
+       both directions, 55 ps for setup and 28 ps for hold.
+     - The sdc and slack checks of the top's sign-off run.
