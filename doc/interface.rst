@@ -320,7 +320,9 @@ Passes and the swap
 ~~~~~~~~~~~~~~~~~~~
 
 When the 32nd beat of a paired error block has been written, the update is
-ready. Its first pass starts with beat 0 of the next block, unless another
+ready. Its first pass starts with the first bins block start presented at
+``bins_*`` two or more cycles after that last error beat was presented at
+``freq_error_*``, unless another
 update's passes are running, in which case it follows that update at the next
 block boundary after it. Pass k runs through one block: at beat s it takes the
 active tap word of bin s from the butterfly's own read, computes the new value
@@ -328,7 +330,8 @@ of the pass's taps of bin s, and writes them into the shadow word of bin s.
 The shadow set's other taps are not changed. After the last pass the active
 and shadow sets swap, so beat 0 of the block after the last pass is the first
 beat equalized with the new taps. The history and error slots are released
-when the swap takes place. ``UPDATE_COUNT`` counts swaps.
+when the swap takes place, and a history slot released by a swap at beat 0 can
+be taken by the selection at the same beat. ``UPDATE_COUNT`` counts swaps.
 
 Each pass rewrites its taps of all 32 bins, so after the last pass every tap
 of the shadow set holds the active value plus its gradient step.
