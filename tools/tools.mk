@@ -1,0 +1,22 @@
+# tool commands for the Makefile
+# synthesis: gatesyn, place and route: laypnr (in OpenROAD-flow-scripts), simulation: poppy,
+# equivalence: eqcheck
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= $(shell command -v laypnr)
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT ?= medium
+
+# synthesis of one level: $(call synthesize,TOP,FILES,LIBS,SDC,NETLIST,REPORTS,DONT_USE)
+define synthesize
+SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_LIBS='$(3)' SYNTH_SDC='$(4)' SYNTH_NETLIST='$(5)' \
+	SYNTH_REPORTS='$(6)' SYNTH_DONT_USE='$(7)' SYNTH_LEFS='' SYNTH_THREADS='$(THREADS)' \
+	SYNTH_EFFORT='$(SYNTH_EFFORT)' $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(6)/synth.log 2>&1 \
+	  || { tail -20 $(6)/synth.log; exit 1; }
+endef
+
+# the layout tool inside the flow
+ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
