@@ -1,0 +1,24 @@
+module partition_event_counter #(
+  parameter bit SATURATE = 1'b1
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [2:0]  amount,
+  output logic [15:0] count
+);
+
+  logic [16:0] total;
+
+  assign total = {1'b0, count} + 17'(amount);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 16'd0;
+    end else if (SATURATE && total[16]) begin
+      count <= 16'hffff;
+    end else begin
+      count <= total[15:0];
+    end
+  end
+
+endmodule
