@@ -1,0 +1,46 @@
+include = "signoff/butterfly_partition.limits.toml"
+design = "designs/butterfly_partition.json"
+
+[files]
+synth = "build/butterfly_partition/synth/synth.v"
+def = "build/butterfly_partition/results/asap7/butterfly_partition/base/6_final.def"
+gds = "build/butterfly_partition/results/asap7/butterfly_partition/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/butterfly_partition_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/butterfly_partition_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/butterfly_partition_shift.sdc"]
+
+# port budgets, from one register stage at the top on each side of every partition port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+# register files, read with their internal power set to zero so that the SRAM power estimates alone stand
+[[macro]]
+name = "fakeregfile_64x64"
+lib = "build/macros/fakeregfile_64x64.lib"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lib = "build/macros/fakeregfile_128x64.lib"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into chains after the first global placement"

@@ -1,0 +1,64 @@
+include = "signoff/dogwood_dfe.limits.toml"
+design = "designs/dogwood_dfe.json"
+
+# cfg_clk is divided from the source of core_clk outside the block, so the two keep a fixed phase
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[vars]
+partition_views = "build/butterfly_partition/views"
+
+[files]
+synth = "build/dogwood_dfe/synth/synth.v"
+def = "build/dogwood_dfe/results/asap7/dogwood_dfe/base/6_final.def"
+gds = "build/dogwood_dfe/results/asap7/dogwood_dfe/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/dogwood_dfe_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dogwood_dfe_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dogwood_dfe_shift.sdc"]
+
+# hardened partition, placed eight times
+[[macro]]
+name = "butterfly_partition"
+lef = "$partition_views/butterfly_partition.lef"
+gds = "$partition_views/butterfly_partition.gds"
+lib = { slow = "$partition_views/butterfly_partition_slow.lib", typical = "$partition_views/butterfly_partition_typical.lib", fast = "$partition_views/butterfly_partition_fast.lib" }
+
+# register files inside the partitions
+[[macro]]
+name = "fakeregfile_64x64"
+lib = "build/macros/fakeregfile_64x64.lib"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lib = "build/macros/fakeregfile_128x64.lib"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into chains after the first global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each released through a two-stage synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["capture", "shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset port as a static control"
