@@ -19,9 +19,6 @@ BUTTERFLY_LATENCY = 8
 SAMPLE_LATENCY = 3
 FEEDBACK_UPDATE_DELAY = 4
 
-# an update counts as ready for a bins block start presented two or more
-# cycles after the last beat of its error block. the interface leaves this
-# edge open, so the generated cases keep every block start clear of it.
 READY_DELAY = 2
 
 TAP_ONE = 1 << 14

@@ -77,6 +77,7 @@ class Stimulus:
         self.samples = []
         self.sent = [[(1, 1)] * 3 for _ in range(2)]
         self.block_data = None
+        self.last_beat = None
 
     def qpsk(self, shape):
         return (self.rng.integers(0, 2, shape) * 2 - 1) + 1j * (self.rng.integers(0, 2, shape) * 2 - 1)
@@ -107,8 +108,14 @@ class Stimulus:
 
     def bins_beat(self, beat, start):
         words, beat_targets = self.block_data
+        self.last_beat = len(self.bins)
         self.bins.append((1, int(start), words[beat]))
         self.targets.append(beat_targets[beat])
+
+    def bins_until(self, cycle):
+        assert len(self.bins) <= cycle
+        while len(self.bins) < cycle:
+            self.bins_idle(noisy=True)
 
     def bins_idle(self, noisy=False):
         if noisy:
@@ -179,6 +186,7 @@ class Run:
         self.figures = figures
         self.trace = []
         self.noisy_idle = noisy_idle
+        self.most_history = 0
 
     def neighbor_error(self, butterfly, cycle):
         valid, start, data = butterfly
@@ -207,6 +215,8 @@ class Run:
             self.errors_in.append(error_in)
             outputs = self.model.step(self.stimulus.bins[cycle], error_in, self.stimulus.samples[cycle])
             self.outputs.append(outputs)
+            history = self.model.partitions[0].history
+            self.most_history = max(self.most_history, len([slot for slot in history if slot is not None]))
 
             # figures at every swap, and often at first for the fast feedback taps
             swapped = self.model.partitions[0].update_count != updates
@@ -222,10 +232,12 @@ class Run:
         return [cycle for cycle, _, entry in self.log if entry.startswith(text)]
 
 
-def check_margins(run):
+def check_margins(run, edges=()):
+    assert run.most_history < dm.HISTORY_SLOTS, "every history slot busy"
+
     starts = run.events("block ")
     for last in run.events("error complete"):
-        close = [t for t in starts if last - 1 <= t <= last + 6]
+        close = [t for t in starts if last - 1 <= t <= last + 6 and t not in edges]
         assert not close, "block start at %s too close to an error block end at %d" % (close, last)
 
     framing = run.events("early block start") + run.events("missing block start")
@@ -491,8 +503,24 @@ def case_framing():
     for _ in range(5):
         stimulus.bins_stray()
         stimulus.bins_idle(noisy=True)
-    for _ in range(11):
+    for _ in range(3):
         stimulus.block(gap=gap)
+
+    # the update of block 16 must start in block 18, which begins exactly two cycles after the
+    # last error beat, and that of block 20 must wait for block 23, because block 22 begins
+    # one cycle after the last error beat
+    edges = {}
+    for extra in (2, 1):
+        stimulus.block(gap=gap)
+        ready = stimulus.last_beat + dm.BUTTERFLY_LATENCY + offset + extra
+        stimulus.block()
+        stimulus.bins_until(ready)
+        edges[ready] = extra
+        stimulus.block(gap=gap)
+        stimulus.block(gap=gap)
+    for _ in range(4):
+        stimulus.block(gap=gap)
+
     for _ in range(stimulus.cycles()):
         if stimulus.rng.random() < 0.85:
             stimulus.sample_beat()
@@ -503,9 +531,11 @@ def case_framing():
     writes = base_writes(offset)
     run = Run(stimulus, writes, offset, noisy_idle=True)
     run.play(cycles)
-    check_margins(run)
+    check_margins(run, edges)
+    passes = run.events("passes start")
+    assert [cycle in passes for cycle in edges] == [True, False]
     partition = run.model.partitions[0]
-    assert partition.framing_count == 2 and partition.update_count > 0
+    assert partition.framing_count == 2 and partition.update_count == 2
     reads = status_reads() + feedback_reads() + sampled_taps()
     write_case("framing", run, writes, reads, cycles)
     return [summary("framing", run, cycles)]
