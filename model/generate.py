@@ -128,10 +128,10 @@ class Stimulus:
         self.bins.append((1, 0, self.garbage()))
         self.targets.append(None)
 
-    def block(self, beats=32, gap=0.0, start=True):
+    def block(self, beats=32, gap=0.0):
         self.new_block()
         for beat in range(beats):
-            self.bins_beat(beat, start and beat == 0)
+            self.bins_beat(beat, beat == 0)
             while gap and self.rng.random() < gap:
                 self.bins_idle(noisy=True)
 
