@@ -10,6 +10,7 @@ set core_period [expr {$sdc_mode eq "shift" ? 10000 : 1176}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # cfg_clk is divided by 2 from the source of core_clk outside the block, and in shift the tester drives both clocks in phase
+# with the divider outside, the timer finds no path from core_clk and counts the latency of cfg_clk from its own port
 set cfg_divide [expr {$sdc_mode eq "shift" ? 1 : 2}]
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by $cfg_divide [get_ports cfg_clk]
 
