@@ -1,0 +1,101 @@
+# Dogwood-DFE implementation
+# every target builds under build/, and a stage reruns only when the content of its inputs changes
+
+include tools/tools.mk
+
+BUILD ?= build
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+.PHONY: all partition partition-synth partition-floorplan partition-place partition-reports clean FORCE
+all: partition
+
+# $(call checksum,FILE,INPUTS,SETTINGS) rewrites FILE only when the inputs or the settings change
+define checksum
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# register file views with the internal power taken out
+MACRO_LIBS := $(BUILD)/macros/fakeregfile_64x64.lib $(BUILD)/macros/fakeregfile_128x64.lib
+
+$(BUILD)/macros/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/macro_liberty.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/macro_liberty.py $< $@
+
+# libraries of synthesis, at the slow corner
+SLOW_LIBS := $(addprefix $(PLATFORM_DIR)/lib/NLDM/, \
+  asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib)
+
+# synthesis maps to LVT alone, the RVT clock gates being instantiated by the RTL
+# flops with Q only have no scan twin
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_SL *_R
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_R
+
+# partition
+PARTITION := butterfly_partition
+PARTITION_BUILD ?= $(BUILD)/$(PARTITION)
+PARTITION_RTL ?= rtl/dogwood_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/butterfly_partition.sv \
+  rtl/partition_*.sv rtl/tap_*.sv rtl/update_*.sv rtl/sram_*.sv rtl/bist_*.sv))
+PARTITION_SDC ?= constraints/butterfly_partition.sdc
+PARTITION_RESULTS := $(PARTITION_BUILD)/results/asap7/$(PARTITION)/base
+PARTITION_FLOW := flow/$(PARTITION)/config.mk $(wildcard flow/$(PARTITION)/*.tcl) flow/scan_swap.tcl flow/scan_stitch.tcl
+
+PARTITION_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(PARTITION)/config.mk WORK_HOME=$(CURDIR)/$(PARTITION_BUILD) \
+  PROJECT_BUILD=$(CURDIR)/$(BUILD) PROJECT_FLOW=$(CURDIR)/flow PROJECT_SDC=$(CURDIR)/$(PARTITION_SDC) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)' $(ORFS_TOOL_ARGS)
+
+partition-synth: $(PARTITION_BUILD)/synth/synth.v
+partition-floorplan: $(PARTITION_BUILD)/floorplan.stamp
+partition-place: $(PARTITION_BUILD)/place.stamp
+partition: partition-place partition-reports
+
+$(PARTITION_BUILD)/synth/inputs.sum: $(MACRO_LIBS) FORCE
+	$(call checksum,$@,$(PARTITION_RTL) $(PARTITION_SDC) $(SYNTH_SCRIPT) $(MACRO_LIBS),$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SLOW_LIBS))
+
+$(PARTITION_BUILD)/synth/synth.v: $(PARTITION_BUILD)/synth/inputs.sum $(MACRO_LIBS)
+	$(call synthesize,$(PARTITION),$(PARTITION_RTL),$(SLOW_LIBS) $(MACRO_LIBS),$(PARTITION_SDC),$@.new,$(@D),$(SYNTH_DONT_USE))
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+$(PARTITION_BUILD)/floorplan.sum: $(PARTITION_BUILD)/synth/synth.v FORCE
+	$(call checksum,$@,$< $(PARTITION_SDC) $(PARTITION_FLOW) $(MACRO_LIBS),$(PNR_DONT_USE))
+
+$(PARTITION_BUILD)/floorplan.stamp: $(PARTITION_BUILD)/floorplan.sum
+	@mkdir -p $(PARTITION_RESULTS)
+	cp $(PARTITION_BUILD)/synth/synth.v $(PARTITION_RESULTS)/1_2_yosys.v
+	cp $(PARTITION_SDC) $(PARTITION_RESULTS)/1_2_yosys.sdc
+	$(PARTITION_ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	touch $@
+
+$(PARTITION_BUILD)/place.sum: $(PARTITION_BUILD)/floorplan.stamp FORCE
+	$(call checksum,$@,$(PARTITION_RESULTS)/2_floorplan.odb $(PARTITION_FLOW))
+
+$(PARTITION_BUILD)/place.stamp: $(PARTITION_BUILD)/place.sum
+	$(PARTITION_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	  do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# figures, worst paths, congestion and a picture of the placed partition
+$(PARTITION_RESULTS)/3_place.def: $(PARTITION_BUILD)/place.stamp flow/report_stage.tcl
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=3_place
+
+$(PARTITION_BUILD)/place.png: $(PARTITION_RESULTS)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(PARTITION_ORFS) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	  RUN_LOG_NAME_STEM=3_picture PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=0.12
+
+partition-reports: $(PARTITION_BUILD)/place.png
+	@cat $(PARTITION_BUILD)/reports/asap7/$(PARTITION)/base/3_place_summary.txt
+
+clean:
+	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/macros
+
+FORCE:
