@@ -42,7 +42,7 @@ module butterfly_partition
   // chains are stitched in the layout
   assign scan_out = '0;
 
-  // input registers
+  // input registers, the register bus decoded on the way in
   logic                     rst_q;
   logic                     bins_valid_q;
   logic                     bins_start_q;
@@ -50,10 +50,9 @@ module butterfly_partition
   logic                     error_valid_q;
   logic                     error_start_q;
   logic [PART_OUT_BITS-1:0] error_data_q;
-  logic                     request_valid_q;
+  logic                     request_perform_q;
+  logic                     request_answer_q;
   logic                     request_write_q;
-  logic                     request_broadcast_q;
-  logic [2:0]               request_target_q;
   logic [REG_ADDR_BITS-1:0] request_address_q;
   logic [31:0]              request_data_q;
 
@@ -67,13 +66,15 @@ module butterfly_partition
       bins_start_q <= 1'b0;
       error_valid_q <= 1'b0;
       error_start_q <= 1'b0;
-      request_valid_q <= 1'b0;
+      request_perform_q <= 1'b0;
+      request_answer_q <= 1'b0;
     end else begin
       bins_valid_q <= bins_valid;
       bins_start_q <= bins_block_start;
       error_valid_q <= freq_error_valid;
       error_start_q <= freq_error_block_start;
-      request_valid_q <= reg_req_valid;
+      request_perform_q <= reg_req_valid & (reg_req_broadcast | (reg_req_target == partition_id));
+      request_answer_q <= reg_req_valid & (reg_req_broadcast ? (partition_id == 3'd0) : (reg_req_target == partition_id));
     end
   end
 
@@ -81,8 +82,6 @@ module butterfly_partition
     bins_data_q <= bins_data;
     error_data_q <= freq_error_data;
     request_write_q <= reg_req_write;
-    request_broadcast_q <= reg_req_broadcast;
-    request_target_q <= reg_req_target;
     request_address_q <= reg_req_addr;
     request_data_q <= reg_req_wdata;
   end
@@ -348,11 +347,9 @@ module butterfly_partition
     .clk               (core_clk),
     .rst_n             (rst_q),
     .test_mode         (test_mode),
-    .partition_id      (partition_id),
-    .request_valid     (request_valid_q),
+    .request_perform   (request_perform_q),
+    .request_answer    (request_answer_q),
     .request_write     (request_write_q),
-    .request_broadcast (request_broadcast_q),
-    .request_target    (request_target_q),
     .request_address   (request_address_q),
     .request_data      (request_data_q),
     .update_enable     (update_enable),

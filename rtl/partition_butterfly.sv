@@ -96,8 +96,7 @@ module partition_butterfly
   // parts 0 to 3: Yx I, Yx Q, Yy I, Yy Q; taps 0 to 7: Hxx I, Hxx Q, Hxy I, Hxy Q, Hyx I, Hyx Q, Hyy I, Hyy Q
   logic [3:0][3:0][BIN_WIDTH-1:0]     multiplier;
   logic [3:0][3:0][TAP_USE_WIDTH-1:0] multiplicand;
-  logic [3:0][SUM_WIDTH-1:0]          sum;
-  logic [3:0][SUM_WIDTH-1:0]          carry;
+  logic [3:0][1:0][SUM_WIDTH-1:0]     reduced;
 
   for (genvar output_pol = 0; output_pol < 2; output_pol++) begin : g_polarization
     localparam int FIRST = 4 * output_pol;
@@ -117,19 +116,18 @@ module partition_butterfly
       .MULTIPLICAND_WIDTH (TAP_USE_WIDTH),
       .WIDTH              (SUM_WIDTH),
       .SUBTRACT           (SUBTRACT),
-      .OFFSET             (SUM_WIDTH'(128))
+      .OFFSET             (SUM_WIDTH'(128)),
+      .LEFT               (2)
     ) u_products (
       .multiplier   (multiplier[part]),
       .multiplicand (multiplicand[part]),
-      .sum          (sum[part]),
-      .carry        (carry[part])
+      .reduced      (reduced[part])
     );
   end
 
   logic                       valid_product_q;
   logic                       start_product_q;
-  logic [3:0][SUM_WIDTH-1:0]  sum_product_q;
-  logic [3:0][SUM_WIDTH-1:0]  carry_product_q;
+  logic [3:0][1:0][SUM_WIDTH-1:0] reduced_product_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -142,8 +140,7 @@ module partition_butterfly
   end
 
   always_ff @(posedge clk) begin
-    sum_product_q <= sum;
-    carry_product_q <= carry;
+    reduced_product_q <= reduced;
   end
 
   // final add, rounding and saturation
@@ -163,7 +160,7 @@ module partition_butterfly
 
   for (genvar part = 0; part < 4; part++) begin : g_final
     always_ff @(posedge clk) begin
-      result_sum_q[part] <= round_output(sum_product_q[part] + carry_product_q[part]);
+      result_sum_q[part] <= round_output(reduced_product_q[part][0] + reduced_product_q[part][1]);
     end
   end
 

@@ -1,10 +1,10 @@
 module partition_carry_save_tree #(
   parameter int ROWS = 3,
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int LEFT = 2
 ) (
   input  logic [ROWS-1:0][WIDTH-1:0] rows,
-  output logic [WIDTH-1:0]           sum,
-  output logic [WIDTH-1:0]           carry
+  output logic [LEFT-1:0][WIDTH-1:0] reduced
 );
 
   function automatic int rows_after(int levels);
@@ -21,7 +21,7 @@ module partition_carry_save_tree #(
     int levels;
     count = ROWS;
     levels = 0;
-    while (count > 2) begin
+    while (count > LEFT) begin
       count = 2 * (count / 3) + count % 3;
       levels++;
     end
@@ -61,7 +61,6 @@ module partition_carry_save_tree #(
     end
   end
 
-  assign sum = partial[LEVELS][0];
-  assign carry = partial[LEVELS][1];
+  assign reduced = partial[LEVELS][LEFT-1:0];
 
 endmodule

@@ -4,12 +4,12 @@ module partition_product_sum #(
   parameter int                     MULTIPLICAND_WIDTH = 10,
   parameter int                     WIDTH = 22,
   parameter logic [PRODUCTS-1:0]    SUBTRACT = '0,
-  parameter logic [WIDTH-1:0]       OFFSET = '0
+  parameter logic [WIDTH-1:0]       OFFSET = '0,
+  parameter int                     LEFT = 2
 ) (
   input  logic [PRODUCTS-1:0][MULTIPLIER_WIDTH-1:0]   multiplier,
   input  logic [PRODUCTS-1:0][MULTIPLICAND_WIDTH-1:0] multiplicand,
-  output logic [WIDTH-1:0]                            sum,
-  output logic [WIDTH-1:0]                            carry
+  output logic [LEFT-1:0][WIDTH-1:0]                  reduced
 );
 
   localparam int DIGITS = MULTIPLIER_WIDTH / 2;
@@ -55,11 +55,11 @@ module partition_product_sum #(
 
   partition_carry_save_tree #(
     .ROWS  (ROWS),
-    .WIDTH (WIDTH)
+    .WIDTH (WIDTH),
+    .LEFT  (LEFT)
   ) u_tree (
-    .rows  (rows),
-    .sum   (sum),
-    .carry (carry)
+    .rows    (rows),
+    .reduced (reduced)
   );
 
 endmodule

@@ -4,13 +4,11 @@ module partition_registers
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     test_mode,
-  input  logic [2:0]               partition_id,
 
-  // registered request
-  input  logic                     request_valid,
+  // registered request, with the partitions that perform and answer it decoded
+  input  logic                     request_perform,
+  input  logic                     request_answer,
   input  logic                     request_write,
-  input  logic                     request_broadcast,
-  input  logic [2:0]               request_target,
   input  logic [REG_ADDR_BITS-1:0] request_address,
   input  logic [31:0]              request_data,
 
@@ -65,8 +63,6 @@ module partition_registers
   logic [9:0]  word;
   logic        tap_window;
   logic        mapped;
-  logic        perform;
-  logic        answer;
   logic        write;
   logic        config_write;
   logic [31:0] read_value;
@@ -80,9 +76,7 @@ module partition_registers
   assign word = request_address[REG_ADDR_BITS-1:2];
   assign tap_window = request_address[11:10] == 2'b10;
   assign mapped = tap_window | (word <= BIST_STATUS);
-  assign perform = request_valid & (request_broadcast | (request_target == partition_id));
-  assign answer = request_valid & (request_broadcast ? (partition_id == 3'd0) : (request_target == partition_id));
-  assign write = perform & request_write;
+  assign write = request_perform & request_write;
 
   // configuration registers
   logic config_clk;
@@ -172,11 +166,11 @@ module partition_registers
   // TAP reads answer later, everything else two cycles after the request
   logic immediate;
 
-  assign tap_request = answer & ~request_write & tap_window;
+  assign tap_request = request_answer & ~request_write & tap_window;
   assign tap_shadow = request_address[9];
   assign tap_slot = request_address[8:4];
   assign tap_index = request_address[3:2];
-  assign immediate = answer & ~tap_request;
+  assign immediate = request_answer & ~tap_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -173,7 +173,7 @@ module update_control
 
   // selection at beat 0, slots cancelled in this cycle included
   assign free = ~slot_busy_q | cancel;
-  assign selection_due = beat_start & update_block & enable & ~bist_start;
+  assign selection_due = beat_start & update_block & enable;
   assign select = selection_due & (|free);
   assign skip_event = selection_due & ~(|free);
 
@@ -195,7 +195,7 @@ module update_control
     end
   end
 
-  assign pass_start = beat_start & ~pass_live & (|ready) & ~bist_start;
+  assign pass_start = beat_start & ~pass_live & (|ready);
   assign start_slot = (&ready) ? older_ready_q : ready[1];
   assign current_slot = pass_start ? start_slot : pass_slot_q;
   assign current_index = pass_start ? 2'd0 : pass_index_q;

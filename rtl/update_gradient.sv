@@ -117,10 +117,8 @@ module update_gradient
   // partial products of conj(X) E in carry-save form
   logic                                         valid_product_q;
   logic                                         gated_product_clk;
-  logic [MULTIPLIERS-1:0][1:0][PRODUCT_WIDTH-1:0] sum;
-  logic [MULTIPLIERS-1:0][1:0][PRODUCT_WIDTH-1:0] carry;
-  logic [MULTIPLIERS-1:0][1:0][PRODUCT_WIDTH-1:0] sum_product_q;
-  logic [MULTIPLIERS-1:0][1:0][PRODUCT_WIDTH-1:0] carry_product_q;
+  logic [MULTIPLIERS-1:0][1:0][1:0][PRODUCT_WIDTH-1:0] reduced;
+  logic [MULTIPLIERS-1:0][1:0][1:0][PRODUCT_WIDTH-1:0] reduced_product_q;
   logic [MULTIPLIERS-1:0][2*TAP_WIDTH-1:0]      tap_product_q;
   logic [3:0]                                   step_product_q;
   logic [4:0]                                   slot_product_q;
@@ -146,12 +144,12 @@ module update_gradient
       .MULTIPLICAND_WIDTH (OUT_WIDTH),
       .WIDTH              (PRODUCT_WIDTH),
       .SUBTRACT           (2'b00),
-      .OFFSET             ('0)
+      .OFFSET             ('0),
+      .LEFT               (2)
     ) u_real (
       .multiplier   ({x_q, x_i}),
       .multiplicand ({e_q, e_i}),
-      .sum          (sum[multiplier][0]),
-      .carry        (carry[multiplier][0])
+      .reduced      (reduced[multiplier][0])
     );
 
     // imaginary part: x_i e_q - x_q e_i
@@ -161,12 +159,12 @@ module update_gradient
       .MULTIPLICAND_WIDTH (OUT_WIDTH),
       .WIDTH              (PRODUCT_WIDTH),
       .SUBTRACT           (2'b10),
-      .OFFSET             ('0)
+      .OFFSET             ('0),
+      .LEFT               (2)
     ) u_imaginary (
       .multiplier   ({x_q, x_i}),
       .multiplicand ({e_i, e_q}),
-      .sum          (sum[multiplier][1]),
-      .carry        (carry[multiplier][1])
+      .reduced      (reduced[multiplier][1])
     );
   end
 
@@ -186,8 +184,7 @@ module update_gradient
   end
 
   always_ff @(posedge gated_product_clk) begin
-    sum_product_q <= sum;
-    carry_product_q <= carry;
+    reduced_product_q <= reduced;
     tap_product_q <= tap_operand_q;
     step_product_q <= step_operand_q;
     slot_product_q <= slot_operand_q;
@@ -226,7 +223,7 @@ module update_gradient
       logic signed [PRODUCT_WIDTH-1:0] product;
       logic signed [PRODUCT_WIDTH-1:0] shifted;
 
-      assign product = sum_product_q[multiplier][part] + carry_product_q[multiplier][part];
+      assign product = reduced_product_q[multiplier][part][0] + reduced_product_q[multiplier][part][1];
       assign shifted = product >>> (5'(step_product_q) + 5'd4);
 
       always_ff @(posedge gated_shift_clk) begin
@@ -248,7 +245,7 @@ module update_gradient
   logic                                    gated_write_clk;
   logic [MULTIPLIERS-1:0][2*TAP_WIDTH-1:0] stepped;
   logic [63:0]                             data_write_q;
-  logic [63:0]                             mask_write_q;
+  logic [63:0]                             mask_write;
   logic [4:0]                              slot_write_q;
   logic                                    set_write_q;
   logic                                    high_write_q;
@@ -276,16 +273,20 @@ module update_gradient
 
   // one multiplier writes one tap of a half word, two write the whole half word
   if (MULTIPLIERS == 1) begin : g_single_write
+    logic half_write_q;
+
     always_ff @(posedge gated_write_clk) begin
       data_write_q <= {stepped[0], stepped[0]};
-      mask_write_q <= {{32{half_shift_q}}, {32{~half_shift_q}}};
+      half_write_q <= half_shift_q;
     end
+
+    assign mask_write = {{32{half_write_q}}, {32{~half_write_q}}};
   end else begin : g_pair_write
     always_ff @(posedge gated_write_clk) begin
       data_write_q <= {stepped[1], stepped[0]};
     end
 
-    assign mask_write_q = {64{1'b1}};
+    assign mask_write = {64{1'b1}};
   end
 
   always_ff @(posedge gated_write_clk) begin
@@ -299,7 +300,7 @@ module update_gradient
   assign write_high = high_write_q;
   assign write_slot = slot_write_q;
   assign write_data = data_write_q;
-  assign write_mask = mask_write_q;
+  assign write_mask = mask_write;
   assign in_flight = valid_read_q | valid_operand_q | valid_product_q | valid_shift_q | valid_write_q;
 
 endmodule
