@@ -1,0 +1,53 @@
+module top_reset
+  import dogwood_pkg::*;
+(
+  input  logic                  core_clk,
+  input  logic                  cfg_clk,
+  input  logic                  core_rst_n,
+  input  logic                  cfg_rst_n,
+  input  logic                  test_mode,
+  output logic                  core_reset,
+  output logic [PARTITIONS-1:0] partition_rst_n,
+  output logic                  cfg_reset
+);
+
+  logic       core_sync_n;
+  logic       cfg_sync_n;
+  logic [1:0] stretch_count;
+
+  reset_sync u_core_sync (
+    .clk         (core_clk),
+    .rst_async_n (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (core_sync_n)
+  );
+
+  reset_sync u_cfg_sync (
+    .clk         (cfg_clk),
+    .rst_async_n (cfg_rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (cfg_sync_n)
+  );
+
+  // the core reset is held four cycles past the synchronizer, so that
+  // cfg_clk samples it on at least two of its edges
+  always_ff @(posedge core_clk) begin
+    if (!core_sync_n) begin
+      stretch_count <= 2'd3;
+    end else if (stretch_count != 2'd0) begin
+      stretch_count <= stretch_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    core_reset <= !core_sync_n || (stretch_count != 2'd0);
+  end
+
+  // one register per partition, placed at its reset pin
+  always_ff @(posedge core_clk) begin
+    partition_rst_n <= {PARTITIONS{!core_reset}};
+  end
+
+  assign cfg_reset = !cfg_sync_n;
+
+endmodule
