@@ -46,7 +46,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/dogwood_model.py",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": ["butterfly_partition", "fakeregfile_64x64", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/dogwood_dfe/config.mk", "sdc": ["constraints/dogwood_dfe.sdc"]},
   "goal": {"figure": "symbol_rate_gbd", "claimed": null},
