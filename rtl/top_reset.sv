@@ -13,7 +13,7 @@ module top_reset
 
   logic       core_sync_n;
   logic       cfg_sync_n;
-  logic [1:0] stretch_count;
+  logic [2:0] release_count;
 
   reset_sync u_core_sync (
     .clk         (core_clk),
@@ -29,19 +29,17 @@ module top_reset
     .rst_sync_n  (cfg_sync_n)
   );
 
-  // the core reset is held four cycles past the synchronizer, so that
-  // cfg_clk samples it on at least two of its edges
+  // the core reset acts from the synchronizer at once and is held four
+  // cycles past its release, so that cfg_clk samples it on at least two edges
   always_ff @(posedge core_clk) begin
     if (!core_sync_n) begin
-      stretch_count <= 2'd3;
-    end else if (stretch_count != 2'd0) begin
-      stretch_count <= stretch_count - 2'd1;
+      release_count <= 3'd4;
+    end else if (release_count != 3'd0) begin
+      release_count <= release_count - 3'd1;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    core_reset <= !core_sync_n || (stretch_count != 2'd0);
-  end
+  assign core_reset = !core_sync_n || (release_count != 3'd0);
 
   // one register per partition, placed at its reset pin
   always_ff @(posedge core_clk) begin
