@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one run of the partition or top flow. Slack is at the slow corner for setup and at the
+fast corner for hold, before the clock tree unless the stage says otherwise. Overflow is the count
+of congested global-routing tiles. Area is the standard-cell area without taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL, flow
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`partition_synth_1`
+     - partition
+     - 1f1bd54, 7d625f4
+     - synthesis
+     - +5 (estimate)
+     - 0
+     -
+     -
+     -
+     - 1372
+   * - :doc:`partition_place_1`
+     - partition
+     - 1f1bd54, 7d625f4
+     - detailed placement
+     - +14.7
+     - 0
+     - -10.8
+     - 6
+     - not run
+     - 1559
