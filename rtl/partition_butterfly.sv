@@ -93,7 +93,8 @@ module partition_butterfly
   assign xy_i = bins_tap_q[2 * BIN_WIDTH +: BIN_WIDTH];
   assign xy_q = bins_tap_q[3 * BIN_WIDTH +: BIN_WIDTH];
 
-  // parts 0 to 3: Yx I, Yx Q, Yy I, Yy Q; taps 0 to 7: Hxx I, Hxx Q, Hxy I, Hxy Q, Hyx I, Hyx Q, Hyy I, Hyy Q
+  // parts 0 to 3 are Yx I, Yx Q, Yy I and Yy Q
+  // taps 0 to 7 are Hxx I, Hxx Q, Hxy I, Hxy Q, Hyx I, Hyx Q, Hyy I and Hyy Q
   logic [3:0][3:0][BIN_WIDTH-1:0]     multiplier;
   logic [3:0][3:0][TAP_USE_WIDTH-1:0] multiplicand;
   logic [3:0][1:0][SUM_WIDTH-1:0]     reduced;

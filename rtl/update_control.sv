@@ -132,7 +132,7 @@ module update_control
   logic                          error_write_slot;
   logic [4:0]                    error_write_beat;
 
-  // error block start: a short block in progress, then the pairing
+  // error block start, a short block in progress first, then the pairing
   assign match_time = {1'b0, error_offset} + 9'd8;
   assign error_begin = error_valid & error_start;
   assign short_block = error_begin & fill_active_q;
@@ -186,7 +186,7 @@ module update_control
     end
   end
 
-  // passes: the oldest ready update starts at beat 0 once no other is running
+  // the oldest ready update starts its passes at beat 0 once no other is running
   assign pass_live = pass_active_q & ~cancel[passing_owner];
 
   always_comb begin
@@ -283,8 +283,8 @@ module update_control
             error_ready_next[error_slot] = 1'b0;
           end
         end
-        if (fill_owner == 2'(slot)) begin
-          fill_active_next = fill_active_next & error_begin & paired;
+        if ((fill_owner == 2'(slot)) && !error_begin) begin
+          fill_active_next = 1'b0;
         end
         if (paired && (match_slot == 2'(slot))) begin
           error_busy_next[pair_slot] = 1'b0;
@@ -327,7 +327,7 @@ module update_control
       slot_timer_next[select_slot] = 9'd1;
     end
 
-    // memory test: everything stops without counting
+    // a memory test stops everything without counting
     if (bist_start) begin
       slot_busy_next = '0;
       slot_waiting_next = '0;

@@ -62,7 +62,7 @@ module update_gradient
     set_read_q <= target_set;
   end
 
-  // operand register: the input, error and active tap of each multiplier's tap
+  // operands of each multiplier's tap
   logic [MULTIPLIERS-1:0][1:0]               tap_index;
   logic                                      valid_operand_q;
   logic                                      gated_operand_clk;
