@@ -10,7 +10,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 OPENROAD ?= openroad
 
-.PHONY: all partition partition-synth partition-floorplan partition-place partition-reports clean FORCE
+.PHONY: all partition partition-synth partition-floorplan partition-place partition-reports partition-views clean FORCE
 all: partition
 
 # $(call checksum,FILE,INPUTS,SETTINGS) rewrites FILE only when the inputs or the settings change
@@ -90,12 +90,80 @@ $(PARTITION_RESULTS)/3_place.def: $(PARTITION_BUILD)/place.stamp flow/report_sta
 
 $(PARTITION_BUILD)/place.png: $(PARTITION_RESULTS)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(PARTITION_ORFS) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
-	  RUN_LOG_NAME_STEM=3_picture PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=0.12
+	  RUN_LOG_NAME_STEM=3_picture PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=0.2
+
+# views for the top, one corner a session
+PARTITION_VIEWS := $(addprefix $(PARTITION_RESULTS)/$(PARTITION)_,slow.lib fast.lib typ.lib)
+ABSTRACT_STAGE ?= 3_place
+
+$(PARTITION_RESULTS)/$(PARTITION)_%.lib: $(PARTITION_BUILD)/place.stamp flow/abstract.tcl
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
+	  ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=$*
+
+partition-views: $(PARTITION_VIEWS)
 
 partition-reports: $(PARTITION_BUILD)/place.png
 	@cat $(PARTITION_BUILD)/reports/asap7/$(PARTITION)/base/3_place_summary.txt
 
+# top, with the partition as a hardened block
+TOP := dogwood_dfe
+TOP_BUILD ?= $(BUILD)/$(TOP)
+TOP_RTL ?= rtl/dogwood_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv $(sort $(wildcard rtl/$(TOP).sv rtl/top_*.sv \
+  rtl/dfe_*.sv rtl/axi_*.sv rtl/cdc_*.sv rtl/regbus_*.sv))
+TOP_SDC ?= constraints/$(TOP).sdc
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/base
+TOP_FLOW := flow/$(TOP)/config.mk $(wildcard flow/$(TOP)/*.tcl) flow/scan_swap.tcl flow/scan_stitch.tcl
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
+  PROJECT_BUILD=$(CURDIR)/$(BUILD) PROJECT_FLOW=$(CURDIR)/flow PROJECT_SDC=$(CURDIR)/$(TOP_SDC) \
+  PARTITION_VIEWS=$(CURDIR)/$(PARTITION_RESULTS) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)' $(ORFS_TOOL_ARGS)
+
+.PHONY: top top-synth top-floorplan top-place top-reports
+top-synth: $(TOP_BUILD)/synth/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.stamp
+top-place: $(TOP_BUILD)/place.stamp
+top: top-place top-reports
+
+$(TOP_BUILD)/synth/inputs.sum: $(MACRO_LIBS) $(PARTITION_VIEWS) FORCE
+	$(call checksum,$@,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(MACRO_LIBS) $(PARTITION_RESULTS)/$(PARTITION)_slow.lib,$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SLOW_LIBS))
+
+$(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth/inputs.sum
+	$(call synthesize,$(TOP),$(TOP_RTL),$(SLOW_LIBS) $(MACRO_LIBS) $(PARTITION_RESULTS)/$(PARTITION)_slow.lib,$(TOP_SDC),$@.new,$(@D),$(SYNTH_DONT_USE))
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+$(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth/synth.v FORCE
+	$(call checksum,$@,$< $(TOP_SDC) $(TOP_FLOW) $(PARTITION_VIEWS) $(PARTITION_RESULTS)/$(PARTITION).lef,$(PNR_DONT_USE))
+
+$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/floorplan.sum
+	@mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/synth/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	touch $@
+
+$(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.stamp FORCE
+	$(call checksum,$@,$(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW))
+
+$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/place.sum
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	  do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(TOP_RESULTS)/3_place.def: $(TOP_BUILD)/place.stamp flow/report_stage.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=3_place
+
+$(TOP_BUILD)/place.png: $(TOP_RESULTS)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	  RUN_LOG_NAME_STEM=3_picture PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=0.8
+
+top-reports: $(TOP_BUILD)/place.png
+	@cat $(TOP_BUILD)/reports/asap7/$(TOP)/base/3_place_summary.txt
+
 clean:
-	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/macros
+	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(BUILD)/macros
 
 FORCE:

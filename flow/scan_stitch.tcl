@@ -6,10 +6,12 @@
 set ::block [ord::get_db_block]
 set block $::block
 set dbu [$block getDbUnitsPerMicron]
-set chains 0
-while { [$block findBTerm "scan_in\[$chains\]"] ne "NULL" } { incr chains }
-if { $chains == 0 } {
-  utl::error FLW 920 "no scan_in ports"
+# the level's own chains use scan_in[0] to scan_in[SCAN_CHAINS - 1]
+set chains $::env(SCAN_CHAINS)
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  if { [$block findBTerm "scan_in\[$chain\]"] eq "NULL" || [$block findBTerm "scan_out\[$chain\]"] eq "NULL" } {
+    utl::error FLW 920 "no scan port for chain $chain"
+  }
 }
 
 set ::sync_patterns [expr {[info exists ::env(SCAN_SYNC_FIRST_STAGES)] ? $::env(SCAN_SYNC_FIRST_STAGES) : {}}]

@@ -18,6 +18,7 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
@@ -37,6 +38,8 @@ export IO_PLACER_V = M5
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -28,6 +28,9 @@ foreach x $track {
 }
 place_pin -pin_name core_clk -layer M5 -location [list [expr {double($clock_x) / $dbu}] 0] \
   -pin_size {0.024 0.192} -force_to_die_boundary
+foreach pin [[$block findBTerm core_clk] getBPins] {
+  $pin setPlacementStatus FIRM
+}
 
 set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names $south -region bottom:*

@@ -1,0 +1,47 @@
+# dogwood_dfe in OpenROAD-flow-scripts, asap7, with eight copies of the hardened partition
+
+export DESIGN_NAME = dogwood_dfe
+export DESIGN_NICKNAME = dogwood_dfe
+export PLATFORM = asap7
+
+# netlist, constraints and views come from the project's Makefile
+export SYNTH_NETLIST_FILES ?= $(PROJECT_BUILD)/dogwood_dfe/synth/synth.v
+export SDC_FILE ?= $(PROJECT_SDC)
+
+# cells, corners and the partition's views
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LIBS = $(PROJECT_BUILD)/macros/fakeregfile_64x64.lib $(PROJECT_BUILD)/macros/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/butterfly_partition.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/butterfly_partition_typ.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PARTITION_VIEWS)/butterfly_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PARTITION_VIEWS)/butterfly_partition_fast.lib
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PARTITION_VIEWS)/butterfly_partition_typ.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+export CHANNEL_WIDTH = 12
+export BUMP_PITCH = 50
+export REGION_UTILIZATION = 0.3
+export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW)/dogwood_dfe/outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scan_swap.tcl
+export IO_CONSTRAINTS = $(PROJECT_FLOW)/dogwood_dfe/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_FLOW)/dogwood_dfe/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/dogwood_dfe/partitions.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(PROJECT_FLOW)/dogwood_dfe/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

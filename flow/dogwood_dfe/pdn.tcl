@@ -1,0 +1,40 @@
+# top power grid
+# M1 and M2 rails, M5 and M6 straps as in the partition, M7 straps over everything that reach the
+# partitions' M6 pins, M8 straps east-west with alternating rails, and M9 straps under the bump
+# columns, VDD at 10 um from the die's west edge and every 100 um, VSS halfway between
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set bump_pitch $::env(BUMP_PITCH)
+set m9_width 4.0
+
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -nets VDD \
+  -offset [expr {10 - $core_left - $m9_width / 2}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -nets VSS \
+  -offset [expr {10 + $bump_pitch - $core_left - $m9_width / 2}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# cut pitches keep the vias at the spacing of the rule deck
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# partitions, reached from the M7 straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells butterfly_partition \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
