@@ -54,6 +54,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # port budgets, in ps from the mean clock arrival at the registers
+# in shift every port gets half the period
 set core_outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 set shift [expr {$sdc_mode eq "shift"}]

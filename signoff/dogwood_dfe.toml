@@ -5,7 +5,7 @@ design = "designs/dogwood_dfe.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [vars]
-partition_views = "build/butterfly_partition/views"
+partition_views = "build/butterfly_partition/results/asap7/butterfly_partition/base"
 
 [files]
 synth = "build/dogwood_dfe/synth/synth.v"
@@ -29,8 +29,8 @@ sdc = ["constraints/dogwood_dfe_shift.sdc"]
 [[macro]]
 name = "butterfly_partition"
 lef = "$partition_views/butterfly_partition.lef"
-gds = "$partition_views/butterfly_partition.gds"
-lib = { slow = "$partition_views/butterfly_partition_slow.lib", typical = "$partition_views/butterfly_partition_typical.lib", fast = "$partition_views/butterfly_partition_fast.lib" }
+gds = "$partition_views/6_final.gds"
+lib = { slow = "$partition_views/butterfly_partition_slow.lib", typical = "$partition_views/butterfly_partition_typ.lib", fast = "$partition_views/butterfly_partition_fast.lib" }
 
 # register files inside the partitions
 [[macro]]
