@@ -216,6 +216,29 @@ def check_macros(checks, block):
                   if macros and not problems else "; ".join(problems[:6]) or "no macros")
 
 
+def check_supplies(checks, block):
+    """Every supply pin sits on a supply net of its kind, and each supply net has grid wires."""
+    problems = []
+    pins = 0
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getMTerm().getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            pins += 1
+            net = iterm.getNet()
+            if net is None or net.getSigType() != kind:
+                problems.append("%s/%s on %s" % (inst.getName(), iterm.getMTerm().getName(),
+                                                 "no net" if net is None else net.getName()))
+    for name in SUPPLY_NETS:
+        net = block.findNet(name)
+        if net is None or not net.isSpecial() or not list(net.getSWires()):
+            problems.append("net %s has no grid" % name)
+    checks.report("supplies", pins > 0 and not problems,
+                  "%d supply pins on their nets, grid on %s" % (pins, " and ".join(SUPPLY_NETS))
+                  if not problems else "; ".join(problems[:6]) + (" (%d in all)" % len(problems)))
+
+
 def scan_flop(inst):
     return inst.getMaster().getName().startswith("SDFH")
 
@@ -304,6 +327,7 @@ def check_partition(checks, block, settings):
     checks.report("utilization", target == 0.52 and 0.50 <= placed <= 0.65,
                   "outline sized at %.2f, placed %.1f%% (50 to 65%%)" % (target, 100 * placed))
     check_macros(checks, block)
+    check_supplies(checks, block)
     check_pins(checks, block, PARTITION_PIN_SIDES, block.getTech().findLayer("M6"))
     check_clock_pin(checks, block, "core_clk")
     check_routing_setting(checks, settings, "M6")
@@ -346,6 +370,7 @@ def check_top(checks, block, settings):
     checks.report("partitions", not problems,
                   "two rows of four, bottom row MX, channels at most 12 um" if not problems else "; ".join(problems[:6]))
 
+    check_supplies(checks, block)
     check_pins(checks, block, TOP_PIN_SIDES, block.getTech().findLayer("M7"))
     check_routing_setting(checks, settings, "M7")
     check_slvt(checks, block)
