@@ -1,7 +1,7 @@
 # top outline
 # two rows of four partitions with channels of at most CHANNEL_WIDTH between them and to the north
 # and south die edges, and the top's own regions west and east of them
-# the die width is BUMP_PITCH times a whole number plus 20 um, so the bump array centered on it has an
+# the die width is BUMP_PITCH times an even number plus 20 um, so the bump array centered on it has an
 # odd number of columns with VDD on both outer ones, each 10 um from its die edge
 
 set_dont_use $::env(DONT_USE_CELLS)
@@ -32,7 +32,7 @@ set own_area [expr {$area(west) + $area(east) + $area(none)}]
 set channel [expr {($die_height - 2 * $partition_height) / 3}]
 set array_width [expr {4 * $partition_width + 3 * $channel}]
 set region_width [expr {[region_width [expr {$area(west) + $area(none) / 2}] $core_height] + [region_width [expr {$area(east) + $area(none) / 2}] $core_height]}]
-set bumps [expr {int(ceil(($array_width + $region_width + 2 * $margin - 20) / $::env(BUMP_PITCH)))}]
+set bumps [expr {2 * int(ceil(($array_width + $region_width + 2 * $margin - 20) / $::env(BUMP_PITCH) / 2))}]
 set die_width [expr {$bumps * $::env(BUMP_PITCH) + 20}]
 set sites [expr {int(floor(($die_width - 2 * $margin) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
