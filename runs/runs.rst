@@ -38,3 +38,23 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      - 6
      - not run
      - 1559
+   * - :doc:`partition_place_2`
+     - partition
+     - ae2892c, 604f0ec
+     - detailed placement
+     - +91.8
+     - 0
+     - -10.8
+     - 6
+     - not run
+     - 1836
+   * - :doc:`top_place_1`
+     - top
+     - ae2892c, 604f0ec
+     - detailed placement
+     - -695.1
+     - -82,540
+     - -9.7
+     - 10,917
+     - not run
+     - 3870
