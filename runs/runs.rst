@@ -50,7 +50,7 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      - 1836
    * - :doc:`top_place_1`
      - top
-     - ae2892c, 604f0ec
+     - ae2892c, 2621282
      - detailed placement
      - -695.1
      - -82,540

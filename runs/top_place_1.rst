@@ -2,8 +2,7 @@ Top placement 1
 ===============
 
 The top RTL of commit ae2892c was synthesized with the partition as a hardened block (its slow
-view from :doc:`partition_place_2`) and placed with the flow of commit 604f0ec and the bump-column
-fix described below (``make top``). Placement finished, but setup misses by 695 ps and the middle
+view from :doc:`partition_place_2`) and placed with the flow of commit 2621282 (``make top``). Placement finished, but setup misses by 695 ps and the middle
 channel is overfull.
 
 .. image:: top_place_1.png
@@ -11,7 +10,7 @@ channel is overfull.
 Outline
 -------
 
-Synthesis gave 19,090 cells of the top's own (2,657 um2), 92% of that area in the east region.
+Synthesis gave 19,455 cells of the top's own (2,657 um2), 92% of that area in the east region, with the clock met by 8 ps by the estimate.
 The die is 420.000 by 225.720 um: the partitions of 63.450 by 95.040 um stand in two rows of four
 with 11.88 um channels between them and to the north and south edges, and the regions take the
 rest of the width. The west region ends at 20.68 um and the east region starts at 312.28 um.
