@@ -14,7 +14,7 @@ The synthesized area of 2,852 um2 (cells and macros) gave a die of 60.912 by 91.
 with the core one row inside it. Tap set A stands mirrored on the west edge and tap set B on the
 east edge, with their pins facing the datapath, and the history and error memories stand on top
 of them. Stacked, the three macros of a column need 89.6 um, so the gaps between them shrank from
-2.16 um to the 0.4 um that the 90.72 um core leaves. Each pin edge has a soft keep-out for the
+2.16 um to the 0.49 um that the 90.72 um core leaves. Each pin edge has a soft keep-out for the
 hold buffers, 3.73 um beside a 64x64 and 3.13 um beside the 128x64.
 
 Two earlier attempts on the same netlist failed and were changed:
