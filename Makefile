@@ -167,3 +167,5 @@ clean:
 	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(BUILD)/macros
 
 FORCE:
+
+include ci.mk

@@ -1,0 +1,52 @@
+# continuous integration: the bench and mutants at both levels, the partition's flow through
+# placement with its floorplan, scan and constraint checks, equivalence, and early sign-off of both levels
+
+CI_OUT := $(BUILD)/ci
+PLATFORM_LEFS := $(addprefix $(PLATFORM_DIR)/lef/, asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
+FLOORPLAN_CHECK = $(OPENROAD) -python -exit scripts/check_floorplan.py -- $(addprefix --lef ,$(PLATFORM_LEFS))
+CI_BENCH_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-model ci-bench-top ci-bench-partition ci-partition-gp ci-floorplan ci-early-partition ci-early-top ci-equiv
+
+ci:
+	$(PYTHON) scripts/run_ci.py --log-dir $(CI_OUT) \
+	  --lane ci-model,ci-bench-top,ci-bench-partition \
+	  --lane ci-floorplan,ci-early-partition,ci-early-top,ci-equiv
+
+ci-model:
+	$(PYTHON) -m pytest -q model
+
+ci-bench-top:
+	signoff run signoff/$(TOP).toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/$(TOP)_bench
+
+ci-bench-partition:
+	signoff run signoff/$(PARTITION).toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/$(PARTITION)_bench
+
+# the partition's global placement, scan chains stitched, as DEF
+$(PARTITION_RESULTS)/3_3_place_gp.def: $(PARTITION_BUILD)/place.stamp flow/write_stage_def.tcl
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_stage_def.tcl RUN_LOG_NAME_STEM=3_3_def DEF_STAGE=3_3_place_gp
+
+ci-partition-gp: $(PARTITION_RESULTS)/3_3_place_gp.def
+
+# the floorplan check must pass on the placed partition and fail on a copy with planted faults
+ci-floorplan: $(PARTITION_RESULTS)/3_3_place_gp.def
+	$(FLOORPLAN_CHECK) --level partition --def $< --config flow/$(PARTITION)/config.mk
+	@mkdir -p $(CI_OUT)
+	$(PYTHON) scripts/mutate_def.py $< $(CI_OUT)/planted_faults.def
+	@if $(FLOORPLAN_CHECK) --level partition --def $(CI_OUT)/planted_faults.def --config flow/$(PARTITION)/config.mk \
+	    > $(CI_OUT)/planted_faults.log 2>&1; then \
+	  echo "floorplan check passed a DEF with planted faults"; exit 1; \
+	else \
+	  grep -E "^FAIL" $(CI_OUT)/planted_faults.log; \
+	  grep -q "^FAIL register files" $(CI_OUT)/planted_faults.log && grep -q "^FAIL pin sides" $(CI_OUT)/planted_faults.log; \
+	fi
+
+ci-early-partition: $(PARTITION_RESULTS)/3_3_place_gp.def
+	signoff run signoff/$(PARTITION).toml --early $< --out $(CI_OUT)/$(PARTITION)_early
+
+ci-early-top: $(TOP_BUILD)/synth/synth.v
+	signoff run signoff/$(TOP).toml --early $< --out $(CI_OUT)/$(TOP)_early
+
+ci-equiv: $(PARTITION_BUILD)/place.stamp
+	$(MAKE) --no-print-directory partition-equiv
