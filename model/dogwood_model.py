@@ -1,11 +1,43 @@
+import os
+import re
 from collections import deque
 from functools import lru_cache
 
-GRADIENT_MULTIPLIERS = 1
+PACKAGE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "dogwood_pkg.sv")
+
+PASS_TAPS = {1: ((0,), (1,), (2,), (3,)), 2: ((0, 1), (2, 3))}
+
+
+def package_constant(name, path=PACKAGE):
+    with open(path) as handle:
+        text = re.sub(r"/\*.*?\*/|//[^\n]*", "", handle.read(), flags=re.S)
+    found = re.findall(r"\blocalparam\s+(?:int\s+)?%s\s*=\s*(\d+)\s*;" % name, text)
+    if len(found) != 1:
+        raise RuntimeError("%s: expected one localparam %s with a decimal value, found %d" % (path, name, len(found)))
+    return int(found[0])
+
+
+def check_multipliers(multipliers):
+    if multipliers not in PASS_TAPS:
+        raise ValueError("GRADIENT_MULTIPLIERS must be 1 or 2, not %r" % (multipliers,))
+    return multipliers
+
+
+def update_interval(multipliers):
+    return 4 // check_multipliers(multipliers)
+
+
+def passes_per_update(multipliers):
+    return len(PASS_TAPS[check_multipliers(multipliers)])
+
+
+# read from the package, so that the model never disagrees with the RTL
+GRADIENT_MULTIPLIERS = check_multipliers(package_constant("GRADIENT_MULTIPLIERS"))
 PARTITIONS = 8
 BEATS_PER_BLOCK = 32
 HISTORY_SLOTS = 4
 ERROR_SLOTS = 2
+MAX_ERROR_OFFSET = 128
 FEEDBACK_TAPS = 3
 
 BIN_WIDTH = 10
@@ -23,8 +55,6 @@ READY_DELAY = 2
 
 TAP_ONE = 1 << 14
 ID_VALUE = 0x44464531
-
-PASS_TAPS = {1: ((0,), (1,), (2,), (3,)), 2: ((0, 1), (2, 3))}
 
 OKAY = 0
 SLVERR = 2
@@ -142,8 +172,8 @@ class Selection:
 class Partition:
     def __init__(self, index, multipliers=GRADIENT_MULTIPLIERS, sign=1, log=None):
         self.index = index
-        self.multipliers = multipliers
-        self.interval = 4 // multipliers
+        self.multipliers = check_multipliers(multipliers)
+        self.interval = update_interval(multipliers)
         self.pass_taps = PASS_TAPS[multipliers]
         self.sign = sign
         self.log = log

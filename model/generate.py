@@ -78,6 +78,9 @@ class Stimulus:
         self.sent = [[(1, 1)] * 3 for _ in range(2)]
         self.block_data = None
         self.last_beat = None
+        self.block_words = []
+        self.block_ends = []
+        self.beat_blocks = []
 
     def qpsk(self, shape):
         return (self.rng.integers(0, 2, shape) * 2 - 1) + 1j * (self.rng.integers(0, 2, shape) * 2 - 1)
@@ -102,6 +105,8 @@ class Stimulus:
         beat_targets = [[(tuple(target_parts[8 * beat + p][0]), tuple(target_parts[8 * beat + p][1]))
                          for p in range(dm.PARTITIONS)] for beat in range(32)]
         self.block_data = (words, beat_targets)
+        self.block_words.append(words)
+        self.block_ends.append(None)
 
     def garbage(self):
         return int.from_bytes(self.rng.bytes(40), "little")
@@ -109,8 +114,10 @@ class Stimulus:
     def bins_beat(self, beat, start):
         words, beat_targets = self.block_data
         self.last_beat = len(self.bins)
+        self.block_ends[-1] = self.last_beat
         self.bins.append((1, int(start), words[beat]))
         self.targets.append(beat_targets[beat])
+        self.beat_blocks.append(len(self.block_words) - 1)
 
     def bins_until(self, cycle):
         assert len(self.bins) <= cycle
@@ -123,10 +130,12 @@ class Stimulus:
         else:
             self.bins.append((0, 0, 0))
         self.targets.append(None)
+        self.beat_blocks.append(None)
 
     def bins_stray(self):
         self.bins.append((1, 0, self.garbage()))
         self.targets.append(None)
+        self.beat_blocks.append(None)
 
     def block(self, beats=32, gap=0.0):
         self.new_block()
@@ -174,9 +183,10 @@ class Stimulus:
 # playing a case through the model with the neighbor emulated
 
 class Run:
-    def __init__(self, stimulus, writes, error_offset, wrong_sign=False, figures=None, noisy_idle=False):
+    def __init__(self, stimulus, writes, error_offset, multipliers, wrong_sign=False, figures=None, noisy_idle=False):
         self.log = []
-        self.model = dm.DogwoodModel(wrong_sign=wrong_sign, log=self.log)
+        self.multipliers = multipliers
+        self.model = dm.DogwoodModel(multipliers, wrong_sign=wrong_sign, log=self.log)
         for address, data in writes:
             assert self.model.write(address, data) == dm.OKAY
         self.stimulus = stimulus
@@ -187,6 +197,9 @@ class Run:
         self.trace = []
         self.noisy_idle = noisy_idle
         self.most_history = 0
+        self.sent_errors = {}
+        self.last_running = [None] * dm.PARTITIONS
+        self.updates_checked = 0
 
     def neighbor_error(self, butterfly, cycle):
         valid, start, data = butterfly
@@ -208,6 +221,8 @@ class Run:
             butterfly = self.model.peek_butterfly()
             if butterfly[0]:
                 scheduled[cycle + self.error_offset] = self.neighbor_error(butterfly, cycle)
+                source = self.stimulus.beat_blocks[cycle - dm.BUTTERFLY_LATENCY]
+                self.sent_errors.setdefault(source, []).append(scheduled[cycle + self.error_offset][2])
             idle = (0, 0, 0)
             if self.noisy_idle:
                 idle = (0, int(self.stimulus.rng.integers(0, 2)), self.stimulus.garbage() & ((1 << 352) - 1))
@@ -215,6 +230,7 @@ class Run:
             self.errors_in.append(error_in)
             outputs = self.model.step(self.stimulus.bins[cycle], error_in, self.stimulus.samples[cycle])
             self.outputs.append(outputs)
+            self.check_pairing()
             history = self.model.partitions[0].history
             self.most_history = max(self.most_history, len([slot for slot in history if slot is not None]))
 
@@ -228,14 +244,39 @@ class Run:
         for _ in range(DRAIN):
             self.model.step()
 
+    def check_pairing(self):
+        for p, partition in enumerate(self.model.partitions):
+            selection = partition.running
+            if selection is None or selection is self.last_running[p]:
+                continue
+            self.last_running[p] = selection
+            words = self.stimulus.block_words[selection.block]
+            inputs = [dm.pair_fields(word >> (40 * p), dm.BIN_WIDTH) for word in words]
+            errors = [dm.pair_fields(word >> (44 * p), dm.OUT_WIDTH) for word in self.sent_errors[selection.block]]
+            assert selection.inputs == inputs, "update of block %d uses another block's input" % selection.block
+            assert selection.errors == errors, "update of block %d uses another block's error" % selection.block
+            self.updates_checked += 1
+
     def events(self, text):
         return [cycle for cycle, _, entry in self.log if entry.startswith(text)]
 
 
 def check_margins(run, edges=()):
-    assert run.most_history < dm.HISTORY_SLOTS, "every history slot busy"
-
     starts = run.events("block ")
+    swaps = run.events("swap")
+    assert not [t for t in swaps if t > max(starts)], "swap after the last block start"
+
+    cancels = run.events("cancel")
+    occupied = 0
+    for cycle, _, entry in run.log:
+        if entry.startswith("cancel") or entry.startswith("swap"):
+            occupied -= 1
+        elif entry.startswith("select"):
+            occupied += 1
+        if occupied == dm.HISTORY_SLOTS and entry.startswith("select") or entry.startswith("skip"):
+            close = [t for t in cancels if abs(t - cycle) <= 6]
+            assert not close, "last history slot taken at %d too close to a cancel at %s" % (cycle, close)
+
     for last in run.events("error complete"):
         close = [t for t in starts if last - 1 <= t <= last + 6 and t not in edges]
         assert not close, "block start at %s too close to an error block end at %d" % (close, last)
@@ -256,7 +297,13 @@ def check_margins(run, edges=()):
 
     for cycle in run.events("missing block start"):
         previous = max(t for t in starts if t < cycle)
-        assert not [t for t in run.events("swap") if previous <= t < cycle], "swap just before a missing start"
+        assert not [t for t in swaps if previous <= t < cycle], "swap just before a missing start"
+
+    interval = dm.update_interval(run.multipliers)
+    for index, (cycle, _, entry) in enumerate(run.log):
+        if entry in ("early block start", "missing block start"):
+            after = next(text for _, _, text in run.log[index:] if text.startswith("block "))
+            assert int(after.split()[1]) % interval, "%s, then a selected block" % entry
 
 
 # vector files
@@ -275,8 +322,8 @@ def stream_word(entry, data_bits):
     return (valid << data_bits) | data
 
 
-def write_case(name, run, writes, reads, cycles):
-    folder = os.path.join(CASES_DIR, name)
+def write_case(out, name, run, writes, reads, cycles):
+    folder = os.path.join(out, name)
     os.makedirs(folder, exist_ok=True)
     stimulus = run.stimulus
 
@@ -372,6 +419,7 @@ STRONG_ISI = [[[0.20 - 0.07j, 0.09 + 0.04j, -0.03 + 0.02j], [0.05 + 0.03j, -0.02
               [[-0.04 + 0.02j, 0.025, 0.0], [0.16 + 0.08j, -0.06 + 0.03j, 0.025 - 0.015j]]]
 
 CONVERGE_BLOCKS = 150
+CONVERGE_OFFSET = 64
 FEEDBACK_TRACE = 128
 
 
@@ -387,6 +435,48 @@ def tail_cycles(error_offset):
     return dm.BUTTERFLY_LATENCY + error_offset + 32 + 8
 
 
+def ready_cycle(stimulus, block, error_offset):
+    return stimulus.block_ends[block] + dm.BUTTERFLY_LATENCY + error_offset + dm.READY_DELAY
+
+
+def first_pass_delay(error_offset):
+    ready = dm.BUTTERFLY_LATENCY + error_offset + dm.BEATS_PER_BLOCK - 1 + dm.READY_DELAY
+    return -(-ready // dm.BEATS_PER_BLOCK)
+
+
+def tail_selections(blocks, error_offset, multipliers, first=0):
+    """Selections among back-to-back blocks first to blocks - 1, as those that swap and those
+    still pending when the bins stop. Every swap needs a later block start (see check_margins)."""
+    interval = dm.update_interval(multipliers)
+    delay = first_pass_delay(error_offset) + dm.passes_per_update(multipliers)
+    selected = range(first + (-first) % interval, blocks, interval)
+    return [n for n in selected if n + delay < blocks], [n for n in selected if n + delay >= blocks]
+
+
+def stream_blocks(wanted, error_offset, multipliers, first=0):
+    """The fewest back-to-back blocks, wanted or more, whose last block holds no update's last pass."""
+    delay = first_pass_delay(error_offset) + dm.passes_per_update(multipliers)
+    blocks = wanted
+    while [n for n in tail_selections(blocks, error_offset, multipliers, first)[1] if n + delay == blocks]:
+        blocks += 1
+    return blocks
+
+
+def expected_counts(blocks, error_offset, multipliers):
+    # pending updates keep their error slots, so later error blocks find none
+    swapped, pending = tail_selections(blocks, error_offset, multipliers)
+    return {"skip": 0, "cancel": len(pending[dm.ERROR_SLOTS:]), "update": len(swapped)}, pending[dm.ERROR_SLOTS:]
+
+
+def check_cancels(run, expected, after=None):
+    """Every cancel is of the expected blocks, in order, and for lack of an error slot."""
+    cancels = [(cycle, entry) for cycle, _, entry in run.log if entry.startswith("cancel")]
+    assert [int(entry.split()[2]) for _, entry in cancels] == expected, cancels
+    assert all("no error slot" in entry for _, entry in cancels), cancels
+    if after is not None:
+        assert all(cycle > after for cycle, _ in cancels), cancels
+
+
 def continuous(stimulus, blocks):
     for _ in range(blocks):
         stimulus.block()
@@ -394,29 +484,39 @@ def continuous(stimulus, blocks):
         stimulus.sample_beat()
 
 
-def case_workload():
+def check_counts(run, expected):
+    for partition in run.model.partitions:
+        counts = {"skip": partition.skip_count, "cancel": partition.cancel_count, "update": partition.update_count}
+        assert {key: counts[key] for key in expected} == expected, (partition.index, counts, expected)
+
+
+def case_workload(multipliers, out):
     offset = 64
+    blocks = stream_blocks(40, offset, multipliers)
     stimulus = Stimulus(1, bins_channel(0.12, 0.3, 0.05, 0.03, 0.5), MILD_ISI, 362, 0.004, 0.02)
-    continuous(stimulus, 40)
+    continuous(stimulus, blocks)
     cycles = stimulus.cycles() + tail_cycles(offset)
     stimulus.pad(cycles)
     writes = base_writes(offset)
-    run = Run(stimulus, writes, offset)
+    run = Run(stimulus, writes, offset, multipliers)
     run.play(cycles)
     check_margins(run)
+    counts, cancelled = expected_counts(blocks, offset, multipliers)
+    check_counts(run, counts)
+    check_cancels(run, cancelled, after=stimulus.last_beat)
     reads = top_reads() + feedback_reads() + status_reads() + sampled_taps()
     reads += [partition_address(0, register) for register in (UPDATE_CONTROL, BUTTERFLY_STEP, ERROR_OFFSET)]
     reads += [BROADCAST + COUNTERS[-1]]
-    write_case("workload", run, writes, reads, cycles)
+    write_case(out, "workload", run, writes, reads, cycles)
     return [summary("workload", run, cycles)]
 
 
-def converge_run(wrong_sign=False):
-    offset = 64
+def converge_run(multipliers, wrong_sign=False):
+    offset = CONVERGE_OFFSET
     channel = bins_channel(0.6, 1.5, 0.08, 0.06, 2.0)
     optimum = optimum_butterfly(channel)
     stimulus = Stimulus(2, channel, STRONG_ISI, 362, 0.004, 0.02)
-    continuous(stimulus, CONVERGE_BLOCKS)
+    continuous(stimulus, stream_blocks(CONVERGE_BLOCKS, offset, multipliers))
     cycles = stimulus.cycles() + tail_cycles(offset)
     stimulus.pad(cycles)
     writes = base_writes(offset, butterfly_step=1, feedback_step=6)
@@ -424,81 +524,119 @@ def converge_run(wrong_sign=False):
     def figures(model):
         return butterfly_tap_error(model, optimum), feedback_tap_error(model, STRONG_ISI)
 
-    run = Run(stimulus, writes, offset, wrong_sign=wrong_sign, figures=figures)
+    run = Run(stimulus, writes, offset, multipliers, wrong_sign=wrong_sign, figures=figures)
     run.play(cycles)
     return run, writes, cycles
 
 
-def case_converge():
-    run, writes, cycles = converge_run()
+def case_converge(multipliers, out):
+    run, writes, cycles = converge_run(multipliers)
     check_margins(run)
+    counts, cancelled = expected_counts(stream_blocks(CONVERGE_BLOCKS, CONVERGE_OFFSET, multipliers),
+                                        CONVERGE_OFFSET, multipliers)
+    check_counts(run, counts)
+    check_cancels(run, cancelled, after=run.stimulus.last_beat)
     start = run.trace[0][2]
     end = run.trace[-1][2]
     assert end[0] < start[0] / 20 and end[1] < start[1] / 20, "taps did not converge"
     reads = full_taps(0) + [partition_address(p, COUNTERS[-1]) for p in range(dm.PARTITIONS)]
     reads += feedback_reads() + [partition_address(0, UPDATE_STATUS)]
-    write_case("converge", run, writes, reads, cycles)
+    write_case(out, "converge", run, writes, reads, cycles)
     return [summary("converge", run, cycles),
             "%10s butterfly tap error %.4f -> %.4f, feedback tap error %.4f -> %.4f (rms against the optimum)" % (
                 "", start[0], end[0], start[1], end[1])]
 
 
-def case_roundtrip():
-    offset = 128
-    blocks = 40
+def case_roundtrip(multipliers, out):
+    offset = dm.MAX_ERROR_OFFSET
+    blocks = stream_blocks(40, offset, multipliers)
     stimulus = Stimulus(3, bins_channel(0.1, 0.2, 0.04, 0.02, 0.3), MILD_ISI, 362, 0.004, 0.02)
     continuous(stimulus, blocks)
     cycles = stimulus.cycles() + tail_cycles(offset)
     stimulus.pad(cycles)
     writes = base_writes(offset)
-    run = Run(stimulus, writes, offset)
+    run = Run(stimulus, writes, offset, multipliers)
     run.play(cycles)
     check_margins(run)
+    counts, cancelled = expected_counts(blocks, offset, multipliers)
+    check_counts(run, counts)
+    check_cancels(run, cancelled, after=stimulus.last_beat)
 
-    # an update is ready D + 41 cycles after its bins start, so block n runs its passes in blocks n + 6 to n + 9
-    first_pass = -(-(dm.BUTTERFLY_LATENCY + offset + 31 + dm.READY_DELAY) // 32)
-    expected = len([n for n in range(0, blocks, 4) if n + first_pass + 3 < blocks])
-    for partition in run.model.partitions:
-        assert partition.skip_count == 0 and partition.cancel_count == 0
-        assert partition.update_count == expected, (partition.update_count, expected)
+    # a selection holds its history slot from its own block until its swap
+    span = first_pass_delay(offset) + dm.passes_per_update(multipliers)
+    assert run.most_history == -(-span // dm.update_interval(multipliers)) <= dm.HISTORY_SLOTS
 
     reads = status_reads() + feedback_reads()
-    write_case("roundtrip", run, writes, reads, cycles)
+    write_case(out, "roundtrip", run, writes, reads, cycles)
     return [summary("roundtrip", run, cycles)]
 
 
-def case_pause():
-    offset = 128
+def swapped_blocks(run):
+    return [int(entry.split()[2].rstrip(",")) for _, _, entry in run.log if entry.startswith("swap")]
+
+
+def case_pause(multipliers, out):
+    offset = dm.MAX_ERROR_OFFSET
+    interval = dm.update_interval(multipliers)
+
+    # the bins stop one block before the last pass of block 0, so both error slots stay held
+    # through the pause, and resume once every error block sent so far has arrived
+    before = first_pass_delay(offset) + dm.passes_per_update(multipliers) - 1
+    held = list(range(0, before, interval))
+    starved = held[dm.ERROR_SLOTS:]
+    assert starved, "no error block finds both error slots held"
+    blocks = stream_blocks(24, offset, multipliers, first=before)
+
     stimulus = Stimulus(4, bins_channel(0.3, 0.8, 0.05, 0.04, 1.0), MILD_ISI, 362, 0.004, 0.02)
-    for _ in range(9):
+    for _ in range(before):
         stimulus.block()
-    stimulus.pad(stimulus.cycles() + 192)
-    for _ in range(15):
+    stimulus.pad(stimulus.cycles() + tail_cycles(offset) + 16)
+    resume = stimulus.cycles()
+    for _ in range(blocks - before):
         stimulus.block()
     cycles = stimulus.cycles() + tail_cycles(offset)
     stimulus.pad(cycles, samples=True)
     writes = base_writes(offset, butterfly_step=2)
-    run = Run(stimulus, writes, offset)
+    run = Run(stimulus, writes, offset, multipliers)
     run.play(cycles)
     check_margins(run)
-    partition = run.model.partitions[0]
-    assert partition.cancel_count == 1 and partition.skip_count == 0
+
+    swapped, pending = tail_selections(blocks, offset, multipliers, first=before)
+    check_cancels(run, starved + pending[dm.ERROR_SLOTS:])
+    in_pause = [cycle for cycle, _, entry in run.log if entry.startswith("cancel")][:len(starved)]
+    assert all(stimulus.block_ends[before - 1] < cycle < resume for cycle in in_pause), in_pause
+    assert set(held[:dm.ERROR_SLOTS]) <= set(swapped_blocks(run)), "an update held through the pause did not swap"
+    check_counts(run, {"skip": 0, "cancel": len(starved) + len(pending[dm.ERROR_SLOTS:]),
+                       "update": dm.ERROR_SLOTS + len(swapped)})
+    assert run.updates_checked == dm.PARTITIONS * len(run.events("passes start")) > 0
+
     reads = status_reads() + feedback_reads() + full_taps(0) + full_taps(0, shadow=True)[:16]
-    write_case("pause", run, writes, reads, cycles)
+    write_case(out, "pause", run, writes, reads, cycles)
     return [summary("pause", run, cycles)]
 
 
-def case_framing():
+def case_framing(multipliers, out):
     offset = 40
+    interval = dm.update_interval(multipliers)
     stimulus = Stimulus(5, bins_channel(0.2, 0.5, 0.05, 0.03, 0.7), MILD_ISI, 362, 0.004, 0.02)
     gap = 0.2
+
+    # idle until the update of the previous selection is ready, so that its passes start with
+    # this block and, with two passes, end before the next selection's update is ready
+    def settle(block):
+        ready = ready_cycle(stimulus, block - interval, offset) + 8
+        stimulus.bins_until(max(stimulus.cycles(), ready))
+
     for _ in range(3):
         stimulus.bins_stray()
         stimulus.bins_idle(noisy=True)
     for _ in range(6):
         stimulus.block(gap=gap)
     stimulus.block(beats=20, gap=gap)
-    for _ in range(6):
+    after_early = len(stimulus.block_words)
+    for block in range(after_early, after_early + 6):
+        if block % interval == 0 and block - interval > after_early:
+            settle(block)
         stimulus.block(gap=gap)
     for _ in range(5):
         stimulus.bins_stray()
@@ -510,12 +648,17 @@ def case_framing():
     # last error beat, and that of block 20 must wait for block 23, because block 22 begins
     # one cycle after the last error beat
     edges = {}
+    edge_blocks = []
     for extra in (2, 1):
+        block = len(stimulus.block_words)
+        assert block % interval == 0
+        settle(block)
         stimulus.block(gap=gap)
         ready = stimulus.last_beat + dm.BUTTERFLY_LATENCY + offset + extra
         stimulus.block()
         stimulus.bins_until(ready)
         edges[ready] = extra
+        edge_blocks.append(block)
         stimulus.block(gap=gap)
         stimulus.block(gap=gap)
     for _ in range(4):
@@ -529,26 +672,35 @@ def case_framing():
     cycles = stimulus.cycles() + tail_cycles(offset)
     stimulus.pad(cycles)
     writes = base_writes(offset)
-    run = Run(stimulus, writes, offset, noisy_idle=True)
+    run = Run(stimulus, writes, offset, multipliers, noisy_idle=True)
     run.play(cycles)
     check_margins(run, edges)
     passes = run.events("passes start")
     assert [cycle in passes for cycle in edges] == [True, False]
+    assert set(edge_blocks) <= set(swapped_blocks(run)), "an edge block's update did not complete"
     partition = run.model.partitions[0]
-    assert partition.framing_count == 2 and partition.update_count == 2
+    assert partition.framing_count == 2
+
+    # each framing error cancels an update in its passes and every selection behind it, and nothing else cancels
+    for reason in ("early block start", "missing block start"):
+        states = [entry.rsplit(", ", 1)[1] for _, _, entry in run.log if entry.startswith("cancel") and reason in entry]
+        assert states[0] == "running)" and len(states) >= 2, (reason, states)
+    framed = [entry for _, _, entry in run.log if entry.startswith("cancel") and "block start" in entry]
+    check_counts(run, {"skip": 0, "cancel": len(framed), "update": len(swapped_blocks(run))})
     reads = status_reads() + feedback_reads() + sampled_taps()
-    write_case("framing", run, writes, reads, cycles)
+    write_case(out, "framing", run, writes, reads, cycles)
     return [summary("framing", run, cycles)]
 
 
-def converge_trace(wrong_sign):
-    return converge_run(wrong_sign)[0].trace
+def converge_trace(multipliers, wrong_sign):
+    return converge_run(multipliers, wrong_sign)[0].trace
 
 
-def report(pool):
-    good, bad = pool.map(converge_trace, (False, True))
-    lines = ["Tap convergence on the converge case, as rms tap error against the optimum.",
-             "Butterfly taps step along +conj(X) E and feedback taps along -e conj(d).",
+def report(pool, multipliers):
+    good, bad = pool.map(converge_trace, (multipliers, multipliers), (False, True))
+    lines = ["Tap convergence on the converge case with %d gradient multiplier%s, as rms tap error against"
+             % (multipliers, "s" if multipliers > 1 else ""),
+             "the optimum. Butterfly taps step along +conj(X) E and feedback taps along -e conj(d).",
              "The wrong sign is the model's wrong_sign option, which no vector set uses.",
              "",
              "%6s %7s | %-21s | %-21s" % ("", "", "correct sign", "wrong sign"),
@@ -556,30 +708,41 @@ def report(pool):
     for (cycle, count, figures), (_, _, other) in zip(good, bad):
         lines.append("%6d %7d | %10.4f %10.4f | %10.4f %10.4f" % (cycle, count, figures[0], figures[1],
                                                                   other[0], other[1]))
+    tenth = next(figures[0] for _, count, figures in good if count == 10)
+    rate = 1 - (tenth / good[0][2][0]) ** 0.1
     lines += ["",
               "With the correct sign both tap sets converge: the feedback taps within a few dozen",
-              "beats, the butterfly taps by about 12% per update. With the wrong sign both diverge",
-              "until the taps saturate."]
+              "beats, the butterfly taps by %.0f%% per update over the first ten updates. With the" % (100 * rate),
+              "wrong sign both diverge until the taps saturate."]
     return lines
 
 
 CASES = (case_converge, case_workload, case_roundtrip, case_pause, case_framing)
 
 
-def run_case(case):
-    return case()
+def run_case(case, multipliers, out):
+    return case(multipliers, out)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test vector sets from the reference model.")
     parser.add_argument("--report", action="store_true",
                         help="print the tap convergence with the correct and the wrong update sign")
+    parser.add_argument("--multipliers", type=int, choices=sorted(dm.PASS_TAPS), default=dm.GRADIENT_MULTIPLIERS,
+                        help="gradient multipliers per partition (default: the package's value, %(default)s)")
+    parser.add_argument("--out", default=CASES_DIR, help="folder of the vector sets (default: tests/cases)")
     args = parser.parse_args()
+    out = os.path.abspath(args.out)
+    if args.multipliers != dm.GRADIENT_MULTIPLIERS and out == CASES_DIR and not args.report:
+        parser.error("tests/cases holds vectors for the package's GRADIENT_MULTIPLIERS = %d only; give --out"
+                     % dm.GRADIENT_MULTIPLIERS)
     with ProcessPoolExecutor(max_workers=2) as pool:
         if args.report:
-            lines = report(pool)
+            lines = report(pool, args.multipliers)
         else:
-            lines = [line for result in pool.map(run_case, CASES) for line in result]
+            count = len(CASES)
+            results = pool.map(run_case, CASES, [args.multipliers] * count, [out] * count)
+            lines = [line for result in results for line in result]
     print("\n".join(lines))
     return 0
 

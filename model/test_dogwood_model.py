@@ -86,50 +86,112 @@ def test_feedback_filter_with_zero_taps():
     assert errors == ((262, -162), (-361, 362))
 
 
+# the package's size parameter
+
+def test_multipliers_come_from_the_package():
+    assert dm.package_constant("GRADIENT_MULTIPLIERS") == dm.GRADIENT_MULTIPLIERS in (1, 2)
+    assert dm.package_constant("PARTITIONS") == dm.PARTITIONS
+    assert dm.package_constant("HISTORY_SLOTS") == dm.HISTORY_SLOTS
+    assert dm.package_constant("MAX_ERROR_OFFSET") == dm.MAX_ERROR_OFFSET
+    assert all(partition.multipliers == dm.GRADIENT_MULTIPLIERS for partition in dm.DogwoodModel().partitions)
+
+
+@pytest.mark.parametrize("text", [
+    "package p;\n  localparam int PASSES = 2;\nendpackage\n",
+    "package p;\n  // localparam int GRADIENT_MULTIPLIERS = 2;\nendpackage\n",
+    "package p;\n  localparam int GRADIENT_MULTIPLIERS = 4 / 2;\nendpackage\n",
+    "package p;\n  localparam int GRADIENT_MULTIPLIERS = 1;\n  localparam int GRADIENT_MULTIPLIERS = 2;\nendpackage\n",
+])
+def test_package_without_a_plain_value_fails(tmp_path, text):
+    package = tmp_path / "dogwood_pkg.sv"
+    package.write_text(text)
+    with pytest.raises(RuntimeError):
+        dm.package_constant("GRADIENT_MULTIPLIERS", str(package))
+
+
+def test_unsupported_multipliers_fail():
+    with pytest.raises(ValueError):
+        dm.DogwoodModel(3)
+
+
 # pairing and the update
 
-def play_block(error_offset, error_blocks, cycles=250, errors=((51, 0), (0, 0))):
-    model = dm.DogwoodModel()
+MULTIPLIERS = (1, 2)
+
+# taps written by each pass, from the interface's table (0 Hxx, 1 Hxy, 2 Hyx, 3 Hyy)
+PASS_TABLE = {1: [[0], [1], [2], [3]], 2: [[0, 1], [2, 3]]}
+
+
+def play_block(error_offset, error_blocks, multipliers, cycles=250, errors=((51, 0), (0, 0)), inputs=(256, 0, 0, 0)):
+    model = dm.DogwoodModel(multipliers)
     model.write(0x7000, 1)
     model.write(0x7008, error_offset)
-    bins = dm.pack_fields([256, 0, 0, 0] * 8, 10)
+    bins = dm.pack_fields(list(inputs) * 8, 10)
     error_word = sum(dm.pair_word(errors, 11) << (44 * p) for p in range(8))
     error_valid = set()
     for first, beats in error_blocks:
         error_valid.update(range(first, first + beats))
     starts = {first for first, _ in error_blocks}
     outputs = []
+    shadows = {}
     for cycle in range(cycles):
         outputs.append(model.step((1, int(cycle % 32 == 0), bins),
                                   (int(cycle in error_valid), int(cycle in starts), error_word)))
-    return model, outputs
+        if cycle % 32 == 31:
+            shadows[cycle // 32] = [model.read(0x8A00 + 4 * tap)[0] for tap in range(4)]
+    return model, outputs, shadows
 
 
 def counters(model):
     return [model.read(0x8010 + 4 * index)[0] for index in range(5)]
 
 
-# block 4 is selected as well and gets no error block, so every run cancels it once
+# the later selections of the eight blocks get no error block, so each of them is cancelled
 
-def test_error_paired_at_exact_offset():
-    model, outputs = play_block(10, [(18, 32)])
-    assert counters(model) == [0, 0, 1, 0, 1]
+def unpaired(multipliers):
+    return len(range(0, 8, 4 // multipliers)) - 1
+
+
+@pytest.mark.parametrize("multipliers", MULTIPLIERS)
+def test_error_paired_at_exact_offset(multipliers):
+    model, outputs, _ = play_block(10, [(18, 32)], multipliers)
+    assert counters(model) == [0, 0, unpaired(multipliers), 0, 1]
     assert model.read(0x800C)[0] == 0x4
     assert model.read(0x8800)[0] == 16384 + 51
     assert model.read(0x8A00)[0] == 16384
     assert model.read(0x8810)[0] == 16384 + 51
-    assert dm.pair_fields(outputs[191 + 8]["butterfly"][2], 11)[0] == (256, 0)
-    assert dm.pair_fields(outputs[192 + 8]["butterfly"][2], 11)[0] == (257, 0)
+
+    # the error completes in block 1, so the passes run from block 2 and the new taps equalize the next block
+    swap = 32 * (2 + 4 // multipliers)
+    assert dm.pair_fields(outputs[swap - 1 + 8]["butterfly"][2], 11)[0] == (256, 0)
+    assert dm.pair_fields(outputs[swap + 8]["butterfly"][2], 11)[0] == (257, 0)
 
 
-def test_error_one_cycle_late_is_dropped():
-    model, _ = play_block(10, [(19, 32)])
-    assert counters(model) == [1, 0, 2, 0, 0]
+@pytest.mark.parametrize("multipliers", MULTIPLIERS)
+def test_each_pass_writes_its_taps(multipliers):
+    errors = ((51, 0), (0, -51))
+    model, _, shadows = play_block(10, [(18, 32)], multipliers, errors=errors, inputs=(256, 0, 0, 256))
+    identity = [16384, 0, 0, 16384]
+    stepped = [16384 + 51, 0xFFCD0000, 0xFFCD0000, 16384 - 51]
+    assert shadows[1] == identity
+    for index in range(len(PASS_TABLE[multipliers]) - 1):
+        written = [tap for done in PASS_TABLE[multipliers][:index + 1] for tap in done]
+        expected = [stepped[tap] if tap in written else identity[tap] for tap in range(4)]
+        assert shadows[2 + index] == expected, index
+    assert [model.read(0x8800 + 4 * tap)[0] for tap in range(4)] == stepped
+    assert counters(model)[4] == 1
 
 
-def test_short_error_block_cancels():
-    model, _ = play_block(10, [(18, 20), (38, 32)])
-    assert counters(model) == [1, 0, 2, 0, 0]
+@pytest.mark.parametrize("multipliers", MULTIPLIERS)
+def test_error_one_cycle_late_is_dropped(multipliers):
+    model, _, _ = play_block(10, [(19, 32)], multipliers)
+    assert counters(model) == [1, 0, 1 + unpaired(multipliers), 0, 0]
+
+
+@pytest.mark.parametrize("multipliers", MULTIPLIERS)
+def test_short_error_block_cancels(multipliers):
+    model, _, _ = play_block(10, [(18, 20), (38, 32)], multipliers)
+    assert counters(model) == [1, 0, 1 + unpaired(multipliers), 0, 0]
 
 
 # registers
@@ -165,7 +227,7 @@ def split(word, data_bits, with_start=True):
     return (word >> data_bits) & 1, word & ((1 << data_bits) - 1)
 
 
-@pytest.mark.parametrize("name", ["framing", "pause"])
+@pytest.mark.parametrize("name", ["framing", "pause", "roundtrip"])
 def test_vector_set_replays(name):
     folder = os.path.join(CASES_DIR, name)
     model = dm.DogwoodModel()
