@@ -327,14 +327,20 @@ update's passes are running, in which case it follows that update at the next
 block boundary after it. Pass k runs through one block: at beat s it takes the
 active tap word of bin s from the butterfly's own read, computes the new value
 of the pass's taps of bin s, and writes them into the shadow word of bin s.
-The shadow set's other taps are not changed. After the last pass the active
-and shadow sets swap, so beat 0 of the block after the last pass is the first
-beat equalized with the new taps. The history and error slots are released
+The shadow set's other taps are not changed. The active and shadow sets swap
+right after beat 31 of the last pass, so beat 0 of the block after the last
+pass is the first beat equalized with the new taps, and ``UPDATE_COUNT`` and
+``UPDATE_STATUS.active_set`` change in the cycle after that beat. The history and error slots are released
 when the swap takes place, and a history slot released by a swap at beat 0 can
 be taken by the selection at the same beat. ``UPDATE_COUNT`` counts swaps.
 
 Each pass rewrites its taps of all 32 bins, so after the last pass every tap
 of the shadow set holds the active value plus its gradient step.
+
+Passes advance only with bins. When the bins stop while the error blocks of
+blocks already sent keep arriving, the updates in progress keep their error
+slots, and a later paired error block that finds no free slot cancels its
+selection as stated above.
 
 Enable changes and framing errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
