@@ -1,17 +1,19 @@
 # continuous integration: the bench and mutants at both levels, the partition's flow through
 # placement with its floorplan, scan and constraint checks, equivalence, and early sign-off of both levels
 
+include tools/sim.mk
+
 CI_OUT := $(BUILD)/ci
 PLATFORM_LEFS := $(addprefix $(PLATFORM_DIR)/lef/, asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
 FLOORPLAN_CHECK = $(OPENROAD) -python -exit scripts/check_floorplan.py -- $(addprefix --lef ,$(PLATFORM_LEFS))
 CI_BENCH_CHECKS ?= lock,design,bench
 
-.PHONY: ci ci-model ci-bench-top ci-bench-partition ci-partition-gp ci-floorplan ci-early-partition ci-early-top ci-equiv
+.PHONY: ci ci-model ci-xcheck ci-bench-top ci-bench-partition ci-partition-gp ci-floorplan ci-early-partition ci-early-top ci-equiv
 
 ci:
 	$(PYTHON) scripts/run_ci.py --log-dir $(CI_OUT) \
-	  --lane ci-model,ci-bench-top,ci-bench-partition \
+	  --lane ci-model,ci-xcheck,ci-bench-top,ci-bench-partition \
 	  --lane ci-floorplan,ci-early-partition,ci-early-top,ci-equiv
 
 ci-model:
@@ -50,3 +52,8 @@ ci-early-top: $(TOP_BUILD)/synth/synth.v
 
 ci-equiv: $(PARTITION_BUILD)/place.stamp
 	$(MAKE) --no-print-directory partition-equiv
+
+# no control output unknown after reset, and the check seen to fail on a lost reset
+ci-xcheck:
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory xcheck-fault
