@@ -10,7 +10,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 OPENROAD ?= openroad
 
-.PHONY: all partition partition-synth partition-floorplan partition-place partition-reports partition-views clean FORCE
+.PHONY: all partition partition-synth partition-floorplan partition-place partition-cts partition-grt partition-route \
+  partition-final partition-reports partition-views clean FORCE
 all: partition
 
 # $(call checksum,FILE,INPUTS,SETTINGS) rewrites FILE only when the inputs or the settings change
@@ -45,17 +46,28 @@ PARTITION_RTL ?= rtl/dogwood_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/butt
   rtl/partition_*.sv rtl/tap_*.sv rtl/update_*.sv rtl/sram_*.sv rtl/bist_*.sv))
 PARTITION_SDC ?= constraints/butterfly_partition.sdc
 PARTITION_RESULTS := $(PARTITION_BUILD)/results/asap7/$(PARTITION)/base
-PARTITION_FLOW := flow/$(PARTITION)/config.mk $(wildcard flow/$(PARTITION)/*.tcl) flow/scan_swap.tcl flow/scan_stitch.tcl
+PARTITION_CONFIG := flow/$(PARTITION)/config.mk
+PARTITION_FLOW := $(wildcard flow/$(PARTITION)/*.tcl) flow/scan_swap.tcl flow/scan_stitch.tcl
+PARTITION_THREADS ?= 6
+
+# a stage's settings are its section of the configuration, from its heading to the next blank line,
+# so that a changed setting reruns the flow from its own stage
+stage_settings = $(shell sed -n '/^\# $(1)$$/,/^$$/p' $(PARTITION_CONFIG) | sha256sum)
+early_settings = $(shell sed -n '1,/^\# clock tree$$/p' $(PARTITION_CONFIG) | sha256sum)
 
 PARTITION_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(PARTITION)/config.mk WORK_HOME=$(CURDIR)/$(PARTITION_BUILD) \
+  DESIGN_CONFIG=$(CURDIR)/$(PARTITION_CONFIG) WORK_HOME=$(CURDIR)/$(PARTITION_BUILD) \
   PROJECT_BUILD=$(CURDIR)/$(BUILD) PROJECT_FLOW=$(CURDIR)/flow PROJECT_SDC=$(CURDIR)/$(PARTITION_SDC) \
-  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)' $(ORFS_TOOL_ARGS)
+  NUM_CORES=$(PARTITION_THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)' $(ORFS_TOOL_ARGS)
 
 partition-synth: $(PARTITION_BUILD)/synth/synth.v
 partition-floorplan: $(PARTITION_BUILD)/floorplan.stamp
 partition-place: $(PARTITION_BUILD)/place.stamp
-partition: partition-place partition-reports
+partition-cts: $(PARTITION_BUILD)/cts.stamp
+partition-grt: $(PARTITION_BUILD)/grt.stamp
+partition-route: $(PARTITION_BUILD)/route.stamp
+partition-final: $(PARTITION_BUILD)/final.stamp
+partition: partition-final partition-reports partition-views
 
 $(PARTITION_BUILD)/synth/inputs.sum: $(MACRO_LIBS) FORCE
 	$(call checksum,$@,$(PARTITION_RTL) $(PARTITION_SDC) $(SYNTH_SCRIPT) $(MACRO_LIBS),$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SLOW_LIBS))
@@ -66,7 +78,7 @@ $(PARTITION_BUILD)/synth/synth.v: $(PARTITION_BUILD)/synth/inputs.sum $(MACRO_LI
 	@grep -h "FLOW-040" $(@D)/synth.log
 
 $(PARTITION_BUILD)/floorplan.sum: $(PARTITION_BUILD)/synth/synth.v FORCE
-	$(call checksum,$@,$< $(PARTITION_SDC) $(PARTITION_FLOW) $(MACRO_LIBS),$(PNR_DONT_USE))
+	$(call checksum,$@,$< $(PARTITION_SDC) $(PARTITION_FLOW) $(MACRO_LIBS),$(PNR_DONT_USE) $(early_settings))
 
 $(PARTITION_BUILD)/floorplan.stamp: $(PARTITION_BUILD)/floorplan.sum
 	@mkdir -p $(PARTITION_RESULTS)
@@ -77,14 +89,48 @@ $(PARTITION_BUILD)/floorplan.stamp: $(PARTITION_BUILD)/floorplan.sum
 	touch $@
 
 $(PARTITION_BUILD)/place.sum: $(PARTITION_BUILD)/floorplan.stamp FORCE
-	$(call checksum,$@,$(PARTITION_RESULTS)/2_floorplan.odb $(PARTITION_FLOW))
+	$(call checksum,$@,$(PARTITION_RESULTS)/2_floorplan.odb $(PARTITION_FLOW),$(early_settings))
 
 $(PARTITION_BUILD)/place.stamp: $(PARTITION_BUILD)/place.sum
 	$(PARTITION_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	  do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-# figures, worst paths, congestion and a picture of the placed partition
+# clock tree, with the constraints read again and timing repaired behind it
+$(PARTITION_BUILD)/cts.sum: $(PARTITION_BUILD)/place.stamp FORCE
+	$(call checksum,$@,$(PARTITION_RESULTS)/3_place.odb $(PARTITION_SDC) flow/clock_tree_pre.tcl flow/clock_tree_post.tcl,$(call stage_settings,clock tree) $(CTS_TOOL_ARGS))
+
+$(PARTITION_BUILD)/cts.stamp: $(PARTITION_BUILD)/cts.sum
+	$(PARTITION_ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+# global route, with repair on its wires and the antenna check
+$(PARTITION_BUILD)/grt.sum: $(PARTITION_BUILD)/cts.stamp FORCE
+	$(call checksum,$@,$(PARTITION_RESULTS)/4_cts.odb,$(call stage_settings,global route))
+
+$(PARTITION_BUILD)/grt.stamp: $(PARTITION_BUILD)/grt.sum
+	$(PARTITION_ORFS) do-5_1_grt
+	touch $@
+
+# detailed route and filler cells
+$(PARTITION_BUILD)/route.sum: $(PARTITION_BUILD)/grt.stamp FORCE
+	$(call checksum,$@,$(PARTITION_RESULTS)/5_1_grt.odb,$(call stage_settings,detailed route))
+
+$(PARTITION_BUILD)/route.stamp: $(PARTITION_BUILD)/route.sum
+	$(PARTITION_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# final database, DEF, netlist and parasitics, then the GDS with every pin drawn in metal
+$(PARTITION_BUILD)/final.sum: $(PARTITION_BUILD)/route.stamp FORCE
+	$(call checksum,$@,$(PARTITION_RESULTS)/5_route.odb flow/gds_pins.py,$(call stage_settings,finish))
+
+$(PARTITION_BUILD)/final.stamp: $(PARTITION_BUILD)/final.sum
+	$(PARTITION_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(PARTITION_ORFS) do-gds
+	$(PYTHON) flow/gds_pins.py $(PARTITION_RESULTS)/6_1_merged.gds $(PARTITION_RESULTS)/6_final.gds
+	touch $@
+
+# figures, worst paths, congestion and pictures of the placed and the finished partition
 $(PARTITION_RESULTS)/3_place.def: $(PARTITION_BUILD)/place.stamp flow/report_stage.tcl
 	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=3_place
 
@@ -92,18 +138,28 @@ $(PARTITION_BUILD)/place.png: $(PARTITION_RESULTS)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(PARTITION_ORFS) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
 	  RUN_LOG_NAME_STEM=3_picture PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=0.2
 
-# views for the top, one corner a session
-PARTITION_VIEWS := $(addprefix $(PARTITION_RESULTS)/$(PARTITION)_,slow.lib fast.lib typ.lib)
-ABSTRACT_STAGE ?= 3_place
+$(PARTITION_BUILD)/reports/asap7/$(PARTITION)/base/%_summary.txt: $(PARTITION_BUILD)/final.stamp flow/report_stage.tcl
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=$*_report REPORT_STAGE=$*
 
-$(PARTITION_RESULTS)/$(PARTITION)_%.lib: $(PARTITION_BUILD)/place.stamp flow/abstract.tcl
+$(PARTITION_BUILD)/final.png: $(PARTITION_BUILD)/final.stamp flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(PARTITION_ORFS) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	  RUN_LOG_NAME_STEM=6_picture PICTURE_DEF=$(CURDIR)/$(PARTITION_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/$@ \
+	  PICTURE_RESOLUTION=0.2
+
+# views for the top from the finished partition, one corner a session
+PARTITION_VIEWS := $(addprefix $(PARTITION_RESULTS)/$(PARTITION)_,slow.lib fast.lib typ.lib)
+ABSTRACT_STAGE ?= 6_final
+
+$(PARTITION_RESULTS)/$(PARTITION)_%.lib: $(PARTITION_BUILD)/final.stamp flow/abstract.tcl
 	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
 	  ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=$*
 
 partition-views: $(PARTITION_VIEWS)
 
-partition-reports: $(PARTITION_BUILD)/place.png
+partition-reports: $(PARTITION_BUILD)/place.png $(PARTITION_BUILD)/final.png \
+  $(addprefix $(PARTITION_BUILD)/reports/asap7/$(PARTITION)/base/,5_1_grt_summary.txt 6_final_summary.txt)
 	@cat $(PARTITION_BUILD)/reports/asap7/$(PARTITION)/base/3_place_summary.txt
+	@cat $(PARTITION_BUILD)/reports/asap7/$(PARTITION)/base/6_final_summary.txt
 
 # top, with the partition as a hardened block
 TOP := dogwood_dfe

@@ -20,7 +20,11 @@ load_design $stage.odb ${stage}_views.sdc
 if { [string index $stage 0] >= 4 } {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if { [file exists $::env(RESULTS_DIR)/$stage.spef] } {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib

@@ -1,10 +1,24 @@
 # figures of a saved stage: timing at both corners, cells by threshold, utilization, congestion
-# run in the flow's environment with REPORT_STAGE set to the stage's file name (3_place, ...)
+# run in the flow's environment with REPORT_STAGE set to the stage's file name (3_place, 5_1_grt, 6_final)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
 load_design $stage.odb $stage.sdc
-estimate_parasitics -placement
+set step [string index $stage 0]
+
+# wires as the stage knows them: estimates before routing, global routes, then the final extraction
+if { $step >= 4 } {
+  set_propagated_clock [all_clocks]
+}
+if { [file exists $::env(RESULTS_DIR)/$stage.spef] } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
+  }
+} elseif { $step == 5 } {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,6 +29,12 @@ puts $out "setup_wns_ps [format %.1f [worst_slack -max]]"
 puts $out "setup_tns_ps [format %.1f [total_negative_slack -max]]"
 puts $out "hold_wns_ps [format %.1f [worst_slack -min]]"
 puts $out "hold_tns_ps [format %.1f [total_negative_slack -min]]"
+if { $step >= 4 } {
+  foreach corner $::env(CORNERS) {
+    puts $out "setup_wns_${corner}_ps [format %.1f [worst_slack -max -corner $corner]]"
+    puts $out "hold_wns_${corner}_ps [format %.1f [worst_slack -min -corner $corner]]"
+  }
+}
 
 # cells by threshold, taps and fill apart
 array set flavors { L 0 SL 0 R 0 }
@@ -28,7 +48,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if { [string match TAPCELL* [$master getName]] || [string match FILL* [$master getName]] } {
+  if { [regexp {^(TAPCELL|FILL|DECAP)} [$master getName]] } {
     continue
   }
   incr cells
@@ -52,16 +72,26 @@ foreach flavor { L SL R } {
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $::env(REPORTS_DIR)/${stage}_setup_ends.txt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $::env(REPORTS_DIR)/${stage}_setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end > $::env(REPORTS_DIR)/${stage}_hold_ends.txt
-
-# congestion, from a trial global route that is not saved
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt
-set congested 0
-if { [file exists $::env(REPORTS_DIR)/${stage}_congestion.rpt] } {
-  set congested [regexp -all {violation type} [read [set report [open $::env(REPORTS_DIR)/${stage}_congestion.rpt]]]]
-  close $report
+if { $step >= 4 } {
+  report_clock_latency -digits 1 > $::env(REPORTS_DIR)/${stage}_clock.txt
+  report_clock_skew -setup -digits 1 >> $::env(REPORTS_DIR)/${stage}_clock.txt
+  report_clock_skew -hold -digits 1 >> $::env(REPORTS_DIR)/${stage}_clock.txt
 }
-puts $out "congested_gcells $congested"
+
+# congestion of a placement, from a trial global route that is not saved
+if { $step == 3 } {
+  source $::env(FASTROUTE_TCL)
+  global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt
+  set congested 0
+  if { [file exists $::env(REPORTS_DIR)/${stage}_congestion.rpt] } {
+    set congested [regexp -all {violation type} [read [set report [open $::env(REPORTS_DIR)/${stage}_congestion.rpt]]]]
+    close $report
+  }
+  puts $out "congested_gcells $congested"
+}
 close $out
 
-write_def $::env(RESULTS_DIR)/$stage.def
+# the final report writes the final DEF itself
+if { $step < 6 } {
+  write_def $::env(RESULTS_DIR)/$stage.def
+}

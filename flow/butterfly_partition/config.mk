@@ -19,7 +19,6 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
-export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
 export PARTITION_UTILIZATION = 0.52
@@ -45,3 +44,21 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# clock tree
+export CONSTRAINTS_SDC = $(PROJECT_SDC)
+export PRE_CTS_TCL = $(PROJECT_FLOW)/clock_tree_pre.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_FLOW)/clock_tree_post.tcl
+
+# global route
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed route
+export DETAILED_ROUTE_END_ITERATION = 64
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# finish
+# the register files have no layout in the kit's GDS
+export GDS_ALLOW_EMPTY = fake.*
