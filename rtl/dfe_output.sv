@@ -61,6 +61,14 @@ module dfe_output
     end
   end
 
+  // copy of the decision amplitude beside the error registers, so that the
+  // error is one adder and a saturation behind registers
+  logic [9:0] amplitude;
+
+  always_ff @(posedge core_clk) begin
+    amplitude <= decision_amplitude;
+  end
+
   // error and symbol of both symbols
   logic [SAMPLES_BITS-1:0] error_next;
   logic [SYMBOLS_BITS-1:0] symbol_next;
@@ -70,15 +78,14 @@ module dfe_output
       for (int c = 0; c < 4; c++) begin
         soft_t                        soft_value;
         logic                         negative;
-        logic signed [SOFT_WIDTH+1:0] magnitude;
-        logic signed [SOFT_WIDTH+1:0] amplitude;
+        logic signed [SOFT_WIDTH+1:0] decided;
         logic signed [SOFT_WIDTH+1:0] error_full;
         logic signed [SOFT_WIDTH-2:0] soft_half;
         soft_value = (m == 0) ? $signed(soft_first[c]) : soft_second[c];
         negative = (m == 0) ? decisions[1][c] : decisions[0][c];
-        magnitude = (SOFT_WIDTH + 2)'(decision_amplitude);
-        amplitude = negative ? -magnitude : magnitude;
-        error_full = amplitude - (SOFT_WIDTH + 2)'(soft_value);
+        // -A is taken as ~A with the 1 added in the error's own sum
+        decided = (SOFT_WIDTH + 2)'(amplitude) ^ {(SOFT_WIDTH + 2){negative}};
+        error_full = decided + (SOFT_WIDTH + 2)'(negative) - (SOFT_WIDTH + 2)'(soft_value);
         soft_half = soft_value[SOFT_WIDTH-1:1];
         error_next[4*SAMPLE_WIDTH*m + SAMPLE_WIDTH*c +: SAMPLE_WIDTH] = saturate_error(error_full);
         symbol_next[4*SYMBOL_WIDTH*m + SYMBOL_WIDTH*c +: SYMBOL_WIDTH] = saturate_symbol(soft_half);
