@@ -24,7 +24,7 @@ module axi_slave
   output logic [31:0]              s_axi_rdata,
   output logic [1:0]               s_axi_rresp,
 
-  // core domain state, sampled on cfg_clk edges
+  // core domain reset, from the west register, and the core side's busy level
   input  logic                     core_reset,
   input  logic                     core_busy,
 
@@ -59,15 +59,35 @@ module axi_slave
   logic        response_error;
   logic [31:0] response_rdata;
 
+  // the core side's levels cross the die into registers of their own, and
+  // busy reads as set until the first sample after a cfg reset
+  logic       acknowledge_seen;
+  logic [3:0] acknowledge_tag_seen;
+  logic       core_busy_seen;
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_reset) begin
+      acknowledge_seen <= 1'b0;
+      core_busy_seen <= 1'b1;
+    end else begin
+      acknowledge_seen <= acknowledge;
+      core_busy_seen <= core_busy;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    acknowledge_tag_seen <= acknowledge_tag;
+  end
+
   // an access that a core reset cuts is answered here, without the core side
   assign accept = (state == ACCEPT_WRITE) || (state == ACCEPT_READ);
-  assign answer = (accept && core_reset) || ((state == REQUEST) && (core_reset || (acknowledge && (acknowledge_tag == request_tag))));
+  assign answer = (accept && core_reset) || ((state == REQUEST) && (core_reset || (acknowledge_seen && (acknowledge_tag_seen == request_tag))));
 
   always_comb begin
     state_next = state;
     case (state)
       WAIT_CORE: begin
-        if (!core_busy) begin
+        if (!core_busy_seen) begin
           state_next = IDLE;
         end
       end
@@ -102,8 +122,10 @@ module axi_slave
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
       state <= WAIT_CORE;
+      request <= 1'b0;
     end else begin
       state <= state_next;
+      request <= state_next == REQUEST;
     end
   end
 
@@ -156,7 +178,6 @@ module axi_slave
   end
 
   // AXI outputs
-  assign request = state == REQUEST;
   assign s_axi_awready = state == ACCEPT_WRITE;
   assign s_axi_wready = state == ACCEPT_WRITE;
   assign s_axi_arready = state == ACCEPT_READ;

@@ -30,6 +30,13 @@ module dfe_filter
   localparam int SOFT_WIDTH = SAMPLE_WIDTH + 4;
   localparam int PAIR_WIDTH = TAP_WIDTH - 3;
 
+  // reset register of the filter, beside it in the east region
+  logic reset;
+
+  always_ff @(posedge core_clk) begin
+    reset <= core_reset;
+  end
+
   logic                             soft_valid;
   logic [4:0][3:0]                  decisions;
   logic [3:0][SOFT_WIDTH-1:0]       soft_first;
@@ -40,7 +47,7 @@ module dfe_filter
 
   dfe_loop u_loop (
     .core_clk      (core_clk),
-    .core_reset    (core_reset),
+    .core_reset    (reset),
     .test_mode     (test_mode),
     .samples_valid (samples_valid),
     .samples_data  (samples_data),
@@ -73,7 +80,7 @@ module dfe_filter
 
   dfe_update u_update (
     .core_clk        (core_clk),
-    .core_reset      (core_reset),
+    .core_reset      (reset),
     .test_mode       (test_mode),
     .error_valid     (time_error_valid),
     .error_data      (time_error_data),

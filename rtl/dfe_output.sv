@@ -93,7 +93,8 @@ module dfe_output
     end
   end
 
-  // output registers
+  // the valids take the reset ahead of the filter's own reset register, so
+  // that they are low from the first edge after the reset is asserted
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       time_error_valid <= 1'b0;

@@ -60,21 +60,30 @@ module dogwood_dfe
   output logic [1:0]                s_axi_rresp
 );
 
-  // resets
-  logic                  core_reset;
-  logic                  cfg_reset;
-  logic [PARTITIONS-1:0] partition_rst_n;
+  // resets, where core_reset goes only to the reset register of each module
+  // and to the stream registers, whose valids must fall at the first edge
+  logic core_reset;
+  logic west_reset;
+  logic cfg_reset;
 
   top_reset u_reset (
-    .core_clk        (core_clk),
-    .cfg_clk         (cfg_clk),
-    .core_rst_n      (core_rst_n),
-    .cfg_rst_n       (cfg_rst_n),
-    .test_mode       (test_mode),
-    .core_reset      (core_reset),
-    .partition_rst_n (partition_rst_n),
-    .cfg_reset       (cfg_reset)
+    .core_clk   (core_clk),
+    .cfg_clk    (cfg_clk),
+    .core_rst_n (core_rst_n),
+    .cfg_rst_n  (cfg_rst_n),
+    .test_mode  (test_mode),
+    .core_reset (core_reset),
+    .west_reset (west_reset),
+    .cfg_reset  (cfg_reset)
   );
+
+  // one register per partition, free to stand at its reset pin, and loaded
+  // from the west register, which puts the partitions a cycle behind the regions
+  logic [PARTITIONS-1:0] partition_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    partition_rst_n <= {PARTITIONS{!west_reset}};
+  end
 
   // bins input register
   logic                 part_bins_valid;
@@ -443,7 +452,7 @@ module dogwood_dfe
     .s_axi_rready        (s_axi_rready),
     .s_axi_rdata         (s_axi_rdata),
     .s_axi_rresp         (s_axi_rresp),
-    .core_reset          (core_reset),
+    .core_reset          (west_reset),
     .core_busy           (core_busy),
     .request             (request),
     .request_tag         (request_tag),
@@ -458,18 +467,31 @@ module dogwood_dfe
   );
 
   // core side of the crossing
-  logic command_valid;
+  logic                     command_valid;
+  logic                     command_write;
+  logic [AXI_ADDR_BITS-1:2] command_word;
+  logic [31:0]              command_wdata;
+  logic                     command_strobe_full;
 
   cdc_handshake_core u_handshake (
-    .core_clk        (core_clk),
-    .core_reset      (core_reset),
-    .request         (request),
-    .request_tag     (request_tag),
-    .command_valid   (command_valid),
-    .response_valid  (response_valid),
-    .acknowledge     (acknowledge),
-    .acknowledge_tag (acknowledge_tag),
-    .busy            (core_busy)
+    .core_clk            (core_clk),
+    .core_reset          (core_reset),
+    .test_mode           (test_mode),
+    .request             (request),
+    .request_tag         (request_tag),
+    .request_write       (request_write),
+    .request_word        (request_word),
+    .request_wdata       (request_wdata),
+    .request_strobe_full (request_strobe_full),
+    .command_valid       (command_valid),
+    .command_write       (command_write),
+    .command_word        (command_word),
+    .command_wdata       (command_wdata),
+    .command_strobe_full (command_strobe_full),
+    .response_valid      (response_valid),
+    .acknowledge         (acknowledge),
+    .acknowledge_tag     (acknowledge_tag),
+    .busy                (core_busy)
   );
 
   // decoder and register bus master
@@ -482,10 +504,10 @@ module dogwood_dfe
     .core_reset          (core_reset),
     .test_mode           (test_mode),
     .command_valid       (command_valid),
-    .command_write       (request_write),
-    .command_word        (request_word),
-    .command_wdata       (request_wdata),
-    .command_strobe_full (request_strobe_full),
+    .command_write       (command_write),
+    .command_word        (command_word),
+    .command_wdata       (command_wdata),
+    .command_strobe_full (command_strobe_full),
     .response_valid      (response_valid),
     .response_error      (response_error),
     .response_rdata      (response_rdata),
@@ -503,13 +525,14 @@ module dogwood_dfe
     .reg_rsp_rdata       (reg_rsp_rdata)
   );
 
+  // top registers, on the bus master's decoded request
   top_registers u_registers (
     .core_clk           (core_clk),
     .core_reset         (core_reset),
     .access_valid       (top_access),
-    .access_write       (request_write),
-    .access_word        (request_word[7:2]),
-    .access_wdata       (request_wdata[9:0]),
+    .access_write       (reg_req_write),
+    .access_word        (reg_req_addr[7:2]),
+    .access_wdata       (reg_req_wdata[9:0]),
     .access_error       (top_error),
     .access_rdata       (top_rdata),
     .tap_i              (tap_i),

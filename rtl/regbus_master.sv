@@ -5,7 +5,7 @@ module regbus_master
   input  logic                          core_reset,
   input  logic                          test_mode,
 
-  // access from the crossing, with fields held by the cfg_clk side
+  // access from the crossing, with fields held until the next
   input  logic                          command_valid,
   input  logic                          command_write,
   input  logic [AXI_ADDR_BITS-1:2]      command_word,
@@ -15,12 +15,12 @@ module regbus_master
   output logic                          response_error,
   output logic [31:0]                   response_rdata,
 
-  // top registers
+  // top registers, on the decoded request
   output logic                          top_access,
   input  logic                          top_error,
   input  logic [31:0]                   top_rdata,
 
-  // register bus
+  // register bus, whose request fields also carry the top register accesses
   output logic                          reg_req_valid,
   output logic                          reg_req_write,
   output logic                          reg_req_broadcast,
@@ -32,65 +32,49 @@ module regbus_master
   input  logic [PARTITIONS-1:0][31:0]   reg_rsp_rdata
 );
 
+  // reset register of the decoder and bus master
+  logic reset;
+
+  always_ff @(posedge core_clk) begin
+    reset <= core_reset;
+  end
+
   // address windows
   logic window_top;
   logic window_broadcast;
   logic window_partition;
   logic strobe_error;
-  logic bus_access;
-  logic local_answer;
-  logic local_error;
+  logic top_command;
+  logic bus_command;
 
   assign window_top = command_word[15:8] == 8'h00;
   assign window_broadcast = command_word[15:12] == 4'h7;
   assign window_partition = command_word[15];
   assign strobe_error = command_write && !command_strobe_full;
-  assign top_access = command_valid && window_top && !strobe_error;
-  assign bus_access = command_valid && (window_broadcast || window_partition) && !strobe_error;
-  assign local_answer = command_valid && !bus_access;
-  assign local_error = strobe_error || !window_top || top_error;
+  assign top_command = window_top && !strobe_error;
+  assign bus_command = (window_broadcast || window_partition) && !strobe_error;
 
-  // partitions that do not answer hold their response at 0
-  logic        bus_valid;
-  logic        bus_error;
-  logic [31:0] bus_rdata;
-
-  always_comb begin
-    bus_valid = 1'b0;
-    bus_error = 1'b0;
-    bus_rdata = '0;
-    for (int p = 0; p < PARTITIONS; p++) begin
-      bus_valid = bus_valid | reg_rsp_valid[p];
-      bus_error = bus_error | reg_rsp_error[p];
-      bus_rdata = bus_rdata | reg_rsp_rdata[p];
-    end
-  end
-
-  // one request at a time
-  logic waiting;
-  logic bus_answer;
-
-  assign bus_answer = waiting && bus_valid;
+  // decoded request
+  logic refused;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      waiting <= 1'b0;
+    if (reset) begin
+      top_access <= 1'b0;
       reg_req_valid <= 1'b0;
-      response_valid <= 1'b0;
+      refused <= 1'b0;
     end else begin
-      waiting <= bus_access || (waiting && !bus_valid);
-      reg_req_valid <= bus_access;
-      response_valid <= local_answer || bus_answer;
+      top_access <= command_valid && top_command;
+      reg_req_valid <= command_valid && bus_command;
+      refused <= command_valid && !top_command && !bus_command;
     end
   end
 
-  // request fields
   logic                     request_clk;
   logic [REG_ADDR_BITS-3:0] request_word;
 
   clock_gate u_request_gate (
     .clk         (core_clk),
-    .enable      (bus_access),
+    .enable      (command_valid),
     .test_enable (test_mode),
     .gated_clk   (request_clk)
   );
@@ -105,23 +89,84 @@ module regbus_master
 
   assign reg_req_addr = {request_word, 2'b00};
 
-  // response, held for the acknowledge
+  // one request at a time, answered once by a single partition
+  logic waiting;
+  logic bus_answer;
+  logic bus_valid;
+
+  assign bus_answer = waiting && bus_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      waiting <= 1'b0;
+    end else begin
+      waiting <= reg_req_valid || (waiting && !bus_answer);
+    end
+  end
+
+  // the eight responses cross the die into registers, and since partitions
+  // that do not answer hold theirs at 0, the OR passes the one that does
+  logic        any_valid;
+  logic        any_error;
+  logic [31:0] any_rdata;
+
+  always_comb begin
+    any_valid = 1'b0;
+    any_error = 1'b0;
+    any_rdata = '0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      any_valid = any_valid | reg_rsp_valid[p];
+      any_error = any_error | reg_rsp_error[p];
+      any_rdata = any_rdata | reg_rsp_rdata[p];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      bus_valid <= 1'b0;
+    end else begin
+      bus_valid <= any_valid;
+    end
+  end
+
+  logic        bus_clk;
+  logic        bus_error;
+  logic [31:0] bus_rdata;
+
+  clock_gate u_bus_gate (
+    .clk         (core_clk),
+    .enable      (waiting),
+    .test_enable (test_mode),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    bus_error <= any_error;
+    bus_rdata <= any_rdata;
+  end
+
+  // response, registered with the acknowledge and held for it
   logic response_clk;
+
+  assign response_valid = top_access || refused || bus_answer;
 
   clock_gate u_response_gate (
     .clk         (core_clk),
-    .enable      (local_answer || bus_answer),
+    .enable      (response_valid),
     .test_enable (test_mode),
     .gated_clk   (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (local_answer) begin
-      response_error <= local_error;
-      response_rdata <= (local_error || command_write) ? 32'd0 : top_rdata;
-    end else begin
+    if (bus_answer) begin
       response_error <= bus_error;
       response_rdata <= bus_error ? 32'd0 : bus_rdata;
+    end else if (top_access && !top_error) begin
+      response_error <= 1'b0;
+      response_rdata <= reg_req_write ? 32'd0 : top_rdata;
+    end else begin
+      response_error <= 1'b1;
+      response_rdata <= 32'd0;
     end
   end
 

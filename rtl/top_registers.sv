@@ -4,7 +4,7 @@ module top_registers
   input  logic                                         core_clk,
   input  logic                                         core_reset,
 
-  // access from the decoder
+  // decoded access from the bus master
   input  logic                                         access_valid,
   input  logic                                         access_write,
   input  logic [5:0]                                   access_word,
@@ -29,6 +29,13 @@ module top_registers
   localparam logic [5:0] WORD_DECISION_AMPLITUDE = 6'h03;
   localparam logic [5:0] WORD_FEEDBACK_TAP = 6'h10;
   localparam int FEEDBACK_TAP_WORDS = 4 * FEEDBACK_TAPS;
+
+  // reset register of the top registers
+  logic reset;
+
+  always_ff @(posedge core_clk) begin
+    reset <= core_reset;
+  end
 
   logic [5:0]                                   tap_index;
   logic [FEEDBACK_TAP_WORDS-1:0][TAP_WIDTH-1:0] tap_i_words;
@@ -71,7 +78,7 @@ module top_registers
   assign write = access_valid && access_write;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (reset) begin
       update_enable <= 1'b0;
     end else if (write && (access_word == WORD_DFE_CONTROL)) begin
       update_enable <= access_wdata[0];
@@ -79,7 +86,7 @@ module top_registers
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (reset) begin
       feedback_step <= 4'd6;
     end else if (write && (access_word == WORD_FEEDBACK_STEP)) begin
       feedback_step <= access_wdata[3:0];
@@ -87,7 +94,7 @@ module top_registers
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (reset) begin
       decision_amplitude <= 10'd362;
     end else if (write && (access_word == WORD_DECISION_AMPLITUDE)) begin
       decision_amplitude <= access_wdata[9:0];

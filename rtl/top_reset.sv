@@ -1,19 +1,17 @@
-module top_reset
-  import dogwood_pkg::*;
-(
-  input  logic                  core_clk,
-  input  logic                  cfg_clk,
-  input  logic                  core_rst_n,
-  input  logic                  cfg_rst_n,
-  input  logic                  test_mode,
-  output logic                  core_reset,
-  output logic [PARTITIONS-1:0] partition_rst_n,
-  output logic                  cfg_reset
+module top_reset (
+  input  logic core_clk,
+  input  logic cfg_clk,
+  input  logic core_rst_n,
+  input  logic cfg_rst_n,
+  input  logic test_mode,
+  output logic core_reset,
+  output logic west_reset,
+  output logic cfg_reset
 );
 
   logic       core_sync_n;
   logic       cfg_sync_n;
-  logic [2:0] release_count;
+  logic [1:0] release_count;
 
   reset_sync u_core_sync (
     .clk         (core_clk),
@@ -29,21 +27,22 @@ module top_reset
     .rst_sync_n  (cfg_sync_n)
   );
 
-  // the core reset acts from the synchronizer at once and is held four
-  // cycles past its release, so that cfg_clk samples it on at least two edges
+  // the core reset acts from the synchronizer at once and is held three cycles
+  // past its release, and each region's own register adds a fourth, so that
+  // cfg_clk samples it on at least two edges
   always_ff @(posedge core_clk) begin
     if (!core_sync_n) begin
-      release_count <= 3'd4;
-    end else if (release_count != 3'd0) begin
-      release_count <= release_count - 3'd1;
+      release_count <= 2'd3;
+    end else if (release_count != 2'd0) begin
+      release_count <= release_count - 2'd1;
     end
   end
 
-  assign core_reset = !core_sync_n || (release_count != 3'd0);
+  assign core_reset = !core_sync_n || (release_count != 2'd0);
 
-  // one register per partition, placed at its reset pin
+  // reset register of the west region, also read by the AXI4-Lite slave
   always_ff @(posedge core_clk) begin
-    partition_rst_n <= {PARTITIONS{!core_reset}};
+    west_reset <= core_reset;
   end
 
   assign cfg_reset = !cfg_sync_n;
