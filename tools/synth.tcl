@@ -10,7 +10,9 @@ read_liberty -dont_use [words SYNTH_DONT_USE] {*}[words SYNTH_LIBS]
 foreach lef [words SYNTH_LEFS] { read_lef $lef }
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
-# registers keep their names and polarity for equivalence and sign-off
+# registers keep their names and polarity for equivalence and sign-off, and equal ones stay apart,
+# because the top places copies of one value at different ends of the die (the resets of its regions
+# and partitions, the time-domain error and symbol valids)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
