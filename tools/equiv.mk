@@ -1,0 +1,69 @@
+# equivalence of the partition's placed netlist with its RTL: reference by gatesyn, proof by eqcheck
+# make partition-equiv proves the netlist of the stage after scan stitching, or EQUIV_NETLIST if given
+
+EQUIV_DIR ?= $(BUILD)/equiv/$(PARTITION)
+EQUIV_STAGE ?= 3_3_place_gp
+EQUIV_NETLIST ?=
+EQUIV_THREADS ?= 4
+EQUIV_WALL_SECONDS ?= 600
+
+# every threshold voltage that the layout may use, and the register files' views
+EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) $(MACRO_LIBS)
+
+EQUIV_CHECK = $(EQUIV_DIR)/check
+EQUIV_STAGE_NETLIST = $(EQUIV_DIR)/$(EQUIV_STAGE).v
+
+# this file is read ahead of the Makefile's first target, which must stay the default goal
+equiv_default_goal := $(.DEFAULT_GOAL)
+
+.PHONY: partition-equiv
+partition-equiv:
+	$(MAKE) --no-print-directory $(MACRO_LIBS) $(if $(EQUIV_NETLIST),,$(PARTITION_BUILD)/place.stamp)
+	rm -rf $(EQUIV_CHECK)
+	mkdir -p $(EQUIV_CHECK)/in
+
+# netlist, scan outputs taken off a copy
+ifeq ($(EQUIV_NETLIST),)
+	rm -f $(EQUIV_STAGE_NETLIST)
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/tools/equiv_netlist.tcl RUN_LOG_NAME_STEM=$(EQUIV_STAGE)_netlist \
+	  LOG_DIR=$(CURDIR)/$(EQUIV_DIR) EQUIV_STAGE=$(EQUIV_STAGE) EQUIV_VERILOG=$(CURDIR)/$(EQUIV_STAGE_NETLIST) > /dev/null \
+	  || { tail -20 $(EQUIV_DIR)/$(EQUIV_STAGE)_netlist.log; exit 1; }
+	$(PYTHON) tools/equiv_remove_ports.py $(EQUIV_STAGE_NETLIST) $(EQUIV_CHECK)/in/netlist.v --top $(PARTITION) --port scan_out
+else
+	$(PYTHON) tools/equiv_remove_ports.py $(EQUIV_NETLIST) $(EQUIV_CHECK)/in/netlist.v --top $(PARTITION) --port scan_out
+endif
+
+# reference, register files as black boxes
+	$(SYNTH_EXE) ref --top $(PARTITION) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  --blackbox fakeregfile_64x64 --blackbox fakeregfile_128x64 --remove-port scan_out \
+	  --findings $(EQUIV_CHECK)/findings.txt -o $(EQUIV_CHECK)/in/ref.v $(PARTITION_RTL) > $(EQUIV_CHECK)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_CHECK)/ref.log; exit 1; }
+
+# job: test ports held at their functional values, one clock
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: $(PARTITION)"; \
+	  echo "verilog_design2_top: $(PARTITION)"; \
+	  echo "liberty_files: [$$(for lib in $(EQUIV_LIBS); do printf "'%s', " $$(realpath $$lib); done | sed 's/, $$//')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [core_clk]"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	  echo "trace_vcd: difference.vcd"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_SECONDS)"; \
+	} > $(EQUIV_CHECK)/job.yaml
+
+# eqcheck refuses a path through a link, so it runs in the resolved folder, and only exit 0 passes
+	cd -P $(EQUIV_CHECK) && { $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -h -E "Verdict|diagnosis|Found difference for" eqcheck.out || tail -20 eqcheck.out; \
+	  if [ $$status -ne 0 ]; then echo "partition-equiv: FAIL, eqcheck exit $$status"; exit 1; fi; }
+	@echo "partition-equiv: PASS"
+
+.DEFAULT_GOAL := $(equiv_default_goal)
