@@ -2,6 +2,7 @@
 # every target builds under build/, and a stage reruns only when the content of its inputs changes
 
 include tools/tools.mk
+include tools/equiv.mk
 
 BUILD ?= build
 THREADS ?= 8
