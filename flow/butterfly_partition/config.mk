@@ -42,8 +42,6 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
 
 # clock tree
 export CONSTRAINTS_SDC = $(PROJECT_SDC)
@@ -51,6 +49,9 @@ export PRE_CTS_TCL = $(PROJECT_FLOW)/clock_tree_pre.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_FLOW)/clock_tree_post.tcl
+# repair aims 2 ps past the 10 ps of hold margin, which routing takes back
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 0
 
 # global route
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
