@@ -202,7 +202,6 @@ module dogwood_tb;
   longint m_window_end;
   int m_block;
   int m_beat;
-  longint m_last_boundary;
   int m_drop;
   int m_skip;
   int m_cancel;
@@ -287,7 +286,6 @@ module dogwood_tb;
     m_bist = 0;
     m_block = -1;
     m_beat = 0;
-    m_last_boundary = -1000;
     m_drop = 0;
     m_skip = 0;
     m_cancel = 0;
@@ -378,7 +376,6 @@ module dogwood_tb;
         end
       end
     end
-    m_last_boundary = t;
   endfunction
 
   function automatic void model_bins(input longint t, input logic valid, input logic start, input logic [319:0] data);
@@ -569,12 +566,6 @@ module dogwood_tb;
       end
       default: ;
     endcase
-  endfunction
-
-  function automatic bit model_uniform();
-    for (int p = 1; p < 8; p++)
-      if (reg_enable[p] != reg_enable[0] || reg_step[p] != reg_step[0] || reg_offset[p] != reg_offset[0]) return 0;
-    return 1;
   endfunction
 
   // expected response and data of a read, from the reference
@@ -1187,7 +1178,6 @@ module dogwood_tb;
   logic [1:0] held_rresp;
   logic [31:0] held_rdata;
   int cfg_reset_samples;
-  longint responses_seen;
 
   always @(negedge core_clk) begin
     if (checks_on && cfg_clk === 1'b0) begin
@@ -1212,7 +1202,6 @@ module dogwood_tb;
           if (write_response_held && axi_bresp !== held_bresp) fail("s_axi_bresp changed before s_axi_bready");
           if (axi_bready === 1'b1) begin
             outstanding_writes--;
-            responses_seen++;
           end
         end else if (axi_bvalid !== 1'b0) begin
           fail("s_axi_bvalid unknown");
@@ -1228,7 +1217,6 @@ module dogwood_tb;
             fail("s_axi_rdata or s_axi_rresp changed before s_axi_rready");
           if (axi_rready === 1'b1) begin
             outstanding_reads--;
-            responses_seen++;
           end
         end else if (axi_rvalid !== 1'b0) begin
           fail("s_axi_rvalid unknown");
@@ -2005,6 +1993,24 @@ module dogwood_tb;
     check_counters();
   endtask
 
+  // active reads in the gaps of the bins meet gradient products still in flight
+  int tap_reads;
+
+  task automatic active_reads_during_passes();
+    logic [15:0] address;
+    logic [33:0] expected;
+    int count;
+    count = 0;
+    while (pass_slot >= 0 && !(pass_index == passes_per_update - 1 && m_beat >= 16)) begin
+      address = tap_address((tap_reads * 5 + 4) % 8, 0, int'($urandom % 32), int'($urandom % 4));
+      expected = expected_read(address);
+      expect_register(address, expected[31:0]);
+      tap_reads++;
+      count++;
+    end
+    $display("midupdate: %0d active tap reads during the passes", count);
+  endtask
+
   task automatic run_midupdate();
     access_t access;
     longint fell_at;
@@ -2013,6 +2019,7 @@ module dogwood_tb;
 
     power_on_reset();
     wait_init_all();
+    tap_reads = 0;
     write_register(broadcast_address(ERROR_OFFSET), 60);
     write_register(broadcast_address(BUTTERFLY_STEP), 2);
     write_register(broadcast_address(UPDATE_CONTROL), 1);
@@ -2025,12 +2032,14 @@ module dogwood_tb;
     // block 0 is in its first pass, later selections wait for their error blocks; gaps in the bins
     // stretch the passes so that the accesses below fall inside them
     wait_beat(4, 5);
-    bins_gap_percent = 50;
+    bins_gap_percent = 75;
     write_register(broadcast_address(UPDATE_CONTROL), 0);
     expect_register(partition_address(0, UPDATE_STATUS), 32'h1);
     write_register(broadcast_address(BUTTERFLY_STEP), 7);
     if (m_cancel == 0 || pass_slot < 0) stimulus_fail("no selection cancelled, or no update running");
     $display("midupdate: %0d selections cancelled by clearing the enable", m_cancel);
+
+    active_reads_during_passes();
 
     // busy falls with the swap
     fell_at = -1;
@@ -2069,6 +2078,9 @@ module dogwood_tb;
     wait_beat(next + 4, 8);
     write_register(broadcast_address(UPDATE_CONTROL), 0);
     if (pass_slot < 0 || pass_step != 7) stimulus_fail("the second update is not in its passes with the new step");
+    bins_gap_percent = 75;
+    active_reads_during_passes();
+    bins_gap_percent = 0;
     wait_beat(next + 4 + passes_per_update, 3);
     drain_streams();
     if (m_updates != 2) stimulus_fail("reference did not complete the second update");
@@ -2107,7 +2119,9 @@ module dogwood_tb;
       for (int offset = 0; offset <= 12'h28; offset += 4) expect_model(partition_address(p, 12'(offset)));
     end
 
-    // fields and widths of read-write registers
+    // fields and widths of read-write registers, with no samples or bins flowing
+    write_register(DFE_CONTROL, 32'hffff_ffff);
+    expect_register(DFE_CONTROL, 32'h1);
     write_register(DFE_CONTROL, 32'hffff_fffe);
     expect_register(DFE_CONTROL, 32'h0);
     write_register(FEEDBACK_STEP, 32'hffff_ffff);
@@ -2118,6 +2132,8 @@ module dogwood_tb;
     expect_register(partition_address(6, BUTTERFLY_STEP), 32'h5);
     write_register(partition_address(2, ERROR_OFFSET), 32'hffff_ff81);
     expect_register(partition_address(2, ERROR_OFFSET), 32'h81);
+    write_register(partition_address(7, UPDATE_CONTROL), 32'hffff_ffff);
+    expect_register(partition_address(7, UPDATE_CONTROL), 32'h1);
     write_register(partition_address(7, UPDATE_CONTROL), 32'hffff_fffe);
     expect_register(partition_address(7, UPDATE_CONTROL), 32'h0);
 
@@ -2301,7 +2317,6 @@ module dogwood_tb;
     write_response_held = 0;
     read_response_held = 0;
     cfg_reset_samples = 0;
-    responses_seen = 0;
     model_reset_state();
     clear_rings();
 
