@@ -120,9 +120,12 @@ module dogwood_tb;
   int passes_per_update;
   int update_interval;
 
+  string last_failure;
+
   function automatic void fail(input string message);
     failures++;
-    if (failures <= REPORT_LIMIT) $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    last_failure = $sformatf("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (failures <= REPORT_LIMIT) $display("%s", last_failure);
   endfunction
 
   // a scenario that the bench itself set up wrongly, so the expectation would be ambiguous
@@ -134,6 +137,7 @@ module dogwood_tb;
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
+      if (failures > REPORT_LIMIT) $display("%s", last_failure);
       $display("BENCH FAIL %0d failures in run %s", failures, test_name);
       $error("testbench run %s failed", test_name);
     end
