@@ -75,7 +75,7 @@ $(PARTITION_BUILD)/synth/inputs.sum: $(MACRO_LIBS) FORCE
 
 $(PARTITION_BUILD)/synth/synth.v: $(PARTITION_BUILD)/synth/inputs.sum $(MACRO_LIBS)
 	$(call synthesize,$(PARTITION),$(PARTITION_RTL),$(SLOW_LIBS) $(MACRO_LIBS),$(PARTITION_SDC),$@.new,$(@D),$(SYNTH_DONT_USE))
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
 	@grep -h "FLOW-040" $(@D)/synth.log
 
 $(PARTITION_BUILD)/floorplan.sum: $(PARTITION_BUILD)/synth/synth.v FORCE
