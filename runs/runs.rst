@@ -58,3 +58,23 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      - 10,917
      - not run
      - 3870
+   * - :doc:`partition_route_1`
+     - partition
+     - ae2892c, f2d64c2
+     - GDS, sign-off
+     - +66.3 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0
+     - 1943
+   * - :doc:`partition_route_2`
+     - partition
+     - ae2892c, 47e228a
+     - GDS, sign-off
+     - +69.9 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 0
+     - 0
+     - 1950
