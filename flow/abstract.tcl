@@ -7,7 +7,7 @@ set stage $::env(ABSTRACT_STAGE)
 set corner $::env(CORNERS)
 
 set source [open $::env(RESULTS_DIR)/$stage.sdc]
-set target [open $::env(RESULTS_DIR)/${stage}_views.sdc w]
+set target [open $::env(RESULTS_DIR)/${stage}_views_$corner.sdc w]
 foreach line [split [read $source] \n] {
   if { ![string match set_driving_cell* [string trim $line]] } {
     puts $target $line
@@ -16,7 +16,7 @@ foreach line [split [read $source] \n] {
 close $source
 close $target
 
-load_design $stage.odb ${stage}_views.sdc
+load_design $stage.odb ${stage}_views_$corner.sdc
 if { [string index $stage 0] >= 4 } {
   set_propagated_clock [all_clocks]
 }
@@ -28,4 +28,8 @@ if { [file exists $::env(RESULTS_DIR)/$stage.spef] } {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+
+# every corner's session writes the same abstract, renamed into place so that parallel sessions never
+# leave a partial file
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lef
+file rename -force $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
