@@ -16,8 +16,9 @@ Clock tree
    [INFO CTS-0901]  Latency 176.7 - 196.0 ps, skew 19.3 ps, largest slew at a register 59.7 ps, wire 2922 um
    [WARNING CTS-0928] By the timer the registers of core_clk lie 45.6 ps apart, over all ways and edges, derates included.
 
-The tree builder gives each register file clock pin a branch of its own from near the root, so the
-register files are clocked about 100 ps before the flops that write them. Three ways of hanging them
+The tree builder gives each register file clock pin a buffer of its own (``BUFx6f``), fed from the
+tree's third level, which the register leaves reach through one or two more buffers and heavier
+loads. The register files are therefore clocked about 100 ps before the flops that write them. Three ways of hanging them
 on the register tree instead were tried on the same placement, after the register file clock pins
 had been taken off the clock net for the tree builder. They were judged after the repair that
 follows the tree, not at global route.
