@@ -44,3 +44,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into chains after the first global placement"
+
+# register bus bits that no partition register reads
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_req_addr[0]", "reg_req_addr[1]", "reg_req_wdata[8]", "reg_req_wdata[9]", "reg_req_wdata[10]", "reg_req_wdata[11]", "reg_req_wdata[12]", "reg_req_wdata[13]",
+  "reg_req_wdata[14]", "reg_req_wdata[15]", "reg_req_wdata[16]", "reg_req_wdata[17]", "reg_req_wdata[18]", "reg_req_wdata[19]", "reg_req_wdata[20]", "reg_req_wdata[21]",
+  "reg_req_wdata[22]", "reg_req_wdata[23]", "reg_req_wdata[24]", "reg_req_wdata[25]", "reg_req_wdata[26]", "reg_req_wdata[27]", "reg_req_wdata[28]", "reg_req_wdata[29]",
+  "reg_req_wdata[30]", "reg_req_wdata[31]"
+]
+reason = "the register slave decodes word addresses from bits 11:2, and no partition register field is wider than 8 bits; the bus keeps the AXI data width so that the register map can grow without a change of the partition's ports"
