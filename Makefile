@@ -169,12 +169,16 @@ TOP_RTL ?= rtl/dogwood_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv $(sort $(wildc
   rtl/dfe_*.sv rtl/axi_*.sv rtl/cdc_*.sv rtl/regbus_*.sv))
 TOP_SDC ?= constraints/$(TOP).sdc
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/base
-TOP_FLOW := flow/$(TOP)/config.mk $(wildcard flow/$(TOP)/*.tcl) flow/scan_swap.tcl flow/scan_stitch.tcl
+TOP_FLOW := flow/$(TOP)/config.mk $(wildcard flow/$(TOP)/*.tcl) flow/scan_swap.tcl
+
+# the partition's views, where the partition flow writes them unless a saved set is named
+TOP_VIEWS ?= $(PARTITION_RESULTS)
+TOP_VIEW_LIBS := $(addprefix $(TOP_VIEWS)/$(PARTITION)_,slow.lib fast.lib typ.lib)
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
   PROJECT_BUILD=$(CURDIR)/$(BUILD) PROJECT_FLOW=$(CURDIR)/flow PROJECT_SDC=$(CURDIR)/$(TOP_SDC) \
-  PARTITION_VIEWS=$(CURDIR)/$(PARTITION_RESULTS) \
+  PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)' $(ORFS_TOOL_ARGS)
 
 .PHONY: top top-synth top-floorplan top-place top-reports
@@ -183,16 +187,16 @@ top-floorplan: $(TOP_BUILD)/floorplan.stamp
 top-place: $(TOP_BUILD)/place.stamp
 top: top-place top-reports
 
-$(TOP_BUILD)/synth/inputs.sum: $(MACRO_LIBS) $(PARTITION_VIEWS) FORCE
-	$(call checksum,$@,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(MACRO_LIBS) $(PARTITION_RESULTS)/$(PARTITION)_slow.lib,$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SLOW_LIBS))
+$(TOP_BUILD)/synth/inputs.sum: $(MACRO_LIBS) $(TOP_VIEW_LIBS) FORCE
+	$(call checksum,$@,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(MACRO_LIBS) $(TOP_VIEWS)/$(PARTITION)_slow.lib,$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SLOW_LIBS))
 
 $(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth/inputs.sum
-	$(call synthesize,$(TOP),$(TOP_RTL),$(SLOW_LIBS) $(MACRO_LIBS) $(PARTITION_RESULTS)/$(PARTITION)_slow.lib,$(TOP_SDC),$@.new,$(@D),$(SYNTH_DONT_USE))
+	$(call synthesize,$(TOP),$(TOP_RTL),$(SLOW_LIBS) $(MACRO_LIBS) $(TOP_VIEWS)/$(PARTITION)_slow.lib,$(TOP_SDC),$@.new,$(@D),$(SYNTH_DONT_USE))
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 	@grep -h "FLOW-040" $(@D)/synth.log
 
 $(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth/synth.v FORCE
-	$(call checksum,$@,$< $(TOP_SDC) $(TOP_FLOW) $(PARTITION_VIEWS) $(PARTITION_RESULTS)/$(PARTITION).lef,$(PNR_DONT_USE))
+	$(call checksum,$@,$< $(TOP_SDC) $(TOP_FLOW) $(TOP_VIEW_LIBS) $(TOP_VIEWS)/$(PARTITION).lef,$(PNR_DONT_USE))
 
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/floorplan.sum
 	@mkdir -p $(TOP_RESULTS)
@@ -217,8 +221,19 @@ $(TOP_BUILD)/place.png: $(TOP_RESULTS)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
 	  RUN_LOG_NAME_STEM=3_picture PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=0.8
 
-top-reports: $(TOP_BUILD)/place.png
-	@cat $(TOP_BUILD)/reports/asap7/$(TOP)/base/3_place_summary.txt
+# east-west wires in the channels at each column boundary, from a trial global route
+TOP_REPORTS := $(TOP_BUILD)/reports/asap7/$(TOP)/base
+
+$(TOP_REPORTS)/3_place_channels.txt: $(TOP_BUILD)/place.stamp flow/$(TOP)/channels.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/channels.tcl RUN_LOG_NAME_STEM=3_channels REPORT_STAGE=3_place
+
+top-reports: $(TOP_BUILD)/place.png $(TOP_REPORTS)/3_place_channels.txt
+	@cat $(TOP_REPORTS)/3_place_summary.txt $(TOP_REPORTS)/3_place_channels.txt
+
+# floorplan and scan targets of the placed top
+.PHONY: top-check
+top-check: $(TOP_RESULTS)/3_place.def
+	$(FLOORPLAN_CHECK) --level top --def $< --lef $(TOP_VIEWS)/$(PARTITION).lef --config flow/$(TOP)/config.mk
 
 clean:
 	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(BUILD)/macros

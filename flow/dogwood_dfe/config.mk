@@ -24,6 +24,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export CHANNEL_WIDTH = 12
 export BUMP_PITCH = 50
 export REGION_UTILIZATION = 0.3
+export FENCE_UTILIZATION = 0.5
 export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW)/dogwood_dfe/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scan_swap.tcl
 export IO_CONSTRAINTS = $(PROJECT_FLOW)/dogwood_dfe/pins.tcl
@@ -37,11 +38,15 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 
 # placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW)/dogwood_dfe/scan_chains.tcl
 export SCAN_CHAINS = 4
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
+export GPL_KEEP_OVERFLOW = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/dogwood_dfe/region_cells.tcl
+export POST_RESIZE_TCL = $(PROJECT_FLOW)/dogwood_dfe/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/dogwood_dfe/region_cells.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

@@ -28,17 +28,18 @@ set core_height [expr {$die_height - 2 * $margin}]
 
 # regions wide enough for the top's own cells at REGION_UTILIZATION
 array set area [region_areas $block [assign_regions $block]]
-set own_area [expr {$area(west) + $area(east) + $area(none)}]
+array set side [side_areas [array get area]]
+set own_area [expr {$side(west) + $side(east) + $area(none)}]
 set channel [expr {($die_height - 2 * $partition_height) / 3}]
 set array_width [expr {4 * $partition_width + 3 * $channel}]
-set region_width [expr {[region_width [expr {$area(west) + $area(none) / 2}] $core_height] + [region_width [expr {$area(east) + $area(none) / 2}] $core_height]}]
+set region_width [expr {[region_width [expr {$side(west) + $area(none) / 2}] $core_height] + [region_width [expr {$side(east) + $area(none) / 2}] $core_height]}]
 set bumps [expr {2 * int(ceil(($array_width + $region_width + 2 * $margin - 20) / $::env(BUMP_PITCH) / 2))}]
 set die_width [expr {$bumps * $::env(BUMP_PITCH) + 20}]
 set sites [expr {int(floor(($die_width - 2 * $margin) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 
 puts [format "outline: die %.3f x %.3f um, %d bump columns, channels %.3f um, own cells %.1f um2 (west %.1f, east %.1f, other %.1f)" \
-  $die_width $die_height [expr {$bumps + 1}] $channel $own_area $area(west) $area(east) $area(none)]
+  $die_width $die_height [expr {$bumps + 1}] $channel $own_area $side(west) $side(east) $area(none)]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -46,6 +46,27 @@ foreach pin [[$block findBTerm core_clk] getBPins] {
 }
 
 set_io_pin_constraint -pin_names [dict get $edges west] -region left:*
-set_io_pin_constraint -pin_names [dict get $edges east] -region right:*
-set_io_pin_constraint -pin_names [dict get $edges north] -region top:*
 set_io_pin_constraint -pin_names [dict get $edges south] -region bottom:*
+
+# samples in and error out face the feedback filter, and symbols leave above their registers
+# these wait for the fences, because a pin keeps the first constraint that it is given
+set filter [$block findRegion filter_region]
+set symbols [$block findRegion symbols_region]
+if { $filter ne "NULL" && $symbols ne "NULL" } {
+  set filter_box [lindex [$filter getBoundaries] 0]
+  set symbols_box [lindex [$symbols getBoundaries] 0]
+  set filter_pins {}
+  set other_pins {}
+  foreach name [dict get $edges east] {
+    if { [string match samples_* $name] || [string match time_error_* $name] } {
+      lappend filter_pins $name
+    } else {
+      lappend other_pins $name
+    }
+  }
+  set_io_pin_constraint -pin_names $filter_pins \
+    -region [format "right:%.3f-%.3f" [expr {double([$filter_box yMin]) / $dbu}] [expr {double([$filter_box yMax]) / $dbu}]]
+  set_io_pin_constraint -pin_names $other_pins -region right:*
+  set_io_pin_constraint -pin_names [dict get $edges north] \
+    -region [format "top:%.3f-%.3f" [expr {double([$symbols_box xMin]) / $dbu}] [expr {double([$symbols_box xMax]) / $dbu}]]
+}
