@@ -78,3 +78,13 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      - 0
      - 0
      - 1950
+   * - :doc:`top_place_2`
+     - top
+     - 7148e6e, 53c770a
+     - detailed placement
+     - -155.9 (+30.1 in ``func``)
+     - -1,102
+     - +0.6
+     - 20
+     - not run
+     - 3682
