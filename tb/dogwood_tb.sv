@@ -1533,7 +1533,7 @@ module dogwood_tb;
     start_bins();
     gen_block = -1;
 
-    // error blocks start at beat 4 and complete before the next block, so passes start 4 blocks after the selection
+    // error blocks start at beat 4, so the passes of an update start four blocks after its selection
     second = (update_interval + 4 > passes_per_update + 4) ? update_interval + 4 : passes_per_update + 4;
 
     // the second update writes the shadow set, the taps of its first pass in this block
