@@ -97,7 +97,9 @@ Stream ports
 
 Every stream is valid-qualified. A beat is transferred in each cycle in which
 its valid is high, and there is no back-pressure. Data bits are ignored while
-valid is low. A ``*_block_start`` bit is read only together with its valid.
+valid is low. A ``*_block_start`` input is read only together with its valid.
+The ``butterfly_block_start`` output is low in every cycle in which
+``butterfly_valid`` is low, in reset too.
 
 .. list-table:: Top-level streams
    :header-rows: 1
@@ -555,7 +557,10 @@ A ``TAP`` read of the active set is served by the first of:
   which the partition reads the word itself.
 
 It therefore waits at most 32 cycles while beats flow. It returns the word as
-the butterfly sees it, before any write to the same word in the same cycle.
+the butterfly sees it, before any write to the same word in the same cycle. An
+update write is in flight for five cycles after its beat's tap read, so a read
+made by the partition itself right after a swap returns the word with the last
+pass's write in it.
 During initialization and memory BIST a ``TAP`` read waits until they have
 ended.
 
