@@ -30,7 +30,7 @@
       "tb/dogwood_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases", "rtl/dogwood_pkg.sv"],
     "plusargs": [
       "+test=workload",
       "+test=bist",

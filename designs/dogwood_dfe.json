@@ -28,7 +28,7 @@
     "top": "dogwood_tb",
     "files": ["tb/dogwood_tb_pkg.sv", "tb/dogwood_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases", "rtl/dogwood_pkg.sv"],
     "plusargs": [
       "+test=workload",
       "+test=bist",
