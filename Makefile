@@ -169,23 +169,34 @@ TOP_RTL ?= rtl/dogwood_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv $(sort $(wildc
   rtl/dfe_*.sv rtl/axi_*.sv rtl/cdc_*.sv rtl/regbus_*.sv))
 TOP_SDC ?= constraints/$(TOP).sdc
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/base
-TOP_FLOW := flow/$(TOP)/config.mk $(wildcard flow/$(TOP)/*.tcl) flow/scan_swap.tcl
+TOP_CONFIG := flow/$(TOP)/config.mk
+TOP_LATE_FLOW := $(addprefix flow/$(TOP)/,clock_tree_pre.tcl clock_tree_post.tcl partition_latency.tcl \
+  fenced_placement.tcl final_layers.tcl)
+TOP_FLOW := $(filter-out $(TOP_LATE_FLOW),$(wildcard flow/$(TOP)/*.tcl)) flow/scan_swap.tcl
+top_stage_settings = $(shell sed -n '/^\# $(1)$$/,/^$$/p' $(TOP_CONFIG) | sha256sum)
+top_early_settings = $(shell sed -n '1,/^\# clock tree$$/p' $(TOP_CONFIG) | sha256sum)
 
 # the partition's views, where the partition flow writes them unless a saved set is named
 TOP_VIEWS ?= $(PARTITION_RESULTS)
 TOP_VIEW_LIBS := $(addprefix $(TOP_VIEWS)/$(PARTITION)_,slow.lib fast.lib typ.lib)
+# the partition's layout for the merge, which must match the views
+TOP_PARTITION_GDS ?= $(PARTITION_RESULTS)/6_final.gds
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
   PROJECT_BUILD=$(CURDIR)/$(BUILD) PROJECT_FLOW=$(CURDIR)/flow PROJECT_SDC=$(CURDIR)/$(TOP_SDC) \
-  PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) \
+  PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)' $(ORFS_TOOL_ARGS)
 
-.PHONY: top top-synth top-floorplan top-place top-reports
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-reports
 top-synth: $(TOP_BUILD)/synth/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.stamp
 top-place: $(TOP_BUILD)/place.stamp
-top: top-place top-reports
+top-cts: $(TOP_BUILD)/cts.stamp
+top-grt: $(TOP_BUILD)/grt.stamp
+top-route: $(TOP_BUILD)/route.stamp
+top-final: $(TOP_BUILD)/final.stamp
+top: top-final top-reports
 
 $(TOP_BUILD)/synth/inputs.sum: $(MACRO_LIBS) $(TOP_VIEW_LIBS) FORCE
 	$(call checksum,$@,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(MACRO_LIBS) $(TOP_VIEWS)/$(PARTITION)_slow.lib,$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SLOW_LIBS))
@@ -196,7 +207,7 @@ $(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth/inputs.sum
 	@grep -h "FLOW-040" $(@D)/synth.log
 
 $(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth/synth.v FORCE
-	$(call checksum,$@,$< $(TOP_SDC) $(TOP_FLOW) $(TOP_VIEW_LIBS) $(TOP_VIEWS)/$(PARTITION).lef,$(PNR_DONT_USE))
+	$(call checksum,$@,$< $(TOP_SDC) $(TOP_FLOW) $(TOP_VIEW_LIBS) $(TOP_VIEWS)/$(PARTITION).lef,$(PNR_DONT_USE) $(top_early_settings))
 
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/floorplan.sum
 	@mkdir -p $(TOP_RESULTS)
@@ -207,11 +218,45 @@ $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/floorplan.sum
 	touch $@
 
 $(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.stamp FORCE
-	$(call checksum,$@,$(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW))
+	$(call checksum,$@,$(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW),$(top_early_settings))
 
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/place.sum
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	  do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# clock tree, with the constraints read again and timing repaired behind it
+$(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.stamp FORCE
+	$(call checksum,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_LATE_FLOW) flow/$(TOP)/region_cells.tcl,$(call top_stage_settings,clock tree) $(CTS_TOOL_ARGS))
+
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/cts.sum
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+# global route, with repair on its wires and the antenna check
+$(TOP_BUILD)/grt.sum: $(TOP_BUILD)/cts.stamp FORCE
+	$(call checksum,$@,$(TOP_RESULTS)/4_cts.odb,$(call top_stage_settings,global route))
+
+$(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/grt.sum
+	$(TOP_ORFS) do-5_1_grt
+	touch $@
+
+# detailed route and filler cells
+$(TOP_BUILD)/route.sum: $(TOP_BUILD)/grt.stamp FORCE
+	$(call checksum,$@,$(TOP_RESULTS)/5_1_grt.odb,$(call top_stage_settings,detailed route))
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/route.sum
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# final database and parasitics, then the GDS merged with the partition's and every pin drawn in metal
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/route.stamp FORCE
+	$(call checksum,$@,$(TOP_RESULTS)/5_route.odb $(TOP_PARTITION_GDS) flow/gds_pins.py,$(call top_stage_settings,finish))
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/final.sum
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_ORFS) do-gds
+	$(PYTHON) flow/gds_pins.py $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
 	touch $@
 
 $(TOP_RESULTS)/3_place.def: $(TOP_BUILD)/place.stamp flow/report_stage.tcl

@@ -50,3 +50,24 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/dogwood_dfe/region_cells.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# clock tree
+export CONSTRAINTS_SDC = $(PROJECT_SDC)
+export PRE_CTS_TCL = $(PROJECT_FLOW)/dogwood_dfe/clock_tree_pre.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_FLOW)/dogwood_dfe/clock_tree_post.tcl
+# repair aims 2 ps past the 10 ps of hold margin, which routing takes back
+export HOLD_SLACK_MARGIN = 12
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/dogwood_dfe/fenced_placement.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed route
+export DETAILED_ROUTE_END_ITERATION = 64
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# finish
+export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW)/dogwood_dfe/final_layers.tcl
+export ADDITIONAL_GDS = $(PARTITION_GDS)
