@@ -6,16 +6,18 @@ by a concrete case worked through the plan, and each was either fixed in the
 plan and the specification or is listed as open. Findings R1 to R10 come from
 the review of the first plan against the Dogwood-DFE requirements. Findings S1
 to S6 come from a second review, by reading only, of the revised plan and the
-Dogwood-DFE interface.
+Dogwood-DFE interface. Findings B1 to B5 were made while the design was built,
+from its runs, and each names the run record that shows it.
 
 A finding is serious where it gives wrong results, a hang or a missed limit in
 normal operation, moderate where it does so only after a reset, a fault or at
 an extreme setting, and minor where it costs visibility or margin.
 
 Testbench runs are named by their plusarg ``+test=NAME`` of ``dogwood_tb``.
-Physical findings are covered by sign-off runs and reports of the layouts,
-which come after the RTL. The table names the covering test or run. Its result
-is recorded with that run, not here.
+Physical findings are covered by sign-off runs and reports of the layouts.
+The table names the covering test or run, and its result is recorded with that
+run. The top's clock tree, routing and sign-off have not been run, so every
+row covered by them is still open.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +137,10 @@ is recorded with that run, not here.
        inner partitions' clock pins after 48 um and the outer ones after
        144 um, about 15 ps apart, which is twice the hold uncertainty.
      - minor
-     - An H-tree in the middle channel with taps between columns 0 and 1 and
-       between columns 2 and 3, each 48 um from its partition pins.
+     - An H-tree in the middle channel with taps in the vertical channels
+       between columns 0 and 1 and between columns 2 and 3, each at the same
+       distance from its four partition pins (37.7 um along the channel in
+       the placed top). The top's clock tree has not been built.
      - The top's clock latency report and flat timing of the hierarchy, from
        the top layout.
    * - S1
@@ -182,14 +186,16 @@ is recorded with that run, not here.
        simulation of the final netlists.
    * - S5
      - Against the clock at the block's port, as the neighbor sees it, the
-       time-domain error output leaves 1,176 - 765 - 35 = 376 ps for clock
-       insertion, clock-to-output and the output buffer. Balancing the east
-       registers to the partitions' insertion delay uses that up.
+       time-domain error output leaves 1,176 - 765 - 35 = 376 ps. Counted that
+       way, balancing the east registers to the partitions' insertion delay
+       would use it up.
      - moderate
-     - Open until the clock tree is built. The time-domain error output
-       registers will be clocked from an early branch with a stated latency
-       limit, and listed in the top's sign-off configuration as registers
-       clocked apart for pin timing, with that reason.
+     - Port budgets count from the mean clock arrival at the port registers,
+       which is the sign-off command's convention. The 376 ps then covers
+       clock-to-output, logic and wire, and the insertion delay stands
+       outside it. The chip owner must know that delay, which the
+       Dogwood-DFE integration notes will state once the top's clock tree
+       exists. Open until then.
      - The top's clock latency report and the port timing of its sign-off
        run.
    * - S6
@@ -202,3 +208,68 @@ is recorded with that run, not here.
        constraints add it to the uncertainty of paths between the clocks in
        both directions, 55 ps for setup and 28 ps for hold.
      - The sdc and slack checks of the top's sign-off run.
+   * - B1
+     - With the register access in the west region, the middle channel's west
+       end carries the bins (322 wires), the register bus request (50) and
+       eight responses of 34 bits, about 650 east-west wires against about
+       520 tracks that the router leaves in the 11.88 um channel. The trial
+       global route reaches 616% of capacity there, and placement misses
+       setup by 695 ps with 10,917 congested gcells (Top placement 1).
+     - serious
+     - The core side of the crossing, the register decoder and the bus master
+       stand in a fence at the east end of the middle channel, where the
+       responses arrive. The AXI4-Lite slave stands in the north-west corner,
+       so its crossing wires take the north channel. Every hop of the access
+       across the die is registered at both ends.
+     - Top placement 2, with at most 353 routed wires at a boundary of the
+       middle channel and 20 congested gcells. Routing of the top has not
+       been run.
+   * - B2
+     - The placers keep every cell that belongs to no region out of every
+       fence. Port buffers and repair buffers belong to none, so they stand
+       in the channels and beside the fences (436 input buffers between
+       x = 20.7 and 312.0 um), and every fenced path runs out to them and
+       back.
+     - serious
+     - The flow puts every cell that it adds into the region in which it
+       stands, and a port buffer into the region at its pin. Global
+       placement adds no buffers, and setup repair runs after the design
+       repair.
+     - Top placement 2, in which every functional path meets setup with
+       +30.1 ps at the slow corner with ideal clocks.
+   * - B3
+     - Synthesis joins registers that carry one value, such as the eight
+       partition reset registers and the time-domain error and symbol
+       valids. The joined register stands in one place and its fanout
+       crosses the die again, which undoes the register at each end of a
+       hop.
+     - serious
+     - Synthesis keeps every register with its name and polarity, and keeps
+       equal registers apart.
+     - Top placement 2, whose timing report names the region reset registers
+       and both output valids as endpoints of their own.
+   * - B4
+     - Seven mutants of the partition survive the testbench (7, 9, 11, 12,
+       15, 26 and 28 of the draw), so 23 of 30 are caught where 26 are
+       needed. A fault in a broadcast read, a tap readback that meets a
+       pending shadow read, an update count past 8,191, a core reset while a
+       tap read is valid, the March element sequence, the release of a
+       paired error slot or a history write outside a selected block can
+       pass the testbench.
+     - moderate
+     - Open. Each survivor gets a better test in the testbench, checked at
+       the top's ports. The RTL and the layout stay as they are. The miss is
+       listed as pending for the partition's sign-off.
+     - The mutant check of the partition's sign-off run (Partition route 2,
+       and the run record Partition sign-off miss: surviving mutants).
+   * - B5
+     - A changed gate in the write enable of the low tap macros is found by
+       neither a trace nor a proof. The equivalence run ends without an
+       answer after 427 s, because the enable acts only while an update
+       writes the shadow set, long after reset.
+     - minor
+     - None in the design. The run fails on any exit but 0, so such a fault
+       still fails CI, but only after about 7 minutes and with no trace.
+     - Partition equivalence 1, in which the placed netlist passes, a copy
+       with a changed butterfly gate fails with a trace, and this copy fails
+       without an answer.

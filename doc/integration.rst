@@ -8,11 +8,14 @@ from bumps on its own M9. Its ports, formats, latencies and registers are
 specified in the Dogwood-DFE interface. Its floorplan, clocking and budgets are
 derived in the Dogwood-DFE implementation plan.
 
-The block uses every metal layer from M1 to M9. Chip wiring must not cross
-it. Port pins lie on the die edges as the Dogwood-DFE requirements place them:
-bins and AXI4-Lite on the west, the four east-neighbor buses on the east,
-symbols on the north, and clocks, resets and test ports on the south. The LEF
-view gives each pin's position.
+The die is 420 x 225.72 um. The block uses every metal layer from M1 to M9,
+and chip wiring must not cross it. Port pins lie on the die edges as the
+Dogwood-DFE requirements place them: bins and AXI4-Lite on the west, the four
+east-neighbor buses on the east, symbols on the north, and clocks, resets and
+test ports on the south. On the east edge the ``samples_*`` and
+``time_error_*`` pins lie in the middle, beside the feedback filter, and the
+``symbols_*`` pins lie at the east end of the north edge. The LEF view gives
+each pin's position.
 
 Clock ports
 -----------
@@ -32,9 +35,10 @@ Clock ports
 
 Every rising edge of ``cfg_clk`` must coincide with a rising edge of
 ``core_clk``. The two edges may be offset at the block's ports by at most
-20 ps, either way, at every corner and in every mode. The paths between the
-two clocks inside the block are timed as synchronous paths with that offset
-added to their uncertainty. A larger offset is not covered by the block's
+20 ps, either way, at every corner and in every mode. The block's constraints
+add that offset to the uncertainty of every path between the two clocks in
+both directions (55 ps for setup and 28 ps for hold), and those paths are
+timed as synchronous paths. A larger offset is not covered by the block's
 timing.
 
 In ``shift`` the chip must drive ``cfg_clk`` at the period of ``core_clk``
@@ -42,9 +46,8 @@ and in phase with it, which means bypassing its divider. The top's scan chains
 hold flops of both clocks and shift correctly only when both clocks have the
 same edges.
 
-Port budgets count from the mean clock arrival at the block's registers. The
-chip's clock tree must therefore deliver the neighbors' clocks against that
-arrival, which the Liberty views give as the block's clock insertion delay.
+``core_clk`` enters at the south edge, at x = 164.8 um, the foot of the
+middle vertical channel between the partition columns.
 
 Resets
 ------
@@ -53,20 +56,62 @@ Resets
 asserted at any time and released in any order. Each is synchronized in its own
 domain by two stages and then used synchronously. The clocks must therefore
 run while a reset is asserted, or start before it is released, for the
-domain's registers to take their reset values. The core domain's internal
-reset lasts at least four ``core_clk`` cycles, however short the pulse at the
-port.
+domain's registers to take their reset values.
 
-After ``core_rst_n`` is released, every partition initializes its taps for 32
-cycles and then waits for a bins beat with ``bins_block_start``. Beats before
-that beat are ignored. The AXI4-Lite slave accepts an access from the first
-``cfg_clk`` cycle after the core reset, as that domain sees it, has ended.
+The core reset acts at once and is held for three ``core_clk`` cycles after
+the synchronizer releases it. Each region of the top and each partition then
+takes it through registers of its own, so the core domain's reset lasts at
+least four ``core_clk`` cycles, however short the pulse at the port. The
+sequence seen at the ports is as follows.
+
+.. list-table:: Core reset
+   :header-rows: 1
+
+   * - Event
+     - Behavior
+   * - ``core_rst_n`` falls
+     - every stream valid output is low from the next ``core_clk`` edge, and
+       the AXI ready outputs fall once the ``cfg_clk`` domain sees the reset
+   * - ``core_rst_n`` rises
+     - the top's logic leaves reset after the synchronizer and the
+       stretch, and each partition two cycles after the top's east modules
+   * - tap initialization
+     - each partition initializes its taps for 32 cycles, then waits for a
+       bins beat with ``bins_block_start``, and ignores the beats before it
+   * - AXI4-Lite
+     - an access is accepted from the first ``cfg_clk`` cycle after the core
+       reset, as that domain sees it, has ended
+
 After ``cfg_rst_n`` alone, the core domain keeps running on its
 configuration. The exact behavior of each reset alone is specified in the
 Dogwood-DFE interface (section Clocks and resets).
 
 In ``capture`` and ``shift``, ``test_mode`` bypasses the synchronizers, and
 each reset port drives its domain's synchronous reset directly.
+
+Register access
+---------------
+
+The AXI4-Lite slave handles one access at a time. Every hop of an access
+across the die is registered at both ends, which sets the latency below. It is
+counted in ``cfg_clk`` cycles from the cycle in which the slave accepts the
+address to the cycle in which the response is taken, with RREADY held high.
+The figures come from a run of the testbench's ``readback`` test on the RTL,
+with a read of a top register added for the measurement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Read latency (``cfg_clk`` cycles)
+   * - top register
+     - 4
+   * - partition register
+     - 6
+
+A ``TAP`` read of the active set also waits for its bin slot, as the
+Dogwood-DFE interface states (section Tap readback). Write latency has not
+been measured.
 
 Scan and test
 -------------
@@ -90,14 +135,35 @@ Scan and test
      - 36
      - chain outputs, with no function in ``func``
 
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 1.176 ns and 2.352 ns
+   * - ``capture``
+     - 1
+     - 0
+     - 1.176 ns and 2.352 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns, in phase
+
 Chains 0 to 3 belong to the top, and chain 4 + 4p + i is chain i of partition
 p. Every flop of the block is on a chain except the reset synchronizers'
-stages. The scan flops give only an inverted output, so each flop inverts the
-data that it passes on, and a chain with an odd number of flops returns its
-input inverted. Chain lengths are recorded with the scan insertion run of each
-level in runs/. Every clock gate is open while ``test_mode`` is 1. In
-``func`` the test ports must be held at 0. The hand-off holds no test
-patterns.
+stages. The top's chains hold 645, 646, 646 and 646 flops, and each
+partition's chains 387, 388, 388 and 388, as placed. The scan flops give only
+an inverted output, so each flop inverts the data that it passes on, and a
+chain with an odd number of flops returns its input inverted. Every clock gate
+is open while ``test_mode`` is 1. In ``func`` the test ports must be held at
+0. The hand-off holds no test patterns, and the chains have not yet been
+flushed in a scan shift simulation.
 
 Port timing
 -----------
@@ -109,19 +175,37 @@ functional ones from the requirements. The block's timing assumes a
 views are written without a driving cell, so their arcs start at the port and
 the chip adds its own drivers.
 
+Port budgets count from the mean clock arrival at the block's port registers.
+The chip's clock tree must therefore deliver the neighbors' clocks against that
+arrival, which lies later than the clock port by the block's clock insertion
+delay. The insertion delay will be stated here once the top's clock tree has
+been built. Until then it is open.
+
 Power
 -----
 
 Bumps stand on a 50 um area array centered on the die, with 16 um landing pads
 on M9. Columns alternate between VDD and VSS, with VDD on both outer columns
-within 15 um of the die edges. The planned positions are listed in the
-Dogwood-DFE implementation plan (section Bump map), and the grid description
-in the hand-off gives those of the final layout. The package's bumps must land
-on these pads.
+10 um from the die edges.
 
-Under each bump column an M9 strap carries its net north. M8 straps run east
-and alternate between the rails, and M7 straps carry the supply down to each
-partition's M6 pins. All eight partition instances have the same grid.
+.. list-table:: Bump array
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - VDD columns, x
+     - 10, 110, 210, 310, 410 um
+   * - VSS columns, x
+     - 60, 160, 260, 360 um
+   * - rows, y
+     - 12.86, 62.86, 112.86, 162.86, 212.86 um
+   * - bumps
+     - 25 VDD, 20 VSS
+
+The package's bumps must land on these pads. Under each bump column an M9
+strap carries its net north. M8 straps run east and alternate between the
+rails, and M7 straps carry the supply down to each partition's M6 pins. All
+eight partition instances have the same grid.
 
 The block's static drop at its measured peak power is at most 1.40% of
 0.70 V from the bumps to the partition pins and 0.75% inside a partition,
@@ -133,44 +217,64 @@ are not analyzed.
 Hand-off views
 --------------
 
-The views are built by the Makefile from a checkout of the repository.
+The partition's views, but for the IR maps, are built by the Makefile from a
+checkout of the repository. The top's flow reaches detailed placement so far.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
-     - Content
+     - Partition
+     - Top
    * - GDS
-     - top, partition
-     - layout of each level, the top with its partitions merged in
+     - from the final routed database, with every pin drawn in metal
+     - layout with the partitions merged in, not yet built
    * - LEF
-     - top, partition
-     - abstract with outline, pins and obstructions
+     - abstract with outline, pins, VDD and VSS on the M6 straps and
+       obstructions, from the final database
+     - not yet built
    * - Liberty
-     - top, partition
-     - timing model at the slow, fast and typical corners, one file a corner
+     - slow, typical and fast, one file a corner, each from the final
+       database and its extraction in a session of its own, with propagated
+       clocks and no driving cell
+     - not yet built
    * - netlist
-     - top, partition
      - Verilog of the final layout, with scan
+     - not yet built
    * - SPEF
-     - top, partition
-     - parasitics extracted from the final layout
+     - extracted from the final layout
+     - not yet built
    * - SDC
-     - top, partition
-     - constraints of ``func``, ``capture`` and ``shift``
+     - ``func``, ``capture`` and ``shift``
+     - ``func``, ``capture`` and ``shift``
    * - grid description
-     - top
-     - bump positions and nets, and the straps of each layer
+     -
+     - bump positions and nets, and the straps of each layer, not yet built
    * - IR maps
-     - top, partition
-     - static drop of each rail at 1.25 times peak power
+     - not yet written, and sign-off measured 0.221% on VDD and 0.213% on
+       VSS on the workload (run record Partition route 2)
+     - static drop at 1.25 times peak power, not yet built
+
+The partition's Liberty views give a clock tree path of 132 to 187 ps at the
+slow corner, 96 to 134 ps at the typical corner and 75 to 104 ps at the fast
+corner (run record Partition route 2).
 
 The register files are the ASAP7 platform's ``fakeregfile`` abstracts, which
 have no layout. In the GDS they are empty cells of their names, and the chip
 owner must supply their layout. Their timing rests on a typical-only view
-derated by 10% at every corner, and every figure that depends on it is an
-estimate.
+derated by 10% at every corner, and their power on the requirement's
+estimates, so every figure that depends on them is an estimate.
+
+Not yet delivered
+-----------------
+
+The top level is placed but not routed. The following are not yet delivered:
+
+* the top's GDS, LEF, Liberty, netlist and SPEF, and the grid description
+* the IR maps at 1.25 times peak power
+* flat timing of the hierarchy
+* the top's clock insertion delay
+* the scan shift simulation of the final netlists
 
 Sign-off
 --------

@@ -9,7 +9,8 @@ butterfly is split by bin over eight copies of one hardened partition, which
 the top level places in two rows of four beside its own control, feedback
 filter and port registers. Ports, formats, latencies and registers are
 specified in the Dogwood-DFE interface. This plan fixes how the design is
-built, clocked, tested, floorplanned and powered.
+built, clocked, tested, floorplanned and powered. A measured figure names, in
+parentheses, the title of the run record that made it.
 
 Levels and names
 ----------------
@@ -21,33 +22,50 @@ Levels and names
      - Module and sign-off name
      - Instances
      - Planned cells
-     - Cell setting of the sign-off limits
+     - Cells, synthesized
+     - Cells, placed
    * - partition
      - ``butterfly_partition``
      - 8
      - 28,000
-     - 56,000
+     - 11,740 (Partition placement 2)
+     - 14,172 after routing (Partition route 2)
    * - top, own cells only
      - ``dogwood_dfe``
      - 1
      - 18,000
-     - 36,000
+     - 19,455 for the RTL of Top placement 1
+     - 28,654 before the clock tree (Top placement 2)
 
-With the partitions, the block has about 242,000 placed cells and 48 SRAM
-macros. Partition p (``partition_id`` = p) owns bin slot p of every beat. It
-stands in column p mod 4, counted from the west, in the top row for p = 0 to 3
-and in the bottom row for p = 4 to 7. Partitions p and p + 4 face each other
-across the middle channel.
+The sign-off limits allow 56,000 cells for the partition and 36,000 for the
+top's own cells. At the top's placement the block has about 142,000 placed
+cells (8 x 14,172 + 28,654) and 48 SRAM macros, against the requirements'
+estimate of about 242,000. The top's count includes its port and repair
+buffers and will grow with its clock tree and hold repair.
 
-The size parameter ``GRADIENT_MULTIPLIERS`` in ``dogwood_pkg`` (1 or 2) sets the
-number of gradient complex multipliers in each partition and with it the update
-interval of 4 or 2 blocks. It is set after the first synthesis to the value
-that brings the partition nearest 28,000 cells. It is a package constant and is
-never overridden as a parameter.
+Partition p (``partition_id`` = p) owns bin slot p of every beat. It stands
+in column p mod 4, counted from the west, in the top row for p = 0 to 3 and in
+the bottom row for p = 4 to 7. Partitions p and p + 4 face each other across
+the middle channel.
+
+Size parameter
+~~~~~~~~~~~~~~
+
+The size parameter ``GRADIENT_MULTIPLIERS`` in ``dogwood_pkg`` sets the number
+of gradient complex multipliers in each partition, and with it the update
+interval of 4 or 2 blocks. It is a package constant and is never overridden as
+a parameter. It is set to 2. The first synthesis of the partition at full
+size gave 10,001 cells with one multiplier and 11,752 with two (Partition
+synthesis 1). Both lie far under the planned 28,000, and two is the nearer. The
+requirements accept 1 or 2.
+
+Cells and layers
+~~~~~~~~~~~~~~~~
 
 Both levels use the ASAP7 7.5-track cells, LVT by default. SLVT cells are
-allowed on critical paths, up to 25% of a level's cells. Partitions route on
-M1 to M6 and the top's signals on M1 to M7.
+allowed on critical paths, up to 25% of a level's cells. The routed partition
+has 0.4% SLVT cells (Partition route 1) and the placed top 10.2%
+(Top placement 2). Partitions route on M1 to M6 and the top's signals on M1 to M7.
 
 The clocks are ``core_clk`` and ``cfg_clk``. The modes are ``func``,
 ``capture`` and ``shift``. Every partition port and register is in the
@@ -56,6 +74,11 @@ where it stands, by the top's testbench, and its power is that of the top's
 workload run. Clock gates are reached only through the ``clock_gate`` wrapper,
 reset synchronizers only through ``reset_sync``, and each register file only
 through its BIST wrapper.
+
+Synthesis keeps every register with its name and polarity, and keeps equal
+registers apart. The top places copies of one value at different ends of the
+die (the reset registers of its regions and partitions, and the time-domain
+error and symbol valids), and a merged copy would cross the die again.
 
 Data flow
 ---------
@@ -72,11 +95,13 @@ symbol-spaced samples per polarization each cycle. The top's feedback filter
 slices them into QPSK decisions, forms the time-domain error, which goes back
 east, and sends the equalized symbols north. The neighbor returns the FFT of
 that error as the error block, which the top passes to the partitions for the
-butterfly tap update. The AXI4-Lite slave at the west edge reaches the
-partitions' registers over a broadcast register bus.
+butterfly tap update. The AXI4-Lite slave at the west edge reaches the top's
+registers and, over a broadcast register bus, the partitions' registers.
 
-Every partition boundary is registered on both sides. No path passes through
-a partition, and every top-level hop has a whole cycle.
+Every partition boundary is registered on both sides, and so is every hop of
+the top across the die. No path passes through a partition, and every
+top-level hop has a whole cycle, with at most a reset or enable gate between
+its two registers.
 
 Pipeline
 ~~~~~~~~
@@ -84,7 +109,8 @@ Pipeline
 A beat at the ``bins_*`` ports in cycle t is captured by the edge that ends
 cycle t, and each stage below ends in the register named. The eighth register
 drives ``butterfly_*`` in cycle t + 8. The requirement allows 9 cycles, and the
-spare cycle is kept for the multiplier in case placement needs it.
+spare cycle is kept for the multiplier in case placement needs it. The
+workload run measures 8 cycles (Partition route 2).
 
 .. list-table:: Bins to butterfly output
    :header-rows: 1
@@ -128,7 +154,9 @@ spare cycle is kept for the multiplier in case placement needs it.
 
 The bins ride along stages 3 and 4 in plain registers to meet their taps in
 stage 5. The bins of a selected block are written to the history macro from
-the partition input register.
+the partition input register. The worst setup path of the routed partition is
+the partial-product stage (``u_butterfly.reduced_product_q``), with +69.9 ps
+at the slow corner (Partition route 2).
 
 .. list-table:: Other paths
    :header-rows: 1
@@ -140,8 +168,8 @@ the partition input register.
        write into the error macro
    * - samples to time-domain error and symbols
      - sample register at the east edge, decision register, output registers
-       of the error at the east edge and of the symbols at the north end of
-       the east region
+       of the error beside the samples and of the symbols in the north-east
+       corner
    * - sample beat to the feedback taps that include its update
      - the three stages above, gradient register, feedback tap register
 
@@ -157,12 +185,21 @@ and n - 3, all of which are registers. The decisions for n + 1 are sliced in
 parallel for all 16 combinations of the two polarizations' decisions on n and
 selected by them. The loop from the decision registers back to themselves is
 therefore one adder tree, a slice and a 16-to-1 select, and it has the whole
-cycle because the samples are registered at the east edge first.
+cycle because the samples are registered at the east edge first. It is the
+top's worst functional path at placement, +30.1 ps at the slow corner with
+ideal clocks (Top placement 2).
 
 The soft value of n + 1 is recomputed in the next stage. That stage must
 use the taps that the decision stage used, which are carried along in a
 register, because a tap update can land at the edge between the two stages.
 The tap update takes the error one stage later and is not part of the loop.
+The error A d - y is formed from a copy of ``DECISION_AMPLITUDE`` that the
+filter keeps beside its error registers, and the sign of the decision enters
+the error's sum as an XOR with its carry. The error is then one adder and its
+saturation between registers. A write to the amplitude takes effect one cycle
+later, before its AXI response. In the first top placement the error ran from
+the top registers through a negation and a multiplexer and missed setup by
+695 ps (Top placement 1).
 
 Memories and the update
 -----------------------
@@ -199,8 +236,10 @@ The sizes are those of the platform's LEF views. Every signal pin of these
 macros is on the left edge on M4, and so are their supply rails. The macros
 have a single timing view, at the typical corner, which is derated by 10% at
 every corner. Read data follows the read clock by 218 ps in that view, and
-setup and hold are 50 ps on every input. Figures that depend on macro timing
-are therefore estimates.
+setup and hold are 50 ps on every input. Their power is the requirement's
+estimate. Every figure that rests on macro timing or macro power, including
+the partition's slack on paths through the macros, its power and its IR drop,
+is therefore an estimate.
 
 Each macro sits behind a wrapper with a BIST collar, which puts a multiplexer
 on every input and a comparator on the read data. One March controller in
@@ -220,7 +259,7 @@ that start, which is 5.25 blocks. The first pass starts with block n + 6.
 
    * - ``GRADIENT_MULTIPLIERS``
      - 1
-     - 2
+     - 2 (built)
    * - selected blocks
      - n, n + 4, n + 8, ...
      - n, n + 2, n + 4, ...
@@ -240,12 +279,13 @@ that start, which is 5.25 blocks. The first pass starts with block n + 6.
      - 2 of 2
      - 2 of 2
 
-With one multiplier the selection at block n + 8 finds the slots of n and
-n + 4 still held, and at most three are busy. With two multipliers the
-selection at block n + 8 needs the slot that block n's swap releases at the
-start of that same block. The release must therefore be visible to the
-selection in the same cycle. If it comes one cycle later, every fifth selection
-is skipped and the update interval becomes 2.5 blocks.
+With two multipliers the selection at block n + 8 needs the slot that block
+n's swap releases at the start of that same block. The release must therefore
+be visible to the selection in the same cycle. If it came one cycle later,
+every fifth selection would be skipped and the update interval would become
+2.5 blocks. With one multiplier the selection at block n + 8 finds the slots of
+n and n + 4 still held, and at most three are busy. Only the built value is
+simulated.
 
 Clocks
 ------
@@ -262,12 +302,12 @@ Only the AXI4-Lite slave and its side of the control crossing use
 has no synchronizer. A path from ``cfg_clk`` to ``core_clk`` has one
 ``core_clk`` period, and so does the worst path from ``core_clk`` to
 ``cfg_clk``. The Dogwood-DFE integration notes (section Clock ports) allow
-the two clock ports an offset of up to 20 ps, and paths between the clocks
-carry that much more uncertainty in both directions (55 ps for setup and 28 ps
-for hold). Requests and responses cross
-as level handshakes with a sequence tag, as the Dogwood-DFE interface states
-(section Control crossing). Because the crossing is timed, the clock tree
-balances the ``cfg_clk`` tree against the ``core_clk`` tree.
+the two clock ports an offset of up to 20 ps. The constraints add it to the
+uncertainty of every path between the clocks in both directions, which gives
+55 ps for setup and 28 ps for hold. Requests and responses cross as level
+handshakes with a sequence tag, as the Dogwood-DFE interface states (section
+Control crossing). Because the crossing is timed, the top's clock tree must
+balance the ``cfg_clk`` tree against the ``core_clk`` tree.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -304,24 +344,56 @@ divided by 1. This is tighter than the 20 ns that the sign-off limits allow for
 Clock gates are ICG cells behind the ``clock_gate`` wrapper. Their test enable
 is ``test_mode``, which opens every gate in ``capture`` and ``shift``.
 
-Clock tree
-~~~~~~~~~~
+Partition clock tree
+~~~~~~~~~~~~~~~~~~~~
 
-Each partition's clock pin is at the middle of its south edge, and all eight
-face the middle channel. The top's clock enters at the middle of the south
-edge, climbs the middle vertical channel to the die center and feeds an H-tree
-along the middle channel. Its two taps stand between columns 0 and 1 and
-between columns 2 and 3, at x = 113.9 um and 306.1 um. Each tap feeds the four
-partition pins of the two columns beside it, which lie 48.0 um away along the
-channel and 6 um across it. Every partition pin thus has the same wire length
-from the root. The top's own registers are balanced to the partitions'
+The partition's clock pin is on M5 at the middle of its south edge. The tree
+holds the 1,551 registers within 30 ps of each other and aims the clock pin
+slew at 60 ps. The tree builder hangs each register file's clock pin on a
+buffer of its own, fed from the tree's third level, while the flops sit one or
+two buffers further down. The register files are therefore clocked about
+100 ps before the flops that write them (86.6 ps against up to 205.8 ps in
+Partition route 1). Three hand-built ways of putting the register files on
+the flops' tree were tried and gave more hold buffers or a slower tree, so the
+tree builder's branches are kept. The hold buffers at the macro inputs stand
+in the pin-side keep-outs.
+
+After the tree the constraints are read again with propagated clocks, and
+timing is repaired at the slow and fast corners. The partition closes hold
+with 10 ps of margin, because hold inside a block can read a few ps worse in
+flat timing of the hierarchy than in the block's own run. The repair aims at
+12 ps, because detailed routing takes back about 1 ps of what the repair on
+global routes leaves (Partition route 2).
+
+.. list-table:: Routed partition clock (Partition route 2, sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - clock latency, slow corner, and skew
+     - 170.5 ps, 13.7 ps
+   * - port register skew from the mean, slow corner
+     - 6.6 ps
+   * - clock pin slew, typical corner
+     - 42.5 ps
+   * - clock tree path in the views, slow, typical and fast
+     - 132 to 187 ps, 96 to 134 ps, 75 to 104 ps
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top's clock tree has not been built. The plan for it is this. Each
+partition's clock pin is at the middle of its south edge, and all eight face
+the middle channel. The top's ``core_clk`` pin stands at the foot of the
+middle vertical channel, between columns 1 and 2 at x = 164.8 um. The clock
+climbs that channel to the middle channel and feeds an H-tree along it. Its
+two taps stand in the vertical channels between columns 0 and 1 and between
+columns 2 and 3, at x = 89.5 um and 240.2 um. Each tap feeds the four
+partition pins of the two columns beside it, which lie 37.7 um away along the
+channel and 5.9 um across it, so every partition pin has the same wire length
+from the root. The positions are those of the placed columns
+(Top placement 2). The top's own registers are balanced to the partitions'
 insertion delay as their Liberty views give it.
-
-Inside a partition the register files' clock pins are clocked from the same
-tree as the flops that drive them, which keeps the hold buffers at their inputs
-few. The partition closes hold with 10 ps of margin, because hold inside a
-block can read a few ps worse in flat timing of the hierarchy than in the
-block's own run.
 
 Resets
 ------
@@ -330,18 +402,59 @@ Resets
 through a two-stage ``reset_sync`` in its own domain, which asserts the
 domain's reset at once and releases it on that domain's clock. Behind the
 synchronizer the reset is used synchronously, because no ASAP7 scan flop has
-an asynchronous reset. The core domain's reset is stretched to at least four
-``core_clk`` cycles, so that the ``cfg_clk`` domain sees every core reset and
-can hold the AXI ready outputs low.
+an asynchronous reset. Both synchronizers stand in the west region.
 
-The top synchronizes and stretches the core reset once. Each partition
-receives it at its reset port as a synchronous input, registered on entry like
-every other partition input. What a reset of one domain alone does at the
-ports is specified in the Dogwood-DFE interface (section Clocks and resets).
+The core reset acts from the synchronizer at once and is held three cycles
+past its release. Each region then takes it into a reset register of its own,
+which adds a fourth cycle, so the core domain's reset lasts at least four
+``core_clk`` cycles and the ``cfg_clk`` domain samples it on at least two
+edges. The registers are:
+
+* one register in the west region, which the AXI4-Lite slave also reads
+* one register for each partition, loaded from the west one, which may stand
+  by its partition's reset pin
+* one register in each east module for its own logic
+
+The stream registers and the filter's output valids take the reset straight
+from the synchronizer, so every stream valid output is low from the first
+edge after ``core_rst_n`` falls. Each partition registers its reset input on
+entry like every other input, so its logic enters and leaves reset two cycles
+after the logic of the east modules. What a reset of one domain alone does at the ports
+is specified in the Dogwood-DFE interface (section Clocks and resets).
 
 In ``capture`` and ``shift``, ``test_mode`` bypasses the synchronizers. The
 reset ports then drive their domains' resets directly, under the tester's
-control.
+control. The bypass in the west region reaches only ten registers in the
+east region, among them the region reset registers and the output valids.
+Every sign-off mode holds ``test_mode`` constant, so these paths are timed
+only by the layout flow, which leaves the test ports free (Top placement 2).
+
+Register access
+---------------
+
+The AXI4-Lite slave stands in the north-west corner. The core side of the
+control crossing and the register bus master stand in a fence at the east end
+of the middle channel, next to the top registers in the east region. Every
+hop between the slave, the core side and the partitions starts and ends at a
+register:
+
+* the slave's request level and fields are registers, and the core side takes
+  them into registers of its own
+* the bus master registers the decoded request, which drives the register bus
+  and the top registers
+* the partitions' responses are ORed into registers at the core side, which
+  loads the read data into its response register with the acknowledge
+* the slave takes the acknowledge, its tag and the core side's busy level into
+  registers
+
+A read of a top register takes 4 ``cfg_clk`` cycles and a read of a partition
+register 6 ``cfg_clk`` cycles, counted from the cycle in which the slave
+accepts the address to the cycle in which the response is taken, with RREADY
+held high. These figures come from a run of the testbench's ``readback`` test
+on the RTL, with reads of ``FEEDBACK_STEP`` and ``UPDATE_COUNT`` added for the
+measurement. A ``TAP`` read of the active set takes longer by the time that it
+waits for its bin slot, as the Dogwood-DFE interface states (section Tap
+readback).
 
 Scan
 ----
@@ -353,12 +466,34 @@ the data that it passes on. The synchronizers' flops have an asynchronous
 reset and no scan twin, and they stay off the chains. A chain never ends on a
 synchronizer's first stage.
 
-There are 36 chains. The top has chains 0 to 3, and chain 4 + 4p + i is chain i
-of partition p. Each level stitches its own chains by location after its first
-global placement, with lengths equal within one flop. The partition's
-``scan_in`` and ``scan_out`` ports connect straight to the top's ports, with no
-flop between. The chain lengths are recorded with the scan insertion run in
-runs/. A scan shift simulation of the final netlists flushes every chain.
+There are 36 chains, four at each level. The top has chains 0 to 3, and chain
+4 + 4p + i is chain i of partition p. Each level stitches its own chains by
+location after its first global placement, with lengths equal within one
+flop. The partition's ``scan_in`` and ``scan_out`` ports connect straight to
+the top's ports, with no flop between. The top's chains run up the west
+region, cross the die once at its north end and then follow strips of the
+east side, where they had crossed the middle channel at every column
+boundary (Top placement 2).
+
+.. list-table:: Chain lengths
+   :header-rows: 1
+
+   * - Level
+     - Flops
+     - Chains 0 to 3
+     - Run
+   * - partition
+     - 1,551
+     - 387, 388, 388, 388
+     - Partition placement 2
+   * - top, own flops
+     - 2,583
+     - 645, 646, 646, 646
+     - Top placement 2
+
+``scan_en`` reaches the partition's 1,551 scan-enable pins through a buffer
+tree. A scan shift simulation of the final netlists will flush every chain. It
+has not been run.
 
 Floorplan
 ---------
@@ -366,50 +501,50 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition's outline is its core, with no margin. It is sized from the
-synthesized netlist::
+The partition's die is 1:1.5 (width to height), and its core lies one row
+(0.27 um) inside it on every side. The core is sized from the netlist at the
+floorplan stage so that its cells and macros fill 52% of it::
 
-   A      = (cell area + macro area) / 0.52
-   width  = sqrt(A / 1.5)
-   height = 1.5 x width
+   core area = (cell area + macro area) / 0.52
+   (W - 2 x 0.27) x (1.5 W - 2 x 0.27) = core area
 
-The width is rounded to whole sites (0.054 um) and the height to an even
+The core width is rounded to whole sites (0.054 um) and its height to an even
 number of rows (0.27 um), which makes the top and bottom rails one net. The
-figures below are planned for
-28,000 cells at a planning average of 0.145 um2 a cell. The measured outline
-is recorded with the first partition layout in runs/.
+plan's figures for 28,000 cells at a planning average of 0.145 um2 a cell and
+the measured outline compare as follows.
 
-.. list-table:: Planned partition outline
+.. list-table:: Partition outline
    :header-rows: 1
 
    * - Quantity
-     - Value
-   * - cell area, 28,000 x 0.145 um2
-     - 4,060 um2
-   * - macro area, 5 x 234.1 + 280.9 um2
-     - 1,451 um2
-   * - A at 52%
-     - 10,599 um2
-   * - width, 1,557 sites
-     - 84.08 um
-   * - height, 468 rows
-     - 126.36 um
-   * - utilization after rounding
-     - 51.9%
+     - Planned, 28,000 cells
+     - Measured (Partition placement 2)
+   * - cell and macro area
+     - 4,060 + 1,451 um2
+     - 3,066.6 um2 after synthesis (11,740 cells)
+   * - core height
+     - 468 rows, 126.36 um
+     - 350 rows, 94.50 um
+   * - die
+     - 84.51 x 126.90 um
+     - 63.45 x 95.04 um (1:1.498)
 
 Scan flops, hold buffers, the clock tree and timing repair are added after the
-outline is fixed, and they raise the placed utilization, which each run
-records.
+outline is fixed and raise the utilization. The routed partition has 14,172
+cells with 1,950.2 um2 of standard cells, and sign-off reads 67.8% for cells,
+taps and macros over the core (Partition route 2).
 
-Tap set A stands against the west edge, mirrored (MY) so that its pins face
-east, and tap set B against the east edge in R0 with its pins facing west. The
-butterfly datapath, the 2:1 set select and the multipliers lie between them.
-Above tap set A stands the history macro and above tap set B the error macro,
-by the update datapath. Each column is stacked from the south as low half,
-high half, then history or error, with 2.16 um between macros, and is centered
-vertically (93.9 um on the west, 88.3 um on the east). Macros stand flush with
-the partition edge to leave no short row behind them, where well taps would
-be missing.
+The register files stand in two columns at the west and east edges of the
+core, with their pins facing the datapath between them. Tap set A stands
+against the west edge, mirrored (MY) so that its pins face east, and tap set B
+against the east edge in R0 with its pins facing west. The butterfly datapath,
+the 2:1 set select and the multipliers lie between them. Each column is
+stacked from the south as low half, high half, then the history macro on the
+west or the error macro on the east, by the update datapath. The gaps between
+macros are 2.16 um where the core is tall enough and shrink to what it leaves,
+which is 1.7 um (Partition placement 2). Each column is centered vertically in the core.
+Macros stand flush with the core edge to leave no short row behind them,
+where well taps would be missing.
 
 Each macro's pin side keeps a soft keep-out for the hold buffers that its M4
 inputs need. It is sized for five buffers (``BUFx2``, 0.0729 um2) on each
@@ -428,48 +563,88 @@ bottom row MX. The south edges of both rows, with the bins, register bus,
 reset, scan and clock pins, face the middle channel. The north edges face the
 outer channels, and the top row's butterfly and error buses use the north
 channel and the bottom row's the south channel. This splits the 880 east-edge
-bits between two routes. Every channel is 12 um wide, including the channels
-between a partition row and the north or south die edge.
+bits between two routes.
 
-The die width is 50 um times a whole number N plus 20 um, so that the bump
-array, centered on the die, has an odd number of columns with VDD on both
-outer ones, each 10 um from its die edge. N is the smallest whole number for
-which the west and east regions are each at least 15 um wide. That width holds
-the top's 18,000 cells (about 2,610 um2) at 60% density over the die height.
-The die height is two partition heights plus three 12 um channels.
+The die height is two partition heights plus three channels of at most 12 um,
+rounded down to whole pairs of rows. The die width is 50 um times an even
+number plus 20 um, so that the bump array, centered on the die, has an odd
+number of columns with VDD on both outer ones, each 10 um from its die edge.
+The number is the smallest that holds the partition array and the west and
+east regions with their cells at 30% utilization. The regions share the rest
+of the core width in proportion to their cell areas.
 
-.. list-table:: Planned die
+.. list-table:: Top die (Top placement 2)
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - partition array width, 4 x 84.08 + 3 x 12
-     - 372.3 um
-   * - die width, N = 8
-     - 420 um
-   * - west and east regions, each
-     - 23.8 um
-   * - die height, 2 x 126.36 + 3 x 12
-     - 288.7 um
+   * - die, 8 bump pitches plus 20 um wide
+     - 420.00 x 225.72 um
+   * - channels, (225.72 - 2 x 95.04) / 3
+     - 11.88 um
    * - partition columns, west edges at x
-     - 23.8, 119.9, 216.0, 312.1 um
-   * - column pitch
-     - 96.08 um
+     - 20.11, 95.42, 170.78, 246.10 um
    * - bottom row, middle channel, top row, in y
-     - 12.0 to 138.4, 138.4 to 150.4, 150.4 to 276.7 um
+     - 11.88 to 106.92, 106.92 to 118.80, 118.80 to 213.84 um
+   * - west region, east region
+     - to x = 19.0 um, from x = 310.6 um
 
-With the partition array centered, the middle vertical channel and the clock
-entry lie at x = 210 um. The die stays 420 um wide for partitions up to about
-32,000 cells at the planning average, where the regions shrink to 15 um. A
-larger partition makes N = 9 and the die 470 um.
+A die of 320 um at 50% region utilization and one of 370 um with an even
+number of bump columns were tried first and missed setup by over 990 ps
+(Top placement 1). The 370 um die also put VSS on the east bump column.
 
-The west region holds the bins input registers, the AXI4-Lite slave, the
-control crossing and the register bus. The east region holds the east-edge
-registers and the feedback filter, with the symbol output registers at its
-north end. On the east edge the top row's butterfly and error pins lie to the
-north, the bottom row's to the south, and the samples and time-domain error
-pins between them. M7 is the only signal layer that crosses a partition.
-M8 and M9 carry power only.
+The middle channel decides where the top's logic sits. It carries the bins
+(322 wires), a reset wire to each partition, the register bus request (50)
+and the partitions' responses (34 each) on M2, M4 and M6, and M7 runs
+north-south over the partitions and can't relieve it. With the register
+access in the west region, its west end needed about 650 east-west wires
+against about 520 tracks that the router leaves in an 11.88 um channel, and
+placement missed setup by 695 ps with 10,917 congested gcells (Top placement 1).
+The responses now run east to the register access, and the bins run west to
+east, so no boundary of the middle channel carries both in full. The top's own
+logic stands in the following places.
+
+.. list-table:: Top logic (Top placement 2)
+   :header-rows: 1
+
+   * - Logic
+     - Place
+     - Reason
+   * - AXI4-Lite slave
+     - fence in the north-west corner
+     - its 92 crossing wires take the north channel
+   * - bins input registers, reset synchronizers
+     - west region
+     - beside the bins and reset pins
+   * - control crossing core side, register decoder, register bus master
+     - fence at the east end of the middle channel
+     - the responses arrive there and the top registers are near
+   * - feedback filter, sample and ``time_error`` registers, top registers
+     - fence at the middle of the east edge
+     - the loop and its port registers stay close
+   * - ``symbols`` output registers
+     - fence in the north-east corner
+     - beside the ``symbols_*`` pins
+   * - error block input and butterfly output registers
+     - rest of the east region
+     - beside their pins, top row north and bottom row south
+
+Each fence holds its cells at 50% utilization. The ``samples_*`` and
+``time_error_*`` pins are held to the filter's span of the east edge and the
+``symbols_*`` pins to the span of the symbols fence on the north edge. With
+this placement the routed wires at the column boundaries of the middle channel
+are 332 to 353, against about 460 tracks that the router gives a channel, and
+the north channel carries up to 402 at its east end (Top placement 2).
+
+The placers keep every cell that belongs to no region out of all regions, so
+the flow puts each cell that it adds into the region in which it stands, and a
+port buffer into the region at its pin. Global placement adds no buffers of its
+own, and setup repair runs after the design repair. Without these steps the
+port and repair buffers stood in the channels and every fenced path went out
+to them and back (Top placement 2).
+
+M7 is the only signal layer that crosses a partition. M8 and M9 carry power
+only.
 
 Power grid and IR drop
 ----------------------
@@ -480,7 +655,7 @@ Bump map
 Bumps stand on a 50 um area array centered on the die, as 16 um square landing
 pads on M9. Columns alternate between VDD and VSS.
 
-.. list-table:: Planned bump array (die 420 x 288.7 um)
+.. list-table:: Bump array (die 420 x 225.72 um)
    :header-rows: 1
 
    * - Quantity
@@ -492,9 +667,12 @@ pads on M9. Columns alternate between VDD and VSS.
    * - VSS columns
      - 60, 160, 260, 360 um
    * - rows, y
-     - 19.4, 69.4, 119.4, 169.4, 219.4, 269.4 um (6 rows)
+     - 12.86, 62.86, 112.86, 162.86, 212.86 um (5 rows)
    * - bumps
-     - 30 VDD, 24 VSS
+     - 25 VDD, 20 VSS
+
+The landing pads and the grid description are written with the top's final
+layout, which has not been built.
 
 Grid
 ~~~~
@@ -502,12 +680,16 @@ Grid
 M9 straps run north under every bump column and carry its net. M8 straps run
 east and alternate between VDD and VSS. M7 straps run north over the
 partitions and carry vias down to the partitions' M6 pins. The top's own
-regions and channels have the same lower grid as a partition.
+regions and channels have the same lower grid as a partition. The placed top
+carries this grid (Top placement 2).
 
 A partition's grid is M1 and M2 rails along the rows, M5 straps running north
 across them and over the macros, where they meet the macros' M4 rails, and M6
 straps running east, which are the partition's supply pins. One partition
-layout, with this grid, serves all eight instances unchanged.
+layout, with this grid, serves all eight instances unchanged. A trial with M5
+straps at half the pitch lowered the flow's own drop estimate, but the
+sign-off drop on the workload was already well inside the share, so the grid
+was kept (Partition route 1).
 
 IR budget
 ~~~~~~~~~
@@ -526,20 +708,24 @@ between them.
      - Path
      - Share of 0.70 V
      - Drop at measured power
+     - Measured
    * - top
      - bumps to partition M6 pins
      - 1.40%
      - 9.80 mV
+     - not run
    * - partition
      - M6 pins to cells
      - 0.75%
      - 5.25 mV
+     - 0.221% VDD, 0.213% VSS (Partition route 2)
    * - sum
      -
      - 2.15%
      - 15.05 mV, 18.8 mV at 1.25 times
+     -
 
-The top's IR run feeds each bump at the M9 straps under its pad. The
+The top's IR run feeds each bump at the M9 strap under its pad. The
 partition's run feeds it at its M6 pins.
 
 Each register file adds the requirement's estimate, 2.0 mW for a 64x64 and
@@ -548,15 +734,21 @@ macros also gives 1.345 pJ on each clock edge, about 2.29 mW a clock pin at
 850 MHz, which would count their power twice. The flow and sign-off therefore
 read a run-time copy of that Liberty with its internal power set to zero. Power
 comes from the testbench's workload run, which is the peak workload of
-full-rate random QPSK with the butterfly and feedback tap updates enabled. The
-IR maps for hand-off are the drop of that run scaled by 1.25.
+full-rate random QPSK with the butterfly and feedback tap updates enabled. A
+partition draws 16.81 mW on it at the typical corner, 13.41 mW of that in the
+register files (Partition route 2). Both this power and the partition's drop
+rest on the macros' power estimates and are estimates. The IR maps for
+hand-off are the drop of the workload run scaled by 1.25.
 
 Port budgets
 ------------
 
-Port budgets count from the mean clock arrival at the registers. Every input
-is driven by ``BUFx2_ASAP7_75t_L`` and every output sees 5 fF. Minimum delays
-are 0 at every port.
+Port budgets count from the mean clock arrival at the port registers, which is
+the sign-off command's convention. The time left inside therefore covers
+clock-to-output, logic and wire, and the clock insertion delay stands outside
+it. The chip owner receives the insertion delay with the top's timing views.
+Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output sees 5 fF.
+Minimum delays are 0 at every port.
 
 .. list-table:: Top, functional modes
    :header-rows: 1
@@ -602,12 +794,13 @@ In ``shift`` every port has 50% of the 10 ns period outside.
 
 Each partition port is one end of a hop between a top register and a
 partition register, which has one cycle. The wire across the top's channels,
-up to about 350 um from the west or east region to the farthest column, takes
+up to about 300 um from the west or east region to the farthest column, takes
 the larger part. The partition therefore gives 60% of the period (706 ps) to
 the outside at every input and output, and keeps 1,176 - 706 - 35 = 435 ps
 for the path between its pin and its register. The same 60% covers the scan
-and test ports, which reach the top's ports through wire alone. Flat timing of
-the hierarchy checks each whole hop.
+and test ports, which reach the top's ports through wire alone. The routed
+partition meets every port budget (Partition route 2). Flat timing of the
+hierarchy checks each whole hop and has not been run.
 
 Risks
 -----
@@ -617,46 +810,61 @@ Risks
 
    * - Risk
      - Mitigation
+     - Status
    * - The feedback loop closes in one cycle right behind the 765 ps samples
        input.
      - Samples are registered at the east edge first. The loop is register to
        register through one adder tree, a slice and a 16-to-1 select, placed
-       beside the sample registers.
+       in the filter's fence beside the sample registers.
+     - +30.1 ps at placement with ideal clocks (Top placement 2)
    * - Each bin's four 10x10 complex multiplies crowd around the tap reads.
      - Tap pairs on two sides, all four products of an output compressed in
        one tree, and SLVT only on those paths, within 25% of all cells.
+     - +69.9 ps at sign-off, 0.4% SLVT (Partition route 2)
    * - 880 bits cross the east edge and fan out to eight partitions, where M7
        competes with the grid's vias.
      - The two outer channels share the east buses. M7 keeps tracks between
        the power via columns, and the channel map is read at global route.
-   * - The west end of the middle channel carries the bins (322 wires), the
-       register bus request (50) and the responses. With eight separate
-       responses (272) that is about 640 wires, against about 770 horizontal
-       tracks on M2, M4 and M6 in 12 um, before the grid takes its share.
-     - The responses are ORed pairwise in each column and then from column to
-       column in the channel, so that 34 wires reach the west region. The
-       channel map is read at global route.
+     - 12 gcells in the channels one track over capacity at placement
+       (Top placement 2), routing not run
+   * - The middle channel carries the bins, the register bus and the
+       responses.
+     - The register access stands at the east end of the channel and the AXI
+       slave in the north-west corner, as above.
+     - at most 353 routed wires at a boundary (Top placement 2)
    * - Bin-to-butterfly latency must not exceed 9 cycles.
      - Planned at 8 with the stage table above, which the testbench checks.
-   * - Balancing the east registers to the partitions' insertion delay uses
-       up the 376 ps left for the time-domain error output.
-     - Open until the clock tree is built. The time-domain error output
-       registers will be clocked from an early branch with a stated latency
-       limit.
-   * - Each register file input needs up to five hold buffers, about 700 for
-       a macro and 4,300 for a partition, which is 15% beyond the planned
-       cells.
-     - Pin-side keep-outs, and macro clock pins on the register tree. The
-       cell count is read after routing.
+     - 8 cycles in the workload run
+   * - Each register file input needs hold buffers, because the register
+       files are clocked before their flops.
+     - Pin-side keep-outs, and the tree builder's own register file branches.
+     - 1,255 hold buffers, hold +10.8 ps at sign-off (Partition route 2)
    * - The VSS columns nearest the die edges stand 60 um from them. Each
        edge strip is fed from one side over 60 um, where the interior is fed
        from two sides over 50 um each. Its drop is about 1.44 times the
        interior's.
      - The top's IR map at 1.25 times peak power shows the edge strips, and
        the M8 straps are widened there if they exceed the top's share.
-   * - IR drop over the whole die.
-     - Wide M8 and M9 straps from the bump map, and one source set for each
-       bump in sign-off from the first layout.
+     - top IR not run
    * - The register files have a typical-only timing view.
      - Their delays are derated by 10% at every corner, and the figures that
        depend on them are marked as estimates.
+     - in place
+
+Not yet built or run
+--------------------
+
+The following parts of the plan have not been built or run, and every figure
+that depends on them is open:
+
+* the top's clock tree, hold repair, routing, fill, GDS, extraction and timing
+  views, and with them its clock latency report and insertion delay
+* the top's sign-off run, including its IR run and the IR maps at 1.25 times
+  peak power
+* flat timing of the hierarchy
+* the scan shift simulation of the final netlists
+* RTL freeze, after which coverage runs in CI
+
+The partition's whole sign-off does not pass. The testbench catches 23 of 30
+mutants, where 26 are needed (Partition route 2). The survivors are listed in
+the run record Partition sign-off miss: surviving mutants.
