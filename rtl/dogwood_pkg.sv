@@ -1,6 +1,6 @@
 package dogwood_pkg;
 
-  // size parameter: the first synthesis gave 9,947 cells with 1 and 11,740 with 2, against 28,000 planned
+  // size parameter: the first partition synthesis gave 10,001 cells with one multiplier and 11,752 with two, against 28,000 planned
   localparam int GRADIENT_MULTIPLIERS = 2;
   localparam int UPDATE_INTERVAL_BLOCKS = 4 / GRADIENT_MULTIPLIERS;
   localparam int PASSES_PER_UPDATE = 4 / GRADIENT_MULTIPLIERS;
