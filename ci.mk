@@ -2,6 +2,7 @@
 # placement with its floorplan, scan and constraint checks, equivalence, and early sign-off of both levels
 
 include tools/sim.mk
+include signoff.mk
 
 CI_OUT := $(BUILD)/ci
 PLATFORM_LEFS := $(addprefix $(PLATFORM_DIR)/lef/, asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
