@@ -4,6 +4,8 @@ source $::env(CONSTRAINTS_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+source $::env(PROJECT_FLOW)/dogwood_dfe/partition_balance.tcl
+
 # latency at the partition pins and spread of the top's registers
 set clock_report $::env(REPORTS_DIR)/4_cts_clock.txt
 report_clock_latency -digits 1 > $clock_report

@@ -61,6 +61,9 @@ export POST_CTS_TCL = $(PROJECT_FLOW)/dogwood_dfe/clock_tree_post.tcl
 export HOLD_SLACK_MARGIN = 12
 
 # global route
+# repair_design on the routed wires buffered 10,624 nets into and over the partitions and left 2,753
+# congested gcells at the east region's edge, so the repair after the tree is the last one
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/dogwood_dfe/fenced_placement.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
