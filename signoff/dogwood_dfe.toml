@@ -62,3 +62,56 @@ scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["capture", "shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset port as a static control"
+
+# supply from the bumps, five points on the M9 strap under each 16 um pad
+# the array is 9 columns by 5 rows at 50 um, centered on the die, and each strap stands 2 um west of its column's center
+[power]
+sources.VDD = [
+  ["M9", 8.0, 7.86], ["M9", 8.0, 10.36], ["M9", 8.0, 12.86], ["M9", 8.0, 15.36], ["M9", 8.0, 17.86],
+  ["M9", 8.0, 57.86], ["M9", 8.0, 60.36], ["M9", 8.0, 62.86], ["M9", 8.0, 65.36], ["M9", 8.0, 67.86],
+  ["M9", 8.0, 107.86], ["M9", 8.0, 110.36], ["M9", 8.0, 112.86], ["M9", 8.0, 115.36], ["M9", 8.0, 117.86],
+  ["M9", 8.0, 157.86], ["M9", 8.0, 160.36], ["M9", 8.0, 162.86], ["M9", 8.0, 165.36], ["M9", 8.0, 167.86],
+  ["M9", 8.0, 207.86], ["M9", 8.0, 210.36], ["M9", 8.0, 212.86], ["M9", 8.0, 215.36], ["M9", 8.0, 217.86],
+  ["M9", 108.0, 7.86], ["M9", 108.0, 10.36], ["M9", 108.0, 12.86], ["M9", 108.0, 15.36], ["M9", 108.0, 17.86],
+  ["M9", 108.0, 57.86], ["M9", 108.0, 60.36], ["M9", 108.0, 62.86], ["M9", 108.0, 65.36], ["M9", 108.0, 67.86],
+  ["M9", 108.0, 107.86], ["M9", 108.0, 110.36], ["M9", 108.0, 112.86], ["M9", 108.0, 115.36], ["M9", 108.0, 117.86],
+  ["M9", 108.0, 157.86], ["M9", 108.0, 160.36], ["M9", 108.0, 162.86], ["M9", 108.0, 165.36], ["M9", 108.0, 167.86],
+  ["M9", 108.0, 207.86], ["M9", 108.0, 210.36], ["M9", 108.0, 212.86], ["M9", 108.0, 215.36], ["M9", 108.0, 217.86],
+  ["M9", 208.0, 7.86], ["M9", 208.0, 10.36], ["M9", 208.0, 12.86], ["M9", 208.0, 15.36], ["M9", 208.0, 17.86],
+  ["M9", 208.0, 57.86], ["M9", 208.0, 60.36], ["M9", 208.0, 62.86], ["M9", 208.0, 65.36], ["M9", 208.0, 67.86],
+  ["M9", 208.0, 107.86], ["M9", 208.0, 110.36], ["M9", 208.0, 112.86], ["M9", 208.0, 115.36], ["M9", 208.0, 117.86],
+  ["M9", 208.0, 157.86], ["M9", 208.0, 160.36], ["M9", 208.0, 162.86], ["M9", 208.0, 165.36], ["M9", 208.0, 167.86],
+  ["M9", 208.0, 207.86], ["M9", 208.0, 210.36], ["M9", 208.0, 212.86], ["M9", 208.0, 215.36], ["M9", 208.0, 217.86],
+  ["M9", 308.0, 7.86], ["M9", 308.0, 10.36], ["M9", 308.0, 12.86], ["M9", 308.0, 15.36], ["M9", 308.0, 17.86],
+  ["M9", 308.0, 57.86], ["M9", 308.0, 60.36], ["M9", 308.0, 62.86], ["M9", 308.0, 65.36], ["M9", 308.0, 67.86],
+  ["M9", 308.0, 107.86], ["M9", 308.0, 110.36], ["M9", 308.0, 112.86], ["M9", 308.0, 115.36], ["M9", 308.0, 117.86],
+  ["M9", 308.0, 157.86], ["M9", 308.0, 160.36], ["M9", 308.0, 162.86], ["M9", 308.0, 165.36], ["M9", 308.0, 167.86],
+  ["M9", 308.0, 207.86], ["M9", 308.0, 210.36], ["M9", 308.0, 212.86], ["M9", 308.0, 215.36], ["M9", 308.0, 217.86],
+  ["M9", 408.0, 7.86], ["M9", 408.0, 10.36], ["M9", 408.0, 12.86], ["M9", 408.0, 15.36], ["M9", 408.0, 17.86],
+  ["M9", 408.0, 57.86], ["M9", 408.0, 60.36], ["M9", 408.0, 62.86], ["M9", 408.0, 65.36], ["M9", 408.0, 67.86],
+  ["M9", 408.0, 107.86], ["M9", 408.0, 110.36], ["M9", 408.0, 112.86], ["M9", 408.0, 115.36], ["M9", 408.0, 117.86],
+  ["M9", 408.0, 157.86], ["M9", 408.0, 160.36], ["M9", 408.0, 162.86], ["M9", 408.0, 165.36], ["M9", 408.0, 167.86],
+  ["M9", 408.0, 207.86], ["M9", 408.0, 210.36], ["M9", 408.0, 212.86], ["M9", 408.0, 215.36], ["M9", 408.0, 217.86],
+]
+sources.VSS = [
+  ["M9", 58.0, 7.86], ["M9", 58.0, 10.36], ["M9", 58.0, 12.86], ["M9", 58.0, 15.36], ["M9", 58.0, 17.86],
+  ["M9", 58.0, 57.86], ["M9", 58.0, 60.36], ["M9", 58.0, 62.86], ["M9", 58.0, 65.36], ["M9", 58.0, 67.86],
+  ["M9", 58.0, 107.86], ["M9", 58.0, 110.36], ["M9", 58.0, 112.86], ["M9", 58.0, 115.36], ["M9", 58.0, 117.86],
+  ["M9", 58.0, 157.86], ["M9", 58.0, 160.36], ["M9", 58.0, 162.86], ["M9", 58.0, 165.36], ["M9", 58.0, 167.86],
+  ["M9", 58.0, 207.86], ["M9", 58.0, 210.36], ["M9", 58.0, 212.86], ["M9", 58.0, 215.36], ["M9", 58.0, 217.86],
+  ["M9", 158.0, 7.86], ["M9", 158.0, 10.36], ["M9", 158.0, 12.86], ["M9", 158.0, 15.36], ["M9", 158.0, 17.86],
+  ["M9", 158.0, 57.86], ["M9", 158.0, 60.36], ["M9", 158.0, 62.86], ["M9", 158.0, 65.36], ["M9", 158.0, 67.86],
+  ["M9", 158.0, 107.86], ["M9", 158.0, 110.36], ["M9", 158.0, 112.86], ["M9", 158.0, 115.36], ["M9", 158.0, 117.86],
+  ["M9", 158.0, 157.86], ["M9", 158.0, 160.36], ["M9", 158.0, 162.86], ["M9", 158.0, 165.36], ["M9", 158.0, 167.86],
+  ["M9", 158.0, 207.86], ["M9", 158.0, 210.36], ["M9", 158.0, 212.86], ["M9", 158.0, 215.36], ["M9", 158.0, 217.86],
+  ["M9", 258.0, 7.86], ["M9", 258.0, 10.36], ["M9", 258.0, 12.86], ["M9", 258.0, 15.36], ["M9", 258.0, 17.86],
+  ["M9", 258.0, 57.86], ["M9", 258.0, 60.36], ["M9", 258.0, 62.86], ["M9", 258.0, 65.36], ["M9", 258.0, 67.86],
+  ["M9", 258.0, 107.86], ["M9", 258.0, 110.36], ["M9", 258.0, 112.86], ["M9", 258.0, 115.36], ["M9", 258.0, 117.86],
+  ["M9", 258.0, 157.86], ["M9", 258.0, 160.36], ["M9", 258.0, 162.86], ["M9", 258.0, 165.36], ["M9", 258.0, 167.86],
+  ["M9", 258.0, 207.86], ["M9", 258.0, 210.36], ["M9", 258.0, 212.86], ["M9", 258.0, 215.36], ["M9", 258.0, 217.86],
+  ["M9", 358.0, 7.86], ["M9", 358.0, 10.36], ["M9", 358.0, 12.86], ["M9", 358.0, 15.36], ["M9", 358.0, 17.86],
+  ["M9", 358.0, 57.86], ["M9", 358.0, 60.36], ["M9", 358.0, 62.86], ["M9", 358.0, 65.36], ["M9", 358.0, 67.86],
+  ["M9", 358.0, 107.86], ["M9", 358.0, 110.36], ["M9", 358.0, 112.86], ["M9", 358.0, 115.36], ["M9", 358.0, 117.86],
+  ["M9", 358.0, 157.86], ["M9", 358.0, 160.36], ["M9", 358.0, 162.86], ["M9", 358.0, 165.36], ["M9", 358.0, 167.86],
+  ["M9", 358.0, 207.86], ["M9", 358.0, 210.36], ["M9", 358.0, 212.86], ["M9", 358.0, 215.36], ["M9", 358.0, 217.86],
+]
