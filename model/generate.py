@@ -595,7 +595,10 @@ def case_pause(multipliers, out):
     for _ in range(blocks - before):
         stimulus.block()
     cycles = stimulus.cycles() + tail_cycles(offset)
-    stimulus.pad(cycles, samples=True)
+
+    # samples end early enough that their last outputs fall inside the expected files
+    stimulus.pad(cycles - dm.SAMPLE_LATENCY - 1, samples=True)
+    stimulus.pad(cycles)
     writes = base_writes(offset, butterfly_step=2)
     run = Run(stimulus, writes, offset, multipliers)
     run.play(cycles)
