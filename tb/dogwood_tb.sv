@@ -255,6 +255,10 @@ module dogwood_tb;
   int epoch;
   int neighbor_offset;
   int beat_at [RING];
+  int neighbor_block [RING];
+  int neighbor_slot [RING];
+  int cut_block = -1;
+  bit cut_next;
 
   function automatic void model_initial_taps();
     for (int set = 0; set < 2; set++)
@@ -434,6 +438,8 @@ module dogwood_tb;
     neighbor_valid[int'((t + 8 + neighbor_offset) % RING)] = 1;
     neighbor_start[int'((t + 8 + neighbor_offset) % RING)] = start;
     neighbor_epoch[int'((t + 8 + neighbor_offset) % RING)] = epoch;
+    neighbor_block[int'((t + 8 + neighbor_offset) % RING)] = m_block;
+    neighbor_slot[int'((t + 8 + neighbor_offset) % RING)] = slot;
     m_beat++;
 
     // the sets swap right after beat 31 of the last pass
@@ -668,6 +674,11 @@ module dogwood_tb;
     // error blocks returned by the neighbor
     index = int'(cycle % RING);
     valid = errors_on && neighbor_valid[index];
+
+    // a short error block: beats from 20 on withheld, and the whole next block if asked
+    if (valid && cut_block >= 0 && neighbor_epoch[index] == epoch &&
+        ((neighbor_block[index] == cut_block && neighbor_slot[index] >= 20) || (cut_next && neighbor_block[index] == cut_block + 1)))
+      valid = 0;
     start = valid ? neighbor_start[index] : logic'($urandom % 2);
     neighbor_valid[index] = 0;
     freq_error_data = valid ? random_error_block() : random_wide();
@@ -940,6 +951,7 @@ module dogwood_tb;
         if (core_rst_n === 1'b0 && cycle > reset_asserted)
           if (butterfly_valid !== 1'b0 || time_error_valid !== 1'b0 || symbols_valid !== 1'b0)
             fail("stream valid output high during core reset");
+        if (butterfly_valid !== 1'b1 && butterfly_block_start !== 1'b0) fail("butterfly_block_start high while butterfly_valid is low");
         if (vector_mode) check_vector();
         else check_synthetic();
       end
@@ -1834,6 +1846,22 @@ module dogwood_tb;
     check_counters();
     check_tap_sample(0, 2);
     check_tap_sample(1, 1);
+
+    // resets asserted as a block start enters the butterfly output register
+    errors_on = 0;
+    for (int ahead = 1; ahead <= 3; ahead++) begin
+      start_bins();
+      gen_block = -1;
+      wait_beat(0, 8);
+      while (!(exp_butterfly_valid[int'((cycle + ahead) % RING)] && exp_butterfly_start[int'((cycle + ahead) % RING)]))
+        @(negedge core_clk);
+      core_reset_pulse(4);
+      restart_after_core_reset();
+      wait_beat(0, 4);
+      stop_bins();
+    end
+    wait_cycles(12);
+    check_counters();
   endtask
 
   task automatic run_cfg_reset();
@@ -2020,6 +2048,76 @@ module dogwood_tb;
     $display("midupdate: %0d active tap reads during the passes", count);
   endtask
 
+  // active reads of the last slots right after a swap, with the bins stopped behind the last pass; gapped
+  // beats leave cycles in which only the writes still in the gradient pipeline keep the partition's own read back
+  task automatic reads_after_swap(input int count);
+    logic [15:0] address;
+    logic [31:0] stale;
+    logic [33:0] expected;
+    access_t access;
+    int updates;
+    int slot;
+    int tap;
+    int p;
+    int delay;
+
+    write_register(broadcast_address(UPDATE_CONTROL), 1);
+    for (int i = 0; i < count; i++) begin
+      slot = 31 - i % 2;
+      delay = (i / 2) % 4;
+      tap = (passes_per_update - 1) * gradient_multipliers + (i / 2) % gradient_multipliers;
+      p = (i < count / 2) ? 0 : 4;
+      address = tap_address(p, 0, slot, tap);
+      start_bins();
+      while (!(pass_slot >= 0 && pass_index == passes_per_update - 1 && m_beat > 0 && m_beat < 20)) @(negedge core_clk);
+      bins_spacing = 3;
+      bins_stop_request = 1;
+      stale = tap_word[active_set ^ 1][p][slot][tap];
+      updates = m_updates;
+      while (m_beat < slot - 1) @(negedge core_clk);
+      wait_cycles(delay);
+      read_access(address, access);
+      expected = expected_read(address);
+      if (m_updates == updates) stimulus_fail("no swap before the answer");
+      if (expected[31:0] == stale) stimulus_fail("the last pass left a tap read after the swap unchanged");
+      if (access.response !== OKAY || access.data !== expected[31:0])
+        fail($sformatf("active tap read of partition %0d slot %0d tap %0d after a swap gave %08h, expected %08h (before the pass %08h)",
+                       p, slot, tap, access.data, expected[31:0], stale));
+      while (bins_mode != 0) @(negedge core_clk);
+      bins_spacing = 0;
+      wait_cycles(8);
+      expect_register(address, expected[31:0]);
+    end
+    write_register(broadcast_address(UPDATE_CONTROL), 0);
+    drain_streams();
+    check_counters();
+  endtask
+
+  // selections whose error blocks are cut short, by the start of the next selection's error block or by
+  // an unmatched start; both error slots are in use in between, so that a slot left busy shows in the counters
+  task automatic short_error_blocks();
+    int cancels;
+    int updates;
+    write_register(broadcast_address(UPDATE_CONTROL), 1);
+    start_bins();
+    cancels = m_cancel;
+    updates = m_updates;
+    cut_block = ((m_block + 3 + update_interval - 1) / update_interval) * update_interval;
+    for (int i = 0; i < 5; i++) begin
+      cut_next = (i >= 3);
+      while (m_block < cut_block + 6) @(negedge core_clk);
+      cut_block += (i == 0 ? 4 : 5) * update_interval;
+    end
+    while (m_beat != 12) @(negedge core_clk);
+    write_register(broadcast_address(UPDATE_CONTROL), 0);
+    drain_streams();
+    cut_block = -1;
+    if (m_cancel < cancels + 5 || m_updates < updates + 4) stimulus_fail("short error blocks did not cancel their selections, or no update followed");
+    $display("midupdate: short error blocks, %0d cancellations and %0d updates", m_cancel - cancels, m_updates - updates);
+    check_counters();
+    check_tap_sample(0, 1);
+  endtask
+
   task automatic run_midupdate();
     access_t access;
     longint fell_at;
@@ -2101,6 +2199,8 @@ module dogwood_tb;
     for (int p = 0; p < 8; p++)
       for (int tap = 0; tap < 4; tap++) expect_model(tap_address(p, 0, (p * 7 + 2) % 32, tap));
     check_counters();
+    reads_after_swap(16);
+    short_error_blocks();
   endtask
 
   task automatic run_readback();
@@ -2220,6 +2320,17 @@ module dogwood_tb;
       if (access.data !== expected[31:0]) fail($sformatf("shadow tap read gave %08h, expected %08h", access.data, expected[31:0]));
       if (access.answered - access.accepted > register_latency + 6)
         fail($sformatf("shadow tap read took %0d cycles, a register read %0d", access.answered - access.accepted, register_latency));
+    end
+
+    // active reads that wait for their beat, each right after a shadow read of another word
+    for (int i = 0; i < 8; i++) begin
+      slot = (i * 9 + 4) % 32;
+      expect_model(tap_address(0, 1, (slot + 16) % 32, i % 4));
+      to_drive_point();
+      expected = expected_read(tap_address(0, 0, slot, (i + 2) % 4));
+      read_access(tap_address(0, 0, slot, (i + 2) % 4), access);
+      if (access.response !== OKAY || access.data !== expected[31:0])
+        fail($sformatf("active tap read after a shadow read gave %08h, expected %08h", access.data, expected[31:0]));
     end
 
     // with no bins the partition reads the word itself
