@@ -88,3 +88,13 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      - 20
      - not run
      - 3682
+   * - :doc:`top_route_1`
+     - top
+     - 7148e6e, 2c156f2
+     - GDS, partial sign-off
+     - +24.2 (sign-off)
+     - 0
+     - -1.3 (sign-off)
+     - 30
+     - pending
+     - 3891
