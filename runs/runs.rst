@@ -96,5 +96,5 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      - 0
      - -1.3 (sign-off)
      - 30
-     - pending
+     - 0
      - 3891

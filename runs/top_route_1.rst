@@ -143,6 +143,25 @@ The two hold misses run from ``freq_error_data[317]`` (-1.3 ps) and ``freq_error
 registers, which receive the port through a buffer with the minimum input delay of 0. The
 electrical check passed its 19 items and the clocks check its 24.
 
+The IR run (``build/signoff/dogwood_dfe_power``, fed at every bump) read 142.6 mW on the workload and
+failed on both rails. DRC passed its 3 items, LVS its 7 and the routing check its 6 (``build/signoff/dogwood_dfe_layout``).
+
+.. list-table:: Static drop, share of 0.70 V
+   :header-rows: 1
+
+   * - Rail
+     - Worst, partitions
+     - Worst, standard cells
+     - Share
+   * - VDD
+     - 2.37% (16.6 mV), ``u_partition_0`` and ``u_partition_4``
+     - 1.36% (9.5 mV)
+     - 1.40%
+   * - VSS
+     - 2.55% (17.8 mV), ``u_partition_2`` and ``u_partition_6``
+     - 1.51% (10.6 mV)
+     - 1.40%
+
 From the flow's final report (``6_report``), with the flow's constraints:
 
 .. list-table::
@@ -162,6 +181,23 @@ From the flow's final report (``6_report``), with the flow's constraints:
      - 2,587
    * - Utilization (partitions included)
      - 55.5%
+
+Misses
+------
+
+Hold. The last hold repair runs after the tree on estimated wires, with a 12 ps margin, and none
+runs once the wires are routed. Two port inputs of the error block lost that margin in routing and
+extraction. A hold repair on the routed database, or a larger margin at the tree, should cover them.
+
+IR drop. Each partition's current is seen at one node near its center, and the drop there follows
+the distance to the nearest M9 strap of the rail. Partitions 0 and 4 stand 44 um from the VDD straps
+at x = 8 and 108 um, and partitions 2 and 6 as far from the VSS straps at x = 158 and 258 um. The
+cells of the top, which stand near the straps, stay within 1.51%. Whether the check spreads a
+partition's current over its M6 pins was not examined. A denser M8 mesh or wider M9 straps are the
+next things to try, and the share between the levels may need to be revisited.
+
+Clock tree. The partition pins are 19 ps apart at the fast corner, over the 8 ps that this pass
+allowed, and the H-tree of the plan remains to be built.
 
 Not run
 -------
