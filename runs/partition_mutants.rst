@@ -35,3 +35,40 @@ reset while a tap read is valid, the March element sequence of the memory test, 
 error slot that is paired, and history writes outside a selected block, each checked at the top's
 ports. The answer is a better test in the bench, and the RTL and the layout stay as they are. The
 miss stands in ``signoff/pending`` as ``butterfly_partition:mutants:all``.
+
+Second run
+----------
+
+The bench of commit af0d2a0 added tests for these survivors and was run again with ``--only
+design,bench,mutants -j 4`` on the same draw. Mutants 7 (a readback whose request meets a pending
+shadow read) and 90 of the control draw (the framing counter) are now caught::
+
+   all: 80 % (at least 85), 24 of 30 caught
+   control: 85 % (at least 70), 17 of 20 caught
+
+.. list-table:: Survivors left
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test at the top's ports shows it
+   * - 9
+     - Bit 13 of the update counter needs 8,192 swaps, about 524,000 cycles, over the bench's time
+       for all its runs.
+   * - 11
+     - The core reset lasts at least four cycles and clears the next stage, so the leaked valid of
+       ``valid_tap_q`` never reaches an output.
+   * - 12
+     - The compare enable of the memory test only matters with a faulty memory, which the bench
+       cannot make.
+   * - 15
+     - Reachable by reading the mutated netlist, but the short error block tests added in the second
+       run do not catch it. Still open.
+   * - 26
+     - For a broadcast the top always drives ``reg_req_target`` to 0, so the answering partition is
+       the same.
+   * - 28
+     - ``history_write_q`` stuck at 1 rewrites the last collected word with the same data, because the
+       address and data registers change only on collected beats.
+
+Mutants 9, 11, 26 and 28 would need a bench at the partition's own ports, which drives its reset and
+register bus in ways the top never does; none is written yet.
