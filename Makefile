@@ -3,7 +3,6 @@
 
 include tools/tools.mk
 include tools/equiv.mk
-include tools/scan.mk
 
 BUILD ?= build
 THREADS ?= 8
@@ -171,7 +170,7 @@ TOP_RTL ?= rtl/dogwood_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv $(sort $(wildc
 TOP_SDC ?= constraints/$(TOP).sdc
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/base
 TOP_CONFIG := flow/$(TOP)/config.mk
-TOP_LATE_FLOW := $(addprefix flow/$(TOP)/,clock_tree_pre.tcl clock_tree_post.tcl clock_htree.tcl partition_latency.tcl \
+TOP_LATE_FLOW := $(addprefix flow/$(TOP)/,clock_tree_pre.tcl clock_tree_post.tcl partition_balance.tcl partition_latency.tcl \
   fenced_placement.tcl final_layers.tcl)
 TOP_FLOW := $(filter-out $(TOP_LATE_FLOW),$(wildcard flow/$(TOP)/*.tcl)) flow/scan_swap.tcl
 top_stage_settings = $(shell sed -n '/^\# $(1)$$/,/^$$/p' $(TOP_CONFIG) | sha256sum)
