@@ -1,0 +1,125 @@
+IR maps at 1.25 times peak power
+================================
+
+The maps give the static drop of each rail at each level at 1.25 times the power of the peak
+workload, the figure that the requirement's limit of 19 mV a rail is set at. A static grid is linear
+in its currents, so the drop at 1.25 times the power is 1.25 times the drop that the sign-off IR run
+measured at its own power. The maps and the figures below were made by ``scripts/ir_maps.py`` from
+the voltage files of two sign-off runs::
+
+   make ir-maps IR_MAPS_PARTITION=build/signoff/butterfly_partition_full \
+     IR_MAPS_TOP=build/signoff/dogwood_dfe_power IR_MAPS_FLAGS=--allow-excess
+
+The partition's run is the whole sign-off of :doc:`partition_route_2`. The top's run is the
+``--only ir,power`` run of :doc:`top_route_1`, fed at every bump. Both read power at the typical
+corner, 0.70 V, on the testbench's workload, and both rest on the requirement's power estimates for
+the register files, so every figure here is an estimate.
+
+Each map bin is about 2 um square and holds the worst terminal in it. A gray bin holds no terminal.
+The analysis gives each partition instance of the top, and each register file of the partition, its
+voltage at one node, so these show as one marked bin inside an empty outline. The red mark on the
+color bar is the level's share at 1.25 times the power.
+
+.. list-table:: Worst drop, measured power (1x) and 1.25 times
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Power (mW)
+     - 1x (mV)
+     - 1x, share of 0.70 V
+     - 1.25x (mV)
+     - Share
+     - Worst at
+   * - partition
+     - VDD
+     - 16.8
+     - 1.54
+     - 0.221%
+     - 1.93
+     - 0.75%
+     - ``u_error_memory.g_64x64.u_macro`` (58.99, 74.83)
+   * - partition
+     - VSS
+     - 16.8
+     - 1.49
+     - 0.213%
+     - 1.87
+     - 0.75%
+     - ``clkbuf_leaf_7_core_clk`` (10.64, 26.19)
+   * - top
+     - VDD
+     - 143
+     - 16.61
+     - 2.373%
+     - 20.77
+     - 1.40%
+     - ``u_partition_0`` (51.84, 165.87)
+   * - top
+     - VSS
+     - 143
+     - 17.84
+     - 2.548%
+     - 22.29
+     - 1.40%
+     - ``u_partition_2`` (202.51, 165.48)
+
+The top's own cells drop at most 9.50 mV on VDD and 10.60 mV on VSS (11.87 and 13.25 mV at 1.25
+times), near the middle channel. The worst of the top lies at the partition nodes of the columns that
+stand farthest from an M9 strap of the rail.
+
+The combined figure adds the top's worst and the partition's worst, wherever each lies. It exceeds
+the limit on both rails, and the top exceeds its share, so the script fails without
+``--allow-excess``::
+
+   PASS partition VDD: 0.221% of 0.70 V at 1x (share 0.75%)
+   PASS partition VSS: 0.213% of 0.70 V at 1x (share 0.75%)
+   FAIL top VDD: 2.373% of 0.70 V at 1x (share 1.40%)
+   FAIL top VSS: 2.548% of 0.70 V at 1x (share 1.40%)
+   FAIL combined VDD: 22.70 mV at 1.25x (top 20.77 + partition 1.93), limit 19 mV
+   FAIL combined VSS: 24.16 mV at 1.25x (top 22.29 + partition 1.87), limit 19 mV
+
+The top's grid is being reworked for these misses, and the top maps will be made again from the
+next sign-off run of the top. The partition maps stand for the partition layout of
+:doc:`partition_route_2`.
+
+.. figure:: ir_top_VDD.png
+
+   Top, VDD, at 1.25 times the power of Top route 1.
+
+.. figure:: ir_top_VSS.png
+
+   Top, VSS, at 1.25 times the power of Top route 1.
+
+.. figure:: ir_partition_VDD.png
+
+   Partition, VDD, at 1.25 times the power of Partition route 2.
+
+.. figure:: ir_partition_VSS.png
+
+   Partition, VSS, at 1.25 times the power of Partition route 2.
+
+Checks on the input
+-------------------
+
+The script stops with a ``FAIL input`` line and exit code 2 when a file or column is missing, a line
+does not parse, a rail has no terminals, the count of instances in a voltage file differs from the
+layout's, or the worst drop differs from the one in the run's log. ``make ir-maps-fault`` feeds it
+copies of the partition's run with one spoiled voltage file each, and an unspoiled copy that must
+pass. Every spoiled copy failed::
+
+   FAIL input: build/ir_maps/fault/cut/ir/VDD.voltage.csv:1001: line does not parse, 3 fields against 6
+   FAIL input: build/ir_maps/fault/lost/ir/VDD.voltage.csv: 32240 instances with terminals against 32241 in the layout
+   FAIL input: build/ir_maps/fault/text/ir/VDD.voltage.csv:500: line does not parse: FILLER_109_925,VDD,M1,50.2470,29.7000,0.69x
+   FAIL input: build/ir_maps/fault/altered/ir/VDD.voltage.csv: worst drop 100.000 mV, but the run's log gives 1.540 mV
+   FAIL input: build/ir_maps/fault/column/ir/VDD.voltage.csv: no column 'Voltage' in the header
+   FAIL input: build/ir_maps/fault/empty/ir/VDD.voltage.csv: the rail has no terminals
+
+Not covered
+-----------
+
+A voltage changed by less than the log's three digits, on a terminal other than the worst, passes
+unseen. The run's power is read from the log, which gives it to three digits. The drop inside the
+partitions of the top, at the node where the top sees each one, was not combined into one map, and
+how the analysis spreads a partition's current over its M6 pins was not examined. Current density
+and dynamic drop are not analyzed.
