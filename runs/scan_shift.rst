@@ -6,7 +6,9 @@ final netlist alone and of the top's final netlist with its eight partitions. Th
 those in the build folder: the partition's of :doc:`partition_route_2` (written 12:00 UTC, SHA-256
 ``8f998f8e...``) and the top's of :doc:`top_route_1` (written 13:53 UTC, SHA-256
 ``39810964...``). Every chain follows its input at the length that the netlist gives, 4 of 4 in
-the partition and 36 of 36 at the top.
+the partition and 36 of 36 at the top. The same target ran again on the top netlist of a later run
+of the top flow, from scripts not yet committed (written 15:31 UTC, SHA-256 ``0e863cea...``), with
+the same partition netlist, and gave the same lengths, polarities and passes.
 
 Method
 ------
@@ -75,7 +77,7 @@ stages of each reset synchronizer. Lines from the top's run:
    scan-shift: top trace exit 0, shift exit 0, 8 s
 
 The whole target took 10.6 s of wall time on 2 simulator threads, 3 s for the partition and 8 s
-for the top, trace included. The top's run peaked at 378 MB.
+for the top, trace included, and 9.1 s on the later top netlist. No process took more than 540 MB.
 
 Planted fault
 -------------
@@ -121,5 +123,6 @@ Not checked
   paths rest on the timing runs of the ``shift`` mode.
 * ``capture``, the change of ``scan_en`` between shift and capture, and ``scan_out`` in ``func``.
 * Clock and ``test_mode`` paths are not traced by the script. Only the flush covers them.
-* The top's flow was being run again while this record was written, and its new netlist has not
-  been flushed. ``make scan-shift`` reads whatever final netlists the build folder holds.
+* ``make scan-shift`` reads whatever final netlists and stitch reports the build folder holds. A
+  stitch report newer than the netlist beside it, as in the middle of a rerun, can fail the trace
+  for that reason alone.
