@@ -26,7 +26,7 @@ from one 10 ns clock, as the Dogwood-DFE interface specifies for shift (section 
 ports). Each chain gets 2,048 random bits, one at each falling edge, and its output is read 1 ns
 after each bit is applied. A chain's measured length is the smallest delay at which its output
 repeats the input, or its complement, in every later cycle, with at least 256 cycles compared. It
-must equal the traced length and polarity. Every functional input is left open, so the flops' D
+must equal the traced length and polarity. Every functional input is left open, so many flops' D
 pins carry unknown values that the scan multiplexers must keep off the chains.
 
 The simulator ran the kit's cell models with specify blocks off, from run-time copies renamed for
