@@ -3,6 +3,7 @@
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/flat.mk
 include tools/scan.mk
 
 BUILD ?= build
