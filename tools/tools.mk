@@ -18,9 +18,13 @@ SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_LIBS='$(3)' SYNTH_SDC='$(4)' SYNTH_NET
 	  || { tail -20 $(6)/synth.log; exit 1; }
 endef
 
-# the layout tool's own clock tree options: registers within 30 ps of each other, and clock pin slew
+# the layout tool's own clock tree options: skew within 30 ps in the partition, and clock pin slew
 # aimed at the kit's 60 ps limit at the typical corner
 CTS_TOOL_ARGS = -max_skew 30 -max_slew 60
+# the top allows 60 ps, about 5% of the period: at 30 ps the tool's reserve for routing (42 ps) took
+# up the whole limit, and the tree then spread the top's registers over 200 ps, the bins registers
+# early and the east region late
+TOP_CTS_TOOL_ARGS = -max_skew 60 -max_slew 60
 
-# the layout tool inside the flow
 ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
+TOP_ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS='$(TOP_CTS_TOOL_ARGS)'
