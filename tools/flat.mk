@@ -1,6 +1,5 @@
-# flat timing of the whole block: the top's and the partition's final netlists and parasitics, timed by the layout tool
-# in one session a mode and corner, since a session that holds both corners mixes their clock latencies
-# make flat-timing times every mode at both corners, and make flat-timing-fault requires each of its bad inputs to fail
+# flat timing of the whole block by the layout tool, one session a mode and corner, because a session that holds both
+# corners mixes their clock latencies
 
 FLAT_DIR ?= $(BUILD)/flat
 FLAT_THREADS ?= 2
@@ -11,16 +10,21 @@ FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 FLAT_PARTITION_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
 FLAT_PARTITION_SPEF ?= $(PARTITION_RESULTS)/6_final.spef
 FLAT_SDC_DIR ?= constraints
+FLAT_MACRO_LEFS = $(patsubst %.lib,$(PLATFORM_DIR)/lef/%.lef,$(notdir $(MACRO_LIBS)))
+# laypnr's warnings that the constraints of every mode give: a generated clock with no path from its master, since
+# cfg_clk's divider is outside the block, and nets without parasitics at the first timing update, which the script judges
+FLAT_EXPECTED_WARNINGS := STA-1062 STA-3366
 FLAT_PARTITIONS := $(shell sed -n 's/^ *localparam int PARTITIONS = \([0-9]*\);.*/\1/p' rtl/dogwood_pkg.sv)
 
-# one session: $(call flat_session,MODE,CORNER,REPORTS,LOG,SETTINGS) runs laypnr in the top's flow environment
+# one session: $(call flat_session,MODE,CORNER,REPORTS,LOG) runs laypnr in the top's flow environment
 define flat_session
 $(TOP_ORFS) run NUM_CORES=$(FLAT_THREADS) RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl \
   LOG_DIR=$(abspath $(dir $(4))) RUN_LOG_NAME_STEM=$(basename $(notdir $(4))) \
   FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(abspath $(3)) FLAT_PARTITION=$(PARTITION) \
-  FLAT_PARTITIONS=$(FLAT_PARTITIONS) FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
+  FLAT_PARTITIONS=$(FLAT_PARTITIONS) FLAT_EXPECTED_WARNINGS='$(FLAT_EXPECTED_WARNINGS)' \
+  FLAT_MACRO_LEFS='$(FLAT_MACRO_LEFS)' FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
   FLAT_PARTITION_NETLIST=$(abspath $(FLAT_PARTITION_NETLIST)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) \
-  FLAT_PARTITION_SPEF=$(abspath $(FLAT_PARTITION_SPEF)) FLAT_SDC=$(abspath $(FLAT_SDC_DIR))/$(TOP)_$(1).sdc $(5) > /dev/null
+  FLAT_PARTITION_SPEF=$(abspath $(FLAT_PARTITION_SPEF)) FLAT_SDC=$(abspath $(FLAT_SDC_DIR))/$(TOP)_$(1).sdc > /dev/null
 endef
 
 # this file is read ahead of the Makefile's first target, which must stay the default goal
@@ -45,7 +49,7 @@ flat-timing:
 	  echo "flat-timing: FAIL, an input was written during the sessions"; status=1; fi; \
 	{ echo "commit $$(git rev-parse --short HEAD), inputs:"; echo "$$inputs" | awk '{ print $$6, $$7, $$8 }'; } \
 	  > $(FLAT_DIR)/inputs.txt; \
-	{ printf 'mode\tcorner\tsetup_wns\tsetup_tns\thold_wns\thold_tns\ttop_setup\ttop_hold\tboundary_setup\tboundary_hold\tunannotated\tresult\n'; \
+	{ printf 'mode\tcorner\tsetup_wns\tsetup_tns\thold_wns\thold_tns\ttop_setup\ttop_hold\tboundary_setup\tboundary_hold\tdata_setup\tdata_hold\tunannotated\tresult\n'; \
 	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	    cat $(FLAT_DIR)/reports/$${mode}_$${corner}.tsv 2> /dev/null || printf "$$mode\t$$corner\tno result\n"; \
 	  done; done; } > $(FLAT_DIR)/summary.tsv; \
@@ -67,7 +71,8 @@ flat-timing-fault:
 	echo 'set_false_path -to [get_pins u_partition_0/u_missing/D]' >> $(FLAT_FAULT)/constraints/$(TOP)_func.sdc
 	cp $(FLAT_SDC_DIR)/$(TOP).sdc $(FLAT_SDC_DIR)/$(TOP)_func.sdc $(FLAT_FAULT)/tight/
 	sed -i 's/? 10000 : 1176}/? 10000 : 900}/' $(FLAT_FAULT)/tight/$(TOP).sdc
-	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-fault-session FLAT_FAULT_LOG=$(FLAT_FAULT)/logs/unchanged.log 2> /dev/null
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-fault-session \
+	  FLAT_FAULT_LOG=$(FLAT_FAULT)/logs/unchanged.log 2> /dev/null || true
 	@grep -h "flat-timing: FAIL" $(FLAT_FAULT)/logs/unchanged.log > $(FLAT_FAULT)/unchanged.fail || true
 	@echo "flat-timing-fault: the unchanged inputs give $$(wc -l < $(FLAT_FAULT)/unchanged.fail) failures"
 	@status=0; \
