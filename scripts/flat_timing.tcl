@@ -21,35 +21,60 @@ foreach library [expr {$corner eq "fast" ? $::env(FAST_LIB_FILES) : $::env(SLOW_
     }
 }
 
+# the flow's abstracts, again without the partition's own
+set lefs [list $::env(TECH_LEF) $::env(SC_LEF)]
+foreach lef [concat $::env(ADDITIONAL_LEFS) $::env(FLAT_MACRO_LEFS)] {
+    if {![string match $partition* [file tail $lef]]} {
+        lappend lefs $lef
+    }
+}
+
 # inputs
 set top_netlist $::env(FLAT_TOP_NETLIST)
 set partition_netlist $::env(FLAT_PARTITION_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
 set partition_spef $::env(FLAT_PARTITION_SPEF)
 set sdc $::env(FLAT_SDC)
-foreach file [concat $libraries [list $top_netlist $partition_netlist $top_spef $partition_spef $sdc]] {
+foreach file [concat $lefs $libraries [list $top_netlist $partition_netlist $top_spef $partition_spef $sdc]] {
     if {![file readable $file]} {
         stop "missing file $file"
     }
+}
+foreach lef $lefs {
+    read_lef $lef
 }
 foreach library $libraries {
     read_liberty $library
 }
 
-# both levels, linked flat
+# both levels, with the partitions kept as modules for their parasitics
 read_verilog $top_netlist
 read_verilog $partition_netlist
-if {![link_design -no_black_boxes $::env(DESIGN_NAME)]} {
-    stop "$::env(DESIGN_NAME) does not link, a cell or module is in no Liberty file or netlist"
+if {[catch { link_design -hier $::env(DESIGN_NAME) } result]} {
+    stop "$::env(DESIGN_NAME) does not link: $result"
 }
-set instances [lmap cell [get_cells -quiet -filter "ref_name == $partition" *] { get_full_name $cell }]
+
+# the top's only modules are the partition's instances, each of which the hierarchical link gives a module of its own
+set instances {}
+foreach cell [get_cells -quiet -filter "is_hierarchical == true" *] {
+    if {![string match $partition* [get_property $cell ref_name]]} {
+        stop "[get_full_name $cell] is a module other than $partition"
+    }
+    lappend instances [get_full_name $cell]
+}
+
+# an instance whose cell or module was not read is an empty box
+set unlinked {}
+foreach cell [concat [get_cells *] {*}[lmap instance $instances { get_cells -quiet $instance/* }]] {
+    if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] in {"" NULL}} {
+        lappend unlinked [get_full_name $cell]
+    }
+}
+if {[llength $unlinked]} {
+    stop "$::env(DESIGN_NAME) does not link: [llength $unlinked] instances without a cell or module, the first [lindex $unlinked 0]"
+}
 if {[llength $instances] != $::env(FLAT_PARTITIONS)} {
     stop "[llength $instances] instances of $partition, not $::env(FLAT_PARTITIONS)"
-}
-foreach instance $instances {
-    if {![llength [get_cells -quiet $instance/*]]} {
-        stop "$instance has no cells"
-    }
 }
 
 # parasitics, the partition's for every instance
@@ -64,9 +89,7 @@ utl::teeStringBegin
 set sdc_error [catch { source $sdc } sdc_result]
 set sdc_messages [utl::teeStringEnd]
 
-# cfg_clk's divider is outside the block, as the constraints say, so its generated clock has no path from core_clk
-# the first timing update, which the port budgets ask for, also counts nets without parasitics, and these are judged below
-set expected_warnings {STA-1062 STA-3366}
+set expected_warnings $::env(FLAT_EXPECTED_WARNINGS)
 foreach line [split $sdc_messages \n] {
     if {[regexp {^\[(WARNING|ERROR) ([A-Z]+-[0-9]+)\]} $line -> kind code] && $code ni $expected_warnings} {
         fail "constraints: $line"
@@ -165,10 +188,11 @@ if {$hold_wns < 0} {
     fail "hold slack $hold_wns ps"
 }
 
-# paths by level, and those that cross a partition's edge
+# paths by level, and those that cross a partition's edge, with and without the scan chains
 set boundary [get_pins [lmap instance $instances { string cat $instance /* }]]
-set top_ends [concat [get_cells -filter "ref_name != $partition" *] [all_outputs]]
-set levels [dict create top [list -to $top_ends] boundary [list -through $boundary]]
+set data_boundary [lmap pin $boundary { expr {[string match scan_* [file tail [get_full_name $pin]]] ? [continue] : $pin} }]
+set top_ends [concat [get_cells -filter "is_hierarchical == false" *] [all_outputs]]
+set levels [dict create top [list -to $top_ends] boundary [list -through $boundary] data_boundary [list -through $data_boundary]]
 foreach instance $instances {
     dict set levels $instance [list -to [get_cells $instance/*]]
 }
@@ -189,7 +213,7 @@ puts $out "flat timing, $mode mode, $corner corner"
 puts $out "setup wns $setup_wns tns $setup_tns, hold wns $hold_wns tns $hold_tns (ps)"
 puts $out "nets without parasitics [llength $unannotated], drivers of nothing [llength $unloaded]"
 puts $out "input ports that drive nothing: $unused_inputs"
-puts $out "\nworst setup and hold slack of paths ending in each level, and of those crossing a partition's edge (ps)"
+puts $out "\nworst setup and hold slack of paths ending in each level, and of those crossing a partition's edge, scan chains included or not (ps)"
 dict for {level slacks} $slack_by_level {
     puts $out [format "%-16s %10s %10s" $level {*}$slacks]
 }
@@ -203,14 +227,16 @@ report_checks -path_delay max -group_path_count 10 -format summary -digits 2 >> 
 report_checks -path_delay min -group_path_count 10 -format summary -digits 2 >> $report
 report_checks -path_delay max -through $boundary -group_path_count 10 -format summary -digits 2 >> $report
 report_checks -path_delay min -through $boundary -group_path_count 10 -format summary -digits 2 >> $report
+report_checks -path_delay max -through $data_boundary -group_path_count 10 -format summary -digits 2 >> $report
+report_checks -path_delay min -through $data_boundary -group_path_count 10 -format summary -digits 2 >> $report
 foreach side {max min} {
     report_checks -path_delay $side -digits 2 -fields {cap slew fanout} -format full_clock_expanded >> $report
-    report_checks -path_delay $side -through $boundary -digits 2 -fields {cap slew fanout} -format full_clock_expanded >> $report
+    report_checks -path_delay $side -through $data_boundary -digits 2 -fields {cap slew fanout} -format full_clock_expanded >> $report
 }
 
 # one line of the summary
 set row [list $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns {*}[dict get $slack_by_level top] \
-    {*}[dict get $slack_by_level boundary] [llength $unannotated] [expr {[llength $failures] ? "FAIL" : "PASS"}]]
+    {*}[dict get $slack_by_level boundary] {*}[dict get $slack_by_level data_boundary] [llength $unannotated] [expr {[llength $failures] ? "FAIL" : "PASS"}]]
 set out [open $::env(FLAT_REPORTS)/${mode}_$corner.tsv w]
 puts $out [join $row \t]
 close $out
