@@ -172,7 +172,7 @@ TOP_RTL ?= rtl/dogwood_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv $(sort $(wildc
 TOP_SDC ?= constraints/$(TOP).sdc
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/base
 TOP_CONFIG := flow/$(TOP)/config.mk
-TOP_LATE_FLOW := $(addprefix flow/$(TOP)/,clock_tree_pre.tcl clock_tree_post.tcl partition_balance.tcl partition_latency.tcl \
+TOP_LATE_FLOW := $(addprefix flow/$(TOP)/,clock_tree_pre.tcl clock_tree_post.tcl clock_port_balance.tcl clock_htree.tcl partition_latency.tcl \
   fenced_placement.tcl final_layers.tcl)
 TOP_FLOW := $(filter-out $(TOP_LATE_FLOW),$(wildcard flow/$(TOP)/*.tcl)) flow/scan_swap.tcl
 top_stage_settings = $(shell sed -n '/^\# $(1)$$/,/^$$/p' $(TOP_CONFIG) | sha256sum)
@@ -188,7 +188,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
   PROJECT_BUILD=$(CURDIR)/$(BUILD) PROJECT_FLOW=$(CURDIR)/flow PROJECT_SDC=$(CURDIR)/$(TOP_SDC) \
   PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) \
-  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)' $(ORFS_TOOL_ARGS)
+  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)' $(TOP_ORFS_TOOL_ARGS)
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-reports
 top-synth: $(TOP_BUILD)/synth/synth.v
@@ -229,7 +229,7 @@ $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/place.sum
 
 # clock tree, with the constraints read again and timing repaired behind it
 $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.stamp FORCE
-	$(call checksum,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_LATE_FLOW) flow/$(TOP)/region_cells.tcl,$(call top_stage_settings,clock tree) $(CTS_TOOL_ARGS))
+	$(call checksum,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_LATE_FLOW) flow/$(TOP)/region_cells.tcl,$(call top_stage_settings,clock tree) $(TOP_CTS_TOOL_ARGS))
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/cts.sum
 	$(TOP_ORFS) do-4_1_cts do-4_cts

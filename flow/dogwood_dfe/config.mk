@@ -57,8 +57,9 @@ export PRE_CTS_TCL = $(PROJECT_FLOW)/dogwood_dfe/clock_tree_pre.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_FLOW)/dogwood_dfe/clock_tree_post.tcl
-# repair aims 2 ps past the 10 ps of hold margin, which routing takes back
-export HOLD_SLACK_MARGIN = 12
+# repair aims 20 ps past the hold limit, because routing took back up to 13.3 ps of the 12 ps that the
+# first routed top was given
+export HOLD_SLACK_MARGIN = 20
 
 # global route
 # repair_design on the routed wires buffered 10,624 nets into and over the partitions and left 2,753

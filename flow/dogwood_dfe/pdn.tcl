@@ -15,13 +15,31 @@ set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set bump_pitch $::env(BUMP_PITCH)
 set m9_width 4.0
 
+# one M7 pair every seventh of the column pitch, centered over each partition, because sign-off feeds
+# a partition's current into the middle of each of its M6 pins, which then lies next to a via stack
+set partition_x {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "butterfly_partition" } {
+    lappend partition_x [expr {double([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2 / $dbu}]
+  }
+}
+set partition_x [lsort -real -unique $partition_x]
+if { [llength $partition_x] != 4 } {
+  utl::error FLW 951 "partitions stand in [llength $partition_x] columns, not 4"
+}
+set m7_width 0.544
+set m7_pitch [expr {round(([lindex $partition_x 1] - [lindex $partition_x 0]) / 7 * 1000) / 1000.0}]
+set m7_offset [expr {fmod([lindex $partition_x 0] - $core_left - $m7_width, $m7_pitch)}]
+
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_width -pitch $m7_pitch -offset $m7_offset
+# M8 carries the current from the bump columns east and west, so its straps take the layer's widest
+# width, 2 um, at the 1 um spacing that the rules ask of wires that wide
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -nets VDD \
   -offset [expr {10 - $core_left - $m9_width / 2}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -nets VSS \
