@@ -1,4 +1,4 @@
-# continuous integration: the bench and mutants at both levels, the partition's flow through
+# continuous integration: the bench, mutants and coverage at both levels, the partition's flow through
 # placement with its floorplan, scan and constraint checks, equivalence, and early sign-off of both levels
 
 include tools/sim.mk
@@ -8,7 +8,7 @@ CI_OUT := $(BUILD)/ci
 PLATFORM_LEFS := $(addprefix $(PLATFORM_DIR)/lef/, asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
 FLOORPLAN_CHECK = $(OPENROAD) -python -exit scripts/check_floorplan.py -- $(addprefix --lef ,$(PLATFORM_LEFS))
-CI_BENCH_CHECKS ?= lock,design,bench,mutants
+CI_BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-xcheck ci-bench-top ci-bench-partition ci-partition-gp ci-floorplan ci-early-partition ci-early-top ci-equiv
 
