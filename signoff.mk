@@ -1,21 +1,38 @@
 # whole sign-off of both levels from the sources: partition to GDS and views, top to GDS, the
 # sign-off command on each level, then the project's own checks
+# every check runs even when an earlier one misses, and the target fails at the end if any missed
 
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_STATUS := $(SIGNOFF_OUT)/status
+
+# $(call signoff_step,NAME,COMMAND): the command's verdict in the status folder, its output in NAME.log
+define signoff_step
+@mkdir -p $(SIGNOFF_STATUS)
+@if ( $(2) ) > $(SIGNOFF_STATUS)/$(1).log 2>&1; then echo "PASS $(1)"; else echo "FAIL $(1)"; fi \
+  | tee $(SIGNOFF_STATUS)/$(1).txt
+endef
 
 .PHONY: signoff signoff-partition signoff-top signoff-checks
 
 signoff: signoff-partition signoff-top signoff-checks
+	@cat $(SIGNOFF_STATUS)/*.txt
+	@! grep -q "^FAIL" $(SIGNOFF_STATUS)/*.txt
 
 signoff-partition:
+	@rm -rf $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory partition
-	signoff run signoff/$(PARTITION).toml --out $(SIGNOFF_OUT)/$(PARTITION)
+	$(call signoff_step,signoff-$(PARTITION),signoff run signoff/$(PARTITION).toml --out $(SIGNOFF_OUT)/$(PARTITION))
 
 # the top's level check reads the partition's run above
 signoff-top: signoff-partition
 	$(MAKE) --no-print-directory top
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP)
+	$(call signoff_step,signoff-$(TOP),signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP))
+
+# four-state check, equivalence, floorplan and scan targets, scan shift of every chain, flat timing
+# across the hierarchy, and IR maps at 1.25 times peak power from the two runs above
+SIGNOFF_CHECKS := xcheck partition-equiv top-check scan-shift flat-timing ir-maps
 
 signoff-checks: signoff-top
-	$(MAKE) --no-print-directory xcheck partition-equiv top-check
-	$(FLOORPLAN_CHECK) --level partition --def $(PARTITION_RESULTS)/3_place.def --config flow/$(PARTITION)/config.mk
+	$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check))
+	)
+	$(call signoff_step,partition-floorplan,$(FLOORPLAN_CHECK) --level partition --def $(PARTITION_RESULTS)/3_place.def --config flow/$(PARTITION)/config.mk)
