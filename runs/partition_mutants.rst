@@ -72,3 +72,106 @@ shadow read) and 90 of the control draw (the framing counter) are now caught::
 
 Mutants 9, 11, 26 and 28 would need a bench at the partition's own ports, which drives its reset and
 register bus in ways the top never does; none is written yet.
+
+Third run
+---------
+
+A bench at the partition's own ports, ``partition_tb`` in ``tb/partition_tb.sv``, was added to the
+partition's sign-off as an extra bench beside the top's. It drives ``butterfly_partition`` alone, with
+its own clock at the sign-off period, its own reset and register bus driver, and a neighbor that returns
+an error block for every butterfly block. Every butterfly output and every register response is checked
+in every cycle against a reference of the partition that the bench keeps, built on the update rules of
+the Dogwood-DFE interface (sections Butterfly, Tap update and Register bus between top and
+partitions). A port that is not answering must hold all its response outputs low.
+
+The bench takes its latencies at the partition's ports from the Dogwood-DFE implementation plan
+(section Pipeline), in which the top adds one register on each side of every partition port. A beat at ``bins_*`` appears at
+``butterfly_*`` 6 cycles later, a register answers 2 cycles after its request, and an error block starts
+``ERROR_OFFSET`` + 2 cycles after its butterfly block start. The partition registers ``rst_n`` on entry,
+so a single cycle of ``rst_n`` low resets it, and its inputs count from the second cycle with ``rst_n``
+high. A read of a status or counter register may return the value of any cycle from 3 before to 1 after
+its request, because the interface leaves that cycle open.
+
+.. list-table:: Runs of the partition bench
+   :header-rows: 1
+
+   * - Run
+     - Case
+   * - ``registers``
+     - reset values, field widths, unmapped and read-only words, requests for other partitions, and
+       broadcast writes and reads with every target, for ``partition_id`` 0, 5, 2 and 7
+   * - ``update``
+     - updates and swaps over continuous and gapped blocks with full-scale bins, all taps of both sets
+       read back, active ``TAP`` reads while beats flow
+   * - ``reset``
+     - resets of one and four cycles in mid-traffic, with a ``TAP`` read pending, error blocks in flight
+       and a block start and a ``TAP`` read during the initialization that follows
+   * - ``bist``
+     - the memory test alone and in the middle of an update, with bins, a ``TAP`` read and a second start
+       while it runs
+   * - ``error_slots``
+     - ``ERROR_OFFSET`` = 128 with one error block withheld, so that history slot 3 holds error slot 0
+       when the enable is cleared, then traffic that needs both error slots
+   * - ``framing``
+     - early and missing block starts in the middle of updates
+   * - ``sustained``
+     - one swap every two blocks, 8,695 swaps in 556,688 cycles
+
+The seven runs take 4.4 s together in the sign-off's own build, 4.3 s of it in ``sustained``. The run
+``--only design,bench,mutants -j 4`` on the same draw, with the bench of commit 4dc21a7, gives::
+
+   all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 2 set aside)
+   note: all: 80.0% by the design's own bench alone, which is what binds at a release
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+
+   * - Draw
+     - First run
+     - Second run
+     - Third run
+   * - all modules (26 needed)
+     - 23 of 30
+     - 24 of 30
+     - 28 of 30
+   * - control logic (14 needed)
+     - 16 of 20
+     - 17 of 20
+     - 19 of 20
+
+The partition bench catches mutants 9 (``sustained``), 11 (``reset``), 15 and 104 (``error_slots``), 26
+(``registers``) and 93 (``bist``). Mutant 15 leaves error slot 0 busy when history slot 3, its owner, is
+cancelled. The traffic after the enable is set again then has one error slot, and a paired error block
+that finds none cancels its selection. Mutant 104 stops the collection into another slot when history
+slot 1 is cancelled, so a later pass reads stale history.
+
+.. list-table:: Survivors left
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test shows it
+   * - 12
+     - The compare enable of the memory test only matters with a faulty memory. The partition has no port
+       that injects a fault, and a bench may neither reach inside the design nor replace the macro model.
+   * - 28
+     - With ``test_mode`` low, ``history_write_q`` stuck at 1 rewrites the last collected word with its own
+       value, because the address and data registers load only on collected beats. With ``test_mode``
+       high every clock gate is open and the stuck write would overwrite a waiting history slot, but the
+       interface states no function for the partition in that mode, and the configuration registers then
+       load from the idle register bus, so no check was written.
+   * - 109
+     - Slot 1 loses its timeout only in a cycle in which another slot matches an error block while slot 1
+       is overdue. With one selection per block start and ``ERROR_OFFSET`` unchanged while an update is
+       busy, as the interface asks, two waiting selections never reach the match time in one cycle. This
+       is reasoned from the RTL and not proved.
+
+Both bars are now met, so the row ``butterfly_partition:mutants:all`` in ``signoff/pending`` has
+nothing failing under it, and the sign-off fails its ``pending/all`` item until the row is removed. An
+extra bench does not count at a release, where the top's bench alone gives 80% (24 of 30) and 85%
+(17 of 20), so the partition still misses the release bar for the draw over all modules.
+
+Coverage of the partition with both benches (``--only coverage -j 4``) is 98.9% of lines (453 of 458)
+and 98.5% of branches (191 of 194). The top's bench alone gives 98.9% and 98.5% as well, so the
+partition bench adds no coverage at this resolution. Not reached are the saturation of the event counters, a selection that
+is paired and cancelled in the same cycle, and the idle arm of the memory test controller's start.
