@@ -268,13 +268,18 @@ $(TOP_BUILD)/place.png: $(TOP_RESULTS)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
 	  RUN_LOG_NAME_STEM=3_picture PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=0.8
 
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.stamp flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	  RUN_LOG_NAME_STEM=6_picture PICTURE_DEF=$(CURDIR)/$(TOP_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/$@ \
+	  PICTURE_RESOLUTION=0.8
+
 # east-west wires in the channels at each column boundary, from a trial global route
 TOP_REPORTS := $(TOP_BUILD)/reports/asap7/$(TOP)/base
 
 $(TOP_REPORTS)/3_place_channels.txt: $(TOP_BUILD)/place.stamp flow/$(TOP)/channels.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/channels.tcl RUN_LOG_NAME_STEM=3_channels REPORT_STAGE=3_place
 
-top-reports: $(TOP_BUILD)/place.png $(TOP_REPORTS)/3_place_channels.txt
+top-reports: $(TOP_BUILD)/place.png $(TOP_BUILD)/final.png $(TOP_REPORTS)/3_place_channels.txt
 	@cat $(TOP_REPORTS)/3_place_summary.txt $(TOP_REPORTS)/3_place_channels.txt
 
 # floorplan and scan targets of the placed top
