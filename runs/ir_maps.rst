@@ -8,10 +8,10 @@ measured at its own power. The maps and the figures below were made by ``scripts
 the voltage files of two sign-off runs::
 
    make ir-maps IR_MAPS_PARTITION=build/signoff/butterfly_partition_full \
-     IR_MAPS_TOP=build/signoff/dogwood_dfe_power IR_MAPS_FLAGS=--allow-excess
+     IR_MAPS_TOP=build/signoff/top5_power
 
 The partition's run is the whole sign-off of :doc:`partition_route_2`. The top's run is the
-``--only ir,power`` run of :doc:`top_route_1`, fed at every bump. Both read power at the typical
+``--only ir,power`` run of :doc:`top_route_2` (flow of commit 0f63636), fed at every bump. Both read power at the typical
 corner, 0.70 V, on the testbench's workload, and both rest on the requirement's power estimates for
 the register files, so every figure here is an estimate.
 
@@ -50,46 +50,43 @@ color bar is the level's share at 1.25 times the power.
    * - top
      - VDD
      - 143
-     - 16.61
-     - 2.373%
-     - 20.77
+     - 9.18
+     - 1.312%
+     - 11.48
      - 1.40%
-     - ``u_partition_0`` (51.84, 165.87)
+     - ``u_partition_4`` (51.84, 59.85)
    * - top
      - VSS
      - 143
-     - 17.84
-     - 2.548%
-     - 22.29
+     - 9.50
+     - 1.358%
+     - 11.88
      - 1.40%
-     - ``u_partition_2`` (202.51, 165.48)
+     - ``u_partition_6`` (202.51, 60.24)
 
-The top's own cells drop at most 9.50 mV on VDD and 10.60 mV on VSS (11.87 and 13.25 mV at 1.25
-times), near the middle channel. The worst of the top lies at the partition nodes of the columns that
-stand farthest from an M9 strap of the rail.
+The top's own cells drop at most 5.53 mV on VDD and 5.64 mV on VSS (6.91 and 7.06 mV at 1.25
+times), at the H-tree's leaf buffers in the middle channel. The worst of the top lies at the partition
+nodes of the columns that stand farthest from an M9 strap of the rail. In Top route 1 the top dropped
+16.61 and 17.84 mV, with M8 straps 1.6 um wide at 10 um and M7 straps off the partitions' centers.
 
-The combined figure adds the top's worst and the partition's worst, wherever each lies. It exceeds
-the limit on both rails, and the top exceeds its share, so the script fails without
-``--allow-excess``::
+Every figure is inside its share, and the combined figure is inside the limit::
 
    PASS partition VDD: 0.221% of 0.70 V at 1x (share 0.75%)
    PASS partition VSS: 0.213% of 0.70 V at 1x (share 0.75%)
-   FAIL top VDD: 2.373% of 0.70 V at 1x (share 1.40%)
-   FAIL top VSS: 2.548% of 0.70 V at 1x (share 1.40%)
-   FAIL combined VDD: 22.70 mV at 1.25x (top 20.77 + partition 1.93), limit 19 mV
-   FAIL combined VSS: 24.16 mV at 1.25x (top 22.29 + partition 1.87), limit 19 mV
+   PASS top VDD: 1.312% of 0.70 V at 1x (share 1.40%)
+   PASS top VSS: 1.358% of 0.70 V at 1x (share 1.40%)
+   PASS combined VDD: 13.41 mV at 1.25x (top 11.48 + partition 1.93), limit 19 mV
+   PASS combined VSS: 13.75 mV at 1.25x (top 11.88 + partition 1.87), limit 19 mV
 
-The top's grid is being reworked for these misses, and the top maps will be made again from the
-next sign-off run of the top. The partition maps stand for the partition layout of
-:doc:`partition_route_2`.
+The partition maps stand for the partition layout of :doc:`partition_route_2`.
 
 .. figure:: ir_top_VDD.png
 
-   Top, VDD, at 1.25 times the power of Top route 1.
+   Top, VDD, at 1.25 times the power of Top route 2.
 
 .. figure:: ir_top_VSS.png
 
-   Top, VSS, at 1.25 times the power of Top route 1.
+   Top, VSS, at 1.25 times the power of Top route 2.
 
 .. figure:: ir_partition_VDD.png
 
