@@ -7,12 +7,12 @@ is built in ASAP7 at 850 MHz as a top level, `dogwood_dfe`, that holds eight cop
 partition, `butterfly_partition`, each with six register-file macros (48 in all).
 
 <img src="runs/partition_route_2.png" width="160" alt="routed partition">
-<img src="runs/top_place_2.png" width="300" alt="placed top level">
+<img src="runs/top_route_2.png" width="300" alt="routed top level">
 
-**Status: not signed off.** Both levels are routed to GDS. The partition's last whole sign-off run
-ended SIGNOFF OPEN with one pending item (the mutant bar). The top has had partial sign-off runs
-(timing, power and IR, routing and decks), not a whole one, and misses hold by 1.3 ps, port skew and
-static IR drop. Every miss stands in `signoff/pending` with its figure. The RTL is not frozen yet.
+**Status: not signed off.** Both levels are routed to GDS, with the plan's H-tree to the partitions
+and the power grid fed from the bumps. The RTL is frozen at commit 0951f08. The figures below are
+from the commits and runs named in each row; `signoff/pending` lists every miss with its figure, and
+the run record Sign-off 2 gives the whole sign-off of both levels from a clean checkout.
 
 ## Targets and measured results
 
@@ -22,9 +22,11 @@ Figures are from the commits and runs named; the run records are under `runs/`.
 |---|---|---|---|
 | setup, slow corner, partition | 1.176 ns, WNS >= 0 | +69.9 ps (func and capture), shift +3.68 ns | Partition route 2, sign-off, 47e228a |
 | hold, fast corner, partition | WNS >= 0 | +10.8 ps | Partition route 2, sign-off, 47e228a |
-| setup, slow corner, top | WNS >= 0 | +24.2 ps (every mode) | Top route 1, partial sign-off, 2c156f2 |
-| hold, fast corner, top | WNS >= 0 | -1.3 ps on 2 of 6,113 endpoints (open) | Top route 1 |
-| port register skew, top | 58.8 ps | 66.0 ps (open) | Top route 1 |
+| setup, slow corner, top | WNS >= 0 | +27.9 ps (func and capture), shift +4.58 ns, TNS 0 | Top route 2, sign-off, 0f63636 |
+| hold, fast corner, top | WNS >= 0 | +11.6 ps | Top route 2, sign-off, 0f63636 |
+| port register skew, top | 58.8 ps | 39.8 ps (slow), 40.8 ps (fast) | Top route 2, sign-off, 0f63636 |
+| flat timing, whole block | WNS >= 0 in every mode | setup -34.0 ps, hold -21.4 ps at the slow corner on port paths (open); fast corner +197.0 and +1.5 ps | Top route 2, `make flat-timing` |
+| partition clock pins, H-tree | one wire length | within 0.4 ps at both corners | Top route 2 |
 | throughput | 2 symbols/cycle, 1.7 GBd | 2.00 symbols/cycle, 1.70 GBd | bench `+test=workload`, af0d2a0 |
 | bins to butterfly latency | at most 9 cycles | 8 cycles | bench `+test=workload` |
 | memory BIST | 48 macros pass | 48 | bench `+test=bist` |
@@ -32,10 +34,13 @@ Figures are from the commits and runs named; the run records are under `runs/`.
 | top die, channels | two rows of four, channels at most 12 um | 420 x 225.72 um, 11.88 um | Top placement 2 |
 | SLVT share | at most 25% | partition 1.8%, top 10.2% (placed) | Partition placement 2, Top placement 2 |
 | static IR drop, partition | 0.75% | VDD 0.221%, VSS 0.213% (estimate) | Partition route 2, sign-off |
-| static IR drop, top, bumps to partition pins | 1.40% | VDD 2.37%, VSS 2.55% (open, estimate) | Top route 1, `--only ir,power` |
+| static IR drop, top, bumps to partition pins | 1.40% | VDD 1.31%, VSS 1.36% (estimate) | Top route 2, `--only ir,power`, 0f63636 |
+| static IR drop at 1.25 times peak power | 19 mV per rail | VDD 13.4 mV, VSS 13.8 mV, top and partition added (estimate) | `make ir-maps`, Top route 2 and Partition route 2 |
 | DRC, LVS | no class of error beyond a stock block's | partition and top clean | Partition route 2, Top route 1 |
-| mutants, partition | 85% of 30, 70% of 20 in control | 80%, 85% (open) | bench af0d2a0 |
+| mutants, partition | 85% of 30, 70% of 20 in control | 93.3%, 95% with the partition's own bench (80%, 85% with the top's bench alone, which is what counts at a release) | bench 4dc21a7 |
 | mutants, top | 85% of 30, 70% of 20 in control | 100%, 100% | bench af0d2a0 |
+| coverage | 90% of lines and branches | top 98.9% and 97.7%, partition 98.9% and 98.5% | CI, 9b1673c |
+| scan chains | 36 chains, each flushed | 36 of 36 at the traced lengths (387 to 646 flops) | `make scan-shift`, 1b7ce0a |
 | partition size | about 28,000 cells planned | 11,752 synthesized, 14,172 placed with scan, tree and repair | Partition synthesis 1, Partition route 2 |
 
 The register files have a typical-only timing view and their power is the requirements' estimate,
@@ -48,13 +53,17 @@ The test command is
     make ci
 
 It runs the reference model's tests, a four-state check after reset, the testbench with mutants
-at both levels through the sign-off command, the partition's flow through placement with the
-floorplan and scan check, early sign-off of both levels, and equivalence of the placed partition
-netlist with its RTL. `.ci/run` installs what it needs and calls it.
+and coverage at both levels through the sign-off command, the partition's flow through placement
+with the floorplan and scan check, early sign-off of both levels, and equivalence of the placed
+partition netlist with its RTL. `.ci/run` installs what it needs and calls it.
 
 Other targets: `make partition` (partition to GDS and views), `make top` (top to GDS),
 `make signoff` (both levels from the sources, the sign-off command on each, then the project's own
-checks), `make partition-equiv`, `make xcheck`, `make top-check`.
+checks, each with its verdict in `build/signoff/status`), `make flat-timing` (both netlists with
+each instance's parasitics, every mode at both corners), `make scan-shift` (every chain of the final
+netlists), `make ir-maps` (static drop at 1.25 times peak power from the last sign-off runs),
+`make partition-equiv`, `make xcheck`, `make top-check`. Each project check has a `-fault` target
+that shows it failing on a spoiled input.
 
 Tools: the machine's `signoff` command is the sign-off, and only its SIGNOFF PASS counts. The
 synthesis, layout, simulation and equivalence tools, their versions and which step each runs are
@@ -66,30 +75,37 @@ ASAP7 platform come with the machine.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the register files' models |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, and the partition's own bench |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `tests/` | vector sets (`tests/cases/`), the four-state check |
+| `tests/` | vector sets (`tests/cases/`), the four-state check, the scan shift bench and chain tracer |
 | `constraints/` | SDC of both levels by mode |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, clock and report scripts |
-| `tools/` | tool commands, synthesis script, equivalence and simulation includes |
+| `tools/` | tool commands, synthesis script, equivalence, simulation, scan shift and flat timing includes |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, design descriptions, pending list |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | run table, run records, layout pictures, report excerpts |
-| `scripts/` | floorplan and scan check, CI driver |
+| `scripts/` | floorplan and scan check, flat timing, IR maps, CI driver |
 
 ## Closed and open
 
+RTL freeze: the RTL is frozen at commit 0951f08. A later RTL change needs a reason from a report, a
+review or a failing test, written in its commit.
+
 Closed: the specification (`doc/interface.rst`), plan and review table; the reference model and
-vector sets; the RTL of both levels; the testbench (twelve runs, all passing); constraints by mode;
-synthesis, floorplan, placement, scan, clock tree, routing and GDS of both levels; the partition's
-whole sign-off except the mutant bar; CI.
+vector sets; the RTL of both levels; the top's testbench (twelve runs) and the partition's own bench
+(seven runs), all passing; coverage at both levels in CI; constraints by mode; synthesis, floorplan,
+placement, scan, clock tree (with the plan's H-tree at the top), routing and GDS of both levels;
+hold, port register skew and static IR drop of the top; the scan shift simulation of the final
+netlists; IR maps at 1.25 times peak power; CI.
 
 Open, with their figures in `signoff/pending` and the run records:
 
-- partition mutants at 80% of the draw (85% needed); the survivors that the top's ports cannot reach
-  are listed in the run record Partition mutants
-- top hold at the fast corner (-1.3 ps), port register skew (66 ps against 58.8), static IR drop
-  (2.4 to 2.5% against 1.40%), and a whole sign-off run of the top
-- the H-tree of the plan (the top's tree is the tree builder's, with buffers that balance the
-  partition pins within 19 ps), flat timing across the hierarchy, the scan shift simulation of the
-  final netlists, IR maps at 1.25 times peak power, coverage in CI and the RTL freeze
+- flat timing of the whole block misses at the slow corner on port paths (setup -34.0 ps, hold
+  -21.4 ps, Top route 2). The layout tool's timing, which the flow and the flat script use, reads
+  long clock wires about 30 ps faster than sign-off's at the fast corner, and the balance of the
+  partitions against the top's registers that serves sign-off leaves them about 65 ps apart in the
+  layout tool's view. Runs that closed flat timing missed sign-off's hold by 3.5 ps on one endpoint
+  (run record Top route 2).
+- the partition's mutant bar is met with its own bench, which the sign-off command does not count at
+  a release; with the top's bench alone it is 80% (run record Partition mutants)
+- the outcome of the whole sign-off of both levels is in the run record Sign-off 2
