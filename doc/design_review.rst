@@ -16,8 +16,7 @@ an extreme setting, and minor where it costs visibility or margin.
 Testbench runs are named by their plusarg ``+test=NAME`` of ``dogwood_tb``.
 Physical findings are covered by sign-off runs and reports of the layouts.
 The table names the covering test or run, and its result is recorded with that
-run. The top's clock tree, routing and sign-off have not been run, so every
-row covered by them is still open.
+run. The top's clock tree, routing and sign-off ran in Top route 2.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +119,8 @@ row covered by them is still open.
        times a whole number plus about 20 um. Both outer columns are then VDD
        and lie within 15 um of the die edges.
      - The top's IR run with one source set for each bump, and its IR map at
-       1.25 times peak power, from the top layout.
+       1.25 times peak power (Top route 2 and the run record IR maps: 1.31%
+       and 1.36%, worst in the middle of columns 0 and 2, not at the edges).
    * - R9
      - The platform's Liberty gives the register files 1.345 pJ on each
        clock edge, 2.29 mW a clock pin at 850 MHz, and sign-off adds the
@@ -140,9 +140,10 @@ row covered by them is still open.
      - An H-tree in the middle channel with taps in the vertical channels
        between columns 0 and 1 and between columns 2 and 3, each at the same
        distance from its four partition pins (37.7 um along the channel in
-       the placed top). The top's clock tree has not been built.
-     - The top's clock latency report and flat timing of the hierarchy, from
-       the top layout.
+       the placed top), and a leaf buffer over each column.
+     - The top's clock latency report (Top route 2: the eight pins within
+       0.4 ps at both corners) and flat timing of the hierarchy, which misses
+       on port paths (finding B6).
    * - S1
      - A read is accepted and its request reaches the core side. A core reset
        then returns the core side of the handshake to idle, and no
@@ -194,8 +195,7 @@ row covered by them is still open.
        which is the sign-off command's convention. The 376 ps then covers
        clock-to-output, logic and wire, and the insertion delay stands
        outside it. The chip owner must know that delay, which the
-       Dogwood-DFE integration notes will state once the top's clock tree
-       exists. Open until then.
+       Dogwood-DFE integration notes state (section Port timing).
      - The top's clock latency report and the port timing of its sign-off
        run.
    * - S6
@@ -257,11 +257,14 @@ row covered by them is still open.
        paired error slot or a history write outside a selected block can
        pass the testbench.
      - moderate
-     - Open. Each survivor gets a better test in the testbench, checked at
-       the top's ports. The RTL and the layout stay as they are. The miss is
-       listed as pending for the partition's sign-off.
-     - The mutant check of the partition's sign-off run (Partition route 2,
-       and the run record Partition sign-off miss: surviving mutants).
+     - Each survivor got a better test: in the testbench where the top's
+       ports can show it, and otherwise in a bench at the partition's own
+       ports, which sign-off runs as an extra bench. The RTL and the layout
+       stay as they are. 28 of 30 and 19 of 20 are now caught. At a release
+       the extra bench does not count, and the top's bench alone catches
+       24 of 30, so that remains open.
+     - The mutant check of the partition's sign-off (run record Partition
+       sign-off miss: surviving mutants, third run).
    * - B5
      - A changed gate in the write enable of the low tap macros is found by
        neither a trace nor a proof. The equivalence run ends without an
@@ -273,3 +276,16 @@ row covered by them is still open.
      - Partition equivalence 1, in which the placed netlist passes, a copy
        with a changed butterfly gate fails with a trace, and this copy fails
        without an answer.
+   * - B6
+     - The layout tool's timing reads a long resistive clock wire faster than
+       sign-off's, by 30 ps of latency at the fast corner on a 3.8 kohm trunk
+       whose extraction is the same in both. A clock balanced on the layout
+       tool's extracted timing then misses sign-off's hold, and one balanced on
+       placement estimates passes sign-off but misses flat timing, which runs
+       in the layout tool, on port paths at the slow corner.
+     - moderate
+     - Open. The clock is balanced on placement estimates, which serves
+       sign-off, and the flat timing miss is listed as pending. Routing the
+       trunks on wider metal is the next step.
+     - Top route 2 and its runs that were not kept, and the run record Flat
+       timing.

@@ -162,8 +162,9 @@ partition's chains 387, 388, 388 and 388, as placed. The scan flops give only
 an inverted output, so each flop inverts the data that it passes on, and a
 chain with an odd number of flops returns its input inverted. Every clock gate
 is open while ``test_mode`` is 1. In ``func`` the test ports must be held at
-0. The hand-off holds no test patterns, and the chains have not yet been
-flushed in a scan shift simulation.
+0. The hand-off holds no test patterns. A scan shift simulation of the final
+netlists flushes every chain of both levels (``make scan-shift``), and all 36
+follow their input at these lengths (run record Scan shift).
 
 Port timing
 -----------
@@ -178,8 +179,11 @@ the chip adds its own drivers.
 Port budgets count from the mean clock arrival at the block's port registers.
 The chip's clock tree must therefore deliver the neighbors' clocks against that
 arrival, which lies later than the clock port by the block's clock insertion
-delay. The insertion delay will be stated here once the top's clock tree has
-been built. Until then it is open.
+delay. Sign-off reads that mean arrival of ``core_clk`` at 454.2 ps at the slow
+corner, 354.2 ps at the typical and 297.4 ps at the fast one, and of ``cfg_clk``
+at 270.0, 193.7 and 151.4 ps (Top route 2). Inside the block, an H-tree brings
+``core_clk`` to the eight partition pins within 0.4 ps of each other, and the
+partitions' flops are balanced against the top's registers.
 
 Power
 -----
@@ -203,9 +207,19 @@ on M9. Columns alternate between VDD and VSS, with VDD on both outer columns
      - 25 VDD, 20 VSS
 
 The package's bumps must land on these pads. Under each bump column an M9
-strap carries its net north. M8 straps run east and alternate between the
-rails, and M7 straps carry the supply down to each partition's M6 pins. All
-eight partition instances have the same grid.
+strap, 4 um wide, carries its net north. M8 straps, 2 um wide at a 6 um pitch
+for the pair, run east and alternate between the rails. M7 pairs, 0.544 um
+wide at a 10.761 um pitch with one pair centered over each partition, carry the
+supply down to each partition's M6 pins. The top's own regions have the
+partition's lower grid (M1 and M2 rails, M5 and M6 straps). All eight partition
+instances have the same grid. The grid is written by ``flow/dogwood_dfe/pdn.tcl``
+from these figures, and the bump positions and nets are the feed points of
+``signoff/dogwood_dfe.toml`` (table power.sources).
+
+Sign-off measured a static drop of 1.31% on VDD and 1.36% on VSS from the bumps
+to the partition pins (Top route 2) and 0.221% and 0.213% inside a partition
+(Partition route 2). At 1.25 times peak power that is 13.4 mV on VDD and
+13.8 mV on VSS in all, against 19 mV (run record IR maps).
 
 The block's static drop at its measured peak power is at most 1.40% of
 0.70 V from the bumps to the partition pins and 0.75% inside a partition,
@@ -217,8 +231,8 @@ are not analyzed.
 Hand-off views
 --------------
 
-The partition's views, but for the IR maps, are built by the Makefile from a
-checkout of the repository. The top's flow reaches detailed placement so far.
+Every view is built by the Makefile from a checkout of the repository
+(``make partition``, ``make top``, and ``make ir-maps`` after ``make signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -228,32 +242,34 @@ checkout of the repository. The top's flow reaches detailed placement so far.
      - Top
    * - GDS
      - from the final routed database, with every pin drawn in metal
-     - layout with the partitions merged in, not yet built
+     - final routed layout with the partitions' GDS merged in and every pin
+       drawn in metal
    * - LEF
      - abstract with outline, pins, VDD and VSS on the M6 straps and
        obstructions, from the final database
-     - not yet built
+     - abstract from the final database, in the same way
    * - Liberty
      - slow, typical and fast, one file a corner, each from the final
        database and its extraction in a session of its own, with propagated
        clocks and no driving cell
-     - not yet built
+     - the same, from the top's final database
    * - netlist
      - Verilog of the final layout, with scan
-     - not yet built
+     - Verilog of the final layout, with scan and the partitions as instances
    * - SPEF
      - extracted from the final layout
-     - not yet built
+     - extracted from the final layout, the partitions as blocks
    * - SDC
      - ``func``, ``capture`` and ``shift``
      - ``func``, ``capture`` and ``shift``
    * - grid description
      -
-     - bump positions and nets, and the straps of each layer, not yet built
+     - bump positions and nets, and the straps of each layer, in the section
+       Power above
    * - IR maps
-     - not yet written, and sign-off measured 0.221% on VDD and 0.213% on
-       VSS on the workload (run record Partition route 2)
-     - static drop at 1.25 times peak power, not yet built
+     - static drop at 1.25 times peak power, a PNG map and a gridded CSV a
+       rail (run record IR maps)
+     - the same
 
 The partition's Liberty views give a clock tree path of 132 to 187 ps at the
 slow corner, 96 to 134 ps at the typical corner and 75 to 104 ps at the fast
@@ -265,16 +281,12 @@ owner must supply their layout. Their timing rests on a typical-only view
 derated by 10% at every corner, and their power on the requirement's
 estimates, so every figure that depends on them is an estimate.
 
-Not yet delivered
------------------
+Open items
+----------
 
-The top level is placed but not routed. The following are not yet delivered:
-
-* the top's GDS, LEF, Liberty, netlist and SPEF, and the grid description
-* the IR maps at 1.25 times peak power
-* flat timing of the hierarchy
-* the top's clock insertion delay
-* the scan shift simulation of the final netlists
+Flat timing of the whole block misses at the slow corner on port paths of the
+top (run record Top route 2), and the partition's mutant bar is met only with
+the partition's own bench. The README lists every open item with its figure.
 
 Sign-off
 --------

@@ -69,9 +69,11 @@ has 0.4% SLVT cells (Partition route 1) and the placed top 10.2%
 
 The clocks are ``core_clk`` and ``cfg_clk``. The modes are ``func``,
 ``capture`` and ``shift``. Every partition port and register is in the
-``core_clk`` domain. The partition has no testbench of its own. It is tested
-where it stands, by the top's testbench, and its power is that of the top's
-workload run. Clock gates are reached only through the ``clock_gate`` wrapper,
+``core_clk`` domain. The partition is tested where it stands, by the top's
+testbench, and its power is that of the top's workload run. A second bench at
+the partition's own ports drives what the top never does (a reset of one
+cycle, broadcasts with any target, runs past 8,192 swaps), and sign-off counts
+it for the partition's mutants and coverage. Clock gates are reached only through the ``clock_gate`` wrapper,
 reset synchronizers only through ``reset_sync``, and each register file only
 through its BIST wrapper.
 
@@ -382,18 +384,51 @@ global routes leaves (Partition route 2).
 Top clock tree
 ~~~~~~~~~~~~~~
 
-The top's clock tree has not been built. The plan for it is this. Each
-partition's clock pin is at the middle of its south edge, and all eight face
-the middle channel. The top's ``core_clk`` pin stands at the foot of the
-middle vertical channel, between columns 1 and 2 at x = 164.8 um. The clock
-climbs that channel to the middle channel and feeds an H-tree along it. Its
-two taps stand in the vertical channels between columns 0 and 1 and between
-columns 2 and 3, at x = 89.5 um and 240.2 um. Each tap feeds the four
-partition pins of the two columns beside it, which lie 37.7 um away along the
-channel and 5.9 um across it, so every partition pin has the same wire length
-from the root. The positions are those of the placed columns
-(Top placement 2). The top's own registers are balanced to the partitions'
-insertion delay as their Liberty views give it.
+Each partition's clock pin is at the middle of its south edge, and all eight
+face the middle channel. The top's ``core_clk`` pin stands at the foot of the
+middle vertical channel. A buffer at the port drives the trunk up that channel
+to the root buffer in the middle of the middle channel. Two arm buffers stand
+halfway between columns 0 and 1 and between columns 2 and 3, 75.3 um from the
+root, and a leaf buffer over each column, 37.7 um from its arm, feeds the
+clock pins of the column's top and bottom partition, 5.9 um away across the
+channel. Every partition pin thus sits behind four buffers and the same wire
+length, and the eight arrive within 0.4 ps of each other (Top route 2).
+
+The partition pins are taken off ``core_clk`` before the tree builder runs, so
+that it builds the tree of the top's own registers alone. The H-tree is then
+built, and the partitions' flops, whose latency is the pin's arrival plus the
+internal latency of the partition's timing view, are balanced against the mean
+of the top's registers by buffers ahead of the H-tree, chosen by trial at both
+corners. The tree builder reached the west region, with the bins input
+registers, about 110 ps before the east region, so the subtrees whose
+registers all arrive early get buffers ahead of them until the port registers
+lie nearest their mean. Sign-off reads 39.8 ps from the mean at the slow corner
+against the 58.8 ps allowed. The tree builder bounds its skew at 60 ps at the
+top, because its own reserve for routing (42 ps) took up the whole of a 30 ps
+bound.
+
+.. list-table:: Clock latency of the top, Top route 2 (ps)
+   :header-rows: 1
+
+   * - Point
+     - Slow corner
+     - Fast corner
+   * - partition clock pins
+     - 400.3 to 400.7
+     - 198.6 to 199.0
+   * - partitions' flops, by their timing view
+     - 553.9
+     - 287.0
+   * - top's ``core_clk`` registers, mean
+     - 538.0
+     - 302.7
+
+These figures are the flow's, on placement estimates. Sign-off's mean
+arrival at the port registers is 454.2 ps at the slow corner and 297.4 ps at
+the fast one. The layout tool's timing reads the long clock wires of the east
+region faster than sign-off's, by about 30 ps at the fast corner on a 3.8 kohm
+trunk, so the two views of the same tree part, and flat timing, which runs in
+the layout tool, misses at the slow corner (run record Top route 2).
 
 Resets
 ------
@@ -492,8 +527,10 @@ boundary (Top placement 2).
      - Top placement 2
 
 ``scan_en`` reaches the partition's 1,551 scan-enable pins through a buffer
-tree. A scan shift simulation of the final netlists will flush every chain. It
-has not been run.
+tree. A scan shift simulation of the final netlists flushes 2,048 random bits
+through every chain of both levels and compares what comes out with the
+length and polarity traced from the netlist. All 36 chains pass (run record
+Scan shift).
 
 Floorplan
 ---------
@@ -671,15 +708,21 @@ pads on M9. Columns alternate between VDD and VSS.
    * - bumps
      - 25 VDD, 20 VSS
 
-The landing pads and the grid description are written with the top's final
-layout, which has not been built.
+Sign-off feeds each bump at five points on the M9 strap under its pad.
 
 Grid
 ~~~~
 
-M9 straps run north under every bump column and carry its net. M8 straps run
-east and alternate between VDD and VSS. M7 straps run north over the
-partitions and carry vias down to the partitions' M6 pins. The top's own
+M9 straps, 4 um wide, run north under every bump column and carry its net. M8
+straps run east and alternate between VDD and VSS, 2 um wide (the layer's
+largest width) at a 6 um pitch for the pair, with the 1 um spacing that the
+rules ask of wires that wide. M7 pairs, 0.544 um wide, run north at one
+seventh of the column pitch (10.761 um), so that one pair is centered over
+each partition and carries vias down to the partition's M6 pins. Sign-off
+feeds a partition's current into the middle of each of its M6 pins, which
+then lies next to a via stack. With M8 straps of 1.6 um at 10 um and M7 pairs
+off the partitions' centers the top dropped 2.37% on VDD and 2.55% on VSS
+(Top route 1); with this grid it drops 1.31% and 1.36% (Top route 2). The top's own
 regions and channels have the same lower grid as a partition. The placed top
 carries this grid (Top placement 2).
 
@@ -800,7 +843,9 @@ the outside at every input and output, and keeps 1,176 - 706 - 35 = 435 ps
 for the path between its pin and its register. The same 60% covers the scan
 and test ports, which reach the top's ports through wire alone. The routed
 partition meets every port budget (Partition route 2). Flat timing of the
-hierarchy checks each whole hop and has not been run.
+hierarchy checks each whole hop. Every hop across a partition's edge passes,
+with +145.8 ps of setup at the slow corner and +13.4 ps of hold at the fast
+corner (run record Flat timing, Top route 2).
 
 Risks
 -----
@@ -845,26 +890,19 @@ Risks
        interior's.
      - The top's IR map at 1.25 times peak power shows the edge strips, and
        the M8 straps are widened there if they exceed the top's share.
-     - top IR not run
+     - 1.31% and 1.36% at sign-off, worst in the middle of columns 0 and 2, not
+       at the edge strips (Top route 2, IR maps)
    * - The register files have a typical-only timing view.
      - Their delays are derated by 10% at every corner, and the figures that
        depend on them are marked as estimates.
      - in place
 
-Not yet built or run
---------------------
+Status
+------
 
-The following parts of the plan have not been built or run, and every figure
-that depends on them is open:
-
-* the top's clock tree, hold repair, routing, fill, GDS, extraction and timing
-  views, and with them its clock latency report and insertion delay
-* the top's sign-off run, including its IR run and the IR maps at 1.25 times
-  peak power
-* flat timing of the hierarchy
-* the scan shift simulation of the final netlists
-* RTL freeze, after which coverage runs in CI
-
-The partition's whole sign-off does not pass. The testbench catches 23 of 30
-mutants, where 26 are needed (Partition route 2). The survivors are listed in
-the run record Partition sign-off miss: surviving mutants.
+Every part of the plan has been built and run. RTL freeze was declared at
+commit 0951f08, and coverage runs in CI from then on. The open items are the
+misses of the whole sign-off, listed in ``signoff/pending`` and in the README
+with their figures: flat timing at the slow corner on the top's port paths, and
+the partition's mutant bar, which is met with the partition's own bench but not
+by the top's bench alone, which is what a release counts.

@@ -173,15 +173,15 @@ input setup loses as much. The top's 1.3 ps hold miss on ``freq_error_data[317]`
 therefore a miss against the top's own registers, and it passes by 3.8 ps against the mean of the
 whole block. The sign-off figure stands as it is listed.
 
-Flow parasitics and the top in progress
----------------------------------------
+Flow parasitics and Top route 2
+-------------------------------
 
 Without settings, the target reads the flow's own final netlists and parasitics. Its run at 15:53
-(commit 96cf87e) read the partition of 12:00 and a top netlist of 15:50, which the clock tree rework
-of the top had made from scripts that were not yet committed. It failed at the slow corner in every
-mode and passed at the fast corner:
+(commit 96cf87e) read the partition of 12:00 and the top netlist of 15:50, which is the layout of
+:doc:`top_route_2` (flow of commit 0f63636, made again later with every cell at the same place). It
+failed at the slow corner in every mode and passed at the fast corner:
 
-.. list-table:: Flat slack (ps), flow's files, top of 15:50
+.. list-table:: Flat slack (ps), flow's files, Top route 2
    :header-rows: 1
 
    * - Corner
@@ -207,7 +207,8 @@ The setup misses are the samples inputs (``samples_data[35]`` to ``u_dfe.u_loop.
 -34.0 ps), and the hold misses are outputs (``time_error_data[42]``, -21.4 ps, and the symbols). The
 register nearest the mean arrival is now ``u_bins_input.out_data[311]/CLK`` at 526 ps, while the
 output register's clock arrives at 393 ps, so the port registers are clocked about 130 ps before
-the register that the budgets count from. These figures describe no committed layout and are given for the rework.
+the register that the budgets count from. The miss stands in ``signoff/pending`` as ``flat_timing``, and the
+diagnosis is in :doc:`top_route_2`.
 
 The flow's extraction of the partition reads 9 ps worse setup than sign-off's (59.34 ps inside
 every instance, against 68.36 ps), and about the same hold. A pass on the flow's files is therefore

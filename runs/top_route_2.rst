@@ -108,8 +108,10 @@ violations.
 Flat timing (:doc:`flat_timing`) fails on this layout at the slow corner: setup -34.0 ps on the
 ``samples_data`` inputs and hold -21.4 ps on the ``time_error_data`` and ``symbols_data`` outputs.
 Both are port paths, whose budgets count from the mean clock arrival over every register of the
-block, the partitions' flops included, which in the layout tool's timing stand about 65 ps later
-than the top's registers at the slow corner. The fast corner passes (setup +197.0 ps, hold +1.5 ps).
+block, the partitions' flops included. In the layout tool's timing of the extracted layout that mean
+lies about 130 ps after the clock of the east output registers at the slow corner, because the
+partitions' flops and the west region's registers, which the port balance delayed, stand later there
+than the placement estimates of the balance had them. The fast corner passes (setup +197.0 ps, hold +1.5 ps).
 The miss stands in ``signoff/pending`` as ``flat_timing``.
 
 Runs that were not kept

@@ -101,11 +101,11 @@ netlists; IR maps at 1.25 times peak power; CI.
 Open, with their figures in `signoff/pending` and the run records:
 
 - flat timing of the whole block misses at the slow corner on port paths (setup -34.0 ps, hold
-  -21.4 ps, Top route 2). The layout tool's timing, which the flow and the flat script use, reads
-  long clock wires about 30 ps faster than sign-off's at the fast corner, and the balance of the
-  partitions against the top's registers that serves sign-off leaves them about 65 ps apart in the
-  layout tool's view. Runs that closed flat timing missed sign-off's hold by 3.5 ps on one endpoint
-  (run record Top route 2).
+  -21.4 ps, Top route 2). The clock balance is made on placement estimates, and in the layout
+  tool's timing of the extracted layout, which the flat script uses, the block's mean clock arrival
+  lies about 130 ps after the east output registers. The layout tool also reads long clock wires
+  about 30 ps faster than sign-off at the fast corner. Runs that balanced on extraction prices
+  closed flat timing but missed sign-off's hold by 3.5 ps on one endpoint (run record Top route 2).
 - the partition's mutant bar is met with its own bench, which the sign-off command does not count at
   a release; with the top's bench alone it is 80% (run record Partition mutants)
 - the outcome of the whole sign-off of both levels is in the run record Sign-off 2
