@@ -190,7 +190,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)' $(TOP_ORFS_TOOL_ARGS)
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-reports
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-reports
 top-synth: $(TOP_BUILD)/synth/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.stamp
 top-place: $(TOP_BUILD)/place.stamp
@@ -198,7 +198,7 @@ top-cts: $(TOP_BUILD)/cts.stamp
 top-grt: $(TOP_BUILD)/grt.stamp
 top-route: $(TOP_BUILD)/route.stamp
 top-final: $(TOP_BUILD)/final.stamp
-top: top-final top-reports
+top: top-final top-views top-reports
 
 $(TOP_BUILD)/synth/inputs.sum: $(MACRO_LIBS) $(TOP_VIEW_LIBS) FORCE
 	$(call checksum,$@,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(MACRO_LIBS) $(TOP_VIEWS)/$(PARTITION)_slow.lib,$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SLOW_LIBS))
@@ -260,6 +260,15 @@ $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/final.sum
 	$(TOP_ORFS) do-gds
 	$(PYTHON) flow/gds_pins.py $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
 	touch $@
+
+# views of the top for the chip, one corner a session
+TOP_HANDOFF_VIEWS := $(addprefix $(TOP_RESULTS)/$(TOP)_,slow.lib fast.lib typ.lib)
+
+$(TOP_RESULTS)/$(TOP)_%.lib: $(TOP_BUILD)/final.stamp flow/abstract.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
+	  ABSTRACT_STAGE=6_final CORNERS=$*
+
+top-views: $(TOP_HANDOFF_VIEWS)
 
 $(TOP_RESULTS)/3_place.def: $(TOP_BUILD)/place.stamp flow/report_stage.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=3_place
