@@ -98,3 +98,18 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      - 30
      - 0
      - 3891
+   * - :doc:`top_route_2`
+     - top
+     - 7148e6e, 0f63636
+     - GDS, partial sign-off
+     - +27.9 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - 17
+     - 0
+     - 4242
+
+Records of checks that are not flow runs: :doc:`partition_mutants` (the mutant draw and its
+survivors), :doc:`equiv_partition`, :doc:`scan_shift` (every chain of the final netlists),
+:doc:`flat_timing` (both levels timed flat), :doc:`ir_maps` (static drop at 1.25 times peak power)
+and :doc:`signoff_2` (the whole sign-off of both levels from a clean checkout).

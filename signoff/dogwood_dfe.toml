@@ -50,6 +50,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into chains after the first global placement"
 
+# AXI4-Lite bits that the slave never reads or drives
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is one 32-bit word, so the slave decodes word addresses and ignores the two byte-offset bits, as the Dogwood-DFE interface states (section Register map)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always 0; AXI4-Lite has no EXOKAY, and the slave decodes every address itself, so it never answers DECERR"
+
 # resets
 [[crossing]]
 scheme = "reset"
