@@ -30,9 +30,16 @@ signoff-top: signoff-partition
 
 # four-state check, equivalence, floorplan and scan targets, scan shift of every chain, flat timing
 # across the hierarchy, and IR maps at 1.25 times peak power from the two runs above
-SIGNOFF_CHECKS := xcheck partition-equiv top-check scan-shift flat-timing ir-maps
-
+# project-checks runs them alone on what the build folder holds
 signoff-checks: signoff-top
-	$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check))
-	)
+	$(MAKE) --no-print-directory project-checks
+
+.PHONY: project-checks
+project-checks:
+	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck)
+	$(call signoff_step,partition-equiv,$(MAKE) --no-print-directory partition-equiv)
+	$(call signoff_step,top-check,$(MAKE) --no-print-directory top-check)
 	$(call signoff_step,partition-floorplan,$(FLOORPLAN_CHECK) --level partition --def $(PARTITION_RESULTS)/3_place.def --config flow/$(PARTITION)/config.mk)
+	$(call signoff_step,scan-shift,$(MAKE) --no-print-directory scan-shift)
+	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,ir-maps,$(MAKE) --no-print-directory ir-maps)
