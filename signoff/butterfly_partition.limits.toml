@@ -25,3 +25,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline: 1:1.5 at 52% utilization of the frozen netlist's cells and macros
+[[goal]]
+figure = "die_area_um2"
+min = 5900
+max = 6031

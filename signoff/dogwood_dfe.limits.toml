@@ -31,7 +31,7 @@ uncertainty_ns = [0.008, 0.035]
 [[timing.clock]]
 name = ["cfg_clk"]
 modes = ["shift"]
-period_ns = 20.0
+period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
 
 # drivers and loads
@@ -108,3 +108,8 @@ max = 9
 [[goal]]
 figure = "bench_bist_macros_passed"
 min = 48
+
+# outline: two rows of four partitions, channels at most 12 um, die width set by the bump array
+[[goal]]
+figure = "die_area_um2"
+max = 94803
