@@ -1,6 +1,6 @@
 source /opt/signoff/sdc.tcl
 
-# read alone, as the layout flow reads it, the file leaves scan_en and test_mode free so that shift paths get hold repair too
+# read alone by the layout flow, scan_en and test_mode stay free so that shift paths get hold repair too
 if {![info exists sdc_mode]} {
     set sdc_mode layout
 }
@@ -16,15 +16,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # test modes
 if {$sdc_mode eq "func"} {
-    # functional operation holds both test ports low
+    # test ports held low
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode eq "capture"} {
-    # capture runs the functional paths at speed with every clock gate open
+    # at-speed capture, clock gates open
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } elseif {$sdc_mode eq "shift"} {
-    # shift runs the chains with every clock gate open
+    # chains shifting, clock gates open
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 }
@@ -39,14 +39,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the register files have a typical view only, so their own delays take 10%
+# register files have a typical view only, so their delays take 10%
 set register_files [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -early 0.90 -cell_delay $register_files
 set_timing_derate -late 1.10 -cell_delay $register_files
 
 # port budgets
-# each hop between a top register and a partition register has one cycle, most of it taken by the wire across the top's channels, so every port leaves 60% of the period outside
-# the scan and test ports run by wire alone to the top's own ports, whose 50% budget fits in the same 60%
+# every port leaves 60% of the period outside, because the wire across the top's channels takes most of each hop's cycle
+# the test ports run by wire alone to the top's ports, whose 50% budget fits in the same 60%
 set outside [at_mean_arrival core_clk]
 set outside_delay [expr {0.6 * $core_period}]
 set inputs [all_inputs -no_clocks]

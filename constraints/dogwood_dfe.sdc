@@ -1,6 +1,6 @@
 source /opt/signoff/sdc.tcl
 
-# read alone, as the layout flow reads it, the file leaves scan_en and test_mode free so that shift paths get hold repair too
+# read alone by the layout flow, scan_en and test_mode stay free so that shift paths get hold repair too
 if {![info exists sdc_mode]} {
     set sdc_mode layout
 }
@@ -9,8 +9,8 @@ if {![info exists sdc_mode]} {
 set core_period [expr {$sdc_mode eq "shift" ? 10000 : 1176}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
-# cfg_clk is divided by 2 from the source of core_clk outside the block, and in shift the tester drives both clocks in phase
-# with the divider outside, the timer finds no path from core_clk and counts the latency of cfg_clk from its own port
+# cfg_clk is core_clk's source divided by 2 outside the block, and in phase with core_clk in shift
+# with no path from core_clk, the timer counts cfg_clk's latency from its own port
 set cfg_divide [expr {$sdc_mode eq "shift" ? 1 : 2}]
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by $cfg_divide [get_ports cfg_clk]
 
@@ -18,7 +18,7 @@ create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by $cf
 set_clock_uncertainty -setup 35 [get_clocks {core_clk cfg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk cfg_clk}]
 
-# paths between the clocks also carry the 20 ps by which the two clock ports may differ
+# 20 ps more between the clocks, by which their two ports may differ
 set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks cfg_clk] -setup 55
 set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks cfg_clk] -hold 28
 set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks core_clk] -setup 55
@@ -30,15 +30,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # test modes
 if {$sdc_mode eq "func"} {
-    # functional operation holds both test ports low
+    # test ports held low
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode eq "capture"} {
-    # capture runs the functional paths at speed with every clock gate open and the reset synchronizers bypassed
+    # at-speed capture, clock gates open, reset synchronizers bypassed
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } elseif {$sdc_mode eq "shift"} {
-    # shift runs the chains with every clock gate open and the reset synchronizers bypassed
+    # chains shifting, clock gates open, reset synchronizers bypassed
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 }
@@ -53,8 +53,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# port budgets, in ps from the mean clock arrival at the registers
-# in shift every port gets half the period
+# port budgets in ps
+# every port gets half the period in shift
 set core_outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 set shift [expr {$sdc_mode eq "shift"}]
@@ -89,7 +89,7 @@ set symbols [get_ports {symbols_valid symbols_data[*]}]
 set_output_delay {*}$core_outside -max [expr {$shift ? $core_period / 2 : 470}] $symbols
 set_output_delay {*}$core_outside -min 0 $symbols
 
-# AXI4-Lite, half of the cfg_clk period each side
+# AXI4-Lite, half a cfg_clk period
 set cfg_half [expr {$core_period * $cfg_divide / 2}]
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
@@ -106,7 +106,7 @@ set_output_delay {*}$core_outside -max [expr {$core_period / 2}] [get_ports {sca
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # resets
-# core_rst_n and cfg_rst_n are asynchronous, so each is bounded by one period of its own clock and has no hold check
+# asynchronous resets, bounded by one period of their own clock, with no hold check
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency [expr {$core_period * $cfg_divide}] -from [get_ports cfg_rst_n]

@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Copy the top cell's pin shapes onto drawn metal of their layers.
-
-The stream-out draws a pin on the pin datatype alone where the router's wire does not cover it. A
-level above connects to the whole pin of the abstract view, so such a part must be metal as well.
-"""
 import argparse
 import sys
 
@@ -23,6 +18,8 @@ def main():
     layout.read(args.source)
     top = layout.top_cell()
 
+    # pins are copied to drawn metal, because the stream-out leaves a part that no wire covers on
+    # the pin datatype alone, and the level above may connect anywhere on the abstract's pin
     copied = 0
     uncovered = 0
     for index in list(layout.layer_indexes()):

@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a register file's Liberty view with every internal power value set to zero.
-
-Sign-off adds the requirements' power estimate to each register file. The platform's view also
-charges energy on every clock edge, so the flow and sign-off read this copy to count it once.
-"""
 import argparse
 import re
 import sys
@@ -11,6 +6,8 @@ import sys
 NUMBER = re.compile(r"-?\d+(\.\d*)?([eE][-+]?\d+)?")
 
 
+# internal power is zeroed because sign-off adds the power estimate to each register file, and the
+# platform's view would count clock edge energy a second time
 def zero_internal_power(text):
     lines = []
     depth = 0

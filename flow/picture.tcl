@@ -1,11 +1,9 @@
-# layout picture of a DEF, run in openroad with QT_QPA_PLATFORM=offscreen
-# the supply wires are taken out of the loaded copy so that cells, macros and pins show
-
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
 
+# supply wires out, so that cells, macros and pins show
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
     foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }

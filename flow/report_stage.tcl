@@ -1,12 +1,9 @@
-# figures of a saved stage: timing at both corners, cells by threshold, utilization, congestion
-# run in the flow's environment with REPORT_STAGE set to the stage's file name (3_place, 5_1_grt, 6_final)
-
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
 load_design $stage.odb $stage.sdc
 set step [string index $stage 0]
 
-# wires as the stage knows them: estimates before routing, global routes, then the final extraction
+# clocks and parasitics of the stage
 if { $step >= 4 } {
   set_propagated_clock [all_clocks]
 }
@@ -68,7 +65,7 @@ foreach flavor { L SL R } {
   puts $out "cells_$flavor $flavors($flavor) ([format %.1f [expr {100.0 * $flavors($flavor) / $cells}]]%)"
 }
 
-# worst paths at the slow corner
+# worst paths and clock skew
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $::env(REPORTS_DIR)/${stage}_setup_ends.txt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $::env(REPORTS_DIR)/${stage}_setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end > $::env(REPORTS_DIR)/${stage}_hold_ends.txt
@@ -78,7 +75,7 @@ if { $step >= 4 } {
   report_clock_skew -hold -digits 1 >> $::env(REPORTS_DIR)/${stage}_clock.txt
 }
 
-# congestion of a placement, from a trial global route that is not saved
+# congestion from a trial global route, not saved
 if { $step == 3 } {
   source $::env(FASTROUTE_TCL)
   global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt
@@ -91,7 +88,7 @@ if { $step == 3 } {
 }
 close $out
 
-# the final report writes the final DEF itself
+# the flow writes the final DEF itself
 if { $step < 6 } {
   write_def $::env(RESULTS_DIR)/$stage.def
 }

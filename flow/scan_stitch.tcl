@@ -1,12 +1,9 @@
-# scan chain stitching, after the first global placement
-# flops are parted into vertical strips of equal count, one chain a strip, and each chain climbs the
-# west half of its strip and comes down the east half, so it starts and ends by the south edge
-# the flow sources this inside a procedure, so what the procedures share is global
+# the flow sources this inside a procedure, so the procedures share globals
 
 set ::block [ord::get_db_block]
 set block $::block
 set dbu [$block getDbUnitsPerMicron]
-# the level's own chains use scan_in[0] to scan_in[SCAN_CHAINS - 1]
+# own chains on scan_in[0] to scan_in[SCAN_CHAINS - 1]
 set chains $::env(SCAN_CHAINS)
 for { set chain 0 } { $chain < $chains } { incr chain } {
   if { [$block findBTerm "scan_in\[$chain\]"] eq "NULL" || [$block findBTerm "scan_out\[$chain\]"] eq "NULL" } {
@@ -30,6 +27,7 @@ proc first_sync_stage { inst } {
   return 0
 }
 
+# one chain per vertical strip of equal flop count
 set flops {}
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
@@ -46,7 +44,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   set last [expr {($chain + 1) * $count / $chains - 1}]
   set strip [lrange $flops $first $last]
 
-  # up the west half, down the east half
+  # up the west half and down the east, to start and end by the south edge
   set middle [lindex $strip [expr {[llength $strip] / 2}] 1]
   set up {}
   set down {}

@@ -1,7 +1,3 @@
-# scan flop swap, after the floorplan
-# every DFFHQN becomes the SDFH of its drive and threshold, with its scan enable on scan_en
-# flops with an asynchronous reset (the reset synchronizers) have no scan twin and stay off the chains
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -10,6 +6,7 @@ if { $scan_enable eq "NULL" } {
   utl::error FLW 910 "scan_en has no net"
 }
 
+# DFFHQN to SDFH of the same drive and threshold
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -21,7 +18,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 911 "no scan twin for $master"
   }
 
-  # the masters differ in pins, so the flop is built anew under its own name
+  # the masters differ in pins, so the flop is rebuilt under its own name
   set name [$inst getName]
   set nets {}
   foreach pin { CLK D QN } {
@@ -37,6 +34,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# the reset synchronizers' flops have an asynchronous reset and no scan twin
 set left 0
 foreach inst [$block getInsts] {
   if { [string match DFF* [[$inst getMaster] getName]] } {

@@ -1,10 +1,8 @@
-# butterfly_partition in OpenROAD-flow-scripts, asap7
-
 export DESIGN_NAME = butterfly_partition
 export DESIGN_NICKNAME = butterfly_partition
 export PLATFORM = asap7
 
-# netlist, constraints and macro views come from the project's Makefile
+# inputs from the project's build
 export SYNTH_NETLIST_FILES ?= $(PROJECT_BUILD)/butterfly_partition/synth/synth.v
 export SDC_FILE ?= $(PROJECT_SDC)
 
@@ -49,7 +47,7 @@ export PRE_CTS_TCL = $(PROJECT_FLOW)/clock_tree_pre.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_FLOW)/clock_tree_post.tcl
-# repair aims 2 ps past the 10 ps of hold margin, which routing takes back
+# hold repair aims 2 ps past a 10 ps margin, since detailed routing takes back about 1 ps
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 

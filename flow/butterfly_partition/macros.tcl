@@ -1,5 +1,4 @@
-# register file placement
-# the flow sources this inside a procedure, so what the procedures share is global
+# the flow sources this inside a procedure, so the procedures share globals
 
 set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
@@ -29,7 +28,7 @@ proc find_macro { pattern } {
 }
 
 # pin-side keep-out for hold buffers
-# every signal input of a register file gets room for about five hold buffers at half density
+# room for about five hold buffers per signal input, at half density
 set hold_buffer [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)]
 set ::hold_buffer_area [expr {[micron [$hold_buffer getWidth]] * [micron [$hold_buffer getHeight]]}]
 
@@ -45,8 +44,8 @@ proc pin_halo { inst } {
   return [expr {ceil($width / $::site_width) * $::site_width}]
 }
 
-# a macro and the keep-out on its pin side
-# the pins lie on the west edge in R0 and on the east edge when mirrored (MY)
+# macro and its keep-out
+# pins lie on the west edge in R0 and on the east edge in MY
 proc place_register_file { inst x y orientation } {
   set master [$inst getMaster]
   set width [micron [$master getWidth]]
@@ -73,13 +72,12 @@ set tap_b [list [find_macro *tap_b_low*] [find_macro *tap_b_high*]]
 set history [find_macro *history_memory*]
 set error [find_macro *error_memory*]
 
-# tap set A mirrored on the west edge and tap set B on the east edge, pins facing inwards, with
-# history and error on top of them
-# the gaps between stacked macros lie inside the row halos, so no short rows form there, and they
-# shrink to a few tracks where the core is short
+# tap set A on the west edge and set B on the east, pins inwards, history and error above them
+# the gaps between stacked macros stay inside the row halos to avoid short rows, and shrink to a
+# few tracks where the core is short
 set stacked [expr {2 * [height [lindex $tap_a 0]] + [height $history]}]
 set core_height [expr {$::core_top - $::core_bottom}]
-# place_macro puts the pins on M4 tracks, which may lift each macro by up to a track
+# place_macro may lift each macro by up to an M4 track to put its pins on tracks
 set track [micron [[[ord::get_db_tech] findLayer M4] getPitch]]
 set gap [expr {min(2 * $::env(MACRO_ROWS_HALO_Y), ($core_height - $stacked - 3 * $track) / 2)}]
 set minimum_gap 0.096
@@ -93,7 +91,7 @@ if { $gap >= $minimum_gap } {
     set y [expr {double([[$west getBBox] yMax]) / $::dbu + $gap}]
   }
 } else {
-  # no room for three: the history and error stand back to back at the middle of the north edge
+  # no room for three high, so history and error go back to back at the north edge
   set gap [expr {2 * $::env(MACRO_ROWS_HALO_Y)}]
   set y [expr {$::core_bottom + ($core_height - 2 * [height [lindex $tap_a 0]] - $gap) / 2}]
   foreach west $tap_a east $tap_b {

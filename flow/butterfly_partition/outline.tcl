@@ -1,12 +1,10 @@
-# partition outline from the synthesized cell area
-# the die is 1:1.5 (width:height), and the core sits one row height inside it on every side
-
-# the stage repairs timing before placement, with the same cells as the later stages
+# the stage repairs timing before placement, with the later stages' cells
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# synthesized cell area
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -19,6 +17,7 @@ foreach library [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
+# core one row inside the die
 set margin $row_height
 set aspect $::env(PARTITION_ASPECT)
 
@@ -27,7 +26,7 @@ set core_area [expr {$cell_area / $::env(PARTITION_UTILIZATION)}]
 set b [expr {2 * $margin * (1 + $aspect)}]
 set die_width [expr {($b + sqrt($b * $b - 4 * $aspect * (4 * $margin * $margin - $core_area))) / (2 * $aspect)}]
 
-# whole sites across the core, an even number of rows in it, so its top and bottom rails are one net
+# whole sites, and an even row count so that the top and bottom rails are one net
 set sites [expr {round(($die_width - 2 * $margin) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]

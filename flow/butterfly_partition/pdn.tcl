@@ -1,14 +1,10 @@
-# partition power grid
-# M1 and M2 rails under the rows, M5 straps across them and over the register files, and M6 straps
-# as the partition's supply pins, which the top reaches from its M7 straps
-
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# standard cell grid
+# standard cell grid, with the M6 straps as supply pins for the top's M7
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -18,7 +14,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# register files, whose supply rails run east-west on M4 under the M5 straps
+# register files, M4 rails under the M5 straps
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid register_files -layers {M4 M5}

@@ -1,10 +1,8 @@
-# partition pins
-# the south edge faces the middle channel of the top, the north edge the outer channel
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
+# south edge to the top's middle channel, north edge to an outer one
 set north {}
 set south {}
 foreach bterm [$block getBTerms] {
@@ -19,7 +17,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# the clock pin sits at the middle of the south edge on an M5 track
+# clock pin mid-south on an M5 track
 set track [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set clock_x [lindex $track 0]
