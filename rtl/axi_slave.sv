@@ -59,7 +59,7 @@ module axi_slave
   logic        response_error;
   logic [31:0] response_rdata;
 
-  // the core side's levels cross the die into registers of their own, and
+  // core side's levels, registered on arrival
   // busy reads as set until the first sample after a cfg reset
   logic       acknowledge_seen;
   logic [3:0] acknowledge_tag_seen;

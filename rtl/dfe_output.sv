@@ -61,8 +61,8 @@ module dfe_output
     end
   end
 
-  // copy of the decision amplitude beside the error registers, so that the
-  // error is one adder and a saturation behind registers
+  // decision amplitude copied beside the error registers, which leaves the
+  // error one adder and a saturation behind registers
   logic [9:0] amplitude;
 
   always_ff @(posedge core_clk) begin

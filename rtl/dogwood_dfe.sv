@@ -60,8 +60,9 @@ module dogwood_dfe
   output logic [1:0]                s_axi_rresp
 );
 
-  // resets, where core_reset goes only to the reset register of each module
-  // and to the stream registers, whose valids must fall at the first edge
+  // resets
+  // core_reset reaches only each module's reset register and the stream
+  // registers, because their valids must fall at the first edge
   logic core_reset;
   logic west_reset;
   logic cfg_reset;
@@ -77,8 +78,9 @@ module dogwood_dfe
     .cfg_reset  (cfg_reset)
   );
 
-  // one register per partition, free to stand at its reset pin, and loaded
-  // from the west register, which puts the partitions a cycle behind the regions
+  // partition resets
+  // one register per partition so that each can sit at its reset pin, loaded
+  // from the west register a cycle behind the regions
   logic [PARTITIONS-1:0] partition_rst_n;
 
   always_ff @(posedge core_clk) begin

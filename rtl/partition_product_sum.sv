@@ -18,7 +18,7 @@ module partition_product_sum #(
 
   logic [ROWS-1:0][WIDTH-1:0] rows;
 
-  // radix-4 booth rows, each digit's negation bit added in the low bits of the next row
+  // radix-4 Booth rows, each digit's negation bit added in the low bits of the next row
   for (genvar product = 0; product < PRODUCTS; product++) begin : g_product
     logic [DIGITS-1:0] negate;
     logic [MULTIPLIER_WIDTH:0] extended;

@@ -104,8 +104,8 @@ module regbus_master
     end
   end
 
-  // the eight responses cross the die into registers, and since partitions
-  // that do not answer hold theirs at 0, the OR passes the one that does
+  // responses, ORed and registered
+  // partitions that do not answer hold theirs at 0, so the OR passes the one that does
   logic        any_valid;
   logic        any_error;
   logic [31:0] any_rdata;
