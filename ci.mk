@@ -1,6 +1,3 @@
-# continuous integration: the bench, mutants and coverage at both levels, the partition's flow through
-# placement with its floorplan, scan and constraint checks, equivalence, and early sign-off of both levels
-
 include tools/sim.mk
 include signoff.mk
 
@@ -26,13 +23,13 @@ ci-bench-top:
 ci-bench-partition:
 	signoff run signoff/$(PARTITION).toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/$(PARTITION)_bench
 
-# the partition's global placement, scan chains stitched, as DEF
+# partition after global placement and scan stitching
 $(PARTITION_RESULTS)/3_3_place_gp.def: $(PARTITION_BUILD)/place.stamp flow/write_stage_def.tcl
 	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_stage_def.tcl RUN_LOG_NAME_STEM=3_3_def DEF_STAGE=3_3_place_gp
 
 ci-partition-gp: $(PARTITION_RESULTS)/3_3_place_gp.def
 
-# the floorplan check must pass on the placed partition and fail on a copy with planted faults
+# floorplan check, and its run on planted faults
 ci-floorplan: $(PARTITION_RESULTS)/3_3_place_gp.def
 	$(FLOORPLAN_CHECK) --level partition --def $< --config flow/$(PARTITION)/config.mk
 	@mkdir -p $(CI_OUT)
@@ -54,7 +51,7 @@ ci-early-top: $(TOP_BUILD)/synth/synth.v
 ci-equiv: $(PARTITION_BUILD)/place.stamp
 	$(MAKE) --no-print-directory partition-equiv
 
-# no control output unknown after reset, and the check seen to fail on a lost reset
+# four-state check, and its run on a lost reset
 ci-xcheck:
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory xcheck-fault

@@ -1,9 +1,7 @@
-# static IR maps at 1.25 times peak power, from the last sign-off run of each level
-# IR_MAPS_FLAGS=--allow-excess prints the limits exceeded without failing, while the grid is still open
-
 IR_MAPS_PARTITION ?= $(BUILD)/signoff/$(PARTITION)
 IR_MAPS_TOP ?= $(BUILD)/signoff/$(TOP)
 IR_MAPS_OUT ?= $(BUILD)/ir_maps
+# --allow-excess lists the limits exceeded without failing
 IR_MAPS_FLAGS ?=
 IR_MAPS = $(PYTHON) scripts/ir_maps.py
 
@@ -12,8 +10,8 @@ IR_MAPS = $(PYTHON) scripts/ir_maps.py
 ir-maps:
 	$(IR_MAPS) --partition $(IR_MAPS_PARTITION) --top $(IR_MAPS_TOP) --out $(IR_MAPS_OUT) $(IR_MAPS_FLAGS)
 
-# copies of the partition's run, each with one voltage file spoiled, must stop the maps;
-# the unspoiled copy must pass, so that the failures come from the faults
+# spoiled copies of the partition's voltage file must stop the maps
+# the intact copy must pass, so that each failure comes from its fault
 IR_FAULT := $(IR_MAPS_OUT)/fault
 IR_FAULT_CASES := intact cut lost text altered column empty
 

@@ -1,11 +1,3 @@
-"""Hold a placed level and its flow settings to the floorplan and scan targets.
-
-Run inside OpenROAD's Python:
-    openroad -python -exit scripts/check_floorplan.py -- --level partition --def placed.def \
-        --lef tech.lef --lef cells.lef ... --config flow/butterfly_partition/config.mk
-Prints one line per check and exits 1 when any check fails or cannot be made.
-"""
-
 import argparse
 import fnmatch
 import re

@@ -1,21 +1,17 @@
-"""Write a copy of a placed DEF with two planted floorplan faults, for showing that the floorplan check fails.
-
-The first register file is mirrored, so its pins face the die edge, and the first butterfly output
-pin is moved to the south edge.
-"""
-
 import re
 import sys
 
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
 
+# first register file mirrored, its pins to the die edge
 macro = re.search(r"(fakeregfile_\w+ \+ FIXED \( -?\d+ -?\d+ \) )(N|FN) ;", text)
 if macro is None:
     sys.exit("no fixed register file in %s" % source)
 mirrored = "FN" if macro.group(2) == "N" else "N"
 text = text[:macro.start()] + macro.group(1) + mirrored + " ;" + text[macro.end():]
 
+# first butterfly pin to the south edge
 pin = re.search(r"(- butterfly_\w+(?:\[\d+\])? \+ NET [^\n]*\n(?:[^\n]*\n)*?[^\n]*\+ PLACED \( )(-?\d+) (-?\d+)( \) \w+ ;)", text)
 if pin is None:
     sys.exit("no placed butterfly pin in %s" % source)

@@ -1,5 +1,3 @@
-"""Run the CI steps as make targets in parallel lanes, each lane in order, and count the results."""
-
 import argparse
 import pathlib
 import subprocess
@@ -34,6 +32,7 @@ def run_lane(targets):
                     print("     | " + line)
 
 
+# lanes in parallel, the targets of a lane in order
 lanes = [threading.Thread(target=run_lane, args=(lane.split(","),)) for lane in args.lane]
 for lane in lanes:
     lane.start()
