@@ -1,6 +1,6 @@
 package dogwood_pkg;
 
-  // size parameter: the first partition synthesis gave 10,001 cells with one multiplier and 11,752 with two, against 28,000 planned
+  // two multipliers come nearest the planned 28,000 cells (10,001 with one and 11,752 with two at first synthesis)
   localparam int GRADIENT_MULTIPLIERS = 2;
   localparam int UPDATE_INTERVAL_BLOCKS = 4 / GRADIENT_MULTIPLIERS;
   localparam int PASSES_PER_UPDATE = 4 / GRADIENT_MULTIPLIERS;

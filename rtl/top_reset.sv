@@ -27,9 +27,8 @@ module top_reset (
     .rst_sync_n  (cfg_sync_n)
   );
 
-  // the core reset acts from the synchronizer at once and is held three cycles
-  // past its release, and each region's own register adds a fourth, so that
-  // cfg_clk samples it on at least two edges
+  // core reset held three cycles past its release, and a fourth by each
+  // region's register, so that cfg_clk samples it on at least two edges
   always_ff @(posedge core_clk) begin
     if (!core_sync_n) begin
       release_count <= 2'd3;
