@@ -1,13 +1,11 @@
-# equivalence of the partition's placed netlist with its RTL: reference by gatesyn, proof by eqcheck
-# make partition-equiv proves the netlist of the stage after scan stitching, or EQUIV_NETLIST if given
-
 EQUIV_DIR ?= $(BUILD)/equiv/$(PARTITION)
 EQUIV_STAGE ?= 3_3_place_gp
+# a netlist of one's own in place of the stage's
 EQUIV_NETLIST ?=
 EQUIV_THREADS ?= 4
 EQUIV_WALL_SECONDS ?= 600
 
-# every threshold voltage that the layout may use, and the register files' views
+# every threshold voltage of the layout, and the register files
 EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
   AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
   SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) $(MACRO_LIBS)

@@ -1,3 +1,2 @@
-# netlist of one saved stage, run in the flow's environment
 read_db $::env(RESULTS_DIR)/$::env(EQUIV_STAGE).odb
 write_verilog $::env(EQUIV_VERILOG)

@@ -1,5 +1,3 @@
-"""Copy a flat netlist with some output ports taken off: each leaves the port list and stays as a wire."""
-
 import argparse
 import re
 import sys
@@ -18,6 +16,7 @@ if not header:
 body_end = text.find("endmodule", header.end())
 body = text[header.end():body_end]
 
+# ports off the port list, kept as wires
 names = [name.strip() for name in header.group(1).split(",")]
 for port in args.port:
     if names.count(port) != 1:

@@ -1,5 +1,3 @@
-# scan shift of the final netlists in the simulator, every chain of both levels
-
 SCAN_BUILD = $(BUILD)/scan
 SCAN_PARTITION_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
 SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
@@ -18,8 +16,8 @@ SCAN_KIT_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_, AO_R
   OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
 SCAN_CELLS = $(foreach vt,R L SL,$(addprefix $(SCAN_BUILD)/cells/$(vt)_,$(notdir $(SCAN_KIT_MODELS))))
 
-# the copies give flop outputs 50 ps of delay, so that no flop can take its neighbour's new value at the
-# edge that made it, whatever order the simulator gives to clock buffers of different depth
+# flop outputs get 50 ps of delay in the copies, so that no flop takes its neighbor's new value at the
+# same edge, whatever order the simulator gives clock buffers of different depth
 define scan_cells
 mkdir -p $(SCAN_BUILD)/cells && for vt in R L SL; do for model in $(SCAN_KIT_MODELS); do \
   sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/^\(\s*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1buf #0.05 (\2, \3);/' \
@@ -66,8 +64,7 @@ scan-shift:
 	{ $(call scan_level,top,$(SCAN_BUILD)/top,$(TOP),$(SCAN_TOP_NETLISTS),$(SCAN_TOP_STITCH),-DSCAN_TOP); } || status=1; \
 	exit $$status
 
-# one SI pin moved to the scan enable net, in a copy of each level's netlist, must fail both the trace and
-# the flush of that chain
+# one SI pin moved to the scan enable net in a copy of each level must fail the trace and the flush
 SCAN_FAULT = $(SCAN_BUILD)/fault
 
 scan-shift-fault:

@@ -1,5 +1,3 @@
-# four-state simulation of the top after reset, in the simulator
-
 XCHECK_BUILD := $(BUILD)/xcheck
 XCHECK_RTL = $(sort $(TOP_RTL) $(PARTITION_RTL) rtl/reset_sync.sv) rtl/models/fakeregfile_64x64.sv rtl/models/fakeregfile_128x64.sv
 XCHECK_CELLS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)

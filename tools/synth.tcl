@@ -1,6 +1,4 @@
-# gatesyn script, run as: gatesyn tools/synth.tcl
-# inputs come from the environment that tools.mk exports
-
+# inputs from the environment
 proc words { name } { return [string trim $::env($name)] }
 
 set_thread_count [words SYNTH_THREADS]
@@ -10,9 +8,8 @@ read_liberty -dont_use [words SYNTH_DONT_USE] {*}[words SYNTH_LIBS]
 foreach lef [words SYNTH_LEFS] { read_lef $lef }
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
-# registers keep their names and polarity for equivalence and sign-off, and equal ones stay apart,
-# because the top places copies of one value at different ends of the die (the resets of its regions
-# and partitions, the time-domain error and symbol valids)
+# registers keep names and polarity for equivalence and sign-off, and equal ones stay apart because
+# the top places copies at distant points (region and partition resets, error and symbol valids)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -21,12 +18,13 @@ read_rtl -top [words SYNTH_TOP] {*}[words SYNTH_FILES]
 link_design [words SYNTH_TOP]
 read_sdc -read_dir /opt/signoff [words SYNTH_SDC]
 
-# instantiated clock gates stay, also those that are always enabled
+# instantiated clock gates kept, always-enabled ones too
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if { [llength $gates] } { set_dont_touch $gates }
 
 synthesize -effort [words SYNTH_EFFORT]
 
+# reports and netlist
 set reports [words SYNTH_REPORTS]
 file mkdir $reports
 report_results > $reports/results.txt
