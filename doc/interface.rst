@@ -67,31 +67,6 @@ core reset.
        ready outputs stay low until the core side is idle. A write that had
        reached the core side before the reset takes effect.
 
-Scan and test ports
--------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Width
-     - Description
-   * - ``scan_en``
-     - 1
-     - Scan shift enable. 0 in ``func`` and ``capture``, 1 in ``shift``.
-   * - ``test_mode``
-     - 1
-     - 1 in ``capture`` and ``shift``. Enables every clock gate and bypasses
-       the reset synchronizers' asynchronous inputs.
-   * - ``scan_in``, ``scan_out``
-     - 36
-     - Chains 0 to 3 belong to the top. Chain 4 + 4p + i is chain i of
-       partition p. Each partition has ports ``scan_in[3:0]`` and
-       ``scan_out[3:0]``.
-
-In ``func`` the test ports are held at 0 and ``scan_out`` carries no
-function. In ``shift`` both clocks run at 10 ns in phase.
-
 Stream ports
 ------------
 
@@ -190,9 +165,9 @@ ignore bins until a beat with ``bins_block_start`` arrives. That beat is beat
 0 of block 0, and blocks are numbered from there. The slot counter then counts
 valid beats. A framing error is either of:
 
-* a beat with ``bins_block_start`` while the slot counter is not at beat 0,
-  which starts a new block at beat 0 (an early block start);
-* a beat after beat 31 without ``bins_block_start``, which is ignored, as is
+* A beat with ``bins_block_start`` while the slot counter is not at beat 0,
+  which starts a new block at beat 0 (an early block start).
+* A beat after beat 31 without ``bins_block_start``, which is ignored, as is
   every later beat until the next block start (a missing block start).
 
 Both count in ``FRAMING_COUNT`` and cancel every selection and update in
@@ -324,17 +299,17 @@ Passes and the swap
 When the 32nd beat of a paired error block has been written, the update is
 ready. Its first pass starts with the first bins block start presented at
 ``bins_*`` two or more cycles after that last error beat was presented at
-``freq_error_*``, unless another
-update's passes are running, in which case it follows that update at the next
-block boundary after it. Pass k runs through one block: at beat s it takes the
-active tap word of bin s from the butterfly's own read, computes the new value
-of the pass's taps of bin s, and writes them into the shadow word of bin s.
-The shadow set's other taps are not changed. The active and shadow sets swap
-right after beat 31 of the last pass, so beat 0 of the block after the last
-pass is the first beat equalized with the new taps, and ``UPDATE_COUNT`` and
-``UPDATE_STATUS.active_set`` change in the cycle after that beat. The history and error slots are released
-when the swap takes place, and a history slot released by a swap at beat 0 can
-be taken by the selection at the same beat. ``UPDATE_COUNT`` counts swaps.
+``freq_error_*``. If another update's passes are running, it follows that
+update at the next block boundary after it. Pass k runs through one block. At
+beat s it takes the active tap word of bin s from the butterfly's own read,
+computes the new value of the pass's taps of bin s, and writes them into the
+shadow word of bin s. The shadow set's other taps are not changed. The active
+and shadow sets swap right after beat 31 of the last pass, so beat 0 of the
+block after the last pass is the first beat equalized with the new taps, and
+``UPDATE_COUNT`` and ``UPDATE_STATUS.active_set`` change in the cycle after
+that beat. The history and error slots are released when the swap takes
+place, and a history slot released by a swap at beat 0 can be taken by the
+selection at the same beat. ``UPDATE_COUNT`` counts swaps.
 
 Each pass rewrites its taps of all 32 bins, so after the last pass every tap
 of the shadow set holds the active value plus its gradient step.
@@ -390,9 +365,9 @@ first beat after reset are +1 + j.
 From the decisions the top forms, with A the unsigned ``DECISION_AMPLITUDE``
 (9 fractional bits):
 
-* the error ``e_a = sat_11(A d_a - y_a)`` for I and Q, sent on
-  ``time_error_data``;
-* the symbol ``sat_10(y_a >>> 1)`` for I and Q, sent on ``symbols_data``.
+* The error ``e_a = sat_11(A d_a - y_a)`` for I and Q, sent on
+  ``time_error_data``.
+* The symbol ``sat_10(y_a >>> 1)`` for I and Q, sent on ``symbols_data``.
 
 When ``DFE_CONTROL.update_enable`` is 1, each sample beat updates all twelve
 taps by
@@ -429,8 +404,8 @@ not listed read 0.
    * - 0x0000 to 0x00ff
      - top registers
    * - 0x7000 to 0x7fff
-     - all partitions: a write reaches every partition, a read is answered by
-       partition 0
+     - all partitions. A write reaches every partition, and partition 0
+       answers a read.
    * - 0x8000 + 0x1000 p
      - partition p, p = 0 to 7
 
@@ -466,7 +441,7 @@ not listed read 0.
      - ``FEEDBACK_TAP``
      - RO
      - 0
-     - bits 15:0 I, bits 31:16 Q of B[k]; path 0 xx, 1 xy, 2 yx, 3 yy
+     - bits 15:0 I, bits 31:16 Q of B[k], with path 0 xx, 1 xy, 2 yx, 3 yy
 
 .. list-table:: Partition registers (offset within the partition's window)
    :header-rows: 1
@@ -526,7 +501,7 @@ not listed read 0.
      - ``BIST_CONTROL``
      - WO
      -
-     - bit 0 ``start``; reads 0
+     - bit 0 ``start``, reads 0
    * - 0x028
      - ``BIST_STATUS``
      - RO
@@ -552,16 +527,15 @@ shadow set, such a read returns the word as it stands at that cycle.
 
 A ``TAP`` read of the active set is served by the first of:
 
-* the butterfly's own read of the requested bin slot, whose data it shares;
-* a cycle with no beat entering the tap read and no update write in flight, in
+* The butterfly's own read of the requested bin slot, whose data it shares.
+* A cycle with no beat entering the tap read and no update write in flight, in
   which the partition reads the word itself.
 
 It therefore waits at most 32 cycles while beats flow. It returns the word as
 the butterfly sees it, before any write to the same word in the same cycle. An
 update write is in flight for five cycles after its beat's tap read, so a read
 made by the partition itself right after a swap returns the word with the last
-pass's write in it.
-During initialization and memory BIST a ``TAP`` read waits until they have
+pass's write in it. During initialization and memory BIST a ``TAP`` read waits until they have
 ended.
 
 Register bus between top and partitions
@@ -601,6 +575,31 @@ cancels every selection and update without counting, and ``BIST_STATUS.done``
 falls. When the test ends, ``done`` rises with the pass bits, and tap
 initialization follows. The partitions then wait for the next block start. A
 start written while a test runs is ignored.
+
+Scan and test ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``scan_en``
+     - 1
+     - Scan shift enable. 0 in ``func`` and ``capture``, 1 in ``shift``.
+   * - ``test_mode``
+     - 1
+     - 1 in ``capture`` and ``shift``. Enables every clock gate and bypasses
+       the reset synchronizers' asynchronous inputs.
+   * - ``scan_in``, ``scan_out``
+     - 36
+     - Chains 0 to 3 belong to the top. Chain 4 + 4p + i is chain i of
+       partition p. Each partition has ports ``scan_in[3:0]`` and
+       ``scan_out[3:0]``.
+
+In ``func`` the test ports are held at 0 and ``scan_out`` carries no
+function. In ``shift`` both clocks run at 10 ns in phase.
 
 Errors and status at a glance
 -----------------------------
