@@ -31,7 +31,7 @@ def passes_per_update(multipliers):
     return len(PASS_TAPS[check_multipliers(multipliers)])
 
 
-# read from the package, so that the model never disagrees with the RTL
+# size parameter read from the RTL package, to keep the model in step with it
 GRADIENT_MULTIPLIERS = check_multipliers(package_constant("GRADIENT_MULTIPLIERS"))
 PARTITIONS = 8
 BEATS_PER_BLOCK = 32

@@ -624,8 +624,8 @@ def case_framing(multipliers, out):
     stimulus = Stimulus(5, bins_channel(0.2, 0.5, 0.05, 0.03, 0.7), MILD_ISI, 362, 0.004, 0.02)
     gap = 0.2
 
-    # idle until the update of the previous selection is ready, so that its passes start with
-    # this block and, with two passes, end before the next selection's update is ready
+    # idle until the previous selection's update is ready, so that its passes start with this
+    # block and, with two passes, end before the next one is ready
     def settle(block):
         ready = ready_cycle(stimulus, block - interval, offset) + 8
         stimulus.bins_until(max(stimulus.cycles(), ready))
@@ -647,9 +647,8 @@ def case_framing(multipliers, out):
     for _ in range(3):
         stimulus.block(gap=gap)
 
-    # the update of block 16 must start in block 18, which begins exactly two cycles after the
-    # last error beat, and that of block 20 must wait for block 23, because block 22 begins
-    # one cycle after the last error beat
+    # edge blocks: block 18 starts two cycles after the last error beat of block 16 and takes its
+    # update, and block 22 starts one cycle after that of block 20, whose update waits for block 23
     edges = {}
     edge_blocks = []
     for extra in (2, 1):

@@ -118,7 +118,7 @@ def test_unsupported_multipliers_fail():
 
 MULTIPLIERS = (1, 2)
 
-# taps written by each pass, from the interface's table (0 Hxx, 1 Hxy, 2 Hyx, 3 Hyy)
+# taps written by each pass (0 Hxx, 1 Hxy, 2 Hyx, 3 Hyy)
 PASS_TABLE = {1: [[0], [1], [2], [3]], 2: [[0, 1], [2, 3]]}
 
 
