@@ -22,7 +22,7 @@ rm -rf $(1) && mkdir -p $(1)/rtl && cp rtl/dogwood_pkg.sv $(1)/rtl/ || exit 1; \
       "sha256 $$(sha256sum $$netlist | cut -c1-12)"; done; } > $(1)/result.log || exit 1; \
   start=$$(date +%s); \
   ( cd $(1) && timeout -k 10 $(4) $(SIM_EXE) sim -f files.f --top bist_final_tb --seed 1 --threads $(BIST_THREADS) \
-    -nospecify --timescale 1ns/10ps +test=bist > sim.log 2>&1 ); status=$$?; \
+    --build-threads $(BIST_THREADS) -nospecify --timescale 1ns/10ps +test=bist > sim.log 2>&1 ); status=$$?; \
   seconds=$$(( $$(date +%s) - start )); \
   summary=$$(grep -h "^bist status: [A-Z]*, " $(1)/sim.log | sed 's/^bist status: //'); \
   if [ $$status -eq 124 -o $$status -eq 137 ]; then verdict="FAIL, no end within $(4) s"; \
