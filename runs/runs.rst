@@ -111,5 +111,6 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
 
 Records of checks that are not flow runs: :doc:`partition_mutants` (the mutant draw and its
 survivors), :doc:`equiv_partition`, :doc:`scan_shift` (every chain of the final netlists),
-:doc:`flat_timing` (both levels timed flat), :doc:`ir_maps` (static drop at 1.25 times peak power)
-and :doc:`signoff_2` (the whole sign-off of both levels from a clean checkout).
+:doc:`flat_timing` (both levels timed flat), :doc:`ir_maps` (static drop at 1.25 times peak power),
+:doc:`bist_final` (the memory test of every partition on the final netlists of both levels) and
+:doc:`signoff_2` (the whole sign-off of both levels from a clean checkout).
