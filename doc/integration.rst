@@ -1,21 +1,223 @@
 Dogwood-DFE integration notes
 =============================
 
-Dogwood-DFE is delivered as the top level ``dogwood_dfe``, which holds eight
-instances of the hardened partition ``butterfly_partition``. It has one supply
-(VDD and VSS), two clocks and two asynchronous resets, and it is fed with power
-from bumps on its own M9. Its ports, formats, latencies and registers are
-specified in the Dogwood-DFE interface. Its floorplan, clocking and budgets are
-derived in the Dogwood-DFE implementation plan.
+Dogwood-DFE equalizes one 1.7 GBd digital subcarrier of a dual-polarization
+coherent receiver, and the chip places it 32 times, once for each subcarrier.
+It is delivered as the hard block ``dogwood_dfe``, which holds eight instances
+of the hardened partition ``butterfly_partition`` beside its own port
+registers, feedback filter and control. The block has one supply (VDD and
+VSS), fed from bumps on its own M9, two clocks (``core_clk`` and ``cfg_clk``)
+and two asynchronous resets. Its ports, formats, latencies and registers are
+specified in the Dogwood-DFE interface, and its floorplan, clocking and budgets
+are derived in the Dogwood-DFE implementation plan.
 
-The die is 420 x 225.72 um. The block uses every metal layer from M1 to M9,
-and chip wiring must not cross it. Port pins lie on the die edges as the
-Dogwood-DFE requirements place them: bins and AXI4-Lite on the west, the four
-east-neighbor buses on the east, symbols on the north, and clocks, resets and
-test ports on the south. On the east edge the ``samples_*`` and
-``time_error_*`` pins lie in the middle, beside the feedback filter, and the
-``symbols_*`` pins lie at the east end of the north edge. The LEF view gives
-each pin's position.
+This reference gives what the chip needs to place, supply, clock, reset,
+configure and test the block. Every measured figure names, in a table column
+or in parentheses, the title of the run record that made it. The README states
+which levels are signed off and which items are open, with the commit that its
+figures come from.
+
+Outline and placement
+---------------------
+
+Both levels are ASAP7 layouts on the 7.5-track rows (0.27 um), with the core
+one row inside the die on every side.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Area (um2)
+     - Signal layers
+     - Supply layers
+     - Run
+   * - ``dogwood_dfe``
+     - 420.00 x 225.72
+     - 94,802
+     - M1 to M7
+     - M1, M2, M5 to M9, bumps on M9
+     - Sign-off 2
+   * - ``butterfly_partition``
+     - 63.45 x 95.04
+     - 6,030.3
+     - M1 to M6
+     - M1, M2, M5, M6, pins on M6
+     - Sign-off 2
+
+The partitions stand in two rows of four, 11.88 um apart and 11.88 um from the
+north and south die edges. The top row is placed R0 and the bottom row MX, so
+that the south edges of both rows face the middle channel. Partition p has
+``partition_id`` = p.
+
+.. list-table:: Partition instances (Top route 2)
+   :header-rows: 1
+
+   * - Instance
+     - Column
+     - Row
+     - Origin x (um)
+     - Origin y (um)
+     - Orientation
+   * - ``u_partition_0`` to ``u_partition_3``
+     - 0 to 3
+     - north
+     - 20.112, 95.424, 170.784, 246.096
+     - 118.80
+     - R0
+   * - ``u_partition_4`` to ``u_partition_7``
+     - 0 to 3
+     - south
+     - 20.112, 95.424, 170.784, 246.096
+     - 11.88
+     - MX
+
+The region west of the partitions holds the bins input registers, the reset
+synchronizers and the AXI4-Lite slave. The region east of them, from about
+x = 310 um, holds the east-edge port registers, the feedback filter and the
+symbol output registers.
+
+.. list-table:: Keep-outs
+   :header-rows: 1
+
+   * - Level
+     - Layers
+     - Area
+     - Meaning
+   * - ``dogwood_dfe``
+     - M1 to M9, and the threshold-voltage implant layers
+     - the whole outline
+     - The chip places no cell and routes no wire over the block. Supply
+       enters only at the bumps, and signals only at the edge pins.
+   * - ``butterfly_partition``, inside the top
+     - M1 to M6
+     - the whole outline
+     - The top's signals cross a partition on M7 only, and its supply on M7,
+       M8 and M9.
+   * - ``butterfly_partition``, inside the top
+     - rows
+     - a halo of 1.08 um around each instance
+     - The top's standard-cell rows stop short of every partition.
+
+Pins
+----
+
+Every signal pin of the top lies on the die edge. West and east pins are on M4
+(0.084 x 0.024 um) and M6 (0.069 x 0.032 um), and north and south pins on M5
+(0.024 x 0.084 um). ``core_clk`` is an M5 pin 0.192 um deep. The placer
+chooses each pin's position within its interface's span, and the positions
+below can move with a new layout. The LEF view gives each pin's exact
+position.
+
+.. list-table:: Top pin map (LEF of Top route 2)
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Ports
+     - Pins
+     - Layers
+     - Span along the edge (um)
+   * - west
+     - bins in
+     - ``bins_valid``, ``bins_block_start``, ``bins_data``
+     - 322
+     - 195 M4, 127 M6
+     - y 69.0 to 186.9
+   * - west
+     - AXI4-Lite
+     - ``s_axi_*``
+     - 114
+     - 66 M4, 48 M6
+     - y 219.0 to 224.9, six unused bits apart (below)
+   * - east
+     - butterfly out
+     - ``butterfly_valid``, ``butterfly_block_start``, ``butterfly_data``
+     - 354
+     - 205 M4, 149 M6
+     - y 0.8 to 224.9
+   * - east
+     - error block in
+     - ``freq_error_valid``, ``freq_error_block_start``,
+       ``freq_error_data``
+     - 354
+     - 202 M4, 152 M6
+     - y 1.0 to 224.5
+   * - east
+     - samples in
+     - ``samples_valid``, ``samples_data``
+     - 89
+     - 53 M4, 36 M6
+     - y 98.3 to 144.5
+   * - east
+     - time-domain error out
+     - ``time_error_valid``, ``time_error_data``
+     - 89
+     - 53 M4, 36 M6
+     - y 81.9 to 142.0
+   * - north
+     - symbols out
+     - ``symbols_valid``, ``symbols_data``
+     - 81
+     - M5
+     - x 407.1 to 419.1
+   * - south
+     - clocks and resets
+     - ``cfg_clk``, ``cfg_rst_n``, ``core_rst_n`` and ``core_clk``
+     - 4
+     - M5
+     - x 15.3, 16.5, 17.4 and 164.8
+   * - south
+     - test controls
+     - ``test_mode``, ``scan_en``
+     - 2
+     - M5
+     - x 176.6 and 298.5
+   * - south
+     - scan chains
+     - ``scan_in``, ``scan_out``
+     - 72
+     - M5
+     - x 12.2 to 407.3
+   * - over the die
+     - supply
+     - ``VDD``, ``VSS``
+     - 2
+     - M9 straps under the bumps
+     - see Power
+
+The ``samples_*`` and ``time_error_*`` pins are held to the span of the
+feedback filter on the east edge, and the ``symbols_*`` pins to the span of
+the symbol output registers at the east end of the north edge. ``core_clk``
+enters at the foot of the middle vertical channel between partition columns
+1 and 2. The six AXI4-Lite bits that the slave never reads or drives
+(``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, unread, and
+``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, always 0) stand apart on the west
+edge, at y 0.8 to 1.0 um and 124.7 to 125.1 um. They can be left unconnected
+or tied, because the slave decodes word addresses and answers only OKAY or
+SLVERR.
+
+The partition's pins concern the chip only through the top's grid, which meets
+its M6 supply pins (see Power). Its signal pins are all on M5.
+
+.. list-table:: Partition pin map (LEF of Partition route 2)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - south
+     - ``bins_*`` (42), register bus request ``reg_req_*`` (50) and response
+       ``reg_rsp_*`` (34), ``partition_id`` (3), ``rst_n``, ``core_clk`` at
+       the middle of the edge, ``scan_en``, ``test_mode``, ``scan_in`` (4),
+       ``scan_out`` (4)
+     - 141
+   * - north
+     - ``butterfly_*`` (46), ``freq_error_*`` (46)
+     - 92
+   * - across the outline
+     - ``VDD`` and ``VSS``, 18 M6 straps each
+     - 2
 
 Clock ports
 -----------
@@ -26,97 +228,350 @@ Clock ports
    * - Port
      - ``func`` and ``capture``
      - ``shift``
+     - Pin on the south edge
+     - Pin capacitance, slow view
    * - ``core_clk``
      - 850 MHz (1.176 ns)
      - 100 MHz (10 ns)
+     - x 164.84 um
+     - 19.9 fF
    * - ``cfg_clk``
      - 425 MHz (2.352 ns), divided by 2 from the source of ``core_clk``
      - 100 MHz (10 ns), in phase with ``core_clk``
+     - x 15.28 um
+     - 27.6 fF
 
-Every rising edge of ``cfg_clk`` must coincide with a rising edge of
-``core_clk``. The two edges may be offset at the block's ports by at most
-20 ps, either way, at every corner and in every mode. The block's constraints
+The pins and capacitances are those of the LEF and Liberty views of Top
+route 2. Every rising edge of ``cfg_clk`` must coincide with a rising edge of
+``core_clk``. The two edges may be offset at the block's ports, which stand
+149.6 um apart, by at most 20 ps either way, at every corner and in every
+mode. The block's constraints
 add that offset to the uncertainty of every path between the two clocks in
-both directions (55 ps for setup and 28 ps for hold), and those paths are
-timed as synchronous paths. A larger offset is not covered by the block's
-timing.
+both directions (55 ps for setup and 28 ps for hold, against 35 ps and 8 ps
+within one clock), and those paths are timed as synchronous paths. A larger
+offset is not covered by the block's timing.
 
 In ``shift`` the chip must drive ``cfg_clk`` at the period of ``core_clk``
 and in phase with it, which means bypassing its divider. The top's scan chains
 hold flops of both clocks and shift correctly only when both clocks have the
 same edges.
 
-``core_clk`` enters at the south edge, at x = 164.8 um, the foot of the
-middle vertical channel between the partition columns.
+Inside the block, an H-tree brings ``core_clk`` from its port to the eight
+partition clock pins, which arrive within 0.4 ps of each other (Top route 2).
+The partitions' flops are balanced against the top's own registers through the
+clock latency of the partition's timing view. Port budgets count from the
+mean clock arrival at the block's registers (see Port timing), and that
+arrival lies later than the clock port by the clock insertion delay below.
+
+.. list-table:: Clock insertion delay (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+     - Run
+   * - ``core_clk``, mean arrival at the registers, sign-off
+     - 454.2
+     - 354.2
+     - 297.4
+     - Sign-off 2
+   * - ``cfg_clk``, mean arrival at the registers, sign-off
+     - 270.0
+     - 193.7
+     - 151.4
+     - Sign-off 2
+   * - port registers, largest offset from their clock's mean
+     - 39.8
+     - 25.3
+     - 40.8
+     - Top route 2
+   * - ``core_clk``, clock tree path in the timing views
+     - 334.5 to 454.3
+     - 271.0 to 337.7
+     - 223.8 to 270.4
+     - Top route 2
+   * - ``cfg_clk``, clock tree path in the timing views
+     - 180.5 to 194.7
+     - 139.4 to 150.8
+     - 114.4 to 125.0
+     - Top route 2
+
+Sign-off's mean arrival includes the ``BUFx2_ASAP7_75t_L`` that the
+constraints place at every input, the clock ports among them, and the 5% late
+derate. The timing views are written without a driving cell, and their clock
+tree paths are given at a rising input slew of 20 ps. They start at the pin
+and read earlier. The two sets of figures have not been reconciled beyond
+that. The limit on the port registers' offset from the mean is 58.8 ps (5% of
+the period).
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival of the port's clock at the
+block's registers, the sign-off command's convention. A budget outside the
+block is thus counted from the clock port plus the insertion delay of the
+table above, and the chip's clock tree must deliver each neighbor's clock
+against that arrival. The time left inside covers clock-to-output, logic and
+wire. The functional budgets are the requirements', and the derivation is in
+the Dogwood-DFE implementation plan (section Port budgets).
+
+.. list-table:: Port budgets, ``func`` and ``capture`` (ps)
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Direction
+     - Delay outside, max
+     - Left inside after uncertainty
+   * - bins in
+     - ``core_clk``
+     - input
+     - 530
+     - 611
+   * - butterfly out
+     - ``core_clk``
+     - output
+     - 590
+     - 551
+   * - error block in
+     - ``core_clk``
+     - input
+     - 590
+     - 551
+   * - samples in
+     - ``core_clk``
+     - input
+     - 765
+     - 376
+   * - time-domain error out
+     - ``core_clk``
+     - output
+     - 765
+     - 376
+   * - symbols out
+     - ``core_clk``
+     - output
+     - 470
+     - 671
+   * - AXI4-Lite
+     - ``cfg_clk``
+     - input and output
+     - 1,176 (50%)
+     - 1,141
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - input and output
+     - 588 (50%)
+     - 553
+
+In ``shift`` every port has 5,000 ps (50% of 10 ns) outside. The minimum delay
+is 0 at every port in every mode. The block's timing assumes a
+``BUFx2_ASAP7_75t_L`` driving each input and 5 fF on each output. The Liberty
+views are written without a driving cell, so their arcs start at the port and
+the chip adds its own drivers.
+
+``core_rst_n`` and ``cfg_rst_n`` carry no budget. Each is bounded inside the
+block to one period of its own clock from the port (1,176 ps and 2,352 ps, and
+10 ns in ``shift``), without clock latency and without a hold check, because
+both are asynchronous in ``func``.
+
+The block's sign-off meets every budget at every corner, with a worst setup
+slack of +27.9 ps and a worst hold slack of +11.6 ps over all paths of the top
+(Sign-off 2). Flat timing of the whole block, with each partition's
+parasitics, misses at the slow corner on port paths (Sign-off 2, Top route 2).
+Setup misses by 34.0 ps on the ``samples_data`` inputs, and hold by 21.4 ps on
+the ``time_error_data`` and ``symbols_data`` outputs. The fast corner passes.
+That timing runs in the layout tool, whose mean clock arrival on the extracted
+layout lies about 130 ps after the clock of the east output registers. Until
+the item is closed, the chip's timing should give the ``samples_data`` inputs
+34.0 ps more than their budget, and expect the ``time_error_data`` and
+``symbols_data`` outputs to change up to 21.4 ps before the minimum delay of 0
+allows, at the slow corner.
 
 Resets
 ------
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. They can be
 asserted at any time and released in any order. Each is synchronized in its own
-domain by two stages and then used synchronously. The clocks must therefore
-run while a reset is asserted, or start before it is released, for the
-domain's registers to take their reset values.
+domain by two stages and then used synchronously. The domain's clock must
+therefore run while its reset is asserted, or start before it is released,
+for the registers to take their reset values. At power-up the testbench holds both
+resets low for 16 ``core_clk`` cycles with both clocks running and releases
+them together. It also applies ``core_rst_n`` alone for 4 and 12 ``core_clk``
+cycles and ``cfg_rst_n`` alone for 2 and 3 ``cfg_clk`` cycles, in mid-traffic.
+Shorter pulses have not been simulated at the top.
 
 The core reset acts at once and is held for three ``core_clk`` cycles after
 the synchronizer releases it. Each region of the top and each partition then
 takes it through registers of its own, so the core domain's reset lasts at
-least four ``core_clk`` cycles, however short the pulse at the port. The
-sequence seen at the ports is as follows.
+least four ``core_clk`` cycles however short the pulse at the port, and the
+``cfg_clk`` domain always sees it. The cycle counts below are from the
+testbench runs named, on the RTL and on the final netlist of Sign-off 2,
+counted in ``core_clk`` cycles from the edge of the reset port.
 
-.. list-table:: Core reset
+.. list-table:: Core reset and start-up
    :header-rows: 1
 
    * - Event
-     - Behavior
+     - Behavior at the ports
+     - Measured (run ``core_reset`` or ``reset_access``, Sign-off 2)
    * - ``core_rst_n`` falls
-     - every stream valid output is low from the next ``core_clk`` edge, and
-       the AXI ready outputs fall once the ``cfg_clk`` domain sees the reset
+     - Every stream valid output is low from the next ``core_clk`` edge and
+       stream inputs are ignored. The AXI ready outputs fall once the
+       ``cfg_clk`` domain sees the reset. An access in service is answered
+       once with SLVERR and read data 0.
+     - SLVERR 5 cycles after the fall
    * - ``core_rst_n`` rises
-     - the top's logic leaves reset after the synchronizer and the
-       stretch, and each partition two cycles after the top's east modules
+     - The top leaves reset after the synchronizer and the stretch, and each
+       partition two cycles after the top's east modules. Every register holds
+       its reset value.
+     -
+   * - first AXI access
+     - An access presented in the first ``cfg_clk`` cycle after the reset, as
+       that domain sees it, has ended is accepted and completes normally.
+     - accepted 9 cycles after the rise, whether presented during the reset or
+       just after it
    * - tap initialization
-     - each partition initializes its taps for 32 cycles, then waits for a
-       bins beat with ``bins_block_start``, and ignores the beats before it
-   * - AXI4-Lite
-     - an access is accepted from the first ``cfg_clk`` cycle after the core
-       reset, as that domain sees it, has ended
+     - Each partition writes both tap sets to Hxx = Hyy = 1 and Hxy = Hyx = 0
+       for 32 cycles, with ``UPDATE_STATUS.init_busy`` set. A ``TAP`` read
+       waits for it.
+     - a ``TAP`` read answered with the initial tap 61 cycles after the rise
+   * - first block
+     - The partitions ignore bins until a beat with ``bins_block_start``,
+       which starts block 0. Error blocks still in flight from before the
+       reset are dropped and counted.
+     -
+   * - configuration
+     - Software writes ``ERROR_OFFSET`` (the neighbor's round trip),
+       the step sizes and ``DECISION_AMPLITUDE`` where their reset values do
+       not serve, then sets ``UPDATE_CONTROL.enable`` and
+       ``DFE_CONTROL.update_enable``.
+     -
 
-After ``cfg_rst_n`` alone, the core domain keeps running on its
-configuration. The exact behavior of each reset alone is specified in the
-Dogwood-DFE interface (section Clocks and resets).
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
 
-In ``capture`` and ``shift``, ``test_mode`` bypasses the synchronizers, and
-each reset port drives its domain's synchronous reset directly.
+   * - Reset
+     - Effect
+     - Measured (Sign-off 2, ``core_clk`` cycles)
+   * - ``core_rst_n``
+     - Datapath, configuration, status, counters and feedback taps return to
+       their reset values, and tap initialization follows, as in the table
+       above. The ``cfg_clk`` domain keeps its state, and its AXI ready
+       outputs are low while it sees the core domain in reset.
+     - as above
+   * - ``cfg_rst_n``
+     - The AXI slave returns to idle, its ready and response valid outputs
+       fall, and an accepted access is abandoned without a response. The
+       core domain keeps running on its configuration. A request that the
+       core side is still serving is finished there and its response
+       discarded, and the ready outputs stay low until the core side is idle.
+       A write that had reached the core side takes effect.
+     - A new read was accepted 14 cycles after it was presented (run
+       ``cfg_reset``). After a reset that cut a ``TAP`` read waiting for
+       memory BIST, the next read was accepted 1,445 cycles after the BIST
+       start.
+
+The exact rules are those of the Dogwood-DFE interface (section Clocks and
+resets). In ``capture`` and ``shift``, ``test_mode`` bypasses the
+synchronizers, and each reset port drives its domain's reset directly. The
+tester then holds both resets as static controls.
 
 Register access
 ---------------
 
-The AXI4-Lite slave handles one access at a time. Every hop of an access
-across the die is registered at both ends, which sets the latency below. It is
-counted in ``cfg_clk`` cycles from the cycle in which the slave accepts the
-address to the cycle in which the response is taken, with RREADY held high.
-The figures come from a run of the testbench's ``readback`` test on the RTL,
-with a read of a top register added for the measurement.
+Software reaches the top's registers at 0x0000 to 0x00ff, all partitions at
+once through the broadcast window 0x7000 to 0x7fff (a write reaches every
+partition, and a read is answered by partition 0), and partition p at
+0x8000 + 0x1000 p. The register map is in the Dogwood-DFE interface (section
+Register map). The AXI4-Lite slave handles one access at a time, and every hop
+of an access across the die is registered at both ends. Read latency is counted from the cycle in which
+the slave accepts the address to the cycle in which the response is taken,
+with RREADY held high.
 
-.. list-table::
+.. list-table:: Read latency
    :header-rows: 1
 
    * - Access
-     - Read latency (``cfg_clk`` cycles)
+     - ``cfg_clk`` cycles
+     - Run
    * - top register
      - 4
+     - the testbench's ``readback`` test on the RTL with reads of
+       ``FEEDBACK_STEP`` added, as the Dogwood-DFE implementation plan
+       records (section Register access)
    * - partition register
-     - 6
+     - 6 (12 ``core_clk`` cycles)
+     - ``readback``, RTL and final netlist, Sign-off 2
+   * - ``TAP`` read of the active set while bins flow
+     - the wait for the bin slot (up to 32 ``core_clk`` cycles) plus 11 to 12
+       ``core_clk`` cycles
+     - ``readback``, Sign-off 2
 
-A ``TAP`` read of the active set also waits for its bin slot, as the
-Dogwood-DFE interface states (section Tap readback). Write latency has not
-been measured.
+A ``TAP`` read of the shadow set is served at once, as the Dogwood-DFE
+interface states (section Tap readback). Write latency has not been measured.
+
+Memory BIST
+-----------
+
+Each partition has one March C- controller that tests its six register files
+in parallel through their collars, 48 macros in the block. BIST is started
+and read out over AXI4-Lite. During the test a partition accepts no bins and
+cancels every selection and update without counting them, and after it both
+tap sets are initialized again. Adapted taps are lost. The procedure below
+is the one that the testbench's ``bist`` run follows.
+
+.. list-table:: BIST procedure
+   :header-rows: 1
+
+   * - Step
+     - Purpose
+     - Access
+     - Expected
+   * - 1
+     - wait for initialization after reset
+     - read ``UPDATE_STATUS`` (0x800c + 0x1000 p) in each partition
+     - bit 1 ``init_busy`` and bit 3 ``bist_busy`` are 0
+   * - 2
+     - start every partition
+     - write 1 to ``BIST_CONTROL`` through the broadcast window (0x7024)
+     - ``UPDATE_STATUS`` reads 0x8, ``BIST_STATUS`` reads 0
+   * - 3
+     - poll each partition
+     - read ``BIST_STATUS`` (0x8028 + 0x1000 p) until bit 0 ``done`` is 1
+     - about 1,400 ``core_clk`` cycles after the start
+   * - 4
+     - check the result
+     - the same read
+     - 0x00003f03 in every partition
+   * - 5
+     - wait for tap initialization
+     - read ``UPDATE_STATUS`` in each partition
+     - 0 (set A active, both sets at their initial taps)
+   * - 6
+     - restart bins
+     - a beat with ``bins_block_start``
+     - block 0 starts
+
+``BIST_STATUS`` = 0x00003f03 means done (bit 0), all six macros passed
+(bit 1), and the pass bit of each macro set (bits 8 to 13, in order tap set A
+low and high, tap set B low and high, history, error). A cleared bit among
+8 to 13 names the failing macro. A read through the broadcast window returns
+partition 0's status alone, so each partition is read in its own window. A
+second start while the test runs is
+ignored.
+
+In Sign-off 2 the ``bist`` run passed on the RTL and on the final netlist from
+four start states, with all 48 macros passing and ``done`` seen 1,416 to 1,556
+``core_clk`` cycles after the start as the partitions were polled in turn.
+These runs use the project's simulation models of the register files. They
+show the controller, collars and access path working, not the memory itself.
 
 Scan and test
 -------------
 
-.. list-table::
+.. list-table:: Test ports
    :header-rows: 1
 
    * - Port
@@ -124,7 +579,8 @@ Scan and test
      - Use
    * - ``test_mode``
      - 1
-     - 0 in ``func``, 1 in ``capture`` and ``shift``
+     - 0 in ``func``, 1 in ``capture`` and ``shift``. Opens every clock gate
+       and bypasses the reset synchronizers.
    * - ``scan_en``
      - 1
      - 1 in ``shift`` only
@@ -135,167 +591,371 @@ Scan and test
      - 36
      - chain outputs, with no function in ``func``
 
-.. list-table:: Modes
+.. list-table:: Test modes
    :header-rows: 1
 
    * - Mode
      - ``test_mode``
      - ``scan_en``
-     - Clocks
+     - ``core_clk``
+     - ``cfg_clk``
    * - ``func``
      - 0
      - 0
-     - 1.176 ns and 2.352 ns
+     - 1.176 ns
+     - 2.352 ns
    * - ``capture``
      - 1
      - 0
-     - 1.176 ns and 2.352 ns
+     - 1.176 ns
+     - 2.352 ns
    * - ``shift``
      - 1
      - 1
-     - both 10 ns, in phase
+     - 10 ns
+     - 10 ns, in phase
 
-Chains 0 to 3 belong to the top, and chain 4 + 4p + i is chain i of partition
-p. Every flop of the block is on a chain except the reset synchronizers'
-stages. The top's chains hold 645, 646, 646 and 646 flops, and each
-partition's chains 387, 388, 388 and 388, as placed. The scan flops give only
-an inverted output, so each flop inverts the data that it passes on, and a
-chain with an odd number of flops returns its input inverted. Every clock gate
-is open while ``test_mode`` is 1. In ``func`` the test ports must be held at
-0. The hand-off holds no test patterns. A scan shift simulation of the final
-netlists flushes every chain of both levels (``make scan-shift``), and all 36
-follow their input at these lengths (run record Scan shift).
+In ``func`` every test port must be held at 0. Every flop of the block is on a
+chain except the four stages of the two reset synchronizers, 14,991 flops in
+all. Chains 0 to 3 belong to the top, and chain 4 + 4p + i is chain i of
+partition p, whose ports connect straight to the top's with no flop between.
 
-Port timing
------------
+.. list-table:: Scan chains (Scan shift 1, Sign-off 2)
+   :header-rows: 1
 
-The input and output delays of every port, in every mode, are those of the
-Dogwood-DFE implementation plan (section Port budgets), which takes the
-functional ones from the requirements. The block's timing assumes a
-``BUFx2_ASAP7_75t_L`` driving each input and 5 fF on each output. The Liberty
-views are written without a driving cell, so their arcs start at the port and
-the chip adds its own drivers.
+   * - Level
+     - Chains and ports
+     - Flops in chains 0 to 3 of the level
+     - Inverting
+   * - top, own flops
+     - 0 to 3
+     - 645, 646, 646, 646
+     - chain 0
+   * - ``u_partition_0``
+     - 4 to 7
+     - 387, 388, 388, 388
+     - chain 4
+   * - ``u_partition_1``
+     - 8 to 11
+     - 387, 388, 388, 388
+     - chain 8
+   * - ``u_partition_2``
+     - 12 to 15
+     - 387, 388, 388, 388
+     - chain 12
+   * - ``u_partition_3``
+     - 16 to 19
+     - 387, 388, 388, 388
+     - chain 16
+   * - ``u_partition_4``
+     - 20 to 23
+     - 387, 388, 388, 388
+     - chain 20
+   * - ``u_partition_5``
+     - 24 to 27
+     - 387, 388, 388, 388
+     - chain 24
+   * - ``u_partition_6``
+     - 28 to 31
+     - 387, 388, 388, 388
+     - chain 28
+   * - ``u_partition_7``
+     - 32 to 35
+     - 387, 388, 388, 388
+     - chain 32
 
-Port budgets count from the mean clock arrival at the block's port registers.
-The chip's clock tree must therefore deliver the neighbors' clocks against that
-arrival, which lies later than the clock port by the block's clock insertion
-delay. Sign-off reads that mean arrival of ``core_clk`` at 454.2 ps at the slow
-corner, 354.2 ps at the typical and 297.4 ps at the fast one, and of ``cfg_clk``
-at 270.0, 193.7 and 151.4 ps (Top route 2). Inside the block, an H-tree brings
-``core_clk`` to the eight partition pins within 0.4 ps of each other, and the
-partitions' flops are balanced against the top's registers.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The scan flops give only
+an inverted output, so each flop inverts the data that it passes on, and the
+chains with an odd number of flops return their input inverted. A full load
+takes 646 shift cycles. A scan shift simulation of the final netlists of both
+levels flushes 2,048 random bits through every chain and finds all 36 following
+their input at these lengths and polarities (Scan shift 1, and again from a
+clean checkout in Sign-off 2).
+
+The hand-off holds no test patterns. ``capture``, the change of ``scan_en``
+between shift and capture, and fault coverage have not been simulated or
+measured. The timing of both test modes is in the block's sign-off.
 
 Power
 -----
 
-Bumps stand on a 50 um area array centered on the die, with 16 um landing pads
-on M9. Columns alternate between VDD and VSS, with VDD on both outer columns
-10 um from the die edges.
+Power is read at the typical corner (0.70 V) on the testbench's workload run,
+which is the peak workload: full-rate random QPSK with the butterfly and
+feedback tap updates enabled. The register files' power is the requirement's
+estimate (2.0 mW for a 64x64 and 2.6 mW for a 128x64 at full rate on both
+ports), and every power and drop figure here is an estimate.
 
-.. list-table:: Bump array
+.. list-table:: Power on the peak workload, typical corner
    :header-rows: 1
 
-   * - Quantity
+   * - Figure
      - Value
-   * - VDD columns, x
-     - 10, 110, 210, 310, 410 um
-   * - VSS columns, x
-     - 60, 160, 260, 360 um
-   * - rows, y
-     - 12.86, 62.86, 112.86, 162.86, 212.86 um
-   * - bumps
-     - 25 VDD, 20 VSS
+     - Run
+   * - whole block
+     - 143.12 mW, 204 mA (estimate)
+     - Sign-off 2
+   * - one partition
+     - 16.81 mW, of which 13.41 mW in its six register files (estimate)
+     - Sign-off 2
+   * - eight partitions
+     - 134.51 mW (estimate)
+     - Sign-off 2
+   * - top's own cells
+     - 8.61 mW
+     - Sign-off 2
+   * - whole block at 1.25 times peak power
+     - 178.9 mW, 256 mA (estimate)
+     - from Sign-off 2
 
-The package's bumps must land on these pads. Under each bump column an M9
-strap, 4 um wide, carries its net north. M8 straps, 2 um wide at a 6 um pitch
-for the pair, run east and alternate between the rails. M7 pairs, 0.544 um
-wide at a 10.761 um pitch with one pair centered over each partition, carry the
-supply down to each partition's M6 pins. The top's own regions have the
-partition's lower grid (M1 and M2 rails, M5 and M6 straps). All eight partition
-instances have the same grid. The grid is written by ``flow/dogwood_dfe/pdn.tcl``
-from these figures, and the bump positions and nets are the feed points of
-``signoff/dogwood_dfe.toml`` (table power.sources).
+Bump map
+~~~~~~~~
 
-Sign-off measured a static drop of 1.31% on VDD and 1.36% on VSS from the bumps
-to the partition pins (Top route 2) and 0.221% and 0.213% inside a partition
-(Partition route 2). At 1.25 times peak power that is 13.4 mV on VDD and
-13.8 mV on VSS in all, against 19 mV (run record IR maps).
+Bumps stand on a 50 um area array centered on the die, nine columns by five
+rows, and columns alternate between VDD and VSS with VDD on both outer
+columns. The block draws no pad. Under each column an M9 strap 4 um wide runs
+north and carries the column's net, and its east edge lies on the column's
+center. The package's 16 um landing pads must land on these straps at the
+positions below. Sign-off feeds each bump at five points along the strap
+under its pad, at the row and 2.5 um and 5 um north and south of it.
 
-The block's static drop at its measured peak power is at most 1.40% of
-0.70 V from the bumps to the partition pins and 0.75% inside a partition,
-15.05 mV in all, which is 18.8 mV at 1.25 times peak power. The analysis feeds
-each bump as an ideal source, so the drop in the package and the bumps
-themselves comes on top and is the chip's. Current density and dynamic drop
-are not analyzed.
+.. list-table:: Bump array (die 420 x 225.72 um)
+   :header-rows: 1
+
+   * - Net
+     - Bump columns, x (um)
+     - M9 straps, x (um)
+     - Straps, y (um)
+     - Bumps
+   * - VDD
+     - 10, 110, 210, 310, 410
+     - 6 to 10, 106 to 110, 206 to 210, 306 to 310, 406 to 410
+     - 4.27 to 222.27
+     - 25
+   * - VSS
+     - 60, 160, 260, 360
+     - 56 to 60, 156 to 160, 256 to 260, 356 to 360
+     - 1.27 to 225.27
+     - 20
+
+Every column has bumps in the rows y = 12.86, 62.86, 112.86, 162.86 and
+212.86 um.
+
+Grid
+~~~~
+
+The top's grid carries the supply from the M9 straps east and west on M8 and
+down to the partitions on M7. Its own regions and channels have the
+partition's lower grid.
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Spacing in the pair (um)
+     - Pitch of the pair (um)
+     - Where
+   * - M9
+     - north
+     - 4.0
+     -
+     - 100 for each net, 50 between nets
+     - under the bump columns
+   * - M8
+     - east
+     - 2.0
+     - 1.0
+     - 6.0
+     - the whole die, VDD and VSS alternating
+   * - M7
+     - north
+     - 0.544
+     - 0.544
+     - 10.761 (one seventh of the column pitch)
+     - the whole die, one pair centered over each partition
+   * - M6
+     - east
+     - 0.288
+     - 0.096
+     - 5.4
+     - top's regions and channels
+   * - M5
+     - north
+     - 0.12
+     - 0.072
+     - 2.7
+     - top's regions and channels
+   * - M1, M2
+     - east
+     - 0.018
+     -
+     - 0.54
+     - along the rows of the top's regions and channels
+
+.. list-table:: Partition grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Spacing in the pair (um)
+     - Pitch of the pair (um)
+     - Where
+   * - M6
+     - east
+     - 0.288
+     - 0.096
+     - 5.4
+     - 18 pairs across the whole width (x 0.27 to 63.18), the supply pins
+   * - M5
+     - north
+     - 0.12
+     - 0.072
+     - 2.7
+     - across the rows and over the register files, joined to their M4 rails
+   * - M1, M2
+     - east
+     - 0.018
+     -
+     - 0.54
+     - along the rows
+
+All eight partition instances are one layout, so the partition's grid, its
+pins and its drop are the same in every instance. The top meets each
+instance's M6 pins from its M7 straps. Five VDD and five VSS straps cross
+every partition, and a via array of 0.544 x 0.288 um stands at each crossing
+with a pin of the same net, 90 for each net in every instance. The straps lie
+within 0.05 um of the same positions in every instance (VDD at x = 10.7 um
+plus multiples of 10.761 um from the partition's west edge, VSS 1.09 um west
+of each). In columns 2 and 3 one more VSS strap overlaps the east edge and
+takes a via 0.04 um wide on each VSS pin, 108 in all.
+
+IR drop
+~~~~~~~
+
+The requirement allows 19 mV of static drop on each rail at 1.25 times the
+power of the peak workload. The drops of the two levels add, and the limit is
+shared as 1.40% of 0.70 V for the top (bumps to partition pins) and 0.75% for
+the partition (pins to cells). Static drop is linear in the currents, and the
+drop at 1.25 times the power is 1.25 times the drop measured at the workload's
+power.
+
+.. list-table:: Worst static drop (IR maps, estimate)
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - At measured power (mV)
+     - Share of 0.70 V
+     - Limit of the share
+     - 1.25 times (mV)
+     - Worst at
+     - Run
+   * - top
+     - VDD
+     - 9.18
+     - 1.31%
+     - 1.40%
+     - 11.48
+     - ``u_partition_4``
+     - Top route 2
+   * - top
+     - VSS
+     - 9.50
+     - 1.36%
+     - 1.40%
+     - 11.88
+     - ``u_partition_6``
+     - Top route 2
+   * - partition
+     - VDD
+     - 1.54
+     - 0.221%
+     - 0.75%
+     - 1.93
+     - error register file
+     - Partition route 2
+   * - partition
+     - VSS
+     - 1.49
+     - 0.213%
+     - 0.75%
+     - 1.87
+     - a clock leaf buffer
+     - Partition route 2
+   * - both, added
+     - VDD
+     -
+     -
+     -
+     - 13.41 (limit 19)
+     -
+     - IR maps
+   * - both, added
+     - VSS
+     -
+     -
+     -
+     - 13.75 (limit 19)
+     -
+     - IR maps
+
+The maps below give the drop of each rail at 1.25 times the power, in bins of
+about 2 um. The analysis sees each partition instance of the top, and each
+register file of the partition, at one node, which shows as one marked bin
+inside an empty outline. The red mark on the color bar is the level's share.
+Sign-off 2 read the same combined figures from a clean checkout.
+
+.. figure:: ../runs/ir_top_VDD.png
+
+   Top, VDD, at 1.25 times the power of Top route 2
+
+.. figure:: ../runs/ir_top_VSS.png
+
+   Top, VSS, at 1.25 times the power of Top route 2
+
+.. figure:: ../runs/ir_partition_VDD.png
+
+   Partition, VDD, at 1.25 times the power of Partition route 2
+
+.. figure:: ../runs/ir_partition_VSS.png
+
+   Partition, VSS, at 1.25 times the power of Partition route 2
+
+The analysis feeds each bump as an ideal source. The drop in the package and
+the bumps comes on top and is the chip's. Current density and dynamic
+drop are not analyzed.
 
 Hand-off views
 --------------
 
-Every view is built by the Makefile from a checkout of the repository
-(``make partition``, ``make top``, and ``make ir-maps`` after ``make signoff``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Partition
-     - Top
-   * - GDS
-     - from the final routed database, with every pin drawn in metal
-     - final routed layout with the partitions' GDS merged in and every pin
-       drawn in metal
-   * - LEF
-     - abstract with outline, pins, VDD and VSS on the M6 straps and
-       obstructions, from the final database
-     - abstract from the final database, in the same way
-   * - Liberty
-     - slow, typical and fast, one file a corner, each from the final
-       database and its extraction in a session of its own, with propagated
-       clocks and no driving cell
-     - the same, from the top's final database
-   * - netlist
-     - Verilog of the final layout, with scan
-     - Verilog of the final layout, with scan and the partitions as instances
-   * - SPEF
-     - extracted from the final layout
-     - extracted from the final layout, the partitions as blocks
-   * - SDC
-     - ``func``, ``capture`` and ``shift``
-     - ``func``, ``capture`` and ``shift``
-   * - grid description
-     -
-     - bump positions and nets, and the straps of each layer, in the section
-       Power above
-   * - IR maps
-     - static drop at 1.25 times peak power, a PNG map and a gridded CSV a
-       rail (run record IR maps)
-     - the same
-
-The partition's Liberty views give a clock tree path of 132 to 187 ps at the
-slow corner, 96 to 134 ps at the typical corner and 75 to 104 ps at the fast
-corner (run record Partition route 2).
+The chip owner receives, for the partition and for the top, the GDS of the
+final layout with every pin drawn in metal (the top's with the partitions'
+GDS merged in), the LEF abstract, Liberty views at the slow, typical and fast
+corners (each written from the final database in a session of its own, with
+propagated clocks and no driving cell), the Verilog netlist of the final
+layout with scan and its SPEF. The top's constraints for ``func``,
+``capture`` and ``shift`` come with them. The grid description is the section
+Power above, and the IR maps are those shown there. The Makefile builds every
+view from a checkout of the repository, and the run record of the hand-off
+build lists each file with its format and the commit that made it.
 
 The register files are the ASAP7 platform's ``fakeregfile`` abstracts, which
 have no layout. In the GDS they are empty cells of their names, and the chip
 owner must supply their layout. Their timing rests on a typical-only view
 derated by 10% at every corner, and their power on the requirement's
-estimates, so every figure that depends on them is an estimate.
+estimates, so every figure that depends on them is an estimate. The
+partition's Liberty views give a clock tree path of 132 to 187 ps at the slow
+corner, 96 to 134 ps at the typical corner and 75 to 104 ps at the fast corner
+(Partition route 2).
 
-Open items
-----------
+Sign-off and open items
+-----------------------
 
-Flat timing of the whole block misses at the slow corner on port paths of the
-top (run record Top route 2), and the partition's mutant bar is met only with
-the partition's own bench. The README lists every open item with its figure.
-
-Sign-off
---------
-
-The README states whether each level is signed off, with each target against
-its measured result. Sign-off of a level covers the checks of the project's
-sign-off command, with the scan shift simulation, the four-state simulation
-after reset and the flat timing of the hierarchy. The following are outside
-it:
+Sign-off of a level covers the checks of the project's sign-off command, with
+the scan shift simulation, the four-state simulation after reset and the flat
+timing of the hierarchy. The following are outside it:
 
 * the package, the bumps and power analysis beyond the static drop above
 * crosstalk in timing
@@ -303,4 +963,10 @@ it:
 * test pattern generation and fault coverage
 
 DRC on ASAP7 is judged against a stock block of the kit, and allows no class of
-error beyond those that such a block shows.
+error beyond those that such a block shows. At the top it ran on a sample of
+194 of the die's 966 windows (Sign-off 2).
+
+The sign-off command passes at both levels (Sign-off 2). Flat timing of the
+whole block misses at the slow corner on port paths, as given under Port
+timing, and the partition's mutant bar is met only with the partition's own
+bench. The README lists every open item with its figure.
