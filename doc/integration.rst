@@ -222,6 +222,9 @@ its M6 supply pins (see Power). Its signal pins are all on M5.
 Clock ports
 -----------
 
+Both clocks enter on the south edge and come from one source outside the
+block.
+
 .. list-table::
    :header-rows: 1
 
@@ -241,15 +244,14 @@ Clock ports
      - x 15.28 um
      - 27.6 fF
 
-The pins and capacitances are those of the LEF and Liberty views of Top
-route 2. Every rising edge of ``cfg_clk`` must coincide with a rising edge of
+The pins and capacitances are those of the LEF and Liberty views of
+Top route 2. Every rising edge of ``cfg_clk`` must coincide with a rising edge of
 ``core_clk``. The two edges may be offset at the block's ports, which stand
 149.6 um apart, by at most 20 ps either way, at every corner and in every
-mode. The block's constraints
-add that offset to the uncertainty of every path between the two clocks in
-both directions (55 ps for setup and 28 ps for hold, against 35 ps and 8 ps
-within one clock), and those paths are timed as synchronous paths. A larger
-offset is not covered by the block's timing.
+mode. The block's constraints add that offset to the uncertainty of every path
+between the two clocks in both directions (55 ps for setup and 28 ps for hold,
+against 35 ps and 8 ps within one clock), and those paths are timed as
+synchronous paths. A larger offset is not covered by the block's timing.
 
 In ``shift`` the chip must drive ``cfg_clk`` at the period of ``core_clk``
 and in phase with it, which means bypassing its divider. The top's scan chains
@@ -281,6 +283,16 @@ arrival lies later than the clock port by the clock insertion delay below.
      - 193.7
      - 151.4
      - Sign-off 2
+   * - ``core_clk`` port, delay and slew of the assumed driver
+     - 68.5, 131
+     - 49.0, 86
+     - 38.5, 61
+     - Sign-off 2
+   * - ``cfg_clk`` port, delay and slew of the assumed driver
+     - 93.7, 182
+     - 69.0, 117
+     - 55.8, 80
+     - Sign-off 2
    * - port registers, largest offset from their clock's mean
      - 39.8
      - 25.3
@@ -297,13 +309,17 @@ arrival lies later than the clock port by the clock insertion delay below.
      - 114.4 to 125.0
      - Top route 2
 
-Sign-off's mean arrival includes the ``BUFx2_ASAP7_75t_L`` that the
-constraints place at every input, the clock ports among them, and the 5% late
-derate. The timing views are written without a driving cell, and their clock
-tree paths are given at a rising input slew of 20 ps. They start at the pin
-and read earlier. The two sets of figures have not been reconciled beyond
-that. The limit on the port registers' offset from the mean is 58.8 ps (5% of
-the period).
+Sign-off's mean arrival counts from the input of the ``BUFx2_ASAP7_75t_L``
+that the constraints place ahead of every input, the clock ports among them,
+and includes the 5% late derate. That driver alone takes the delay given in the
+table, into 19.9 fF at ``core_clk`` and 27.6 fF at ``cfg_clk``. The timing
+views are written without a driving cell and give their clock tree paths from
+the pin, here at a rising input slew of 20 ps. The chip's own clock driver and
+slew take the place of both. The two sets of figures have not been reconciled
+in detail. Without the driver's delay, sign-off's mean lies inside the views'
+range for ``core_clk`` at every corner, and 4 to 19 ps below it for
+``cfg_clk``. The limit on the port registers' offset from the mean is 58.8 ps
+(5% of the period).
 
 Port timing
 -----------
@@ -393,10 +409,10 @@ Resets
 ------
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. They can be
-asserted at any time and released in any order. Each is synchronized in its own
-domain by two stages and then used synchronously. The domain's clock must
-therefore run while its reset is asserted, or start before it is released,
-for the registers to take their reset values. At power-up the testbench holds both
+asserted at any time and released in any order. Each is synchronized in its
+own domain by two stages and then used synchronously. The domain's clock must
+therefore run while its reset is asserted, or start before it is released, for
+the registers to take their reset values. At power-up the testbench holds both
 resets low for 16 ``core_clk`` cycles with both clocks running and releases
 them together. It also applies ``core_rst_n`` alone for 4 and 12 ``core_clk``
 cycles and ``cfg_rst_n`` alone for 2 and 3 ``cfg_clk`` cycles, in mid-traffic.
@@ -518,9 +534,12 @@ Memory BIST
 Each partition has one March C- controller that tests its six register files
 in parallel through their collars, 48 macros in the block. BIST is started
 and read out over AXI4-Lite. During the test a partition accepts no bins and
-cancels every selection and update without counting them, and after it both
-tap sets are initialized again. Adapted taps are lost. The procedure below
-is the one that the testbench's ``bist`` run follows.
+cancels every selection and update without counting them, so no butterfly
+beats leave the block. The March takes 1,408 ``core_clk`` cycles (128
+addresses, one write element and five elements of two cycles each, as the
+controller's RTL is written), and both tap sets are then initialized again.
+Adapted taps are lost. The procedure below is the one that the testbench's
+``bist`` run follows.
 
 .. list-table:: BIST procedure
    :header-rows: 1
@@ -540,7 +559,7 @@ is the one that the testbench's ``bist`` run follows.
    * - 3
      - poll each partition
      - read ``BIST_STATUS`` (0x8028 + 0x1000 p) until bit 0 ``done`` is 1
-     - about 1,400 ``core_clk`` cycles after the start
+     - ``done`` rises after the March
    * - 4
      - check the result
      - the same read
@@ -554,13 +573,12 @@ is the one that the testbench's ``bist`` run follows.
      - a beat with ``bins_block_start``
      - block 0 starts
 
-``BIST_STATUS`` = 0x00003f03 means done (bit 0), all six macros passed
-(bit 1), and the pass bit of each macro set (bits 8 to 13, in order tap set A
-low and high, tap set B low and high, history, error). A cleared bit among
-8 to 13 names the failing macro. A read through the broadcast window returns
-partition 0's status alone, so each partition is read in its own window. A
-second start while the test runs is
-ignored.
+``BIST_STATUS`` = 0x00003f03 means done (bit 0), all six macros passed (bit
+1), and the pass bit of each macro set (bits 8 to 13, in order tap set A low
+and high, tap set B low and high, history, error). A cleared bit among 8 to 13
+names the failing macro. A read through the broadcast window returns partition
+0's status alone, so each partition is read in its own window. A second start
+while the test runs is ignored.
 
 In Sign-off 2 the ``bist`` run passed on the RTL and on the final netlist from
 four start states, with all 48 macros passing and ``done`` seen 1,416 to 1,556
@@ -570,6 +588,9 @@ show the controller, collars and access path working, not the memory itself.
 
 Scan and test
 -------------
+
+The block has full scan with clock gating. Four test ports set the mode and
+carry 36 scan chains, four of the top and four of each partition.
 
 .. list-table:: Test ports
    :header-rows: 1
@@ -738,7 +759,8 @@ under its pad, at the row and 2.5 um and 5 um north and south of it.
      - 20
 
 Every column has bumps in the rows y = 12.86, 62.86, 112.86, 162.86 and
-212.86 um.
+212.86 um. Each of the 32 copies must be placed so that these positions fall
+on the package's bump grid, with the nets as given.
 
 Grid
 ~~~~
@@ -767,13 +789,14 @@ partition's lower grid.
      - 2.0
      - 1.0
      - 6.0
-     - the whole die, VDD and VSS alternating
+     - the whole die, VSS from y = 1.27 um and VDD from y = 4.27 um
    * - M7
      - north
      - 0.544
      - 0.544
      - 10.761 (one seventh of the column pitch)
-     - the whole die, one pair centered over each partition
+     - the whole die, VSS from x = 7.985 um and VDD from x = 9.073 um, one
+       pair centered over each partition
    * - M6
      - east
      - 0.288
@@ -821,15 +844,16 @@ partition's lower grid.
      - 0.54
      - along the rows
 
-All eight partition instances are one layout, so the partition's grid, its
-pins and its drop are the same in every instance. The top meets each
-instance's M6 pins from its M7 straps. Five VDD and five VSS straps cross
-every partition, and a via array of 0.544 x 0.288 um stands at each crossing
-with a pin of the same net, 90 for each net in every instance. The straps lie
-within 0.05 um of the same positions in every instance (VDD at x = 10.7 um
-plus multiples of 10.761 um from the partition's west edge, VSS 1.09 um west
-of each). In columns 2 and 3 one more VSS strap overlaps the east edge and
-takes a via 0.04 um wide on each VSS pin, 108 in all.
+All eight partition instances are one layout, so the partition's grid and
+supply pins are the same in every instance, and the partition's own drop
+analysis stands for each. The top meets each instance's M6 pins from its M7
+straps. Five VDD and five VSS straps cross every partition, and a via array of
+0.544 x 0.288 um stands at each crossing with a pin of the same net, 90 for
+each net in every instance (LEF of Top route 2). The straps lie within
+0.05 um of the same positions in every instance (VDD at x = 10.7 um plus
+multiples of 10.761 um from the partition's west edge, VSS 1.09 um west of
+each). In columns 2 and 3 one more VSS strap overlaps the east edge and takes
+a via 0.04 um wide on each VSS pin, 108 in all.
 
 IR drop
 ~~~~~~~
@@ -924,8 +948,8 @@ Sign-off 2 read the same combined figures from a clean checkout.
    Partition, VSS, at 1.25 times the power of Partition route 2
 
 The analysis feeds each bump as an ideal source. The drop in the package and
-the bumps comes on top and is the chip's. Current density and dynamic
-drop are not analyzed.
+the bumps comes on top and is the chip's. Current density and dynamic drop are
+not analyzed.
 
 Hand-off views
 --------------
