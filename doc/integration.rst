@@ -580,11 +580,26 @@ names the failing macro. A read through the broadcast window returns partition
 0's status alone, so each partition is read in its own window. A second start
 while the test runs is ignored.
 
-In Sign-off 2 the ``bist`` run passed on the RTL and on the final netlist from
-four start states, with all 48 macros passing and ``done`` seen 1,416 to 1,556
-``core_clk`` cycles after the start as the partitions were polled in turn.
+The expected result was seen in every partition, with all 48 macros passing,
+in the runs below. The partitions were polled in turn, and ``done`` was seen
+1,416 to 1,556 ``core_clk`` cycles after the start in each.
+
+.. list-table:: BIST runs
+   :header-rows: 1
+
+   * - Netlist
+     - Result
+     - Run
+   * - RTL, and the final netlist from four start states
+     - 48 of 48 passed
+     - Sign-off 2
+   * - final netlists of both levels together
+     - 48 of 48 passed, no unknown bit in any ``BIST_STATUS`` read
+     - Memory test 1
+
 These runs use the project's simulation models of the register files. They
-show the controller, collars and access path working, not the memory itself.
+show the controller, collars and access path working, not the memory itself,
+and they are untimed. The test at 850 MHz is left to static timing.
 
 Scan and test
 -------------
