@@ -183,7 +183,7 @@ position.
      - supply
      - ``VDD``, ``VSS``
      - 2
-     - M9 straps under the bumps
+     - M9, at the bumps
      - see Power
 
 The ``samples_*`` and ``time_error_*`` pins are held to the span of the
@@ -969,16 +969,37 @@ not analyzed.
 Hand-off views
 --------------
 
-The chip owner receives, for the partition and for the top, the GDS of the
-final layout with every pin drawn in metal (the top's with the partitions'
-GDS merged in), the LEF abstract, Liberty views at the slow, typical and fast
-corners (each written from the final database in a session of its own, with
-propagated clocks and no driving cell), the Verilog netlist of the final
-layout with scan and its SPEF. The top's constraints for ``func``,
-``capture`` and ``shift`` come with them. The grid description is the section
-Power above, and the IR maps are those shown there. The Makefile builds every
-view from a checkout of the repository, and the run record of the hand-off
-build lists each file with its format and the commit that made it.
+``make handoff`` gathers the views of both levels from their final databases
+into one folder with a manifest, and ``make handoff-check`` fails on a missing
+view or on pins that differ between the Liberty, LEF and netlist of a level.
+The chip owner receives the following for the partition and for the top.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the final layout with every pin drawn in metal, the top's with the
+       partitions' GDS merged in
+   * - LEF
+     - the abstract, the top's with its VDD and VSS pins on the M9 landing
+       areas of its bumps (the 4 um strap under each 16 um pad)
+   * - Liberty
+     - slow, typical and fast, each written from the final database in a
+       session of its own, with propagated clocks and no driving cell
+   * - netlist
+     - Verilog of the final layout, with scan
+   * - SPEF
+     - parasitics from the sign-off run of the same netlist
+   * - SDC
+     - the top's constraints for ``func``, ``capture`` and ``shift`` at each
+       corner, as plain SDC with the clock arrival written as numbers
+
+The grid description is the section Power above, and the IR maps are those
+shown there. The file list, with the commit and final databases that each
+view comes from, is in the manifest and in the run record of the hand-off
+build.
 
 The register files are the ASAP7 platform's ``fakeregfile`` abstracts, which
 have no layout. In the GDS they are empty cells of their names, and the chip
