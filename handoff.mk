@@ -120,6 +120,10 @@ handoff-check-fault:
 	$(call handoff_fault,power,sed -i '/^  PIN VDD$$/$(handoff_comma)/^  END VDD$$/s/LAYER M9 ;/LAYER M8 ;/' $(HANDOFF_FAULT)/power/lef/$(TOP).lef,VDD has shapes on)
 	$(call handoff_fault,source,sed -i '1i source /opt/signoff/sdc.tcl' $(HANDOFF_FAULT)/source/sdc/$(TOP)_func_slow.sdc,not plain SDC)
 	$(call handoff_fault,case,sed -i 's/^set_case_analysis 0 \[get_ports {test_mode}\]/set_case_analysis 1 [get_ports {test_mode}]/' $(HANDOFF_FAULT)/case/sdc/$(TOP)_func_typ.sdc,case analysis)
+	$(call handoff_fault,edge,sed -i '/^  PIN bins_valid$$/$(handoff_comma)/^  END bins_valid$$/s/RECT  0 \([0-9.]*\) 0.084 /RECT  5 \1 5.084 /' $(HANDOFF_FAULT)/edge/lef/$(TOP).lef,off the block's edges)
+	$(call handoff_fault,spef,sed -i 's/^\*DESIGN "$(PARTITION)"/*DESIGN "$(PARTITION)_old"/' $(HANDOFF_FAULT)/spef/spef/$(PARTITION)_typ.spef,design $(PARTITION)_old)
+	$(call handoff_fault,gds,cp --remove-destination $(HANDOFF_DIR)/gds/$(PARTITION).gds $(HANDOFF_FAULT)/gds/gds/$(TOP).gds,top cells)
+	$(call handoff_fault,manifest,sed -i '/^sdc\/$(TOP)_shift_fast.sdc/d' $(HANDOFF_FAULT)/manifest/manifest.tsv,listed 0 times)
 	@mkdir -p $(HANDOFF_FAULT)/timing
 	@awk '/^set_input_delay .* -max .*bins_data/ { $$2 -= 10 } { print }' $(HANDOFF_DIR)/sdc/$(TOP)_func_slow.sdc \
 	  > $(HANDOFF_FAULT)/timing/$(TOP)_func_slow.sdc
