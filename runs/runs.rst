@@ -108,6 +108,16 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      - 17
      - 0
      - 4242
+   * - :doc:`handoff`
+     - both
+     - 7148e6e, 5b47f4a
+     - hand-off views of top route 2 and partition route 2
+     - +38.30 (top ports, Liberty, plain constraints)
+     - 0
+     - +11.45 (top ports, Liberty, plain constraints)
+     -
+     -
+     -
 
 Records of checks that are not flow runs: :doc:`partition_mutants` (the mutant draw and its
 survivors), :doc:`equiv_partition`, :doc:`scan_shift` (every chain of the final netlists),
