@@ -24,11 +24,11 @@ module axi_slave
   output logic [31:0]              s_axi_rdata,
   output logic [1:0]               s_axi_rresp,
 
-  // core domain reset, from the west register, and the core side's busy level
+  // core reset and busy level
   input  logic                     core_reset,
   input  logic                     core_busy,
 
-  // request level and fields, held until the acknowledge
+  // request level and fields
   output logic                     request,
   output logic [3:0]               request_tag,
   output logic                     request_write,

@@ -1,7 +1,7 @@
 module butterfly_partition
   import dogwood_pkg::*;
 (
-  // clock and synchronous reset from the top
+  // clock and synchronous reset
   input  logic                      core_clk,
   input  logic                      rst_n,
   input  logic [2:0]                partition_id,
@@ -39,10 +39,10 @@ module butterfly_partition
   output logic [31:0]               reg_rsp_rdata
 );
 
-  // chains are stitched in the layout
+  // chains stitched in the layout
   assign scan_out = '0;
 
-  // input registers, the register bus decoded on the way in
+  // input registers and bus decode
   logic                     rst_q;
   logic                     bins_valid_q;
   logic                     bins_start_q;

@@ -5,7 +5,7 @@ module cdc_handshake_core
   input  logic                     core_reset,
   input  logic                     test_mode,
 
-  // request level and fields from the cfg_clk side, held until the acknowledge
+  // request from the cfg_clk side
   input  logic                     request,
   input  logic [3:0]               request_tag,
   input  logic                     request_write,
@@ -21,20 +21,20 @@ module cdc_handshake_core
   output logic                     command_strobe_full,
   input  logic                     response_valid,
 
-  // acknowledge level back to the cfg_clk side
+  // acknowledge to the cfg_clk side
   output logic                     acknowledge,
   output logic [3:0]               acknowledge_tag,
   output logic                     busy
 );
 
-  // reset register of the core side
+  // reset register
   logic reset;
 
   always_ff @(posedge core_clk) begin
     reset <= core_reset;
   end
 
-  // the request level crosses the die into a register of its own
+  // request level, registered on arrival
   logic request_seen;
 
   always_ff @(posedge core_clk) begin
@@ -45,7 +45,7 @@ module cdc_handshake_core
     end
   end
 
-  // busy from the start of a command until its acknowledge falls
+  // busy until the acknowledge falls
   assign command_valid = request_seen && !busy;
 
   always_ff @(posedge core_clk) begin

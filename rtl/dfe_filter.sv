@@ -30,7 +30,7 @@ module dfe_filter
   localparam int SOFT_WIDTH = SAMPLE_WIDTH + 4;
   localparam int PAIR_WIDTH = TAP_WIDTH - 3;
 
-  // reset register of the filter, beside it in the east region
+  // reset register
   logic reset;
 
   always_ff @(posedge core_clk) begin

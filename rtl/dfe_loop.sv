@@ -262,7 +262,7 @@ module dfe_loop
     assign second_term_y[c] = term_y[{first_decision[2], first_decision[3]}];
   end
 
-  // decision and soft registers, which hold while no sample arrives
+  // decision and soft registers
   logic loop_clk;
 
   clock_gate u_loop_gate (

@@ -69,7 +69,7 @@ module dfe_output
     amplitude <= decision_amplitude;
   end
 
-  // error and symbol of both symbols
+  // errors and symbols
   logic [SAMPLES_BITS-1:0] error_next;
   logic [SYMBOLS_BITS-1:0] symbol_next;
 

@@ -64,7 +64,7 @@ module dfe_update
     end
   end
 
-  // gradient registers, idle while the update is disabled
+  // gradient registers
   logic                               gradient_valid;
   logic                               gradient_load;
   logic                               gradient_clk;

@@ -365,7 +365,7 @@ module dogwood_dfe
     .reg_rsp_rdata          (reg_rsp_rdata[7])
   );
 
-  // the top's own chains are stitched in the layout
+  // own chains stitched in the layout
   /* verilator lint_off UNUSEDSIGNAL */
   logic [CHAINS_PER_LEVEL-1:0] top_scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -527,7 +527,7 @@ module dogwood_dfe
     .reg_rsp_rdata       (reg_rsp_rdata)
   );
 
-  // top registers, on the bus master's decoded request
+  // top registers
   top_registers u_registers (
     .core_clk           (core_clk),
     .core_reset         (core_reset),

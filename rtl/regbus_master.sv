@@ -15,7 +15,7 @@ module regbus_master
   output logic                          response_error,
   output logic [31:0]                   response_rdata,
 
-  // top registers, on the decoded request
+  // top registers
   output logic                          top_access,
   input  logic                          top_error,
   input  logic [31:0]                   top_rdata,
@@ -32,7 +32,7 @@ module regbus_master
   input  logic [PARTITIONS-1:0][31:0]   reg_rsp_rdata
 );
 
-  // reset register of the decoder and bus master
+  // reset register
   logic reset;
 
   always_ff @(posedge core_clk) begin

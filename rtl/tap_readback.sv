@@ -3,7 +3,7 @@ module tap_readback (
   input  logic         rst_n,
   input  logic         halted,
 
-  // TAP read request from the register slave
+  // TAP read request
   input  logic         request,
   input  logic         request_shadow,
   input  logic [4:0]   request_slot,

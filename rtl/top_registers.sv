@@ -4,7 +4,7 @@ module top_registers
   input  logic                                         core_clk,
   input  logic                                         core_reset,
 
-  // decoded access from the bus master
+  // decoded access
   input  logic                                         access_valid,
   input  logic                                         access_write,
   input  logic [5:0]                                   access_word,
@@ -30,7 +30,7 @@ module top_registers
   localparam logic [5:0] WORD_FEEDBACK_TAP = 6'h10;
   localparam int FEEDBACK_TAP_WORDS = 4 * FEEDBACK_TAPS;
 
-  // reset register of the top registers
+  // reset register
   logic reset;
 
   always_ff @(posedge core_clk) begin

@@ -39,7 +39,7 @@ module top_reset (
 
   assign core_reset = !core_sync_n || (release_count != 2'd0);
 
-  // reset register of the west region, also read by the AXI4-Lite slave
+  // west region reset register
   always_ff @(posedge core_clk) begin
     west_reset <= core_reset;
   end
