@@ -180,7 +180,7 @@ class Stimulus:
                 self.sample_idle()
 
 
-# playing a case through the model with the neighbor emulated
+# case run, neighbor emulated
 
 class Run:
     def __init__(self, stimulus, writes, error_offset, multipliers, wrong_sign=False, figures=None, noisy_idle=False):
@@ -579,8 +579,8 @@ def case_pause(multipliers, out):
     offset = dm.MAX_ERROR_OFFSET
     interval = dm.update_interval(multipliers)
 
-    # the bins stop one block before the last pass of block 0, so both error slots stay held
-    # through the pause, and resume once every error block sent so far has arrived
+    # bins stop a block before block 0's last pass, so both error slots stay held through the
+    # pause, and resume once every error block sent has arrived
     before = first_pass_delay(offset) + dm.passes_per_update(multipliers) - 1
     held = list(range(0, before, interval))
     starved = held[dm.ERROR_SLOTS:]

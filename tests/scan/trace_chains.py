@@ -46,7 +46,7 @@ class Instance:
         self.connections = {}
 
 
-# port directions and widths of the cell models, ANSI or not
+# cell model ports, ANSI or not
 def read_models(path, modules):
     text = COMMENT.sub(" ", open(path).read())
     for match in re.finditer(r"\bmodule\s+(\w+)\s*(?:#\s*\(.*?\)\s*)?\((.*?)\)\s*;(.*?)\bendmodule", text, re.S):
@@ -76,7 +76,7 @@ def read_models(path, modules):
         modules.setdefault(module.name, module)
 
 
-# structural netlist as written by the layout flow
+# layout netlist parser
 class Parser:
     def __init__(self, text):
         self.tokens = TOKEN.findall(COMMENT.sub(" ", text))
@@ -255,8 +255,7 @@ class Design:
             raise TraceError(f"{module}: net {net} has {len(drivers)} drivers")
         return drivers[0]
 
-    # back from an output port bit through buffers, inverters and scan flops entered at SI, to the
-    # input port that feeds it, with the flops listed from that input on
+    # output bit back to its input port through buffers, inverters and flops entered at SI
     @lru_cache(maxsize=None)
     def trace(self, module, port_bit):
         flops = []
