@@ -172,8 +172,8 @@ with it:
 
 ``make handoff-check-fault`` first passes the unchanged folder and then checks eleven copies, each with
 one view spoiled, and one plain SDC with the ``bins_data`` budget cut by 10 ps, timed again against
-the reference. Each failed with its own finding (1 min 37 s, at commit 5b47f4a with the last four
-copies added):
+the reference. Each failed with its own finding (1 min 36 s, at commit cf50fdd, on the folder
+built above):
 
 .. code-block:: text
 
