@@ -26,7 +26,7 @@ HANDOFF_TOP_ORFS = $(TOP_ORFS) WORK_HOME=$(abspath $(HANDOFF_WORK)/$(TOP)) NUM_C
 # $(call handoff_session,ORFS,LOG_STEM,SETTINGS) runs one session, with the end of its log on failure
 define handoff_session
 $(1) run RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null 2>&1 \
-  || { grep -h "FAIL\|ERROR" $$(find $(HANDOFF_WORK) -name '$(2).log') | head -20; echo "handoff: FAIL session $(2)"; exit 1; }
+  || { grep -h "FAIL\|ERROR" $$(find $(HANDOFF_WORK) -name "$(2).log") | head -20; echo "handoff: FAIL session $(2)"; exit 1; }
 endef
 
 HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(TOP) --partition $(PARTITION) \
