@@ -6,7 +6,8 @@ the build folder: the partition's of :doc:`partition_route_2` (``6_final.odb`` o
 the top's of :doc:`top_route_2` (``6_final.odb`` of 17:46:41 UTC). These are the layouts that
 :doc:`signoff_2` signed off. The target copies each level's final database, constraints,
 extraction, netlist and GDS into ``build/handoff/work`` first, so a new run of the flow can't change
-them midway, and then runs every timing session on the copies, one at a time on 2 threads. The whole
+them midway, and then runs every timing session on the copies, one at a time on 2 threads. It builds
+no stage of the flow, so a missing database stops it at the copy. The whole
 target took about 2 minutes, the check included. The targets are in ``handoff.mk``, which this run
 read after the Makefile (``make -f Makefile -f handoff.mk handoff``), as an ``include handoff.mk`` at
 the Makefile's end does.
@@ -195,7 +196,7 @@ A GDS without the partition merged in, and a SPEF whose ports differ, were not a
 The top's Liberty against flat timing
 -------------------------------------
 
-``make handoff-compare`` times the top's Liberty view of each corner inside a wrapper with the
+``make handoff-compare``, at commit 5b47f4a on the folder above, times the top's Liberty view of each corner inside a wrapper with the
 block's ports, and the flat block (both final netlists, each partition instance with the partition's
 extraction), both with the plain ``func`` file of the corner and the flow's extraction, from which the
 Liberty was written. The slack at every port is then compared. Flat timing here reads the same
