@@ -30,7 +30,6 @@ def read(path):
 
 
 def expand(name, width):
-    """Bits of a port, from a name and an optional (msb, lsb)."""
     if width is None:
         return [name]
     msb, lsb = width
@@ -116,7 +115,6 @@ def spef_ports(path):
 
 
 def same_pins(label, views):
-    """Every view's pins and directions against the first one's."""
     first_label, first = views[0]
     for other_label, other in views[1:]:
         missing = sorted(set(first) - set(other))

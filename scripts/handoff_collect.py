@@ -16,8 +16,8 @@ def stamp(path):
     return time.strftime("%Y-%m-%d %H:%M:%S", time.gmtime(os.path.getmtime(path))) + " UTC"
 
 
+# each instance with its connections, which the two netlist writers give in different orders
 def cells_and_connections(path):
-    """Each instance with its connections, which the two netlist writers give in different orders."""
     with open(path) as source:
         text = re.sub(r"//[^\n]*", "", source.read())
     cells = {}

@@ -15,7 +15,6 @@ def fail(text):
 
 
 def pin_blocks(lines, name):
-    """Start and end line of PIN name, or None."""
     start = None
     for index, line in enumerate(lines):
         if start is None and line.strip() == f"PIN {name}":
@@ -26,7 +25,6 @@ def pin_blocks(lines, name):
 
 
 def straps(lines, block):
-    """RECTs of the pin on LAYER, as (x1, y1, x2, y2)."""
     found = []
     layer = None
     for line in lines[block[0]:block[1]]:
@@ -40,8 +38,8 @@ def straps(lines, block):
     return found
 
 
+# each bump is the middle of a run of feed points on one strap
 def bumps(points):
-    """Centers of the bumps, each the middle of a run of feed points on one strap."""
     groups = []
     for layer, x, y in points:
         if layer != LAYER:

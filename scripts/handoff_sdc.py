@@ -25,7 +25,6 @@ def fail(text):
 
 
 def commands(path):
-    """The commands of an SDC file, continuation lines joined, comments dropped."""
     joined = []
     pending = ""
     with open(path) as source:
@@ -56,7 +55,6 @@ def split_bus(port):
 
 
 def port_sets(ports, all_ports):
-    """Whole buses as name[*], other ports by name, in the order first seen."""
     widths = {}
     for port in all_ports:
         base, bit = split_bus(port)
