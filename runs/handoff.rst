@@ -1,14 +1,15 @@
 Hand-off 1: views for the chip owner
 ====================================
 
-``make handoff`` at commit 5b47f4a built the folder ``build/handoff`` from the final databases in
+``make handoff`` at commit 1d5e8f0 built the folder ``build/handoff`` from the final databases in
 the build folder: the partition's of :doc:`partition_route_2` (``6_final.odb`` of 12:00:55 UTC) and
 the top's of :doc:`top_route_2` (``6_final.odb`` of 17:46:41 UTC). These are the layouts that
 :doc:`signoff_2` signed off. The target copies each level's final database, constraints,
 extraction, netlist and GDS into ``build/handoff/work`` first, so a new run of the flow can't change
 them midway, and then runs every timing session on the copies, one at a time on 2 threads. It builds
 no stage of the flow, so a missing database stops it at the copy. The whole
-target took about 2 minutes, the check included. The targets are in ``handoff.mk``, which this run
+target took 1 min 41 s, the check included. A first run at commit 5b47f4a gave the same files but for
+the commit named in the first line of each SDC. The targets are in ``handoff.mk``, which this run
 read after the Makefile (``make -f Makefile -f handoff.mk handoff``), as an ``include handoff.mk`` at
 the Makefile's end does.
 
@@ -173,7 +174,7 @@ with it:
 
 ``make handoff-check-fault`` first passes the unchanged folder and then checks eleven copies, each with
 one view spoiled, and one plain SDC with the ``bins_data`` budget cut by 10 ps, timed again against
-the reference. Each failed with its own finding (1 min 36 s, at commit cf50fdd, on the folder
+the reference. Each failed with its own finding (1 min 10 s, at the same commit, on the folder
 built above):
 
 .. code-block:: text
@@ -196,7 +197,7 @@ A GDS without the partition merged in, and a SPEF whose ports differ, were not a
 The top's Liberty against flat timing
 -------------------------------------
 
-``make handoff-compare``, at commit 5b47f4a on the folder above, times the top's Liberty view of each corner inside a wrapper with the
+``make handoff-compare``, at the same commit on the folder above, times the top's Liberty view of each corner inside a wrapper with the
 block's ports, and the flat block (both final netlists, each partition instance with the partition's
 extraction), both with the plain ``func`` file of the corner and the flow's extraction, from which the
 Liberty was written. The slack at every port is then compared. Flat timing here reads the same

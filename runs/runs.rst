@@ -110,7 +110,7 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      - 4242
    * - :doc:`handoff`
      - both
-     - 7148e6e, 5b47f4a
+     - 7148e6e, 1d5e8f0
      - hand-off views of top route 2 and partition route 2
      - +38.30 (top ports, Liberty, plain constraints)
      - 0
