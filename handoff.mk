@@ -50,6 +50,12 @@ handoff: $(MACRO_LIBS)
 	done > $(HANDOFF_WORK)/sources.txt
 	@cat $(HANDOFF_WORK)/sources.txt
 
+	@# every view is made from sign-off's extraction where its run is of the same netlist, so that they agree
+	$(PYTHON) scripts/handoff_extraction.py --level $(PARTITION) --results $(HANDOFF_PARTITION_RESULTS) \
+	  --signoff $(HANDOFF_SIGNOFF) --corners $(HANDOFF_CORNERS)
+	$(PYTHON) scripts/handoff_extraction.py --level $(TOP) --results $(HANDOFF_TOP_RESULTS) \
+	  --signoff $(HANDOFF_SIGNOFF) --corners $(HANDOFF_CORNERS)
+
 	@# abstracts and timing views, one corner a session, partition first
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_session,$(HANDOFF_PARTITION_ORFS),abstract_$$corner,RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl ABSTRACT_STAGE=6_final CORNERS=$$corner); \
@@ -85,7 +91,7 @@ handoff: $(MACRO_LIBS)
 
 	@# remaining views and the manifest
 	$(PYTHON) scripts/handoff_collect.py --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK) --top $(TOP) --partition $(PARTITION) \
-	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --signoff $(HANDOFF_SIGNOFF) --commit "$(HANDOFF_COMMIT)"
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --commit "$(HANDOFF_COMMIT)"
 	$(HANDOFF_CHECK) $(HANDOFF_DIR)
 
 handoff-check:
@@ -142,8 +148,10 @@ handoff-check-fault:
 	@echo "handoff-check-fault: PASS"
 
 # the top's timing view against flat timing of both netlists on every port path, in func mode with the plain
-# constraints of each corner; both read the flow's extraction, from which the timing view was written
+# constraints of each corner; both read the extraction from which the timing view was written
 HANDOFF_COMPARE = $(HANDOFF_WORK)/compare
+HANDOFF_COMPARE_TOP_SPEF = $(HANDOFF_TOP_RESULTS)/6_final.spef
+HANDOFF_COMPARE_PARTITION_SPEF = $(HANDOFF_PARTITION_RESULTS)/6_final.spef
 HANDOFF_PARTITIONS := $(shell sed -n 's/^ *localparam int PARTITIONS = \([0-9]*\);.*/\1/p' rtl/dogwood_pkg.sv)
 HANDOFF_MACRO_LEFS = $(patsubst %.lib,$(PLATFORM_DIR)/lef/%.lef,$(notdir $(MACRO_LIBS)))
 
@@ -154,8 +162,7 @@ handoff-compare: $(MACRO_LIBS)
 	    $(call handoff_session,$(HANDOFF_TOP_ORFS),compare_$${role}_$$corner,RUN_SCRIPT=$(CURDIR)/scripts/handoff_compare.tcl \
 	      CORNERS=$$corner HANDOFF_ROLE=$$role HANDOFF_PARTITION=$(PARTITION) HANDOFF_PARTITIONS=$(HANDOFF_PARTITIONS) \
 	      HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_MACRO_LEFS='$(HANDOFF_MACRO_LEFS)' \
-	      HANDOFF_TOP_SPEF=$(abspath $(HANDOFF_TOP_RESULTS))/6_final.spef \
-	      HANDOFF_PARTITION_SPEF=$(abspath $(HANDOFF_PARTITION_RESULTS))/6_final.spef \
+	      HANDOFF_TOP_SPEF=$(abspath $(HANDOFF_COMPARE_TOP_SPEF)) HANDOFF_PARTITION_SPEF=$(abspath $(HANDOFF_COMPARE_PARTITION_SPEF)) \
 	      HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/sdc/$(TOP)_func_$$corner.sdc \
 	      HANDOFF_OUT=$(abspath $(HANDOFF_COMPARE))/$${role}_$$corner.tsv); \
 	  done; \

@@ -2,31 +2,12 @@
 
 import argparse
 import os
-import re
 import shutil
 import sys
-import time
 
 
 def fail(text):
     sys.exit(f"handoff-collect: FAIL {text}")
-
-
-def stamp(path):
-    return time.strftime("%Y-%m-%d %H:%M:%S", time.gmtime(os.path.getmtime(path))) + " UTC"
-
-
-# each instance with its connections, which the two netlist writers give in different orders
-def cells_and_connections(path):
-    with open(path) as source:
-        text = re.sub(r"//[^\n]*", "", source.read())
-    cells = {}
-    for statement in text.split(";"):
-        if "(." not in statement.replace(" ", ""):
-            continue
-        header = tuple(statement.split("(", 1)[0].split())
-        cells[header] = sorted(re.findall(r"\.([^\s(]+)\s*\(([^()]*)\)", statement))
-    return cells
 
 
 def main():
@@ -37,7 +18,6 @@ def main():
     parser.add_argument("--partition", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--signoff", required=True, help="folder of the sign-off runs, one a level")
     parser.add_argument("--commit", required=True)
     args = parser.parse_args()
 
@@ -86,35 +66,22 @@ def main():
         # timing views
         for corner in args.corners:
             lib = copy(os.path.join(results[level], f"{level}_{corner}.lib"), os.path.join(args.dir, "lib", f"{level}_{corner}.lib"))
-            add(lib, level, "Liberty", corner, f"timing model of the final database and its extraction, one corner a session "
+            add(lib, level, "Liberty", corner, f"timing model of the final database and the extraction below, one corner a session "
                 f"({logs[level]}/abstract_{corner}.log, flow/abstract.tcl)", pins_check)
 
         # netlist
         netlist = copy(os.path.join(results[level], "6_final.v"), os.path.join(args.dir, "netlist", f"{level}.v"))
         add(netlist, level, "Verilog", "", "copy of the flow's final netlist", pins_check)
 
-        # parasitics, from sign-off where its run is of the same netlist
-        run = os.path.join(args.signoff, level)
-        exported = os.path.join(run, "layout", "final.v")
-        extracted = {corner: os.path.join(run, "parasitics", f"{name}.spef") for corner, name in (("slow", "SS"), ("fast", "FF"))}
-        same = os.path.isfile(exported) and all(os.path.isfile(path) for path in extracted.values()) \
-            and cells_and_connections(exported) == cells_and_connections(netlist)
+        # parasitics, as the timing sessions read them
+        with open(os.path.join(results[level], "extraction.tsv")) as table:
+            extraction = dict((corner, (source, text)) for corner, source, text in (line.rstrip("\n").split("\t") for line in table))
         for corner in args.corners:
-            target = os.path.join(args.dir, "spef", f"{level}_{corner}.spef")
-            spef_check = "handoff-check: design name and ports equal to the netlist"
-            if same:
-                # sign-off extracts no typical corner, and on this kit its slow and fast files are the same
-                # extraction, so the typical file is the slow one
-                source = extracted.get(corner, extracted["slow"])
-                copy(source, target)
-                add(target, level, "SPEF", corner, f"sign-off's extraction {source} of {stamp(source)}"
-                    + ("" if corner in extracted else ", its slow-corner file"),
-                    spef_check + ", sign-off's netlist equal in cells and connections", made_from=f"{exported} of {stamp(exported)}")
-            else:
-                source = os.path.join(results[level], "6_final.spef")
-                copy(source, target)
-                add(target, level, "SPEF", corner, "the flow's extraction of the final database (one set for every corner), "
-                    f"since {run} holds no sign-off run of this netlist", spef_check)
+            if corner not in extraction:
+                fail(f"no extraction of {level} at the {corner} corner")
+            source, text = extraction[corner]
+            target = copy(source, os.path.join(args.dir, "spef", f"{level}_{corner}.spef"))
+            add(target, level, "SPEF", corner, text, "handoff-check: design name and ports equal to the netlist")
 
     # constraints of the top by mode and corner
     for mode in args.modes:
