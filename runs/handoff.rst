@@ -1,24 +1,23 @@
 Hand-off 1: views for the chip owner
 ====================================
 
-``make handoff`` at commit 1d5e8f0 built the folder ``build/handoff`` from the final databases in
+``make handoff`` at commit b9f3b01 built the folder ``build/handoff`` from the final databases in
 the build folder: the partition's of :doc:`partition_route_2` (``6_final.odb`` of 12:00:55 UTC) and
 the top's of :doc:`top_route_2` (``6_final.odb`` of 17:46:41 UTC). These are the layouts that
 :doc:`signoff_2` signed off. The target copies each level's final database, constraints,
 extraction, netlist and GDS into ``build/handoff/work`` first, so a new run of the flow can't change
 them midway, and then runs every timing session on the copies, one at a time on 2 threads. It builds
-no stage of the flow, so a missing database stops it at the copy. The whole
-target took 1 min 41 s, the check included. A first run at commit 5b47f4a gave the same files but for
-the commit named in the first line of each SDC. The targets are in ``handoff.mk``, which this run
-read after the Makefile (``make -f Makefile -f handoff.mk handoff``), as an ``include handoff.mk`` at
-the Makefile's end does.
+no stage of the flow, so a missing database stops it at the copy. The whole target took 2 min 23 s,
+the check included. The targets are in ``handoff.mk``, which this run read after the Makefile
+(``make -f Makefile -f handoff.mk handoff``), as an ``include handoff.mk`` at the Makefile's end
+does.
 
 The build folder held no whole sign-off run of either level (its top folder held only a layout
 export), so the run was given ``HANDOFF_SIGNOFF`` set to the sign-off folder of the clean checkout of
-:doc:`signoff_2`. The collecting script takes a level's parasitics from sign-off only when sign-off's
-exported netlist has the same instances and connections as the final netlist, which held at both
-levels (the two writers differ only in the order of a partition instance's pins and in the wires they
-declare).
+:doc:`signoff_2`. A level's views are made from sign-off's extraction only when sign-off's exported
+netlist has the same instances and connections as the final netlist, which held at both levels (the
+two writers differ only in the order of a partition instance's pins and in the wires they declare).
+Otherwise the flow's extraction serves every corner, and the manifest says so.
 
 Contents
 --------
@@ -38,8 +37,8 @@ Contents
      - the abstract of each final database, the top's with its power pins on the bump landing areas
    * - Liberty
      - ``lib/LEVEL_slow.lib``, ``_typ``, ``_fast``
-     - a timing model of each final database and the flow's extraction, one corner a session, from the
-       layout's constraints without driving cells (``flow/abstract.tcl``, unchanged)
+     - a timing model of each final database with sign-off's extraction, one corner a session, from
+       the layout's constraints without driving cells (``flow/abstract.tcl``, unchanged)
    * - Verilog
      - ``netlist/dogwood_dfe.v``, ``netlist/butterfly_partition.v``
      - the flow's final netlists
@@ -55,20 +54,34 @@ Contents
        made it and the check that covers it
 
 Sign-off extracts no typical corner, and on this kit its slow and fast files are the same extraction
-(byte for byte), so the typical SPEF is the slow file, as the manifest states. Every Liberty file and
-the partition's LEF came out byte for byte equal to those that ``make partition-views`` and
-``make top-views`` had written from the same databases, so the top was built and timed with the same
-partition views that are handed off.
+(byte for byte), so the typical SPEF is the slow file and every timing session reads it, as the
+manifest states. The partition's LEF and the top's abstract before its power pins are cut are byte
+for byte those that ``make partition-views`` and ``make top-views`` wrote from the same databases.
+The Liberty files differ from those views, which the flow writes from its own extraction (below).
+
+Extraction
+----------
+
+The first build (commit 5b47f4a) wrote the Liberty files and the constraints' clock arrivals from the
+flow's extraction, as the flow's views are, and handed off sign-off's. Flat timing of both netlists
+with sign-off's extraction and those constraints then missed hold by 3.71 ps on ``freq_error_data`` at
+the fast corner, and the east ports' slack moved by 25 to 35 ps against the same timing with the
+flow's extraction. Read by the same timer, sign-off's extraction puts the register nearest the mean
+``core_clk`` arrival 26 to 28 ps later than the flow's (late arrival 419.91 against 391.73 ps at the
+slow corner, 292.04 against 265.97 ps at the fast corner). Every view is therefore made from the extraction that
+is handed off. The top's clock tree path in its Liberty view, at zero input slew and a rising clock,
+spans 359.9 to 451.2 ps at the slow corner and 226.9 to 295.2 ps at the fast corner, against 330.1
+to 448.6 and 221.6 to 265.6 ps in the flow's views. The partition's moved by about 1.5 ps.
 
 Power pins of the top
 ---------------------
 
 The abstract writer gives VDD and VSS every shape of the grid, from the M1 rails to the M9 straps
-with their vias, about 164,000 lines for VDD and 174,000 for VSS. A chip router would take any of them as a pin.
-``scripts/handoff_lef.py`` replaces both pins with the M9 landing areas under the bumps: for each
-bump of the sign-off configuration's feed points, the part of the net's M9 strap that lies under the
-16 um pad. The obstruction, which covers every layer of the block, is unchanged. The LEF shrank from
-338,128 to 12,128 lines.
+with their vias, about 164,000 lines for VDD and 174,000 for VSS. A chip router would take any of
+them as a pin. ``scripts/handoff_lef.py`` replaces both pins with the M9 landing areas under the
+bumps: for each bump of the sign-off configuration's feed points, the part of the net's M9 strap that
+lies under the 16 um pad. The obstruction, which covers every layer of the block, is unchanged. The
+LEF shrank from 338,128 to 12,128 lines.
 
 .. code-block:: text
 
@@ -91,10 +104,10 @@ uncertainties with the 20 ps port offset between the clocks, the case analysis o
 exceptions with their reason, the drivers, loads and derates. None sources a file.
 
 The sessions leave the driving cell off the clock ports, as the Liberty views do, so the arrivals
-below count from the port itself. In a trial session at the slow corner with the constraints'
-``BUFx2_ASAP7_75t_L`` on the clock port, the register chosen had an arrival of 428.5 ps midway
-between early and late, 66 ps later than without it. Sign-off's mean arrival in the integration
-notes also includes that driver.
+below count from the port itself. In a trial session at the slow corner with the flow's extraction
+and the constraints' ``BUFx2_ASAP7_75t_L`` on the clock port, the register chosen had an arrival of
+428.5 ps midway between early and late, 66 ps later than without the driver. Sign-off's mean arrival
+in the integration notes also includes that driver.
 
 .. list-table:: Reference registers and their arrival (ps), every mode
    :header-rows: 1
@@ -105,20 +118,20 @@ notes also includes that driver.
      - ``cfg_clk`` register
      - Early, late
    * - slow
-     - ``u_dfe.u_update.tap_i[41]``
-     - 332.89, 391.73
+     - ``u_dfe.u_update.gradient_q[147]``
+     - 357.89, 419.91
      - ``u_axi.response_rdata[22]``
-     - 171.13, 198.77
+     - 171.70, 199.45
    * - typ
-     - ``u_dfe.u_loop.term_y_second[23]``
-     - 267.18, 312.90
-     - ``u_axi.request_word[13]``
-     - 131.49, 153.33
+     - ``u_dfe.u_output.error_decisions[5]``
+     - 293.62, 338.63
+     - ``u_axi.request_wdata[20]``
+     - 132.35, 154.29
    * - fast
-     - ``u_butterfly_output.out_data[334]``
-     - 229.19, 265.97
-     - ``u_axi.request_wdata[15]``
-     - 109.27, 126.28
+     - ``u_dfe.u_output.time_error_data[0]``
+     - 253.39, 292.04
+     - ``u_axi.request_wdata[5]``
+     - 110.29, 127.43
 
 Each plain file is read back in a session of its own on the same database, and the slack at every
 port is compared with the slack under the project's constraints. Every input times exactly as
@@ -136,22 +149,22 @@ those by the amounts below.
      - Typ
      - Fast
    * - ``butterfly_*``, ``symbols_*``, ``time_error_*``
-     - 34.39
-     - 29.23
-     - 23.04 (``butterfly_data`` 36.78)
+     - 37.69
+     - 35.50 (``time_error_data`` 40.31)
+     - 31.01 (``time_error_data`` 38.65)
    * - ``s_axi_*``
-     - 12.99 to 27.64
-     - 10.32 to 21.13
-     - 8.70 to 16.41
+     - 13.17 to 27.75
+     - 10.49 to 21.21
+     - 8.86 to 16.53
    * - ``scan_out``
-     - 49.60
-     - 29.23
-     - 28.70
+     - 53.78
+     - 35.50
+     - 31.01
 
-Every port still passes with the plain files. The worst port slack at the slow corner is +38.39 ps
-for setup (``samples_data[35]``) and +22.60 ps for hold (``bins_block_start``), unchanged, and the
-worst hold at the fast corner falls from +24.80 ps (``s_axi_wdata[1]``) to +11.50 ps
-(``scan_out[0]``). ``capture`` gives the same figures as ``func``, and ``shift`` the same hold.
+Every port still passes with the plain files. The worst port setup slack is +43.30 ps
+(``samples_data[35]``, slow corner), and the worst hold falls from +45.34 to +33.00 ps at the slow
+corner and from +20.50 ps (``freq_error_data[214]``) to +11.35 ps (``scan_out[0]``) at the fast
+corner. ``capture`` gives the same figures as ``func``, and ``shift`` the same hold.
 
 Check
 -----
@@ -174,8 +187,8 @@ with it:
 
 ``make handoff-check-fault`` first passes the unchanged folder and then checks eleven copies, each with
 one view spoiled, and one plain SDC with the ``bins_data`` budget cut by 10 ps, timed again against
-the reference. Each failed with its own finding (1 min 10 s, at the same commit, on the folder
-built above):
+the reference. Each failed with its own finding (2 min 5 s, at the same commit, on the folder built
+above):
 
 .. code-block:: text
 
@@ -190,18 +203,19 @@ built above):
    spef failed as required: handoff-check: FAIL spef/butterfly_partition_typ.spef: design butterfly_partition_old, not butterfly_partition
    gds failed as required: handoff-check: FAIL build/handoff/work/fault/gds/gds/dogwood_dfe.gds: top cells ['butterfly_partition'], not dogwood_dfe
    manifest failed as required: handoff-check: FAIL manifest: sdc/dogwood_dfe_shift_fast.sdc listed 0 times
-   timing failed as required: handoff-sdc: FAIL func slow: bins_data[0] setup 403.76 ps with the reference pin, 413.76 ps plain
+   timing failed as required: handoff-sdc: FAIL func slow: bins_data[0] setup 376.17 ps with the reference pin, 386.16 ps plain
 
 A GDS without the partition merged in, and a SPEF whose ports differ, were not among the copies.
 
 The top's Liberty against flat timing
 -------------------------------------
 
-``make handoff-compare``, at the same commit on the folder above, times the top's Liberty view of each corner inside a wrapper with the
-block's ports, and the flat block (both final netlists, each partition instance with the partition's
-extraction), both with the plain ``func`` file of the corner and the flow's extraction, from which the
-Liberty was written. The slack at every port is then compared. Flat timing here reads the same
-numbers as the Liberty, so the difference is the timing model's alone.
+``make handoff-compare``, at the same commit on the folder above, times the top's Liberty view of
+each corner inside a wrapper with the block's ports, and the flat block (both final netlists, each
+partition instance with the partition's extraction), both with the plain ``func`` file of the corner
+and sign-off's extraction, from which the Liberty was written. The slack at every port is then
+compared. Flat timing here reads the same numbers as the Liberty, so the difference is the timing
+model's alone.
 
 .. list-table:: Worst port slack (ps), ``func``, flat and Liberty
    :header-rows: 1
@@ -213,34 +227,35 @@ numbers as the Liberty, so the difference is the timing model's alone.
      - Hold, Liberty
      - Largest difference at one port
    * - slow
-     - +38.39
-     - +38.30
-     - +22.60
-     - +22.68
-     - 0.53 (2.31 on ``scan_out``)
+     - +43.30
+     - +43.22
+     - +33.00
+     - +32.91
+     - 0.80 (2.41 on ``scan_out``)
    * - typ
-     - +147.67
-     - +147.59
-     - +19.83
-     - +19.62
-     - 0.47 (2.38 on ``scan_out``)
+     - +152.72
+     - +152.48
+     - +20.55
+     - +20.36
+     - 0.63 (2.47 on ``scan_out``)
    * - fast
-     - +205.58
-     - +205.51
-     - +11.50
-     - +11.45
-     - 0.41 (2.04 on ``scan_out``)
+     - +202.28
+     - +202.06
+     - +11.35
+     - +11.30
+     - 0.52 (2.10 on ``scan_out``)
 
-Inputs agree within 0.5 ps and outputs within 0.6 ps, except the scan ports (``scan_in`` 1.3 ps,
-``scan_out`` 2.4 ps), whose paths run through the partitions' own Liberty views in the top's session.
-The two reset inputs, bounded by ``set_max_delay -ignore_clock_latency``, differ by up to 32.2 ps
+Inputs agree within 0.5 ps and outputs within 0.8 ps, except the scan ports (``scan_in`` 1.4 ps,
+``scan_out`` 2.5 ps), whose paths run through the partitions' own Liberty views in the top's session.
+The two reset inputs, bounded by ``set_max_delay -ignore_clock_latency``, differ by up to 53.6 ps
 (``core_rst_n`` at the fast corner, Liberty optimistic) with more than 1,000 ps of slack.
 
-A first comparison, on a trial folder of the same databases, set the instance's cell derate to 1, on
-the view that the Liberty already held the block's on-chip variation. Outputs were then 8.6 to
-36.9 ps optimistic (15.2 to 36.9 ps at the slow corner) while inputs still agreed: the view's clock-to-output arcs are written without the derate, and its setup and hold
-arcs already hold it. The comparison above keeps the constraints' derate, and each SDC now says that
-the chip must derate the block's instance as it derates its own cells.
+A first comparison, on a trial folder with the flow's extraction, set the instance's cell derate to 1,
+on the view that the Liberty already held the block's on-chip variation. Outputs were then 8.6 to
+36.9 ps optimistic (15.2 to 36.9 ps at the slow corner) while inputs still agreed: the view's
+clock-to-output arcs are written without the derate, and its setup and hold arcs already hold it.
+The comparison above keeps the constraints' derate, and each SDC says that the chip must derate the
+block's instance as it derates its own cells.
 
 The project's flat timing (:doc:`flat_timing`, :doc:`top_route_2`) misses at the slow corner by
 34.0 ps of setup and 21.4 ps of hold on port paths. In a flat session the constraints choose the
@@ -257,11 +272,10 @@ Not checked
   not compared, and no DRC or LVS ran on the copies.
 * The LEF views were read by the timer only. No chip-level router read them, and they carry no
   antenna figures.
-* The comparison with flat timing covers ``func`` and port paths only, with the flow's extraction. The
-  Liberty was not compared against sign-off's extraction, which the SPEF files carry, and the
-  partition's Liberty was not compared with its own flat netlist here.
-* The SDC files were timed against the project's constraints with the layout tool on the top's
-  database, whose partitions are Liberty views. Sign-off's timer did not read them.
+* The comparison with flat timing covers ``func`` and port paths only. The partition's Liberty was
+  not compared with its own flat netlist here.
+* Every session here, the Liberty's, the constraints' and the comparison's, ran in the layout tool's
+  timer. Sign-off's timer read none of the views, and the figures above are not sign-off's.
 * The typical SPEF is sign-off's slow-corner file, since sign-off extracts no typical corner.
 * The register files have a typical view only, so timing through them is an estimate. No port path of
   the top reaches them.

@@ -110,11 +110,11 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      - 4242
    * - :doc:`handoff`
      - both
-     - 7148e6e, 1d5e8f0
+     - 7148e6e, b9f3b01
      - hand-off views of top route 2 and partition route 2
-     - +38.30 (top ports, Liberty, plain constraints)
+     - +43.22 (top ports, Liberty, plain constraints)
      - 0
-     - +11.45 (top ports, Liberty, plain constraints)
+     - +11.30 (top ports, Liberty, plain constraints)
      -
      -
      -
