@@ -259,10 +259,12 @@ block's instance as it derates its own cells.
 
 The project's flat timing (:doc:`flat_timing`, :doc:`top_route_2`) misses at the slow corner by
 34.0 ps of setup and 21.4 ps of hold on port paths. In a flat session the constraints choose the
-register nearest the mean arrival over the partitions' registers too, which is read from the
-constraints' helper and was not traced in a run here. With the hand-off constraints, whose arrivals
-are those of the top's registers as sign-off counts them, the same flat netlists pass every port path
-in ``func`` at all three corners.
+register nearest the mean arrival over the partitions' registers too. A trial session of both
+netlists with sign-off's extraction at the slow corner, with the ``func`` constraints and no driver on
+the clock ports, chose ``u_partition_3/error_data_q[4]``, whose late arrival of 454.92 ps is 35.0 ps
+after that of the top's reference register (419.91 ps). With the hand-off constraints, whose
+arrivals are those of the top's registers as sign-off counts them, the same flat netlists pass every
+port path in ``func`` at all three corners.
 
 Not checked
 -----------
