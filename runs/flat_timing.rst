@@ -214,6 +214,95 @@ The flow's extraction of the partition reads 9 ps worse setup than sign-off's (5
 every instance, against 68.36 ps), and about the same hold. A pass on the flow's files is therefore
 the stricter one on setup.
 
+Sign-off's files of one run
+---------------------------
+
+With ``FLAT_SIGNOFF`` set to the output folder of the sign-off runs, the target reads what sign-off
+wrote for each level: ``NAME/layout/final.v`` of both levels, ``NAME/parasitics/SS.spef`` in the slow
+sessions and ``NAME/parasitics/FF.spef`` in the fast ones. Without it the flow's final files are read
+as before, and ``FLAT_TOP_SPEF_SLOW``, ``FLAT_TOP_SPEF_FAST``, ``FLAT_PARTITION_SPEF_SLOW`` and
+``FLAT_PARTITION_SPEF_FAST`` name a file for each corner one by one. ``make signoff`` calls it after
+both levels' sign-off runs as::
+
+   make flat-timing FLAT_SIGNOFF=build/signoff
+   make clock-spread FLAT_SIGNOFF=build/signoff
+
+The rest is not read from sign-off's files, because sign-off writes no such file for a level. The
+cell views are the kit's Liberty files of the flow's lists for the corner (LVT, SLVT and RVT), where
+sign-off times with copies of the sequential files of its own making, so that a clock gate whose
+enable is held is timed. The register files' views are the project's run-time copies in
+``build/macros``, which differ from the platform's only in the internal power. The abstracts are the
+kit's and the platform's LEF files, which only the link needs, and the constraints are the committed
+mode files, which sign-off also reads from the project. Sign-off's extraction has one set of rules on
+ASAP7, and its ``SS.spef`` and ``FF.spef`` are the same file byte for byte, so the corners differ
+only in the cells.
+
+The run on the files of :doc:`signoff_2` (the clean checkout's sign-off folder, partition written at
+17:53 and top at 18:52 on 2026-12-21) was made at commit 87d0526, whose scripts are those of
+7ec3b3e, in a build folder of its own::
+
+   make flat-timing FLAT_SIGNOFF=CLEAN/build/signoff BUILD=build/h_flat FLAT_DIR=build/h_flat/flat_signoff
+
+where ``CLEAN`` is the clean checkout. It failed at the slow corner in every mode, on port paths of
+the top, and passed at the fast corner. No loaded net was without parasitics.
+
+.. list-table:: Flat slack (ps), sign-off's files of Sign-off 2
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (TNS)
+     - Hold WNS (TNS)
+     - Inside a partition, setup and hold
+     - Partition edges, setup and hold
+   * - slow (``func`` and ``capture``)
+     - -4.87 (-13.21)
+     - -15.17 (-425.42)
+     - 68.37, 21.53
+     - 176.76, 44.57
+   * - fast (``func`` and ``capture``)
+     - 191.18 (0)
+     - 9.40 (0)
+     - 362.82, 10.82
+     - 340.82, 13.20
+   * - slow, ``shift``
+     - 4584.13 (0)
+     - -15.17 (-425.42)
+     - 4636.34, 21.53
+     - 4588.76, 44.57
+   * - fast, ``shift``
+     - 4737.76 (0)
+     - 9.40 (0)
+     - 4774.82, 10.82
+     - 4752.82, 13.20
+
+The setup misses are four sample inputs into the feedback loop, and the hold misses are outputs::
+
+   samples_data[35] (input)  u_dfe.u_loop.sample_data[35]$_DFF_P_/D                    -4.87
+   samples_data[23] (input)  u_dfe.u_loop.sample_data[23]$_DFF_P_/D                    -4.34
+   u_butterfly_output.out_data[186]$_DFF_P_/QN      scan_out[0] (output)               -15.17
+   u_dfe.u_output.time_error_data[42]$_DFF_P_/QN    time_error_data[42] (output)       -14.16
+   u_dfe.u_output.symbols_data[7]$_DFF_P_/QN        symbols_data[7] (output)           -11.10
+
+The budgets count from ``u_partition_7/error_data_q[0]$_DFF_P_/CLK``, the register nearest the mean
+of the whole block (495.8 ps at the slow corner). The top's port registers lie 1.8 to 60.6 ps before
+that mean, and the sample registers are the earliest, as :doc:`clock_spread` shows. On the flow's
+files of the same layouts (the project checks of :doc:`signoff_2`) the miss was -33.98 ps setup and
+-21.41 ps hold. Sign-off's extraction puts the top's registers about 25 ps later than the flow's,
+nearer the partitions, so it narrows the miss but does not close it. The layout tool and OpenROAD
+agree within 0.2 ps on the top's clock arrivals from either file, so the difference lies in the
+parasitics, not in the timer (:doc:`clock_spread`). The top's own sign-off of the
+same layout passes (+27.9 ps setup, +11.6 ps hold), because it counts from the mean of the top's
+registers alone.
+
+``make flat-timing-fault`` on the same files at the same commit passed. Its bad partition parasitics
+first dropped the section of the first net in the file. In sign-off's file that is a port net
+(``bins_block_start``, then ``butterfly_block_start`` once nets driven from inside were chosen), and
+the run without it found no net without parasitics, because the top's parasitics annotate the same
+flat net. The fault now drops the first net that has a driver inside the partition and no port, and
+it fails as required (8 nets without parasitics, the first driven by
+``u_partition_0/u_butterfly.data_out_q[0]``). A partition port net whose section is missing is
+therefore not found by the check. This weakness is open.
+
 Bad inputs
 ----------
 
@@ -247,7 +336,9 @@ Not checked
   instance left 988 drivers without parasitics and 872 with part of them. OpenSTA alone was not
   tried.
 * The typical corner, slew, capacitance and fanout limits, pulse width, minimum period and clock
-  skew are not reported. Couplings are counted as grounded capacitance, and crosstalk is not timed.
+  skew are not reported here. ``make clock-spread`` reports the spread of the clock arrivals in
+  ``func`` (:doc:`clock_spread`). Couplings are counted as grounded capacitance, and crosstalk is not
+  timed.
 * The check for empty boxes after a link that succeeds was not seen to fail, because every missing
   module or cell that was tried stops the link itself.
 * Sign-off times registers behind a clock gate whose enable is held at 1 from a copy of the cell
@@ -256,3 +347,7 @@ Not checked
   compared with sign-off's one by one.
 * The port budgets of the flat run count from the mean arrival over every register of the block, as
   explained above, and not over the top's own registers as the top's sign-off does.
+* ``make signoff`` with ``FLAT_SIGNOFF`` was not run. The target was run on the clean checkout's
+  sign-off folder by name, as shown above.
+* A partition port net without its section in the partition's parasitics is not found, as the
+  section on sign-off's files explains.

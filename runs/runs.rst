@@ -118,9 +118,30 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      -
      -
      -
+   * - :doc:`flat_timing`, sign-off's files
+     - both, flat
+     - Sign-off 2 layouts, 87d0526
+     - flat timing, every mode
+     - -4.87 (slow)
+     - -13.21
+     - -15.17 (slow), +9.40 (fast)
+     -
+     -
+     -
+   * - :doc:`clock_spread`
+     - both, flat
+     - Sign-off 2 layouts, 87d0526
+     - clock spread in ``func``: port registers 60.6 ps (slow) and 30.8 ps (fast) from the block's mean
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of checks that are not flow runs: :doc:`partition_mutants` (the mutant draw and its
 survivors), :doc:`equiv_partition`, :doc:`scan_shift` (every chain of the final netlists),
-:doc:`flat_timing` (both levels timed flat), :doc:`ir_maps` (static drop at 1.25 times peak power),
+:doc:`flat_timing` (both levels timed flat), :doc:`clock_spread` (the clock arrivals of the whole block,
+and the two timers compared on the top), :doc:`ir_maps` (static drop at 1.25 times peak power),
 :doc:`bist_final` (the memory test of every partition on the final netlists of both levels) and
 :doc:`signoff_2` (the whole sign-off of both levels from a clean checkout).
