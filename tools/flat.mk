@@ -85,13 +85,14 @@ flat-timing-fault:
 	$(MAKE) --no-print-directory $(MACRO_LIBS)
 	rm -rf $(FLAT_FAULT)
 	mkdir -p $(FLAT_FAULT)/constraints $(FLAT_FAULT)/tight $(FLAT_FAULT)/logs
-	# the first net inside the partition, without a port, loses its section; a port net without its section is not
-	# found, because the top's parasitics annotate the same flat net
+	# the first net inside the partition, without a port, loses its section, and in a second file the first port net
 	awk '/^\*D_NET/ { held = ""; inside = 1 } \
 	  inside { held = held $$0 "\n"; driven = driven || /^\*I [^ ]+ O/; port = port || /^\*P / } \
 	  !inside { print } \
 	  inside && /^\*END/ { inside = 0; if (driven && !port && !cut) cut = 1; else printf "%s", held; driven = 0; port = 0 }' \
 	  $(FLAT_PARTITION_SPEF_SLOW) > $(FLAT_FAULT)/one_net_less.spef
+	awk '/^\*D_NET/ && !cut { cut = 1; skip = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' \
+	  $(FLAT_PARTITION_SPEF_SLOW) > $(FLAT_FAULT)/one_port_net_less.spef
 	sed 's/^module $(PARTITION) /module $(PARTITION)_old /' $(FLAT_PARTITION_NETLIST) > $(FLAT_FAULT)/renamed.v
 	cp $(FLAT_SDC_DIR)/$(TOP).sdc $(FLAT_SDC_DIR)/$(TOP)_func.sdc $(FLAT_FAULT)/constraints/
 	echo 'set_false_path -to [get_pins u_partition_0/u_missing/D]' >> $(FLAT_FAULT)/constraints/$(TOP)_func.sdc
@@ -104,6 +105,7 @@ flat-timing-fault:
 	@status=0; \
 	for case in \
 	  "spef|nets without parasitics|FLAT_PARTITION_SPEF_SLOW=$(abspath $(FLAT_FAULT))/one_net_less.spef" \
+	  "port_net|port nets of $(PARTITION) without parasitics|FLAT_PARTITION_SPEF_SLOW=$(abspath $(FLAT_FAULT))/one_port_net_less.spef" \
 	  "link|does not link|FLAT_PARTITION_NETLIST=$(abspath $(FLAT_FAULT))/renamed.v" \
 	  "file|missing file|FLAT_TOP_SPEF_SLOW=$(abspath $(FLAT_FAULT))/none.spef" \
 	  "constraint|constraints: .*not found|FLAT_SDC_DIR=$(FLAT_FAULT)/constraints" \
