@@ -87,6 +87,32 @@ foreach instance $instances {
     }
 }
 
+# a partition port net without its own section leaves no driver unannotated, because the top's parasitics annotate
+# the same flat net, so the partition's file must name every port that reaches a pin inside
+set channel [open $partition_spef]
+set spef_ids {}
+set spef_nets {}
+while {[gets $channel line] >= 0} {
+    if {[regexp {^(\*[0-9]+) (\S+)$} $line -> id name]} {
+        dict set spef_ids $id [string map {\\ {}} $name]
+    } elseif {[regexp {^\*D_NET (\S+)} $line -> id]} {
+        dict set spef_nets [expr {[dict exists $spef_ids $id] ? [dict get $spef_ids $id] : [string map {\\ {}} $id]}] 1
+    }
+}
+close $channel
+set instance [lindex $instances 0]
+set bare_ports {}
+foreach pin [get_pins $instance/*] {
+    set port [string range [get_full_name $pin] [string length $instance/] end]
+    set net [get_nets -quiet $instance/$port]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] && ![dict exists $spef_nets $port]} {
+        lappend bare_ports $port
+    }
+}
+if {[llength $bare_ports]} {
+    fail "[llength $bare_ports] port nets of $partition without parasitics, the first [lindex $bare_ports 0]"
+}
+
 # constraints of the mode, with the tree built
 set ::clock_tree_built 1
 utl::teeStringBegin
