@@ -52,7 +52,8 @@ Sign-off's files of Sign-off 2
 
 The run read the files that the sign-off runs of :doc:`signoff_2` wrote in the clean checkout (the
 partition's at 17:53 and the top's at 18:52 on 2026-12-21), at commit 87d0526, whose scripts are
-those of 7ec3b3e. The build folder was set to one of its own::
+those of 7ec3b3e, and again at f14847e, whose loading also checks the partition's port nets, with the
+same figures. The build folder was set to one of its own::
 
    make clock-spread FLAT_SIGNOFF=CLEAN/build/signoff BUILD=build/h_flat
 
@@ -269,7 +270,7 @@ Bad inputs
 
 ``make clock-spread-fault`` runs the unchanged inputs in ``func`` at the slow corner, then each bad
 input, which must fail with every message named for it and none that the unchanged inputs give. On
-sign-off's files (commit 87d0526) the unchanged inputs gave two failures (port registers 60.6 ps
+sign-off's files (commit 87d0526, and again at f14847e) the unchanged inputs gave two failures (port registers 60.6 ps
 and 150 nets over 1500 ohm), and every bad input failed as required, so the target passed.
 
 .. list-table::

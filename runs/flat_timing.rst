@@ -239,7 +239,7 @@ only in the cells.
 
 The run on the files of :doc:`signoff_2` (the clean checkout's sign-off folder, partition written at
 17:53 and top at 18:52 on 2026-12-21) was made at commit 87d0526, whose scripts are those of
-7ec3b3e, in a build folder of its own::
+7ec3b3e, and again at f14847e with the same figures, in a build folder of its own::
 
    make flat-timing FLAT_SIGNOFF=CLEAN/build/signoff BUILD=build/h_flat FLAT_DIR=build/h_flat/flat_signoff
 
@@ -294,14 +294,35 @@ parasitics, not in the timer (:doc:`clock_spread`). The top's own sign-off of th
 same layout passes (+27.9 ps setup, +11.6 ps hold), because it counts from the mean of the top's
 registers alone.
 
-``make flat-timing-fault`` on the same files at the same commit passed. Its bad partition parasitics
-first dropped the section of the first net in the file. In sign-off's file that is a port net
-(``bins_block_start``, then ``butterfly_block_start`` once nets driven from inside were chosen), and
-the run without it found no net without parasitics, because the top's parasitics annotate the same
-flat net. The fault now drops the first net that has a driver inside the partition and no port, and
-it fails as required (8 nets without parasitics, the first driven by
-``u_partition_0/u_butterfly.data_out_q[0]``). A partition port net whose section is missing is
-therefore not found by the check. This weakness is open.
+The bad partition parasitics of ``make flat-timing-fault`` dropped the section of the first net in
+the file. In sign-off's file that is a port net (``bins_block_start``, and ``butterfly_block_start``
+among nets driven from inside), and the run without it found no net without parasitics, because the
+top's parasitics annotate the same flat net. The check missed a partition port net without
+parasitics. Since commit f14847e the loading reads the partition's file and fails when a partition
+port that reaches a pin inside has no section of its own, and the fault target has two bad files:
+the first net with a driver inside and no port dropped, and the first port net dropped. Its run at
+f14847e on sign-off's files passed, with six bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Failure
+   * - the partition's parasitics without the first net driven inside and without a port
+     - 8 nets without parasitics, the first driven by ``u_partition_0/u_butterfly.data_out_q[0]``
+   * - the partition's parasitics without the first port net
+     - 1 port nets of ``butterfly_partition`` without parasitics, the first ``bins_block_start``
+   * - the partition's netlist with its module renamed
+     - the top does not link (ORD-2013)
+   * - a top parasitics file that does not exist
+     - missing file
+   * - the ``func`` constraints with a false path to ``u_partition_0/u_missing/D``
+     - constraints, pin not found
+   * - ``core_clk`` at 900 ps
+     - setup slack -280.87 ps
+
+The flow's files of the same layouts also pass the port net check, with the figures above
+(-33.98 ps setup and -21.41 ps hold in ``func`` at the slow corner).
 
 Bad inputs
 ----------
@@ -349,5 +370,4 @@ Not checked
   explained above, and not over the top's own registers as the top's sign-off does.
 * ``make signoff`` with ``FLAT_SIGNOFF`` was not run. The target was run on the clean checkout's
   sign-off folder by name, as shown above.
-* A partition port net without its section in the partition's parasitics is not found, as the
-  section on sign-off's files explains.
+* The port net check looks at the first instance only, since one file serves all eight.

@@ -120,7 +120,7 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      -
    * - :doc:`flat_timing`, sign-off's files
      - both, flat
-     - Sign-off 2 layouts, 87d0526
+     - Sign-off 2 layouts, f14847e
      - flat timing, every mode
      - -4.87 (slow)
      - -13.21
@@ -130,7 +130,7 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      -
    * - :doc:`clock_spread`
      - both, flat
-     - Sign-off 2 layouts, 87d0526
+     - Sign-off 2 layouts, f14847e
      - clock spread in ``func``: port registers 60.6 ps (slow) and 30.8 ps (fast) from the block's mean
      -
      -
