@@ -16,34 +16,23 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
-    "top": "dogwood_tb",
-    "instance": "dut.u_partition_0",
+    "top": "partition_tb",
     "files": [
-      "rtl/reset_sync.sv",
-      "rtl/dogwood_dfe.sv",
-      "rtl/top_*.sv",
-      "rtl/dfe_*.sv",
-      "rtl/axi_*.sv",
-      "rtl/cdc_*.sv",
-      "rtl/regbus_*.sv",
       "tb/dogwood_tb_pkg.sv",
-      "tb/dogwood_tb.sv"
+      "tb/partition_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases", "rtl/dogwood_pkg.sv"],
+    "data": ["tests/cases/workload"],
     "plusargs": [
       "+test=workload",
+      "+test=registers",
+      "+test=update",
+      "+test=reset",
       "+test=bist",
-      "+test=converge",
-      "+test=roundtrip",
-      "+test=core_reset",
-      "+test=cfg_reset",
-      "+test=reset_access",
-      "+test=phase",
-      "+test=midupdate",
-      "+test=pause",
+      "+test=error_slots",
       "+test=framing",
-      "+test=readback"
+      "+test=sustained",
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",

@@ -55,9 +55,3 @@ names = [
   "reg_req_wdata[30]", "reg_req_wdata[31]"
 ]
 reason = "the register slave decodes word addresses from bits 11:2, and no partition register field is wider than 8 bits; the bus keeps the AXI data width so that the register map can grow without a change of the partition's ports"
-
-# bench at the partition's own ports, for one-cycle resets, broadcasts with any target and runs past 8,192 swaps
-[[extra_bench]]
-top = "partition_tb"
-files = ["tb/dogwood_tb_pkg.sv", "tb/partition_tb.sv"]
-plusargs = ["+test=registers", "+test=update", "+test=reset", "+test=bist", "+test=error_slots", "+test=framing", "+test=sustained"]

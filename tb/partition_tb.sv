@@ -192,6 +192,17 @@ module partition_tb;
   int withheld [2];
   bit start_withheld;
 
+  // the top's workload vectors, as partition 0 sees them behind the top's input registers
+  localparam int VECTOR_LINES = 8192;
+  logic [321:0] vector_bins [VECTOR_LINES];
+  logic [353:0] vector_error [VECTOR_LINES];
+  logic [353:0] vector_butterfly [VECTOR_LINES];
+  int vector_cycles;
+  int vector_drain;
+  longint vector_start;
+  bit vector_on;
+  bit bus_hold;
+
   function automatic void model_initial_taps();
     for (int set = 0; set < 2; set++)
       for (int s = 0; s < 32; s++) begin
@@ -608,16 +619,52 @@ module partition_tb;
     return value;
   endfunction
 
+  // line k is driven in cycle vector_start + k, and butterfly line k + 8 leaves the top's output register
+  function automatic void drive_vector();
+    longint k;
+    k = cycle - vector_start;
+    bins_valid = 1'b0;
+    bins_block_start = 1'b0;
+    bins_data = '0;
+    freq_error_valid = 1'b0;
+    freq_error_block_start = 1'b0;
+    freq_error_data = '0;
+    if (k >= 0 && k < vector_cycles) begin
+      {bins_valid, bins_block_start} = vector_bins[k][321:320];
+      bins_data = vector_bins[k][39:0];
+      {freq_error_valid, freq_error_block_start} = vector_error[k][353:352];
+      freq_error_data = vector_error[k][43:0];
+    end
+  endfunction
+
+  function automatic void check_vector();
+    longint k;
+    logic [353:0] line;
+    k = cycle - vector_start + 2;
+    if (k < 0 || k >= vector_cycles) return;
+    line = vector_butterfly[k];
+    if (butterfly_valid !== line[353] || (line[353] && (butterfly_block_start !== line[352] || butterfly_data !== line[43:0])))
+      fail($sformatf("butterfly outputs %b %b %011h, the workload's partition 0 gives %b %b %011h", butterfly_valid,
+                     butterfly_block_start, butterfly_data, line[353], line[352], line[43:0]));
+  endfunction
+
   // next inputs, with junk on idle buses
   function automatic void drive_defaults();
     int now;
     now = int'(cycle % RING);
     reg_req_valid = 1'b0;
-    reg_req_write = 1'($urandom);
-    reg_req_broadcast = 1'($urandom);
-    reg_req_target = 3'($urandom);
-    reg_req_addr = 12'($urandom);
-    reg_req_wdata = $urandom;
+    if (!bus_hold) begin
+      reg_req_write = 1'($urandom);
+      reg_req_broadcast = 1'($urandom);
+      reg_req_target = 3'($urandom);
+      reg_req_addr = 12'($urandom);
+      reg_req_wdata = $urandom;
+    end
+
+    if (vector_on) begin
+      drive_vector();
+      return;
+    end
 
     bins_valid = 1'b0;
     bins_block_start = 1'($urandom);
@@ -656,6 +703,7 @@ module partition_tb;
     if (running) begin
       cycle++;
       check_outputs();
+      if (vector_on) check_vector();
       drive_defaults();
       -> cycle_done;
     end
@@ -691,8 +739,10 @@ module partition_tb;
     settle_request();
   endtask
 
+  // with test_mode high the configuration registers load from the bus in every cycle, so a held bus carries their values
   task automatic read_own(input logic [11:0] address);
-    request(0, 0, int'(partition_id), address, $urandom);
+    bit mapped;
+    request(0, 0, int'(partition_id), address, bus_hold ? model_read(address, mapped) : $urandom);
     settle_request();
   endtask
 
@@ -836,6 +886,8 @@ module partition_tb;
 
   // updates and swaps over continuous and gapped blocks
   task automatic test_update();
+    int swaps;
+
     partition_id = 3'd3;
     reset_partition(2);
     wait_initialization();
@@ -849,6 +901,14 @@ module partition_tb;
     start_traffic(0, 1);
     run_cycles(32 * 9);
     read_status_registers();
+
+    // a step written during the passes applies from the next update on
+    for (int k = 1; k <= 3; k++) begin
+      while (pass_slot < 0 || pass_index != k % 2 || next_beat < 8 || next_beat > 20) step();
+      write_when_quiet(BUTTERFLY_STEP, 32'(k));
+      run_cycles(32 * 2);
+    end
+    write_when_quiet(BUTTERFLY_STEP, 32'd0);
     gap_percent = 20;
     run_cycles(32 * 8);
     gap_percent = 0;
@@ -864,15 +924,34 @@ module partition_tb;
     drain_updates();
     read_status_registers();
 
-    // active reads while beats flow
+    // reads of both sets while beats flow and after, with each set active in turn
     start_traffic(10, 0);
     run_cycles(40);
-    for (int k = 0; k < 24; k++) begin
-      request(0, 0, int'(partition_id), tap_offset(0, (7 * k + 3) % 32, k % 4), $urandom);
-      settle_request();
-    end
+    reads_while_beats();
     stop_bins();
     read_all_taps();
+    start_traffic(0, 1);
+    swaps = update_count;
+    single_update();
+    if (update_count != swaps + 1) fail($sformatf("%0d swaps where one was meant", update_count - swaps));
+    reads_while_beats();
+    stop_bins();
+    read_all_taps();
+  endtask
+
+  task automatic reads_while_beats();
+    for (int k = 0; k < 32; k++) begin
+      request(0, 0, int'(partition_id), tap_offset((k / 4) % 2, (7 * k + 3) % 32, k % 4), $urandom);
+      settle_request();
+    end
+  endtask
+
+  // exactly one more swap: the enable is cleared once the first update's passes have started
+  task automatic single_update();
+    write_when_quiet(UPDATE_CONTROL, 32'd1);
+    while (pass_slot < 0) step();
+    write_when_quiet(UPDATE_CONTROL, 32'd0);
+    while (model_busy()) step();
   endtask
 
   // resets in mid-traffic
@@ -1024,6 +1103,160 @@ module partition_tb;
     if (update_count < 8200) fail($sformatf("only %0d swaps in the sustained run", update_count));
   endtask
 
+  // the top's workload as partition 0 sees it: full-rate random QPSK with the tap update enabled
+  function automatic bit skipped_line(input string line);
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == "/" || line[i] == "#") return 1;
+      if (line[i] != " " && line[i] != "\t" && line[i] != "\n" && line[i] != "\r") return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic int vector_lines(input string path);
+    int fd;
+    int count;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", path});
+      return 0;
+    end
+    count = 0;
+    while ($fgets(line, fd) > 0) if (!skipped_line(line)) count++;
+    $fclose(fd);
+    if (count > VECTOR_LINES) fail($sformatf("%s has %0d lines, more than the bench holds", path, count));
+    return count;
+  endfunction
+
+  task automatic test_workload();
+    string folder;
+    string line;
+    string keyword;
+    int fd;
+    int fields;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [15:0] write_address [$];
+    logic [31:0] write_data [$];
+    logic [15:0] read_address [$];
+    logic [31:0] read_data [$];
+    bit mapped;
+    logic [31:0] value;
+
+    folder = "tests/cases/workload/";
+    vector_cycles = -1;
+    vector_drain = 0;
+    fd = $fopen({folder, "config.txt"}, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", folder, "config.txt"});
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if (skipped_line(line)) continue;
+      fields = $sscanf(line, "%s %h %h", keyword, first, second);
+      if (keyword == "W" && fields == 3) begin
+        write_address.push_back(first[15:0]);
+        write_data.push_back(second);
+      end else if (keyword == "CYCLES" && $sscanf(line, "%s %d", keyword, first) == 2) begin
+        vector_cycles = int'(first);
+      end else if (keyword == "DRAIN" && $sscanf(line, "%s %d", keyword, first) == 2) begin
+        vector_drain = int'(first);
+      end else begin
+        fail({"unparsed line in config.txt: ", line});
+      end
+    end
+    $fclose(fd);
+    if (vector_cycles < 0) fail("no CYCLES line in config.txt");
+
+    fd = $fopen({folder, "final.txt"}, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", folder, "final.txt"});
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if (skipped_line(line)) continue;
+      fields = $sscanf(line, "%s %h %h", keyword, first, second);
+      if (keyword == "R" && fields == 3) begin
+        if (first[15:12] == PARTITION_BASE[15:12]) begin
+          read_address.push_back(first[15:0]);
+          read_data.push_back(second);
+        end
+      end else begin
+        fail({"unparsed line in final.txt: ", line});
+      end
+    end
+    $fclose(fd);
+
+    if (vector_lines({folder, "bins.hex"}) < vector_cycles || vector_lines({folder, "freq_error.hex"}) < vector_cycles ||
+        vector_lines({folder, "butterfly.hex"}) < vector_cycles)
+      fail($sformatf("workload stream files shorter than CYCLES %0d", vector_cycles));
+    if (read_address.size() == 0) fail("final.txt reads nothing of partition 0");
+    if (failures != 0) return;
+    $readmemh({folder, "bins.hex"}, vector_bins, 0, vector_cycles - 1);
+    $readmemh({folder, "freq_error.hex"}, vector_error, 0, vector_cycles - 1);
+    $readmemh({folder, "butterfly.hex"}, vector_butterfly, 0, vector_cycles - 1);
+
+    partition_id = 3'd0;
+    bus_hold = 1;
+    reset_partition(2);
+    wait_initialization();
+
+    // the top sends broadcast writes with target 0, and its own registers stay at the top
+    foreach (write_address[i]) begin
+      if (write_address[i][15:12] == BROADCAST_BASE[15:12]) begin
+        request(1, 1, 0, write_address[i][11:0], write_data[i]);
+        settle_request();
+      end else if (write_address[i][15:12] == PARTITION_BASE[15:12]) begin
+        write_own(write_address[i][11:0], write_data[i]);
+      end
+    end
+    run_cycles(8);
+
+    vector_start = cycle + 1;
+    vector_on = 1;
+    run_cycles(vector_cycles + vector_drain);
+    vector_on = 0;
+
+    foreach (read_address[i]) begin
+      value = model_read(read_address[i][11:0], mapped);
+      if (value !== read_data[i])
+        fail($sformatf("reference gives %08h at %04h after the workload, the workload's final reads %08h", value,
+                       read_address[i], read_data[i]));
+      read_own(read_address[i][11:0]);
+    end
+    $display("workload: %0d stream cycles, %0d final reads of partition 0", vector_cycles, read_address.size());
+  endtask
+
+  // capture mode with scan_en low: every clock gate is open, and the partition must still equalize and update
+  // as in func while the register bus holds its last request. Bins stop after a selected block and after the
+  // block that follows it, so that the idle cycle after a last beat meets a history slot that waits.
+  task automatic test_capture();
+    partition_id = 3'd5;
+    test_mode = 1'b1;
+    bus_hold = 1;
+    reset_partition(2);
+    wait_initialization();
+    bins_range = 512;
+    error_range = 1024;
+    write_own(BUTTERFLY_STEP, 32'd2);
+    write_own(ERROR_OFFSET, 32'd24);
+    write_own(UPDATE_CONTROL, 32'd1);
+    read_status_registers();
+
+    for (int round = 0; round < 2; round++) begin
+      start_traffic(0, 1);
+      run_cycles(32 * (4 + round) + 5);
+      stop_bins();
+      run_cycles(90);
+    end
+    start_traffic(25, 1);
+    run_cycles(32 * 16);
+    gap_percent = 0;
+    drain_updates();
+    read_status_registers();
+    read_all_taps();
+  endtask
+
   // early and missing block starts
   task automatic test_framing();
     partition_id = 3'd2;
@@ -1070,6 +1303,9 @@ module partition_tb;
     gap_percent = 0;
     withheld = '{-1, -1};
     start_withheld = 0;
+    vector_on = 0;
+    bus_hold = 0;
+    vector_start = 0;
     bins_range = 512;
     error_range = 1024;
     for (int k = 0; k < RING; k++) begin
@@ -1092,6 +1328,7 @@ module partition_tb;
     step();
 
     case (test_name)
+      "workload": test_workload();
       "registers": test_registers();
       "update": test_update();
       "reset": test_reset();
@@ -1099,6 +1336,7 @@ module partition_tb;
       "error_slots": test_error_slots();
       "framing": test_framing();
       "sustained": test_sustained();
+      "capture": test_capture();
       default: fail({"unknown test ", test_name});
     endcase
 
