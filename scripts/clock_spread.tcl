@@ -214,19 +214,20 @@ proc net_totals {file names} {
     set number 0
     foreach line [split $text \n] {
         incr number
+        set line [string trim $line]
         if {$line eq ""} {
             continue
         }
-        if {[regexp {^\*R_UNIT ([0-9.eE+-]+) (OHM|KOHM)} $line -> value unit]} {
+        if {[regexp {^\*R_UNIT\s+([0-9.eE+-]+)\s+(OHM|KOHM)} $line -> value unit]} {
             set ohm_unit [expr {$value * ($unit eq "KOHM" ? 1000.0 : 1.0)}]
-        } elseif {[regexp {^\*C_UNIT ([0-9.eE+-]+) (PF|FF|NF)} $line -> value unit]} {
+        } elseif {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(PF|FF|NF)} $line -> value unit]} {
             set farad_unit [expr {$value * [dict get {FF 1.0 PF 1000.0 NF 1e6} $unit]}]
-        } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name] && $net eq ""} {
+        } elseif {[regexp {^(\*[0-9]+)\s+(\S+)$} $line -> index name] && $net eq ""} {
             set name [string map {\\ {}} $name]
             if {[dict exists $names $name]} {
                 dict set map $index $name
             }
-        } elseif {[regexp {^\*D_NET (\S+) ([0-9.eE+-]+)} $line -> index capacitance]} {
+        } elseif {[regexp {^\*D_NET\s+(\S+)\s+([0-9.eE+-]+)} $line -> index capacitance]} {
             set name [expr {[dict exists $map $index] ? [dict get $map $index] : [string map {\\ {}} $index]}]
             if {[dict exists $names $name]} {
                 set net $name
@@ -244,7 +245,7 @@ proc net_totals {file names} {
         } elseif {$line eq "*END"} {
             set net ""
         } elseif {$section eq "CONN"} {
-            if {![regexp {^\*(P|I) (\S+) (I|O|B)} $line -> kind node direction]} {
+            if {![regexp {^\*(P|I)\s+(\S+)\s+(I|O|B)\M} $line -> kind node direction]} {
                 stop "unparsed line $number of $file: $line"
             }
             if {($kind eq "P") == ($direction eq "I") || $direction eq "B"} {
@@ -253,7 +254,7 @@ proc net_totals {file names} {
                 lappend loads($net) $node
             }
         } elseif {$section eq "RES"} {
-            if {![regexp {^[0-9]+ (\S+) (\S+) ([0-9.eE+-]+)\s*$} $line -> from to ohms]} {
+            if {![regexp {^[0-9]+\s+(\S+)\s+(\S+)\s+([0-9.eE+-]+)$} $line -> from to ohms]} {
                 stop "unparsed line $number of $file: $line"
             }
             lappend resistors($net) $from $to $ohms

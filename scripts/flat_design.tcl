@@ -93,9 +93,9 @@ set channel [open $partition_spef]
 set spef_ids {}
 set spef_nets {}
 while {[gets $channel line] >= 0} {
-    if {[regexp {^(\*[0-9]+) (\S+)$} $line -> id name]} {
+    if {[regexp {^(\*[0-9]+)\s+(\S+)\s*$} $line -> id name]} {
         dict set spef_ids $id [string map {\\ {}} $name]
-    } elseif {[regexp {^\*D_NET (\S+)} $line -> id]} {
+    } elseif {[regexp {^\*D_NET\s+(\S+)} $line -> id]} {
         dict set spef_nets [expr {[dict exists $spef_ids $id] ? [dict get $spef_ids $id] : [string map {\\ {}} $id]}] 1
     }
 }
