@@ -221,14 +221,14 @@ With ``FLAT_SIGNOFF`` set to the output folder of the sign-off runs, the target 
 wrote for each level: ``NAME/layout/final.v`` of both levels, ``NAME/parasitics/SS.spef`` in the slow
 sessions and ``NAME/parasitics/FF.spef`` in the fast ones. Without it the flow's final files are read
 as before, and ``FLAT_TOP_SPEF_SLOW``, ``FLAT_TOP_SPEF_FAST``, ``FLAT_PARTITION_SPEF_SLOW`` and
-``FLAT_PARTITION_SPEF_FAST`` name a file for each corner one by one. ``make signoff`` calls it after
-both levels' sign-off runs as::
+``FLAT_PARTITION_SPEF_FAST`` name a file for each corner one by one. After both levels' sign-off
+runs, ``make signoff`` is to call::
 
    make flat-timing FLAT_SIGNOFF=build/signoff
    make clock-spread FLAT_SIGNOFF=build/signoff
 
-The rest is not read from sign-off's files, because sign-off writes no such file for a level. The
-cell views are the kit's Liberty files of the flow's lists for the corner (LVT, SLVT and RVT), where
+The rest is not read from sign-off's folder, because what it holds besides the netlists and
+parasitics are the command's own working copies. The cell views are the kit's Liberty files of the flow's lists for the corner (LVT, SLVT and RVT), where
 sign-off times with copies of the sequential files of its own making, so that a clock gate whose
 enable is held is timed. The register files' views are the project's run-time copies in
 ``build/macros``, which differ from the platform's only in the internal power. The abstracts are the
