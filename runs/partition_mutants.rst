@@ -175,3 +175,142 @@ Coverage of the partition with both benches (``--only coverage -j 4``) is 98.9% 
 and 98.5% of branches (191 of 194). The top's bench alone gives 98.9% and 98.5% as well, so the
 partition bench adds no coverage at this resolution. Not reached are the saturation of the event counters, a selection that
 is paired and cancelled in the same cycle, and the idle arm of the memory test controller's start.
+
+Fourth run: the partition's own bench at a release
+---------------------------------------------------
+
+A release counts only a level's own bench, and the partition's own bench was the top's, with the
+partition as ``dut.u_partition_0``. That bench alone caught 24 of the 30 mutants over all modules,
+where 26 are needed. Of its six survivors, 11 (a reset of one cycle) and 26 (a broadcast with a
+target other than 0) cannot be reached from the top's ports at all, and 9 needs 8,192 swaps, about
+524,000 cycles of the whole top, far over the bench's time. The top's bench could therefore not meet
+the release bar, however it was extended.
+
+``partition_tb`` is now the partition's bench, under the key ``bench`` of the partition's design
+description, and the ``[[extra_bench]]`` entry is gone. Two runs were added and one was extended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+   * - ``workload``
+     - The top's ``workload`` vector set as partition 0 sees it behind the top's input registers: 41
+       blocks of random QPSK bins at full rate, the neighbor's error blocks, and the set's broadcast
+       writes, which enable the tap update. Besides the bench's own reference, the butterfly outputs
+       are compared with partition 0's lane of the set's expected butterfly stream, eight cycles
+       later than the bins, and the bench's final state with the set's final reads of partition 0.
+       This is the first run, so the partition's power comes from it.
+   * - ``update``
+     - Added: ``BUTTERFLY_STEP`` written in the middle of either pass, tap reads of both sets while
+       beats flow with each set active in turn (one more swap between the two), and all taps read
+       after each.
+   * - ``capture``
+     - ``test_mode`` high and ``scan_en`` low, so every clock gate is open. Updates run with
+       gaps and with the bins stopped after a selected block and after the block that follows it.
+       The register bus holds its last request, because the configuration registers then load
+       from it in every cycle.
+
+The interface states no function for capture mode beyond the open clock gates. The ``capture`` run
+expects the outputs of ``func`` there. This holds for this RTL because every register behind a
+clock gate of the partition either holds its value in logic (the memory test controller) or is read
+only together with a valid that is registered without a gate (the history and error write registers
+and the gradient pipeline). The configuration registers are the exception and load from the bus
+whenever it holds their address, so the bench holds the bus at its last request, and a read of one
+of them carries the register's own value as write data.
+
+Both new checks of ``workload`` were seen to fail once, on a copy of the set with one bin bit
+flipped (``butterfly outputs ... the workload's partition 0 gives ...``) and on one with an
+``UPDATE_COUNT`` of 0x13 in its final reads (``reference gives 00000012 at 8020 after the
+workload``).
+
+A run with ``--release`` refuses ``--only`` (``SIGNOFF ERROR: a release runs every check: drop
+--only``), and a whole run is not made here. With no extra bench configured, every run of the mutant
+check is the partition's own bench, which is what binds at a release, so the narrowest run that shows
+the release bars is ``signoff run signoff/butterfly_partition.toml --only design,bench,mutants -j 3``.
+On the bench of commit a83b405, run on 2026-12-21 with the default draw, it gives::
+
+   PASS  mutants      2 of 2 items passed, 210 s
+     all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+     control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 2 set aside)
+
+.. list-table:: Mutants caught by the benches that count at a release
+   :header-rows: 1
+
+   * - Draw
+     - Top's bench (third run)
+     - Partition bench, before the new cases
+     - Partition bench (fourth run)
+   * - all modules (26 needed)
+     - 24 of 30
+     - 27 of 30
+     - 29 of 30
+   * - control logic (14 needed)
+     - 17 of 20
+     - 17 of 20
+     - 19 of 20
+
+The partition bench alone, before the new cases, left mutants 12, 27 and 28 and 95, 102 and 109,
+where the top's bench had caught 27, 95 and 102 (in ``readback``, ``framing`` and ``midupdate``). The
+new cases catch them all but 12 and 109:
+
+* 27 reads the beat's slot from set A's low macro while set B is active, which a shadow read of Hxx
+  or Hxy during a beat shows (``update``).
+* 95 writes set A's high macro together with set B's while set A is active. It shows in the shadow
+  set's Hyx and Hyy after a swap made with set A active (``update``). Every earlier readback came
+  after an even number of swaps, when the next update had already rewritten those words.
+* 102 samples the step in every cycle instead of at the first pass, so a step written during the
+  passes changes the running update (``update``).
+* 28 writes the history memory in every cycle. With the clock gates working, its address and data
+  registers hold the last collected beat, so it rewrites that word with its own value. With them
+  open it writes idle bins into the waiting slot after its last beat (``capture``).
+
+The nine runs take 3.9 s together in the sign-off's own build (``rtl_simulation_s``). Mutant 23 was
+proved equivalent by the command, and 91 and 101 of the control draw were set aside by its rule.
+
+.. list-table:: Survivors and why no test at the ports reaches them
+   :header-rows: 1
+
+   * - Mutant
+     - Change and argument
+   * - 12
+     - ``rtl/bist_march.sv:60``, bit 1 of ``element_q`` inverted in ``element_q != 3'd0`` of the
+       compare enable, which then differs only in elements 0 and 2. In element 0 ``phase_q`` is
+       always 0, so there is no compare either way. In element 2 (read 1, write 0, ascending) the
+       compares are lost, but every address still holds the ones of element 1 when element 2 reads
+       it, so a fault-free memory never mismatches there. The macros see only the collar's inputs
+       while the test runs, and every run of the test starts again with element 0, so no sequence at
+       the ports makes a memory differ from what the test wrote. A bench may neither reach inside
+       the design nor replace the macro model, and the command's proof cuts the macros out, so it
+       cannot decide this mutant.
+   * - 109
+     - ``rtl/update_control.sv:167``, ``match_slot == 2'(slot)`` stuck at 1 in the timeout, so a
+       waiting slot does not time out in a cycle in which another slot matches an error block start.
+       A waiting slot stops waiting, paired, cancelled or timed out, in the cycle in which its timer
+       reaches ``ERROR_OFFSET`` + 8. Another slot can reach that count in the same cycle only if
+       both were selected in the same cycle, which one selection per block start rules out. The difference therefore needs a slot
+       already past its count, which only a smaller ``ERROR_OFFSET`` written while it waits can
+       make, and that write must take effect in the very cycle of another slot's matching error block
+       start. The interface asks that ``ERROR_OFFSET`` be changed only while no update is busy, and
+       leaves open the order of a register write and a stream event in the same cycle, so no check
+       of that case can be written. Even then the mutant only moves that cancel one cycle later.
+       This is reasoned from the RTL and not proved.
+
+Coverage of the partition with this bench alone (``--only coverage -j 3``) is 98.9% of lines (453 of
+458) and 99.0% of branches (192 of 194). Not reached are the saturation of the event counters and a
+selection that is paired and cancelled in the same cycle. The bench passes on the synthesized and
+the final netlist from three random starts and from all ones (``--only gatesim -j 3``, 18 of 18
+items, on the synthesized netlist and the final layout that the build tree held at the time).
+
+The partition's power now comes from this bench's ``workload`` run. With ``--only power -j 3`` on the
+final layout in the build tree it is 20.15 mW at the typical corner over 1,855.7 ns, 13.47 mW of it
+in the register files. The top's workload run gave 16.81 mW over 5,296.7 ns (Partition route 2), of
+which the stream cycles of the vector set were about a third, the rest being reset, configuration and
+readback through AXI4-Lite. The top counts every partition copy with this run's power, so the top's
+power and the IR maps at 1.25 times peak power change with the next whole run of both levels. The
+partition's own drop at this power (``--only ir -j 3``) is 0.221% on VDD and 0.222% on VSS (1.55 mV,
+at most 0.75%), against 0.221% and 0.213% in Partition route 2, because the register files, whose
+estimated power is unchanged, set the worst points.
+
+Not run here: the whole sign-off and ``--release`` itself. The top's power and drop at the new
+partition power were not run.

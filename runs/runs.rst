@@ -138,6 +138,16 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      -
      -
      -
+   * - :doc:`partition_mutants` (fourth run)
+     - partition
+     - 26f2440, bench a83b405
+     - bench, mutants (29 of 30, 19 of 20), coverage, gate simulation, power 20.15 mW
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of checks that are not flow runs: :doc:`partition_mutants` (the mutant draw and its
 survivors), :doc:`equiv_partition`, :doc:`scan_shift` (every chain of the final netlists),
