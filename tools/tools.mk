@@ -21,10 +21,11 @@ endef
 # the layout tool's own clock tree options: skew within 30 ps in the partition, and clock pin slew
 # aimed at the kit's 60 ps limit at the typical corner
 CTS_TOOL_ARGS = -max_skew 30 -max_slew 60
-# the top allows 60 ps, about 5% of the period: at 30 ps the tool's reserve for routing (42 ps) took
-# up the whole limit, and the tree then spread the top's registers over 200 ps, the bins registers
-# early and the east region late
-TOP_CTS_TOOL_ARGS = -max_skew 60 -max_slew 60
+# the top's trees start at taps of its own clock distribution, each over one region, so they keep
+# the partition's bound
+TOP_CTS_TOOL_ARGS = -max_skew 30 -max_slew 60
 
 ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
-TOP_ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS='$(TOP_CTS_TOOL_ARGS)'
+# the clock balance tries buffers and takes them back by the layout tool's own trial commands
+TOP_TRIAL_TCL := tools/trial.tcl
+TOP_ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS='$(TOP_CTS_TOOL_ARGS)' TRIAL_TCL=$(CURDIR)/$(TOP_TRIAL_TCL)
