@@ -172,9 +172,10 @@ TOP_RTL ?= rtl/dogwood_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv $(sort $(wildc
 TOP_SDC ?= constraints/$(TOP).sdc
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/base
 TOP_CONFIG := flow/$(TOP)/config.mk
-TOP_LATE_FLOW := $(addprefix flow/$(TOP)/,clock_tree_pre.tcl clock_tree_post.tcl clock_port_balance.tcl clock_htree.tcl partition_latency.tcl \
+TOP_LATE_FLOW := $(addprefix flow/$(TOP)/,clock_tree_pre.tcl clock_tree_post.tcl clock_port_balance.tcl clock_distribution.tcl clock_groups.tcl partition_latency.tcl \
   fenced_placement.tcl final_layers.tcl)
-TOP_FLOW := $(filter-out $(TOP_LATE_FLOW),$(wildcard flow/$(TOP)/*.tcl)) flow/scan_swap.tcl
+TOP_ROUTE_FLOW := flow/$(TOP)/route_eco.tcl
+TOP_FLOW := $(filter-out $(TOP_LATE_FLOW) $(TOP_ROUTE_FLOW),$(wildcard flow/$(TOP)/*.tcl)) flow/scan_swap.tcl
 top_stage_settings = $(shell sed -n '/^\# $(1)$$/,/^$$/p' $(TOP_CONFIG) | sha256sum)
 top_early_settings = $(shell sed -n '1,/^\# clock tree$$/p' $(TOP_CONFIG) | sha256sum)
 
@@ -229,7 +230,7 @@ $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/place.sum
 
 # clock tree, with the constraints read again and timing repaired behind it
 $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.stamp FORCE
-	$(call checksum,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_LATE_FLOW) flow/$(TOP)/region_cells.tcl,$(call top_stage_settings,clock tree) $(TOP_CTS_TOOL_ARGS))
+	$(call checksum,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_LATE_FLOW) $(TOP_TRIAL_TCL) flow/$(TOP)/region_cells.tcl,$(call top_stage_settings,clock tree) $(TOP_CTS_TOOL_ARGS))
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/cts.sum
 	$(TOP_ORFS) do-4_1_cts do-4_cts
@@ -245,7 +246,7 @@ $(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/grt.sum
 
 # detailed route and filler cells
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/grt.stamp FORCE
-	$(call checksum,$@,$(TOP_RESULTS)/5_1_grt.odb,$(call top_stage_settings,detailed route))
+	$(call checksum,$@,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SDC) $(TOP_ROUTE_FLOW),$(call top_stage_settings,detailed route))
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/route.sum
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -146,6 +146,9 @@ set spread [port_spread]
 lassign $spread slow_worst slow_mean fast_worst fast_mean
 set early {}
 foreach buffer [array names ::subtree] {
+  if { [string match clock_htree_* $buffer] } {
+    continue
+  }
   set all_early [expr {[llength $::subtree($buffer)] > 0}]
   foreach name $::subtree($buffer) {
     if { [register_arrival $name slow] > $slow_mean - $allowance / 4 || [register_arrival $name fast] > $fast_mean - $allowance / 4 } {
@@ -180,11 +183,11 @@ foreach root [lsort $early_roots] {
     set best_cell {}
     set best_spread $spread
     foreach cell $balance_cells {
-      begin_trial
+      trial_begin
       insert_buffer -buffer_cell $cell -load_pins $loads -location $location -buffer_name clock_port_balance
       estimate_parasitics -placement
       set trial_spread [port_spread]
-      end_trial -undo
+      trial_undo
       if { [port_worst $trial_spread] < [port_worst $best_spread] - 0.5 } {
         set best_cell $cell
         set best_spread $trial_spread

@@ -4,8 +4,9 @@ source $::env(CONSTRAINTS_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+source $::env(TRIAL_TCL)
+source $::env(PROJECT_FLOW)/dogwood_dfe/clock_groups.tcl
 source $::env(PROJECT_FLOW)/dogwood_dfe/clock_port_balance.tcl
-source $::env(PROJECT_FLOW)/dogwood_dfe/clock_htree.tcl
 
 # latency at the partition pins and spread of the top's registers
 set clock_report $::env(REPORTS_DIR)/4_cts_clock.txt
