@@ -384,51 +384,110 @@ global routes leaves (Partition route 2).
 Top clock tree
 ~~~~~~~~~~~~~~
 
-Each partition's clock pin is at the middle of its south edge, and all eight
-face the middle channel. The top's ``core_clk`` pin stands at the foot of the
-middle vertical channel. A buffer at the port drives the trunk up that channel
-to the root buffer in the middle of the middle channel. Two arm buffers stand
-halfway between columns 0 and 1 and between columns 2 and 3, 75.3 um from the
-root, and a leaf buffer over each column, 37.7 um from its arm, feeds the
-clock pins of the column's top and bottom partition, 5.9 um away across the
-channel. Every partition pin thus sits behind four buffers and the same wire
-length, and the eight arrive within 0.4 ps of each other (Top route 2).
+The top's clock distribution is built by the flow itself, and the tree
+builder only works below it. Every wire of the distribution is at most one
+repeater spacing long, and every register group below it, the partitions'
+flops included, is balanced to the same mean arrival at both corners. The
+whole block then has one clock balance, which the port budgets of every level
+assume.
 
-The partition pins are taken off ``core_clk`` before the tree builder runs, so
-that it builds the tree of the top's own registers alone. The H-tree is then
-built, and the partitions' flops, whose latency is the pin's arrival plus the
-internal latency of the partition's timing view, are balanced against the mean
-of the top's registers by buffers ahead of the H-tree, chosen by trial at both
-corners. The tree builder reached the west region, with the bins input
-registers, about 110 ps before the east region, so the subtrees whose
-registers all arrive early get buffers ahead of them until the port registers
-lie nearest their mean. Sign-off reads 39.8 ps from the mean at the slow corner
-against the 58.8 ps allowed. The tree builder bounds its skew at 60 ps at the
-top, because its own reserve for routing (42 ps) took up the whole of a 30 ps
-bound.
-
-.. list-table:: Clock latency of the top, Top route 2 (ps)
+.. list-table:: Clock distribution of the top
    :header-rows: 1
 
-   * - Point
-     - Slow corner
-     - Fast corner
-   * - partition clock pins
-     - 400.3 to 400.7
-     - 198.6 to 199.0
-   * - partitions' flops, by their timing view
-     - 553.9
-     - 287.0
-   * - top's ``core_clk`` registers, mean
-     - 538.0
-     - 302.7
+   * - Stage
+     - Cells
+     - Position
+   * - port buffer and trunk
+     - BUFx16f, two stages
+     - ``core_clk`` pin at the foot of the middle vertical channel, then
+       halfway up the channel
+   * - root
+     - BUFx16f
+     - middle of the middle channel
+   * - arms
+     - BUFx12f, two
+     - halfway between columns 0 and 1 and between columns 2 and 3
+   * - leaves
+     - BUFx6f, one a column
+     - over each column in the middle channel, feeding its two partition pins
+   * - west trunk and tap
+     - BUFx12f, two
+     - from the west arm to the middle of the west region (bins input)
+   * - east trunk
+     - BUFx12f, two, then one a side
+     - from the east arm into the east region, then north and south
+   * - east taps
+     - BUFx12f, four
+     - the middle of each quarter of the east region
+   * - ``cfg_clk`` trunk
+     - BUFx12f, port buffer and one repeater each 75 um at most
+     - from the ``cfg_clk`` pin to the middle of its registers
+   * - register trees
+     - tree builder
+     - below each tap, below each clock gate and below the ``cfg_clk`` trunk
 
-These figures are the flow's, on placement estimates. Sign-off's mean
-arrival at the port registers is 454.2 ps at the slow corner and 297.4 ps at
-the fast one. The layout tool's timing reads the long clock wires of the east
-region faster than sign-off's, by about 30 ps at the fast corner on a 3.8 kohm
-trunk, so the two views of the same tree part, and flat timing, which runs in
-the layout tool, misses at the slow corner (run record Top route 2).
+The clock gates of ``core_clk`` (the filter's loop, gradient and tap gates, the
+bus master's three gates and the crossing's field gate) hang on the east
+trunk, so that their trees start at the level of the taps. A gate fed from a
+tap's tree starts a tree level later, and its registers arrived about 80 ps
+after the rest in a trial layout.
+
+The repeater spacing follows from the slew target and from where the flow's
+and sign-off's timing of a clock wire agree. Clock wires route on M4 to M7,
+where the extracted wires of the distribution have 13 to 19 ohm/um and about
+0.18 fF/um. At 75 um a wire has up to 1.45 kohm and 14 fF, and its Elmore
+delay of about 10 ps adds some 22 ps of slew to the driver's 25 to 30 ps, well
+inside the 60 ps aimed at the clock pins. Sign-off's extraction keeps a long
+wire as fewer, larger resistors than the flow's, and on the old tree's
+3.46 kohm, 41 fF trunk both timers read 19 ps more wire delay from sign-off's
+file (run records Flat timing and Clock spread). At a fifth of that Elmore
+delay the two extractions part by a few ps. Every clock net therefore stays at
+or under 1.5 kohm from its driver to its furthest load, and the tree
+builder's nets below the taps stay within one region's quarter.
+
+.. list-table:: Clock bounds of the whole block
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Where
+   * - resistance of any clock net from its driver to its furthest load
+     - 1.5 kohm
+     - sign-off's extraction
+   * - any register of the block from the block's mean ``core_clk`` arrival
+     - 58.8 ps (5% of the period)
+     - slow and fast corners
+   * - the top's port registers from the block's mean ``core_clk`` arrival
+     - 58.8 ps
+     - slow and fast corners
+   * - ``cfg_clk`` port registers from the mean ``cfg_clk`` arrival
+     - 117.6 ps (5% of its period)
+     - slow and fast corners
+   * - a register's ``core_clk`` arrival on sign-off's extraction against the
+       flow's, in the same timer
+     - 5 ps
+     - slow corner
+
+``make clock-spread`` reports the first four from the extracted layout of the
+whole block, the partitions' flops included, and fails over a bound. The last
+is measured for the run record.
+
+After the tree builder, the flow balances the groups below the distribution:
+the west tap, the east region, each clock gate on the east trunk, ``cfg_clk``
+and the partitions, whose flops see the pin's arrival plus the internal
+latency of the partition's timing view. Each group but the latest ``core_clk``
+group gets buffers ahead of its branch, chosen by trial, until its mean
+arrival is nearest the latest group's at both corners. ``cfg_clk`` is balanced
+to ``core_clk`` too, because the crossing between them is timed. The subtrees
+whose registers all arrive early then get buffers until the port registers lie
+nearest their mean.
+
+The balance is made on placement estimates. In the routed and extracted trial
+layout the partitions' flops arrived 16 ps after the top's registers at the
+slow corner and 3 ps after them at the fast one. A scripted ECO at the end of
+detailed routing repairs hold in ``func`` and ``shift`` on the extracted routes
+with 15 ps to spare and routes the changed nets again. The figures of the
+signed-off layout are in the run record Top route 3.
 
 Resets
 ------
