@@ -289,3 +289,312 @@ run. The top's clock tree, routing and sign-off ran in Top route 2.
        trunks on wider metal is the next step.
      - Top route 2 and its runs that were not kept, and the run record Flat
        timing.
+
+Review of the top clock distribution
+------------------------------------
+
+The top's clock distribution was changed after the findings above, and this
+review covers the change as the plan now states it. It read the Dogwood-DFE
+requirements and, in the plan, the sections Clocks (with Partition clock tree
+and Top clock tree), Floorplan, Power grid and IR drop, and Port budgets,
+together with the Risks and Status sections and a listing of the plan's
+headings with the lines around them. It did not read the flow scripts, the
+constraints, the run records or the sign-off limits. Of the table above only its format was read,
+apart from the last lines of B6, which were seen while locating the end of
+this file. No flow, timer, extraction or sign-off was run. Every case below
+was worked as arithmetic from the plan's figures and the coordinates of its
+Top die table.
+
+The plan gives no delay for a buffer stage of the top. The cases take about
+30 ps a stage at the slow corner and 17 ps at the fast one, the per-level
+delay and corner ratio of the partition view's clock tree path (132/75 and
+187/104, both about 1.78). At the fast corner the view's latency is taken as
+95.3 ps, the point of its 75 to 104 ps range that matches 170.5 ps in the slow
+range. Wires are taken at 19 ohm/um, 0.18 fF/um and 2 fF a load pin, with the
+same Elmore delay at both corners. The plan gives no register count for the
+top, so 4,000 registers (3,600 east, 400 west) are assumed beside the
+partitions' 8 x 1,551 flops. Figures built on these assumptions are estimates
+of this review, not results of a run.
+
+From the Top die table, the root stands at x = 164.83 um, the arms at 89.49
+and 240.17 um and the partition clock pins at 51.84, 127.15, 202.51 and
+277.83 um. The root, arms and leaves lie on the middle channel's center line
+(y = 112.86 um), 5.94 um from the pins of both rows. Taking the east region's
+quarters as quadrants, which the side buffers north and south imply, the east
+taps stand at x = 337.95 and 392.65 um and y = 56.43 and 169.29 um.
+
+.. list-table:: Estimated core_clk arrival after the root (model for R-C1)
+   :header-rows: 1
+   :widths: 24 36 20 20
+
+   * - Group
+     - Stages after the root
+     - Before balance, slow / fast
+     - After balance, slow / fast
+   * - partition flops
+     - arm, leaf, view latency 170.5 / 95.3 ps
+     - 247.2 / 146.0 ps
+     - 277.2 / 163.0 ps (one buffer)
+   * - east quarter with a three-level tree (north-east)
+     - arm, two trunk buffers, side buffer, tap, three tree levels
+     - 284.9 / 180.9 ps
+     - 284.9 / 180.9 ps
+   * - east quarter with a two-level tree
+     - the same with two tree levels
+     - 252.9 / 161.9 ps
+     - 252.9 / 161.9 ps
+   * - east region, one quarter in four with three levels
+     - mean of the quarters, the latest group
+     - 260.9 / 166.7 ps
+     - 260.9 / 166.7 ps
+   * - west tap (bins)
+     - arm, trunk buffer, tap, three tree levels
+     - 216.5 / 138.5 ps
+     - 246.5 / 155.5 ps (one buffer)
+   * - block mean, weighted by register count
+     -
+     -
+     - 272.9 / 163.6 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 9 24 20
+
+   * - ID
+     - Case worked
+     - Verdict
+     - What the plan should state
+     - What the project should test
+   * - R-C1
+     - A ``samples`` register in the north-east quarter of the east region
+       and a ``bins`` register in the west region, in the model above. The
+       balance moves a group only by whole buffers (about 30 / 17 ps), and
+       the groups scale differently between corners (partitions 247 / 146,
+       ratio 1.69, the east path with about 40 ps of wire 285 / 181, ratio
+       1.57). The nearest choice leaves the partitions +16.3 ps at slow and
+       -3.7 ps at fast from the east mean and the west tap -14.4 / -11.2 ps,
+       of the same kind as the trial's 16 and 3 ps. The east region is one
+       group, so nothing balances its four taps against each other, and a
+       quarter with one more tree level sits 32 / 19 ps after the others.
+       The ``samples`` register then lies +12.0 / +17.3 ps from the block
+       mean and the ``bins`` register -26.4 / -8.1 ps. With 7 ps of tree
+       skew each way they reach +19 / +24 and -33 / -15 ps, inside 58.8 ps
+       by about 26 ps. The bound holds in this case but is not derived from
+       any of these terms, and "nearest at both corners" names no criterion.
+       The port row repeats the register row, so it follows, but it is taken
+       from the block's mean, while the port budgets count from the port
+       registers' own mean, about 15 ps earlier in this model.
+     - gap, minor
+     - A skew budget that sums to 58.8 ps at each corner: the group residual
+       (half a buffer at one corner plus the corner mismatch), the spread
+       between taps, the tree skew and the view's spread. The east taps as
+       balance groups of their own, the criterion for "nearest at both
+       corners", and the port bound against the port registers' mean.
+     - ``make clock-spread`` reports the mean of each balance group and of
+       each tap's tree at both corners and fails over the budget, and is
+       seen to fail once on a layout with one group left unbalanced.
+   * - R-C2
+     - Every port has a minimum delay of 0. An input register 58.8 ps after
+       the port mean at the fast corner needs about 70 ps between the pin
+       and its D input (58.8 ps, the 8 ps hold uncertainty and the hold
+       time). A ``samples`` register beside its pin has perhaps 20 ps, so
+       hold repair adds about 50 ps at fast and 90 ps at slow, which leaves
+       376 - 90 = 286 ps of the ``samples`` budget. An output register
+       58.8 ps before the mean needs as much on ``time_error`` out (376 ps
+       inside). The AXI4-Lite inputs under the 117.6 ps bound need about
+       130 ps at fast and 230 ps at slow, out of 1,141 ps. The bounds fit the
+       port budgets, but only after hold repair at the ports, which the
+       budgets do not count.
+     - holds, minor
+     - Both port bounds derived from port hold at the fast corner, and the
+       delay that hold repair may add to each port budget.
+     - The run record counts the hold buffers of each port group and their
+       delay at slow.
+   * - R-C3
+     - A path from a ``cfg_clk`` register to a ``core_clk`` register with
+       the trees balanced has 1,176 - 55 = 1,121 ps of setup and needs more
+       than 28 ps plus the hold time. The 92 crossing wires run from the
+       north-west fence along the north channel to the east end of the
+       middle channel, about 400 um, roughly 115 ps at fast and 270 ps at
+       slow with repeaters, so both margins are large. With the ``cfg_clk``
+       trunk 150 ps shorter at slow (about 100 ps at fast, because the trunk
+       is wire-heavy), hold from ``cfg_clk`` to ``core_clk`` needs about
+       140 ps at fast and the crossing wires fall about 25 ps short. Setup
+       from ``core_clk`` to ``cfg_clk`` keeps about 1,121 - 150 - 270 =
+       700 ps. The crossing survives with hold buffers. Short hops between
+       the domains pay more. A ``cfg_clk`` to ``core_clk`` link of a mixed
+       scan chain in ``shift`` needs about 140 ps at fast instead of about
+       40 ps, some eight hold buffers, and the core reset that the
+       ``cfg_clk`` domain samples runs from the west region into the
+       north-west fence. The Clock bounds table has no row for the
+       ``cfg_clk`` mean against the ``core_clk`` mean, so ``make
+       clock-spread`` passes the 150 ps offset that the plan says must not
+       exist.
+     - gap, minor
+     - A bound on the ``cfg_clk`` mean against the block's ``core_clk``
+       mean at both corners, or a statement that the crossing's timing
+       alone governs. The position of the ``cfg_clk`` pin and the length of
+       its trunk.
+     - ``make clock-spread`` reports and bounds the offset. A timing report
+       shows a zero source latency for ``cfg_clk`` and the 55 / 28 ps
+       uncertainties on the crossing paths, and the run record counts the
+       hold buffers on mixed chain links.
+   * - R-C4
+     - 75 um at 19 ohm/um is 1.425 kohm, and the plan's 1.45 kohm needs
+       19.3 ohm/um. 75 x 0.18 = 13.5 fF. The wire's own Elmore delay is
+       0.5 x 1.45 kohm x 14 fF = 10.2 ps, and ln 9 x 10.2 = 22.3 ps of slew.
+       Added to the driver's 25 to 30 ps this gives 47 to 52 ps, and the
+       usual root-sum-square 34 to 37 ps, both under 60 ps. The old trunk's
+       Elmore delay is 0.5 x 3.46 kohm x 41 fF = 70.9 ps, seven times that of
+       the 75 um wire, not five. Scaled from its 19 ps the extractions part
+       by 2.7 ps, so "a few ps" holds. The 1.5 kohm bound allows 78.9 um at
+       19 ohm/um. The root to each arm is 75.34 um, 1.43 kohm on that layer,
+       so 3.6 um of detour in the middle channel (up to 353 routed wires)
+       breaks the bound. The plan gives no corner for the driver's slew or
+       the 60 ps target (the partition measured 42.5 ps at typical). At slow,
+       a driver slew 1.4 times the typical one reaches 60 ps when the slews
+       are added.
+     - holds, with an error in wording
+     - "A seventh" of the old Elmore delay. The arms and trunks on the
+       lower-resistance layers of M4 to M7. The corner of the slew figures
+       and the rule by which slews combine.
+     - The run record gives each arm's routed length, layer and resistance
+       from sign-off's extraction.
+   * - R-C5
+     - The H-tree's symmetry, worked from the Top die table. The root is
+       75.335 and 75.340 um from the two arms, each arm 37.655 to 37.660 um
+       from its two leaves, and each leaf 5.94 um from the pins above and
+       below it, because the bottom row is mirrored. The eight partition
+       pins therefore see the same wire to within 0.01 um. The core trunk
+       from the pin at y = 0 to a buffer halfway up the channel (about
+       59 um) and on to the root (about 53 um) keeps within 75 um, and the
+       east path from the arm to the furthest tap (208.9 um) has four nets
+       of about 52 um.
+     - holds
+     - Nothing further.
+     - The spread of the partitions' pin arrivals, which ``make
+       clock-spread`` can list beside its bounds.
+   * - R-C6
+     - The difference between the two extractions grows with a net's RC
+       product, and the bound limits R alone. A net of 1.5 kohm that ends in
+       a 20 fF cluster (four tree buffers or a group of gates) has about
+       10 + 30 = 40 ps of Elmore delay, four times the 75 um wire, and at the
+       old trunk's 27% (19 of 70.9 ps) the extractions part by about 11 ps
+       while the net passes. The seven gates on the east trunk hang on
+       branches of up to about 35 um to the filter and bus master fences and
+       add about 40 fF to a net of about 16 fF, so the driver's slew roughly
+       doubles or triples from 25 to 30 ps, and no bound catches it. The quarter
+       rule does not keep nets under 1.5 kohm. An east quarter is
+       54.7 x 112.86 um, and a net from its tap to its corner is 83.8 um,
+       1.59 kohm at 19 ohm/um. The west region has one tap for a
+       19 x 225.72 um strip, and its tree reaches 122 um from the tap,
+       2.3 kohm. A short net with a large load (40 flops within 10 um,
+       0.19 kohm, about 25 fF) passes the bound, and only a slew limit
+       bounds it.
+     - gap, minor
+     - A bound on each clock net's Elmore delay from sign-off's extraction
+       beside the 1.5 kohm. The maximum wire length given to the tree
+       builder, how the west region's tree is split, and the clock slew
+       limit with its corner in the bounds table.
+     - ``make clock-spread`` reports each clock net's Elmore delay and slew
+       and fails over the bound, seen once to fail on a net with a large
+       load at its far end.
+   * - R-C7
+     - A gate on the east trunk fed from the side buffers' net starts where
+       the taps start, and its delay replaces the tap's. Each gate is a
+       balance group, so an early gate gets buffers, which holds. Its enable
+       is launched from a register two or three levels below a tap and
+       captured at the gate at tap level, so the enable path loses 60 to
+       90 ps of 1,141 ps at slow, which holds too. A gate in the west region
+       would hang on the west tap's tree and start a level later, about
+       80 ps after the rest (the plan's trial layout). The balance lists only
+       gates on the east trunk as groups, so its registers stay in the west
+       group about 80 ps after its mean, beyond 58.8 ps, and only ``make
+       clock-spread`` at the end of the flow would show it. Nothing in the
+       plan prevents it, because a gate is placed by its registers.
+     - gap, minor
+     - Every ``core_clk`` gate is driven from the east trunk, or every gate,
+       wherever it stands, is a balance group with its own branch. The
+       setup that an enable path loses.
+     - The placed-design check in CI lists each gate's clock driver and
+       fails on a gate fed from a register tree.
+   * - R-C8
+     - A partition flop's arrival is the pin's arrival plus the view's
+       latency, 132 to 187 ps at slow, 96 to 134 at typical and 75 to 104 at
+       fast. The plan does not say whether the range spans registers or the
+       view's slew index. Read at the wrong corner, the typical view at slow
+       puts the partitions about 48 ps early (122.6 against 170.5 ps at the
+       same point of the range), and the slow view at fast puts them about
+       75 ps late. The balance leaves that error between the partitions and
+       the top's groups. At fast a capture 75 ps late costs every top to
+       partition hop 75 ps of hold, on several hundred wires (322 for the
+       bins and 50 for the register bus request). If the pin slew differs
+       from the one that the balance used, for example an ideal slew at
+       placement against the routed leaf's, the latency moves by the first
+       buffer's slew sensitivity. At an assumed 0.3 ps a ps, 30 ps of slew
+       moves it about 10 ps, the size of the trial's 16 ps after routing.
+     - gap, minor
+     - The balance reads the view of each corner at the pin slew of the
+       routed leaf. What the view's range spans, and a bound on the view's
+       arrival against the flat arrival at the partitions' flops.
+     - ``make clock-spread`` reports for each partition pin the view's
+       latency at the pin slew and the flat mean at its flops at both
+       corners, and fails over the bound.
+   * - R-C9
+     - The ECO at the end of detailed routing can repair hold on data paths
+       in ``func`` and ``shift`` with 15 ps to spare on the extraction it
+       reads. It cannot repair the clock (the 16 / 3 ps residual, a tap's
+       extra tree level, the spread bounds), slew or setup. A hold fix costs
+       about 1.8 times its fast delay at slow, so -20 ps of hold at fast
+       needs +35 ps there and about +62 ps at slow, and a path with less
+       setup slack than that cannot be repaired. It can break setup at slow,
+       and the plan names no setup check after it. It reroutes in channels
+       that carry up to 353 of about 460 tracks in the middle and 402 at the
+       north channel's east end, with 12 gcells over capacity at placement.
+       It leaves ``capture`` unrepaired although sign-off times hold there,
+       and in ``capture`` the reset ports reach the region reset registers
+       through the test bypass, a path that ``func`` lacks. The 15 ps spare
+       covers the 5 ps extraction difference, but that figure is measured
+       only at slow and fails nothing.
+     - gap, moderate
+     - The ECO checks setup at slow after each insertion and keeps a stated
+       margin. It names ``capture``, or why ``func`` and ``shift`` cover it,
+       and places its buffers by the region rule. The extraction difference
+       is measured at fast too.
+     - Sign-off timing of all three modes after the ECO, and a run record
+       table of its buffers with setup and hold before and after.
+   * - R-C10
+     - The filter fence stands at the middle of the east edge, centered on
+       y = 112.86 um, which is the boundary between the north and south
+       quarters. Its registers therefore fall into two taps' trees, and the
+       decision loop, the top's worst path at +30.1 ps with ideal clocks,
+       can launch in one and capture in the other. Only the 58.8 ps bound
+       limits the difference between two taps, and it allows up to 117.6 ps
+       between two registers. One tree level of difference (about 30 ps at
+       slow) in the wrong direction takes the whole margin. The split also
+       moves the common clock point from the tap back to the east trunk's
+       second buffer, so each side's uncommon latency grows from about 95 ps
+       (tree) to about 170 ps (side buffer, tap and tree), and the 5% OCV
+       penalty from about 10 to 17 ps.
+     - gap, serious
+     - The filter fence hangs on one tap, either a tap at the fence's
+       center or quarter boundaries that leave the fence whole, and a skew
+       bound for the loop's registers.
+     - ``make clock-spread`` reports the spread of the filter fence's
+       registers and the tap of each, and sign-off's setup on the loop.
+   * - R-C11
+     - Sign-off applies 5% OCV to clock paths beyond their common point. For
+       a ``bins`` register in the west region and a flop of a partition in
+       column 3 the common path ends at the root. From the model above the
+       launch side is about 246 ps and the capture side about 277 ps at
+       slow, so setup loses 0.05 x 523 = about 26 ps. The port budgets
+       (706 ps outside and 435 ps inside each partition, 35 ps uncertainty)
+       and the 58.8 ps bound do not carry it. The loop's +30.1 ps is with
+       ideal clocks, and the plan does not say whether the 5% derate of the
+       data path was applied, which on a path that fills the cycle is about
+       55 ps.
+     - gap, minor
+     - The common point of each pair of groups, and the OCV allowance in
+       the split of the port budgets and in the loop's margin.
+     - Flat timing reports the derate and the common path pessimism removal
+       of each hop, and the run record lists them.
