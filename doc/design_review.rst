@@ -299,9 +299,9 @@ requirements and, in the plan, the sections Clocks (with Partition clock tree
 and Top clock tree), Floorplan, Power grid and IR drop, and Port budgets,
 together with the Risks and Status sections and a listing of the plan's
 headings with the lines around them. It did not read the flow scripts, the
-constraints, the run records or the sign-off limits. Of the table above only its format was read,
-apart from the last lines of B6, which were seen while locating the end of
-this file. No flow, timer, extraction or sign-off was run. Every case below
+constraints, the run records or the sign-off limits. Of the table above only
+its format was read, apart from the last lines of B6, which were seen while
+locating the end of this file. No flow, timer, extraction or sign-off was run. Every case below
 was worked as arithmetic from the plan's figures and the coordinates of its
 Top die table.
 
