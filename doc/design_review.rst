@@ -301,9 +301,9 @@ together with the Risks and Status sections and a listing of the plan's
 headings with the lines around them. It did not read the flow scripts, the
 constraints, the run records or the sign-off limits. Of the table above only
 its format was read, apart from the last lines of B6, which were seen while
-locating the end of this file. No flow, timer, extraction or sign-off was run. Every case below
-was worked as arithmetic from the plan's figures and the coordinates of its
-Top die table.
+locating the end of this file. No flow, timer, extraction or sign-off was run.
+Every case below was worked as arithmetic from the plan's figures and the
+coordinates of its Top die table.
 
 The plan gives no delay for a buffer stage of the top. The cases take about
 30 ps a stage at the slow corner and 17 ps at the fast one, the per-level
