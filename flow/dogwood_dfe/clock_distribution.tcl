@@ -82,6 +82,20 @@ foreach side {north south} {
   set tap(${side}_east) [clock_buffer clock_tap_${side}_east BUFx12f_ASAP7_75t_L [expr {$east_region_x + $quarter_x}] $side_y $side_net]
 }
 
+# the filter's fence straddles the quarters, so its decision loop gets a tap of its own rather than
+# launching under one quarter's tree and capturing under another's
+set filter_box {}
+foreach region [$block getRegions] {
+  if { [$region getName] eq "filter_region" } {
+    set filter_box [lindex [$region getBoundaries] 0]
+  }
+}
+if { $filter_box eq {} } {
+  utl::error FLW 981 "no filter_region for the filter's clock tap"
+}
+set tap(filter) [clock_buffer clock_tap_filter BUFx12f_ASAP7_75t_L \
+  [expr {([$filter_box xMin] + [$filter_box xMax]) / 2.0 / $dbu}] [expr {([$filter_box yMin] + [$filter_box yMax]) / 2.0 / $dbu}] $net]
+
 # clock gates hang on the east trunk, so that their trees start as early as the taps' trees; every
 # other sink moves to the tap of its quarter
 foreach iterm $sinks {
@@ -94,6 +108,8 @@ foreach iterm $sinks {
     set target $trunk(east)
   } elseif { $x < $middle_x } {
     set target $tap(west)
+  } elseif { [$inst getGroup] ne "NULL" && [[[$inst getGroup] getRegion] getName] eq "filter_region" } {
+    set target $tap(filter)
   } else {
     set target $tap([expr {$y > $middle_y ? "north" : "south"}]_[expr {$x > $east_region_x ? "east" : "west"}])
   }

@@ -27,7 +27,7 @@ proc ::eco_mode { mode } {
 
 set eco_report [open $::env(REPORTS_DIR)/5_route_eco.txt w]
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
-foreach mode {func shift} {
+foreach mode {func capture shift} {
   eco_mode $mode
   puts $eco_report "$mode, extracted, before repair: setup [eco_slack max] ps, hold [eco_slack min] ps"
   with_output_to_variable paths { report_checks -path_delay min -group_path_count 10 -format end }
@@ -40,7 +40,7 @@ foreach net [$block getNets] {
 
 # hold repair in each sign-off mode on the extracted routes, then the changed nets are routed again
 global_route -start_incremental
-foreach mode {func shift} {
+foreach mode {func capture shift} {
   eco_mode $mode
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
   puts $eco_report "$mode, after repair on the old wires: setup [eco_slack max] ps, hold [eco_slack min] ps"
@@ -67,7 +67,7 @@ puts $eco_report "$changed nets rerouted"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-foreach mode {func shift} {
+foreach mode {func capture shift} {
   eco_mode $mode
   puts $eco_report "$mode, extracted, after repair: setup [eco_slack max] ps, hold [eco_slack min] ps"
 }
