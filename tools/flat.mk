@@ -131,12 +131,14 @@ flat-fault-session:
 # clock spread of the whole block in func mode, one session a corner, with the bounds on port registers, on every
 # register and on clock net resistance; the values are provisional
 CLOCK_SPREAD_DIR ?= $(BUILD)/clock_spread
+# bounds of the plan (section Top clock tree)
 CLOCK_SPREAD_PORT_PS ?= 58.8
 CLOCK_SPREAD_CFG_PORT_PS ?= 117.6
-CLOCK_SPREAD_BLOCK_PS ?= 120
+CLOCK_SPREAD_BLOCK_PS ?= 58.8
+CLOCK_SPREAD_CFG_MEAN_PS ?= 58.8
 CLOCK_NET_MAX_OHM ?= 1500
 clock_spread_bounds = CLOCK_SPREAD_PORT_PS=$(CLOCK_SPREAD_PORT_PS) CLOCK_SPREAD_CFG_PORT_PS=$(CLOCK_SPREAD_CFG_PORT_PS) \
-  CLOCK_SPREAD_BLOCK_PS=$(CLOCK_SPREAD_BLOCK_PS) CLOCK_NET_MAX_OHM=$(CLOCK_NET_MAX_OHM)
+  CLOCK_SPREAD_BLOCK_PS=$(CLOCK_SPREAD_BLOCK_PS) CLOCK_SPREAD_CFG_MEAN_PS=$(CLOCK_SPREAD_CFG_MEAN_PS) CLOCK_NET_MAX_OHM=$(CLOCK_NET_MAX_OHM)
 
 .PHONY: clock-spread clock-spread-fault clock-spread-session
 
@@ -165,7 +167,7 @@ clock-spread:
 # bad inputs: each must fail the func session at the slow corner with every message that it names, and with none that
 # the unchanged inputs give
 CLOCK_SPREAD_FAULT = $(CLOCK_SPREAD_DIR)/fault
-CLOCK_SPREAD_FAULT_NET ?= clock_htree_west_out
+CLOCK_SPREAD_FAULT_NET ?= clock_trunk_west_out
 CLOCK_SPREAD_FAULT_PARTITION_NET ?= clknet_0_core_clk
 
 # $(call spef_net_edit,NET,AWK) runs AWK on each line of NET's section, with its resistors in section RES
@@ -180,7 +182,7 @@ clock-spread-fault:
 	$(MAKE) --no-print-directory $(MACRO_LIBS)
 	rm -rf $(CLOCK_SPREAD_FAULT)
 	mkdir -p $(CLOCK_SPREAD_FAULT)/held $(CLOCK_SPREAD_FAULT)/moved $(CLOCK_SPREAD_FAULT)/logs
-	$(call spef_net_edit,$(CLOCK_SPREAD_FAULT_NET),inside && section == "RES" && NF == 4 { $$4 = $$4 * 20 }) \
+	$(call spef_net_edit,$(CLOCK_SPREAD_FAULT_NET),inside && section == "RES" && NF == 4 { $$4 = $$4 * 60 }) \
 	  $(FLAT_TOP_SPEF_SLOW) > $(CLOCK_SPREAD_FAULT)/trunk.spef
 	$(call spef_net_edit,$(CLOCK_SPREAD_FAULT_NET),inside && section == "RES" && NF == 4 && !done { $$4 = $$4 "ohm"; done = 1 }) \
 	  $(FLAT_TOP_SPEF_SLOW) > $(CLOCK_SPREAD_FAULT)/garbled.spef
@@ -197,9 +199,10 @@ clock-spread-fault:
 	@status=0; \
 	for case in \
 	  "trunk|the highest $(CLOCK_SPREAD_FAULT_NET) with;port registers .* from the block mean|FLAT_TOP_SPEF_SLOW=$(abspath $(CLOCK_SPREAD_FAULT))/trunk.spef" \
-	  "port|port registers .* over the bound of 10 ps|CLOCK_SPREAD_PORT_PS=10" \
+	  "port|port registers .* over the bound of 1 ps|CLOCK_SPREAD_PORT_PS=1" \
 	  "cfg|cfg_clk port registers .* over the bound of 1 ps|CLOCK_SPREAD_CFG_PORT_PS=1" \
-	  "block|a register .* over the bound of 30 ps|CLOCK_SPREAD_BLOCK_PS=30" \
+	  "block|a register .* over the bound of 1 ps|CLOCK_SPREAD_BLOCK_PS=1" \
+	  "cfg_mean|cfg_clk mean .* over the bound of 0.01 ps|CLOCK_SPREAD_CFG_MEAN_PS=0.01" \
 	  "net|clock nets over 1000 ohm|CLOCK_NET_MAX_OHM=1000" \
 	  "file|missing file|FLAT_TOP_SPEF_SLOW=$(abspath $(CLOCK_SPREAD_FAULT))/none.spef" \
 	  "garbled|do not read|FLAT_TOP_SPEF_SLOW=$(abspath $(CLOCK_SPREAD_FAULT))/garbled.spef" \
