@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set port_bound $::env(CLOCK_SPREAD_PORT_PS)
 set cfg_port_bound $::env(CLOCK_SPREAD_CFG_PORT_PS)
 set block_bound $::env(CLOCK_SPREAD_BLOCK_PS)
+set cfg_mean_bound $::env(CLOCK_SPREAD_CFG_MEAN_PS)
 set net_bound $::env(CLOCK_NET_MAX_OHM)
 
 foreach clock {core_clk cfg_clk} {
@@ -291,9 +292,9 @@ foreach {kind file} [list top $top_spef partition $partition_spef] {
         dict set nets $label [dict get $totals $name]
     }
 }
-set by_resistance [lsort -real -decreasing -stride 2 -index {1 0} $nets]
+set by_resistance [lsort -real -decreasing -stride 2 -index {1 2} $nets]
 set by_capacitance [lsort -real -decreasing -stride 2 -index {1 1} $nets]
-set high_nets [dict filter $nets script {name values} { expr {[lindex $values 0] > $net_bound} }]
+set high_nets [dict filter $nets script {name values} { expr {[lindex $values 2] > $net_bound} }]
 
 # bounds
 if {$block_distance > $block_bound} {
@@ -305,9 +306,13 @@ if {$port_distance > $port_bound} {
 if {$cfg_distance ne "" && $cfg_distance > $cfg_port_bound} {
     fail [format "cfg_clk port registers %.1f ps from the mean of cfg_clk, over the bound of %s ps: %s" $cfg_distance $cfg_port_bound $cfg_pin]
 }
+set cfg_offset [expr {abs([dict get $means cfg_clk] - $block_mean)}]
+if {$cfg_offset > $cfg_mean_bound} {
+    fail [format "cfg_clk mean %.1f ps from the block mean of core_clk, over the bound of %s ps" $cfg_offset $cfg_mean_bound]
+}
 if {[dict size $high_nets]} {
     lassign [lrange $by_resistance 0 1] name values
-    fail [format "%d clock nets over %s ohm, the highest %s with %.0f ohm" [dict size $high_nets] $net_bound $name [lindex $values 0]]
+    fail [format "%d clock nets over %s ohm from driver to load, the highest %s with %.0f ohm" [dict size $high_nets] $net_bound $name [lindex $values 2]]
 }
 
 # text report
@@ -322,6 +327,7 @@ puts $out [format "core_clk top port registers %d, furthest from the block mean 
 puts $out [format "cfg_clk registers %d, mean arrival %.1f, port registers %d, furthest from that mean %s (%s), bound %s" \
     [dict size [dict get $arrivals cfg_clk]] [dict get $means cfg_clk] [dict size [dict get $port_registers cfg_clk]] \
     [expr {$cfg_distance eq "" ? "none" : [format %.1f $cfg_distance]}] $cfg_pin $cfg_port_bound]
+puts $out [format "cfg_clk mean from the block mean of core_clk %.1f, bound %s" $cfg_offset $cfg_mean_bound]
 puts $out "partition registers on port paths [dict size $partition_port_registers], endpoints of port paths that are no register [dict size $other_ends]"
 puts $out "block bound $block_bound, clock net bound $net_bound ohm\n"
 puts $out [format "%-36s %7s %9s %9s %9s %9s %9s" group count min mean max "min-mean" "max-mean"]
@@ -336,7 +342,7 @@ dict for {group times} $groups {
     puts $out [format "%-36s %7d %9.1f %9.1f %9.1f %9.1f %9.1f" $group [llength $times] $low [mean $times] $high \
         [expr {$low - $reference}] [expr {$high - $reference}]]
 }
-puts $out "\nclock nets [dict size $nets] (a partition's nets once for all instances), by total resistance"
+puts $out "\nclock nets [dict size $nets] (a partition's nets once for all instances), by driver-to-load resistance"
 puts $out [format "%9s %9s %9s  %s" "total ohm" fF "path ohm" net]
 foreach {name values} [lrange $by_resistance 0 39] {
     puts $out [format "%9.1f %9.2f %9.1f  %s" {*}$values $name]
