@@ -5,6 +5,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include tools/flat.mk
 include tools/scan.mk
+include tools/bist.mk
 
 BUILD ?= build
 THREADS ?= 8
@@ -304,3 +305,4 @@ FORCE:
 
 include ci.mk
 include ir.mk
+include handoff.mk

@@ -4,6 +4,8 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STATUS := $(SIGNOFF_OUT)/status
+# e.g. SIGNOFF_ARGS='--release --record' for a release run that renews the recorded figures
+SIGNOFF_ARGS ?=
 
 # $(call signoff_step,NAME,COMMAND): the command's verdict in the status folder, its output in NAME.log
 define signoff_step
@@ -21,16 +23,15 @@ signoff: signoff-partition signoff-top signoff-checks
 signoff-partition:
 	@rm -rf $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory partition
-	$(call signoff_step,signoff-$(PARTITION),signoff run signoff/$(PARTITION).toml --out $(SIGNOFF_OUT)/$(PARTITION))
+	$(call signoff_step,signoff-$(PARTITION),signoff run signoff/$(PARTITION).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(PARTITION))
 
 # the top's level check reads the partition's run above
 signoff-top: signoff-partition
 	$(MAKE) --no-print-directory top
-	$(call signoff_step,signoff-$(TOP),signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP))
+	$(call signoff_step,signoff-$(TOP),signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP))
 
-# four-state check, equivalence, floorplan and scan targets, scan shift of every chain, flat timing
-# across the hierarchy, and IR maps at 1.25 times peak power from the two runs above
-# project-checks runs them alone on what the build folder holds
+# project-checks runs them alone on what the build folder holds; flat timing, the clock spread and
+# the memory test read the netlists and parasitics of the two sign-off runs above
 signoff-checks: signoff-top
 	$(MAKE) --no-print-directory project-checks
 
@@ -41,5 +42,9 @@ project-checks:
 	$(call signoff_step,top-check,$(MAKE) --no-print-directory top-check)
 	$(call signoff_step,partition-floorplan,$(FLOORPLAN_CHECK) --level partition --def $(PARTITION_RESULTS)/3_place.def --config flow/$(PARTITION)/config.mk)
 	$(call signoff_step,scan-shift,$(MAKE) --no-print-directory scan-shift)
-	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing FLAT_SIGNOFF=$(SIGNOFF_OUT))
+	$(call signoff_step,clock-spread,$(MAKE) --no-print-directory clock-spread FLAT_SIGNOFF=$(SIGNOFF_OUT))
+	$(call signoff_step,bist-final,$(MAKE) --no-print-directory bist-final \
+	  BIST_TOP_NETLIST=$(SIGNOFF_OUT)/$(TOP)/layout/final.v BIST_PARTITION_NETLIST=$(SIGNOFF_OUT)/$(PARTITION)/layout/final.v)
 	$(call signoff_step,ir-maps,$(MAKE) --no-print-directory ir-maps)
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
