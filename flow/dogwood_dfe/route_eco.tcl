@@ -19,32 +19,23 @@ proc ::net_pins { net } {
   return [lsort $pins]
 }
 
-# constraints of one sign-off mode
-proc ::eco_mode { mode } {
-  set sdc_mode $mode
-  source $::env(CONSTRAINTS_SDC)
-}
-
+# func alone, because constraints read after another mode's keep that mode's port delays, which
+# count from another reference register; capture and shift hold are left to sign-off
+set sdc_mode func
+source $::env(CONSTRAINTS_SDC)
 set eco_report [open $::env(REPORTS_DIR)/5_route_eco.txt w]
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
-foreach mode {func capture shift} {
-  eco_mode $mode
-  puts $eco_report "$mode, extracted, before repair: setup [eco_slack max] ps, hold [eco_slack min] ps"
-  with_output_to_variable paths { report_checks -path_delay min -group_path_count 10 -format end }
-  puts $eco_report $paths
-}
+puts $eco_report "func, extracted, before repair: setup [eco_slack max] ps, hold [eco_slack min] ps"
+with_output_to_variable paths { report_checks -path_delay min -group_path_count 10 -format end }
+puts $eco_report $paths
 set before [dict create]
 foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
 }
 
-# hold repair in each sign-off mode on the extracted routes, then the changed nets are routed again
+# hold repair on the extracted routes, then the changed nets are routed again
 global_route -start_incremental
-foreach mode {func capture shift} {
-  eco_mode $mode
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
-  puts $eco_report "$mode, after repair on the old wires: setup [eco_slack max] ps, hold [eco_slack min] ps"
-}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 detailed_placement
 
 # nets that repair changed lose their wires and are routed anew
@@ -67,10 +58,5 @@ puts $eco_report "$changed nets rerouted"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-foreach mode {func capture shift} {
-  eco_mode $mode
-  puts $eco_report "$mode, extracted, after repair: setup [eco_slack max] ps, hold [eco_slack min] ps"
-}
+puts $eco_report "func, extracted, after repair: setup [eco_slack max] ps, hold [eco_slack min] ps"
 close $eco_report
-set sdc_mode layout
-source $::env(CONSTRAINTS_SDC)
