@@ -1,8 +1,3 @@
-# top power grid
-# M1 and M2 rails, M5 and M6 straps as in the partition, M7 straps over everything that reach the
-# partitions' M6 pins, M8 straps east-west with alternating rails, and M9 straps under the bump
-# columns, VDD at 10 um from the die's west edge and every 100 um, VSS halfway between
-
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -13,10 +8,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set bump_pitch $::env(BUMP_PITCH)
-set m9_width 4.0
+# M9 straps under the bump columns, VDD at 10 um from the west edge and every 100 um, VSS halfway
+# between, twice as wide as first drawn because the partitions' peak power took the drop over its share
+set m9_width 8.0
 
-# one M7 pair every seventh of the column pitch, centered over each partition, because sign-off feeds
-# a partition's current into the middle of each of its M6 pins, which then lies next to a via stack
+# two M7 pairs every seventh of the column pitch, side by side over the middle of each partition,
+# because sign-off feeds a partition's current into the middle of each of its M6 pins; the straps
+# keep 0.544 um, the widest that the layer's width table allows
 set partition_x {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "butterfly_partition" } {
@@ -37,6 +35,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_width -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_width -pitch $m7_pitch \
+  -offset [expr {$m7_offset - 4 * $m7_width}]
 # M8 carries the current from the bump columns east and west, so its straps take the layer's widest
 # width, 2 um, at the 1 um spacing that the rules ask of wires that wide
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
