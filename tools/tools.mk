@@ -28,4 +28,7 @@ TOP_CTS_TOOL_ARGS = -max_skew 30 -max_slew 60
 ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
 # the clock balance tries buffers and takes them back by the layout tool's own trial commands
 TOP_TRIAL_TCL := tools/trial.tcl
-TOP_ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS='$(TOP_CTS_TOOL_ARGS)' TRIAL_TCL=$(CURDIR)/$(TOP_TRIAL_TCL)
+# the routing ECO repairs hold on extracted parasitics by the layout tool's own command
+TOP_ROUTED_REPAIR_TCL := tools/routed_repair.tcl
+TOP_ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS='$(TOP_CTS_TOOL_ARGS)' TRIAL_TCL=$(CURDIR)/$(TOP_TRIAL_TCL) \
+  ROUTED_REPAIR_TCL=$(CURDIR)/$(TOP_ROUTED_REPAIR_TCL)
