@@ -247,7 +247,7 @@ $(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/grt.sum
 
 # detailed route and filler cells
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/grt.stamp FORCE
-	$(call checksum,$@,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SDC) $(TOP_ROUTE_FLOW),$(call top_stage_settings,detailed route))
+	$(call checksum,$@,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SDC) $(TOP_ROUTE_FLOW) $(TOP_ROUTED_REPAIR_TCL),$(call top_stage_settings,detailed route))
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/route.sum
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

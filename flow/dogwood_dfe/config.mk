@@ -71,7 +71,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # detailed route
 export DETAILED_ROUTE_END_ITERATION = 64
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/dogwood_dfe/route_eco.tcl
-export ECO_HOLD_MARGIN = 15
+export ECO_HOLD_MARGIN = 10
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # finish

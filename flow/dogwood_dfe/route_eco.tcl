@@ -11,14 +11,6 @@ proc ::eco_slack { kind } {
   return $slack
 }
 
-proc ::net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-
 # func alone, because constraints read after another mode's keep that mode's port delays, which
 # count from another reference register; capture and shift hold are left to sign-off
 set sdc_mode func
@@ -28,34 +20,10 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 puts $eco_report "func, extracted, before repair: setup [eco_slack max] ps, hold [eco_slack min] ps"
 with_output_to_variable paths { report_checks -path_delay min -group_path_count 10 -format end }
 puts $eco_report $paths
-set before [dict create]
-foreach net [$block getNets] {
-  dict set before [$net getName] [net_pins $net]
-}
 
-# hold repair on the extracted routes, then the changed nets are routed again
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
-detailed_placement
-
-# nets that repair changed lose their wires and are routed anew
-set changed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$net isSpecial] } {
-    continue
-  }
-  if { ![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] } {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
-  }
-}
-global_route -end_incremental
-puts $eco_report "$changed nets rerouted"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# hold repair on the extracted routes, each round routed and extracted again
+source $::env(ROUTED_REPAIR_TCL)
+routed_hold_repair $::env(ECO_HOLD_MARGIN) $::env(RCX_RULES) $::env(DETAILED_ROUTE_END_ITERATION)
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 puts $eco_report "func, extracted, after repair: setup [eco_slack max] ps, hold [eco_slack min] ps"
