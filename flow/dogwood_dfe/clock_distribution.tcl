@@ -144,6 +144,16 @@ foreach iterm $cfg_sinks {
   $iterm connect $cfg_tree_net
 }
 
+# a tap whose quarter holds no sink leaves, since a buffer that drives nothing has no parasitics
+foreach name [array names tap] {
+  if { [llength [$tap($name) getITerms]] == 1 } {
+    set driver [[$tap($name) getFirstOutput] getInst]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tap($name)
+    unset tap($name)
+  }
+}
+
 # the tree builder works below the taps, below every clock gate, and below the cfg_clk trunk
 set tree_nets [list [$cfg_tree_net getName]]
 foreach name [lsort [array names tap]] {
