@@ -234,11 +234,11 @@ clock-spread-session:
 CLOCK_COMPARE_DIR ?= $(BUILD)/clock_compare
 CLOCK_COMPARE_TIMERS := laypnr openroad
 
-# $(call clock_compare_session,TIMER,COMMAND,CORNER)
+# $(call clock_compare_session,TIMER,COMMAND,CORNER[,SLOW SPEF])
 define clock_compare_session
 $(TOP_ORFS) run NUM_CORES=$(FLAT_THREADS) RUN_SCRIPT=$(CURDIR)/scripts/clock_compare.tcl OPENROAD_EXE=$(2) \
   LOG_DIR=$(abspath $(CLOCK_COMPARE_DIR))/logs RUN_LOG_NAME_STEM=$(1)_$(3) COMPARE_TIMER=$(1) COMPARE_CORNER=$(3) \
-  COMPARE_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) COMPARE_SPEF_SLOW=$(abspath $(FLAT_TOP_SPEF_SLOW)) \
+  COMPARE_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) COMPARE_SPEF_SLOW=$(abspath $(or $(4),$(FLAT_TOP_SPEF_SLOW))) \
   COMPARE_SPEF_FAST=$(abspath $(FLAT_TOP_SPEF_FAST)) COMPARE_SDC=$(abspath $(FLAT_SDC_DIR))/$(TOP)_func.sdc \
   COMPARE_MACRO_LEFS='$(FLAT_MACRO_LEFS)' COMPARE_OUT=$(abspath $(CLOCK_COMPARE_DIR))/$(1)_$(3).tsv > /dev/null
 endef
@@ -258,5 +258,26 @@ clock-compare:
 	  cat $(CLOCK_COMPARE_DIR)/$$corner.txt; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "clock-compare: FAIL"; exit 1; fi
+
+# clock arrivals of the top alone in the layout tool on the flow's extraction and on sign-off's, at the slow
+# corner; the plan bounds the difference at a register at 5 ps
+CLOCK_EXTRACTION_DIR ?= $(BUILD)/clock_extraction
+CLOCK_EXTRACTION_FLOW_SPEF ?= $(TOP_RESULTS)/6_final.spef
+CLOCK_EXTRACTION_SIGNOFF_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
+
+.PHONY: clock-extraction-compare
+clock-extraction-compare: CLOCK_COMPARE_DIR = $(CLOCK_EXTRACTION_DIR)
+clock-extraction-compare:
+	$(MAKE) --no-print-directory $(MACRO_LIBS)
+	rm -rf $(CLOCK_EXTRACTION_DIR)
+	mkdir -p $(CLOCK_EXTRACTION_DIR)/logs
+	@status=0; \
+	$(call clock_compare_session,flow,$(PNR_EXE),slow,$(CLOCK_EXTRACTION_FLOW_SPEF)) || status=1; \
+	$(call clock_compare_session,signoff,$(PNR_EXE),slow,$(CLOCK_EXTRACTION_SIGNOFF_SPEF)) || status=1; \
+	grep -h "clock-compare: FAIL\|ERROR\|^Error" $(CLOCK_EXTRACTION_DIR)/logs/*_slow.log | head -20; \
+	$(PYTHON) scripts/clock_compare.py $(CLOCK_EXTRACTION_DIR)/flow_slow.tsv $(CLOCK_EXTRACTION_DIR)/signoff_slow.tsv \
+	  $(CLOCK_EXTRACTION_DIR)/slow > $(CLOCK_EXTRACTION_DIR)/slow.txt || status=1; \
+	cat $(CLOCK_EXTRACTION_DIR)/slow.txt; \
+	if [ $$status -ne 0 ]; then echo "clock-extraction-compare: FAIL"; exit 1; fi
 
 .DEFAULT_GOAL := $(flat_default_goal)
