@@ -8,9 +8,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set bump_pitch $::env(BUMP_PITCH)
-# M9 straps under the bump columns, VDD at 10 um from the west edge and every 100 um, VSS halfway
-# between, twice as wide as first drawn because the partitions' peak power took the drop over its share
-set m9_width 8.0
+# M9 under each bump column: five straps of 2 um, the rule deck's widest, 1 um apart across the
+# 16 um pad, VDD columns at 10 um from the west edge and every 100 um, VSS halfway between
+set m9_width 2.0
+set m9_straps 5
 
 # two M7 pairs every seventh of the column pitch, side by side over the middle of each partition,
 # because sign-off feeds a partition's current into the middle of each of its M6 pins; the straps
@@ -40,10 +41,12 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_width -pitch $
 # M8 carries the current from the bump columns east and west, so its straps take the layer's widest
 # width, 2 um, at the 1 um spacing that the rules ask of wires that wide
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -nets VDD \
-  -offset [expr {10 - $core_left - $m9_width / 2}]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -nets VSS \
-  -offset [expr {10 + $bump_pitch - $core_left - $m9_width / 2}]
+for {set strap 0} {$strap < $m9_straps} {incr strap} {
+  set strap_offset [expr {10 - $core_left - (1.5 * $m9_straps - 0.5) * $m9_width / 2 + 1.5 * $m9_width * $strap}]
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -nets VDD -offset $strap_offset
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -nets VSS \
+    -offset [expr {$strap_offset + $bump_pitch}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
