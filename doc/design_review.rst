@@ -598,3 +598,76 @@ taps stand at x = 337.95 and 392.65 um and y = 56.43 and 169.29 um.
        the split of the port budgets and in the loop's margin.
      - Flat timing reports the derate and the common path pessimism removal
        of each hop, and the run record lists them.
+
+Disposition of the clock review
+-------------------------------
+
+Each finding above was answered in the plan, the flow or a check, or stays
+open with its reason. The figures are those of the run record Top route 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - ID
+     - Action
+     - Status
+   * - R-C1
+     - The plan states the criterion: each step takes the buffer that most
+       lowers the larger of the two corners' gaps, by at least 1 ps. The east
+       taps are not balance groups of their own; the port balance that follows
+       delays any tap whose registers all arrive early. ``make clock-spread``
+       reports each group's spread and fails on the plan's bounds.
+     - Closed by measurement: the furthest register and port register of the
+       signed-off layout stand well inside 58.8 ps (Top route 3).
+   * - R-C2
+     - None.
+     - Holds.
+   * - R-C3
+     - A bound of 58.8 ps on the offset of the mean ``cfg_clk`` arrival from
+       the block's mean ``core_clk`` arrival, checked by ``make clock-spread``
+       and seen to fail on a bound of 0.01 ps.
+     - Closed.
+   * - R-C4
+     - The plan now says a seventh (10 ps against 71 ps) and about 3 ps.
+     - Closed.
+   * - R-C5
+     - None.
+     - Holds.
+   * - R-C6
+     - The difference between the two extractions is measured directly, as a
+       register's arrival on sign-off's extraction against the flow's, with a
+       bound of 5 ps in the plan; that covers resistance and load together.
+       The spread check reports every clock net's driver-to-load resistance
+       and fails over 1.5 kohm, the tree builder's nets included.
+     - Closed by measurement (Top route 3). No slew bound was added to the
+       spread check; sign-off's clock slew check stands.
+   * - R-C7
+     - The distribution hangs a ``core_clk`` gate on the east trunk only east
+       of the middle; a gate in the west region would go to the west tap and
+       arrive a tree level late, and the group balance would not see it.
+       The RTL has no such gate.
+     - Open as a limitation of the script, listed here; the spread check
+       would fail such a layout.
+   * - R-C8
+     - The balance reads the view of the corner it times, by name, and
+       interpolates its clock tree path at the pin's slew. A view of the
+       wrong corner is not detected.
+     - Open as a limitation; the spread check on the flat layout measures
+       the partitions' flops themselves, so it would fail such a layout.
+   * - R-C9
+     - The ECO repairs hold in ``func`` alone, because a session that has
+       read a second mode's constraints keeps the first mode's port delays
+       (a false -9.4 ps of setup was seen). Setup after the ECO is read in
+       the final report and by sign-off, and capture and shift hold by
+       sign-off.
+     - Closed for func; capture and shift rely on sign-off.
+   * - R-C10
+     - The filter's fence gets a tap of its own.
+     - Closed.
+   * - R-C11
+     - Flat timing and sign-off apply the 5% derate to clock and data paths
+       beyond the common point with common path pessimism removed, so the
+       allowance is in every slack they report. The split of the port
+       budgets does not carry it separately.
+     - Closed by the slack of flat timing and sign-off (Top route 3).

@@ -59,6 +59,17 @@ size gave 10,001 cells with one multiplier and 11,752 with two (Partition
 synthesis 1). Both lie far under the planned 28,000, and two is the nearer. The
 requirements accept 1 or 2.
 
+The requirements' estimate of about 28,000 cells a partition and 242,000 for
+the block came before the RTL. The frozen RTL synthesizes to 11,734 cells a
+partition, and scan, the clock tree and repair bring it to 14,172 placed cells
+(Sign-off 2). The gradient multipliers and the carry-save tree map to fewer,
+larger ASAP7 cells than the estimate assumed, and the register files are
+macros, not cells. No logic was added or removed for size. The planned size
+is therefore the frozen netlist's: 14,200 placed cells a partition, and about
+33,400 placed cells at the top (19,817 synthesized), which makes about 147,000
+placed cells for the whole block with its 48 register files. The top's count
+by kind is in the run record Top route 3.
+
 Cells and layers
 ~~~~~~~~~~~~~~~~
 
@@ -69,11 +80,27 @@ has 0.4% SLVT cells (Partition route 1) and the placed top 10.2%
 
 The clocks are ``core_clk`` and ``cfg_clk``. The modes are ``func``,
 ``capture`` and ``shift``. Every partition port and register is in the
-``core_clk`` domain. The partition is tested where it stands, by the top's
-testbench, and its power is that of the top's workload run. A second bench at
-the partition's own ports drives what the top never does (a reset of one
-cycle, broadcasts with any target, runs past 8,192 swaps), and sign-off counts
-it for the partition's mutants and coverage. Clock gates are reached only through the ``clock_gate`` wrapper,
+``core_clk`` domain.
+
+The partition is verified at its own ports by ``partition_tb``, which is the
+bench of the partition's sign-off, and the top's testbench runs every partition
+in place for the top's sign-off. A release counts only a level's own bench for
+mutants and coverage. From the top's ports a partition never sees a reset of
+one cycle, a broadcast with a target other than 0, 8,192 swaps within the
+bench's time or a register bus held in capture mode, and the top's bench alone
+caught 24 of the 30 mutants drawn over all modules where 26 are needed. The
+partition's own bench catches 29 of 30, and 19 of 20 in control logic
+(Partition mutants, fourth run). Its first run, ``workload``, replays the top's
+workload vector set as partition 0 sees it behind the top's input registers:
+full-rate random QPSK bins, the neighbor's error blocks and the broadcast writes
+that enable every tap update. It checks the butterfly outputs against the set's
+expected stream as well as the bench's own reference. The partition's power
+comes from this run, so it is the power of the peak workload without the top's
+reset, configuration and readback, which fill about two thirds of the top's
+workload run: 20.15 mW at the typical corner, against 16.81 mW in the top's
+run. The top counts each partition copy with this power.
+
+Clock gates are reached only through the ``clock_gate`` wrapper,
 reset synchronizers only through ``reset_sync``, and each register file only
 through its BIST wrapper.
 
@@ -419,6 +446,9 @@ assume.
    * - east taps
      - BUFx12f, four
      - the middle of each quarter of the east region
+   * - filter tap
+     - BUFx12f
+     - the middle of the filter's fence, which straddles the quarters
    * - ``cfg_clk`` trunk
      - BUFx12f, port buffer and one repeater each 75 um at most
      - from the ``cfg_clk`` pin to the middle of its registers
@@ -440,8 +470,8 @@ delay of about 10 ps adds some 22 ps of slew to the driver's 25 to 30 ps, well
 inside the 60 ps aimed at the clock pins. Sign-off's extraction keeps a long
 wire as fewer, larger resistors than the flow's, and on the old tree's
 3.46 kohm, 41 fF trunk both timers read 19 ps more wire delay from sign-off's
-file (run records Flat timing and Clock spread). At a fifth of that Elmore
-delay the two extractions part by a few ps. Every clock net therefore stays at
+file (run records Flat timing and Clock spread). At a seventh of that Elmore
+delay (10 ps against 71 ps) the two extractions part by about 3 ps. Every clock net therefore stays at
 or under 1.5 kohm from its driver to its furthest load, and the tree
 builder's nets below the taps stay within one region's quarter.
 
@@ -463,12 +493,15 @@ builder's nets below the taps stay within one region's quarter.
    * - ``cfg_clk`` port registers from the mean ``cfg_clk`` arrival
      - 117.6 ps (5% of its period)
      - slow and fast corners
+   * - the mean ``cfg_clk`` arrival from the block's mean ``core_clk`` arrival
+     - 58.8 ps
+     - slow and fast corners
    * - a register's ``core_clk`` arrival on sign-off's extraction against the
        flow's, in the same timer
      - 5 ps
      - slow corner
 
-``make clock-spread`` reports the first four from the extracted layout of the
+``make clock-spread`` reports the first five from the extracted layout of the
 whole block, the partitions' flops included, and fails over a bound. The last
 is measured for the run record.
 
@@ -485,8 +518,10 @@ nearest their mean.
 The balance is made on placement estimates. In the routed and extracted trial
 layout the partitions' flops arrived 16 ps after the top's registers at the
 slow corner and 3 ps after them at the fast one. A scripted ECO at the end of
-detailed routing repairs hold in ``func`` and ``shift`` on the extracted routes
-with 15 ps to spare and routes the changed nets again. The figures of the
+detailed routing repairs hold in ``func`` on the extracted routes with 15 ps
+to spare and routes the changed nets again. It repairs ``func`` alone, because
+a session that reads a second mode's constraints keeps the first mode's port
+delays, and hold in ``capture`` and ``shift`` is judged by sign-off. The figures of the
 signed-off layout are in the run record Top route 3.
 
 Resets
@@ -772,16 +807,26 @@ Sign-off feeds each bump at five points on the M9 strap under its pad.
 Grid
 ~~~~
 
-M9 straps, 4 um wide, run north under every bump column and carry its net. M8
+Five M9 straps, each 2 um wide (the rule deck's largest width for M9) and
+1 um apart, run north under every bump column across its 16 um pad and carry
+its net. M8
 straps run east and alternate between VDD and VSS, 2 um wide (the layer's
 largest width) at a 6 um pitch for the pair, with the 1 um spacing that the
-rules ask of wires that wide. M7 pairs, 0.544 um wide, run north at one
-seventh of the column pitch (10.761 um), so that one pair is centered over
-each partition and carries vias down to the partition's M6 pins. Sign-off
+rules ask of wires that wide. M7 straps, 0.544 um wide (the largest width in
+the layer's width table), run north in two pairs side by side at one seventh
+of the column pitch (10.761 um), so that both pairs stand over the middle of
+each partition and carry vias down to the partition's M6 pins. Sign-off
 feeds a partition's current into the middle of each of its M6 pins, which
-then lies next to a via stack. With M8 straps of 1.6 um at 10 um and M7 pairs
-off the partitions' centers the top dropped 2.37% on VDD and 2.55% on VSS
-(Top route 1); with this grid it drops 1.31% and 1.36% (Top route 2). The top's own
+then lies next to the via stacks. With M8 straps of 1.6 um at 10 um and M7
+pairs off the partitions' centers the top dropped 2.37% on VDD and 2.55% on
+VSS (Top route 1), and with one M7 pair over each partition and M9 straps of
+4 um it dropped 1.31% and 1.36% at 143.1 mW (Top route 2). The partition's own
+bench then gave it 20.15 mW on the peak workload, and the top's drop rose to
+1.57% and 1.63% at 169.6 mW, over the 1.40% share. The second M7 pair and
+8 um of M9 under each column brought it to 1.26% and 1.36% in a trial layout,
+and a single 8 um strap broke the deck's 2 um limit on M9 width, so the final
+grid has five 2 um straps under each pad (Top route 3).
+The top's own
 regions and channels have the same lower grid as a partition. The placed top
 carries this grid (Top placement 2).
 
@@ -835,10 +880,11 @@ Each register file adds the requirement's estimate, 2.0 mW for a 64x64 and
 macros also gives 1.345 pJ on each clock edge, about 2.29 mW a clock pin at
 850 MHz, which would count their power twice. The flow and sign-off therefore
 read a run-time copy of that Liberty with its internal power set to zero. Power
-comes from the testbench's workload run, which is the peak workload of
-full-rate random QPSK with the butterfly and feedback tap updates enabled. A
-partition draws 16.81 mW on it at the typical corner, 13.41 mW of that in the
-register files (Partition route 2). Both this power and the partition's drop
+comes from each level's workload run, which is the peak workload of full-rate
+random QPSK with the butterfly and feedback tap updates enabled. A partition
+draws 20.15 mW on its own bench's workload run at the typical corner
+(Partition mutants, fourth run), against 16.81 mW in the top's run, whose
+reset, configuration and readback dilute it. Both this power and the partition's drop
 rest on the macros' power estimates and are estimates. The IR maps for
 hand-off are the drop of the workload run scaled by 1.25.
 
