@@ -807,8 +807,8 @@ Sign-off feeds each bump at five points on the M9 strap under its pad.
 Grid
 ~~~~
 
-Five M9 straps, each 2 um wide (the rule deck's largest width for M9) and
-1 um apart, run north under every bump column across its 16 um pad and carry
+Four M9 straps, each 2 um wide (the rule deck's largest width for M9) on a
+4.4 um pitch, run north under every bump column across its 16 um pad and carry
 its net. M8
 straps run east and alternate between VDD and VSS, 2 um wide (the layer's
 largest width) at a 6 um pitch for the pair, with the 1 um spacing that the
@@ -825,7 +825,7 @@ bench then gave it 20.15 mW on the peak workload, and the top's drop rose to
 1.57% and 1.63% at 169.6 mW, over the 1.40% share. The second M7 pair and
 8 um of M9 under each column brought it to 1.26% and 1.36% in a trial layout,
 and a single 8 um strap broke the deck's 2 um limit on M9 width, so the final
-grid has five 2 um straps under each pad (Top route 3).
+grid has four 2 um straps under each pad (Top route 3).
 The top's own
 regions and channels have the same lower grid as a partition. The placed top
 carries this grid (Top placement 2).

@@ -74,55 +74,55 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["capture", "shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset port as a static control"
 
-# supply from the bumps, five points on each of the five M9 straps under each 16 um pad
-# the array is 9 columns by 5 rows at 50 um, centered on the die, and the straps' centers stand 3 um apart
+# supply from the bumps, five points on each of the four M9 straps under each 16 um pad
+# the array is 9 columns by 5 rows at 50 um, centered on the die, and the straps' centers stand 4.4 um apart
 [power]
 sources.VDD = [
-  ["M9", 4.0, 7.86], ["M9", 4.0, 10.36], ["M9", 4.0, 12.86], ["M9", 4.0, 15.36], ["M9", 4.0, 17.86], ["M9", 7.0, 7.86], ["M9", 7.0, 10.36], ["M9", 7.0, 12.86], ["M9", 7.0, 15.36], ["M9", 7.0, 17.86], ["M9", 10.0, 7.86], ["M9", 10.0, 10.36], ["M9", 10.0, 12.86], ["M9", 10.0, 15.36], ["M9", 10.0, 17.86], ["M9", 13.0, 7.86], ["M9", 13.0, 10.36], ["M9", 13.0, 12.86], ["M9", 13.0, 15.36], ["M9", 13.0, 17.86], ["M9", 16.0, 7.86], ["M9", 16.0, 10.36], ["M9", 16.0, 12.86], ["M9", 16.0, 15.36], ["M9", 16.0, 17.86],
-  ["M9", 4.0, 57.86], ["M9", 4.0, 60.36], ["M9", 4.0, 62.86], ["M9", 4.0, 65.36], ["M9", 4.0, 67.86], ["M9", 7.0, 57.86], ["M9", 7.0, 60.36], ["M9", 7.0, 62.86], ["M9", 7.0, 65.36], ["M9", 7.0, 67.86], ["M9", 10.0, 57.86], ["M9", 10.0, 60.36], ["M9", 10.0, 62.86], ["M9", 10.0, 65.36], ["M9", 10.0, 67.86], ["M9", 13.0, 57.86], ["M9", 13.0, 60.36], ["M9", 13.0, 62.86], ["M9", 13.0, 65.36], ["M9", 13.0, 67.86], ["M9", 16.0, 57.86], ["M9", 16.0, 60.36], ["M9", 16.0, 62.86], ["M9", 16.0, 65.36], ["M9", 16.0, 67.86],
-  ["M9", 4.0, 107.86], ["M9", 4.0, 110.36], ["M9", 4.0, 112.86], ["M9", 4.0, 115.36], ["M9", 4.0, 117.86], ["M9", 7.0, 107.86], ["M9", 7.0, 110.36], ["M9", 7.0, 112.86], ["M9", 7.0, 115.36], ["M9", 7.0, 117.86], ["M9", 10.0, 107.86], ["M9", 10.0, 110.36], ["M9", 10.0, 112.86], ["M9", 10.0, 115.36], ["M9", 10.0, 117.86], ["M9", 13.0, 107.86], ["M9", 13.0, 110.36], ["M9", 13.0, 112.86], ["M9", 13.0, 115.36], ["M9", 13.0, 117.86], ["M9", 16.0, 107.86], ["M9", 16.0, 110.36], ["M9", 16.0, 112.86], ["M9", 16.0, 115.36], ["M9", 16.0, 117.86],
-  ["M9", 4.0, 157.86], ["M9", 4.0, 160.36], ["M9", 4.0, 162.86], ["M9", 4.0, 165.36], ["M9", 4.0, 167.86], ["M9", 7.0, 157.86], ["M9", 7.0, 160.36], ["M9", 7.0, 162.86], ["M9", 7.0, 165.36], ["M9", 7.0, 167.86], ["M9", 10.0, 157.86], ["M9", 10.0, 160.36], ["M9", 10.0, 162.86], ["M9", 10.0, 165.36], ["M9", 10.0, 167.86], ["M9", 13.0, 157.86], ["M9", 13.0, 160.36], ["M9", 13.0, 162.86], ["M9", 13.0, 165.36], ["M9", 13.0, 167.86], ["M9", 16.0, 157.86], ["M9", 16.0, 160.36], ["M9", 16.0, 162.86], ["M9", 16.0, 165.36], ["M9", 16.0, 167.86],
-  ["M9", 4.0, 207.86], ["M9", 4.0, 210.36], ["M9", 4.0, 212.86], ["M9", 4.0, 215.36], ["M9", 4.0, 217.86], ["M9", 7.0, 207.86], ["M9", 7.0, 210.36], ["M9", 7.0, 212.86], ["M9", 7.0, 215.36], ["M9", 7.0, 217.86], ["M9", 10.0, 207.86], ["M9", 10.0, 210.36], ["M9", 10.0, 212.86], ["M9", 10.0, 215.36], ["M9", 10.0, 217.86], ["M9", 13.0, 207.86], ["M9", 13.0, 210.36], ["M9", 13.0, 212.86], ["M9", 13.0, 215.36], ["M9", 13.0, 217.86], ["M9", 16.0, 207.86], ["M9", 16.0, 210.36], ["M9", 16.0, 212.86], ["M9", 16.0, 215.36], ["M9", 16.0, 217.86],
-  ["M9", 104.0, 7.86], ["M9", 104.0, 10.36], ["M9", 104.0, 12.86], ["M9", 104.0, 15.36], ["M9", 104.0, 17.86], ["M9", 107.0, 7.86], ["M9", 107.0, 10.36], ["M9", 107.0, 12.86], ["M9", 107.0, 15.36], ["M9", 107.0, 17.86], ["M9", 110.0, 7.86], ["M9", 110.0, 10.36], ["M9", 110.0, 12.86], ["M9", 110.0, 15.36], ["M9", 110.0, 17.86], ["M9", 113.0, 7.86], ["M9", 113.0, 10.36], ["M9", 113.0, 12.86], ["M9", 113.0, 15.36], ["M9", 113.0, 17.86], ["M9", 116.0, 7.86], ["M9", 116.0, 10.36], ["M9", 116.0, 12.86], ["M9", 116.0, 15.36], ["M9", 116.0, 17.86],
-  ["M9", 104.0, 57.86], ["M9", 104.0, 60.36], ["M9", 104.0, 62.86], ["M9", 104.0, 65.36], ["M9", 104.0, 67.86], ["M9", 107.0, 57.86], ["M9", 107.0, 60.36], ["M9", 107.0, 62.86], ["M9", 107.0, 65.36], ["M9", 107.0, 67.86], ["M9", 110.0, 57.86], ["M9", 110.0, 60.36], ["M9", 110.0, 62.86], ["M9", 110.0, 65.36], ["M9", 110.0, 67.86], ["M9", 113.0, 57.86], ["M9", 113.0, 60.36], ["M9", 113.0, 62.86], ["M9", 113.0, 65.36], ["M9", 113.0, 67.86], ["M9", 116.0, 57.86], ["M9", 116.0, 60.36], ["M9", 116.0, 62.86], ["M9", 116.0, 65.36], ["M9", 116.0, 67.86],
-  ["M9", 104.0, 107.86], ["M9", 104.0, 110.36], ["M9", 104.0, 112.86], ["M9", 104.0, 115.36], ["M9", 104.0, 117.86], ["M9", 107.0, 107.86], ["M9", 107.0, 110.36], ["M9", 107.0, 112.86], ["M9", 107.0, 115.36], ["M9", 107.0, 117.86], ["M9", 110.0, 107.86], ["M9", 110.0, 110.36], ["M9", 110.0, 112.86], ["M9", 110.0, 115.36], ["M9", 110.0, 117.86], ["M9", 113.0, 107.86], ["M9", 113.0, 110.36], ["M9", 113.0, 112.86], ["M9", 113.0, 115.36], ["M9", 113.0, 117.86], ["M9", 116.0, 107.86], ["M9", 116.0, 110.36], ["M9", 116.0, 112.86], ["M9", 116.0, 115.36], ["M9", 116.0, 117.86],
-  ["M9", 104.0, 157.86], ["M9", 104.0, 160.36], ["M9", 104.0, 162.86], ["M9", 104.0, 165.36], ["M9", 104.0, 167.86], ["M9", 107.0, 157.86], ["M9", 107.0, 160.36], ["M9", 107.0, 162.86], ["M9", 107.0, 165.36], ["M9", 107.0, 167.86], ["M9", 110.0, 157.86], ["M9", 110.0, 160.36], ["M9", 110.0, 162.86], ["M9", 110.0, 165.36], ["M9", 110.0, 167.86], ["M9", 113.0, 157.86], ["M9", 113.0, 160.36], ["M9", 113.0, 162.86], ["M9", 113.0, 165.36], ["M9", 113.0, 167.86], ["M9", 116.0, 157.86], ["M9", 116.0, 160.36], ["M9", 116.0, 162.86], ["M9", 116.0, 165.36], ["M9", 116.0, 167.86],
-  ["M9", 104.0, 207.86], ["M9", 104.0, 210.36], ["M9", 104.0, 212.86], ["M9", 104.0, 215.36], ["M9", 104.0, 217.86], ["M9", 107.0, 207.86], ["M9", 107.0, 210.36], ["M9", 107.0, 212.86], ["M9", 107.0, 215.36], ["M9", 107.0, 217.86], ["M9", 110.0, 207.86], ["M9", 110.0, 210.36], ["M9", 110.0, 212.86], ["M9", 110.0, 215.36], ["M9", 110.0, 217.86], ["M9", 113.0, 207.86], ["M9", 113.0, 210.36], ["M9", 113.0, 212.86], ["M9", 113.0, 215.36], ["M9", 113.0, 217.86], ["M9", 116.0, 207.86], ["M9", 116.0, 210.36], ["M9", 116.0, 212.86], ["M9", 116.0, 215.36], ["M9", 116.0, 217.86],
-  ["M9", 204.0, 7.86], ["M9", 204.0, 10.36], ["M9", 204.0, 12.86], ["M9", 204.0, 15.36], ["M9", 204.0, 17.86], ["M9", 207.0, 7.86], ["M9", 207.0, 10.36], ["M9", 207.0, 12.86], ["M9", 207.0, 15.36], ["M9", 207.0, 17.86], ["M9", 210.0, 7.86], ["M9", 210.0, 10.36], ["M9", 210.0, 12.86], ["M9", 210.0, 15.36], ["M9", 210.0, 17.86], ["M9", 213.0, 7.86], ["M9", 213.0, 10.36], ["M9", 213.0, 12.86], ["M9", 213.0, 15.36], ["M9", 213.0, 17.86], ["M9", 216.0, 7.86], ["M9", 216.0, 10.36], ["M9", 216.0, 12.86], ["M9", 216.0, 15.36], ["M9", 216.0, 17.86],
-  ["M9", 204.0, 57.86], ["M9", 204.0, 60.36], ["M9", 204.0, 62.86], ["M9", 204.0, 65.36], ["M9", 204.0, 67.86], ["M9", 207.0, 57.86], ["M9", 207.0, 60.36], ["M9", 207.0, 62.86], ["M9", 207.0, 65.36], ["M9", 207.0, 67.86], ["M9", 210.0, 57.86], ["M9", 210.0, 60.36], ["M9", 210.0, 62.86], ["M9", 210.0, 65.36], ["M9", 210.0, 67.86], ["M9", 213.0, 57.86], ["M9", 213.0, 60.36], ["M9", 213.0, 62.86], ["M9", 213.0, 65.36], ["M9", 213.0, 67.86], ["M9", 216.0, 57.86], ["M9", 216.0, 60.36], ["M9", 216.0, 62.86], ["M9", 216.0, 65.36], ["M9", 216.0, 67.86],
-  ["M9", 204.0, 107.86], ["M9", 204.0, 110.36], ["M9", 204.0, 112.86], ["M9", 204.0, 115.36], ["M9", 204.0, 117.86], ["M9", 207.0, 107.86], ["M9", 207.0, 110.36], ["M9", 207.0, 112.86], ["M9", 207.0, 115.36], ["M9", 207.0, 117.86], ["M9", 210.0, 107.86], ["M9", 210.0, 110.36], ["M9", 210.0, 112.86], ["M9", 210.0, 115.36], ["M9", 210.0, 117.86], ["M9", 213.0, 107.86], ["M9", 213.0, 110.36], ["M9", 213.0, 112.86], ["M9", 213.0, 115.36], ["M9", 213.0, 117.86], ["M9", 216.0, 107.86], ["M9", 216.0, 110.36], ["M9", 216.0, 112.86], ["M9", 216.0, 115.36], ["M9", 216.0, 117.86],
-  ["M9", 204.0, 157.86], ["M9", 204.0, 160.36], ["M9", 204.0, 162.86], ["M9", 204.0, 165.36], ["M9", 204.0, 167.86], ["M9", 207.0, 157.86], ["M9", 207.0, 160.36], ["M9", 207.0, 162.86], ["M9", 207.0, 165.36], ["M9", 207.0, 167.86], ["M9", 210.0, 157.86], ["M9", 210.0, 160.36], ["M9", 210.0, 162.86], ["M9", 210.0, 165.36], ["M9", 210.0, 167.86], ["M9", 213.0, 157.86], ["M9", 213.0, 160.36], ["M9", 213.0, 162.86], ["M9", 213.0, 165.36], ["M9", 213.0, 167.86], ["M9", 216.0, 157.86], ["M9", 216.0, 160.36], ["M9", 216.0, 162.86], ["M9", 216.0, 165.36], ["M9", 216.0, 167.86],
-  ["M9", 204.0, 207.86], ["M9", 204.0, 210.36], ["M9", 204.0, 212.86], ["M9", 204.0, 215.36], ["M9", 204.0, 217.86], ["M9", 207.0, 207.86], ["M9", 207.0, 210.36], ["M9", 207.0, 212.86], ["M9", 207.0, 215.36], ["M9", 207.0, 217.86], ["M9", 210.0, 207.86], ["M9", 210.0, 210.36], ["M9", 210.0, 212.86], ["M9", 210.0, 215.36], ["M9", 210.0, 217.86], ["M9", 213.0, 207.86], ["M9", 213.0, 210.36], ["M9", 213.0, 212.86], ["M9", 213.0, 215.36], ["M9", 213.0, 217.86], ["M9", 216.0, 207.86], ["M9", 216.0, 210.36], ["M9", 216.0, 212.86], ["M9", 216.0, 215.36], ["M9", 216.0, 217.86],
-  ["M9", 304.0, 7.86], ["M9", 304.0, 10.36], ["M9", 304.0, 12.86], ["M9", 304.0, 15.36], ["M9", 304.0, 17.86], ["M9", 307.0, 7.86], ["M9", 307.0, 10.36], ["M9", 307.0, 12.86], ["M9", 307.0, 15.36], ["M9", 307.0, 17.86], ["M9", 310.0, 7.86], ["M9", 310.0, 10.36], ["M9", 310.0, 12.86], ["M9", 310.0, 15.36], ["M9", 310.0, 17.86], ["M9", 313.0, 7.86], ["M9", 313.0, 10.36], ["M9", 313.0, 12.86], ["M9", 313.0, 15.36], ["M9", 313.0, 17.86], ["M9", 316.0, 7.86], ["M9", 316.0, 10.36], ["M9", 316.0, 12.86], ["M9", 316.0, 15.36], ["M9", 316.0, 17.86],
-  ["M9", 304.0, 57.86], ["M9", 304.0, 60.36], ["M9", 304.0, 62.86], ["M9", 304.0, 65.36], ["M9", 304.0, 67.86], ["M9", 307.0, 57.86], ["M9", 307.0, 60.36], ["M9", 307.0, 62.86], ["M9", 307.0, 65.36], ["M9", 307.0, 67.86], ["M9", 310.0, 57.86], ["M9", 310.0, 60.36], ["M9", 310.0, 62.86], ["M9", 310.0, 65.36], ["M9", 310.0, 67.86], ["M9", 313.0, 57.86], ["M9", 313.0, 60.36], ["M9", 313.0, 62.86], ["M9", 313.0, 65.36], ["M9", 313.0, 67.86], ["M9", 316.0, 57.86], ["M9", 316.0, 60.36], ["M9", 316.0, 62.86], ["M9", 316.0, 65.36], ["M9", 316.0, 67.86],
-  ["M9", 304.0, 107.86], ["M9", 304.0, 110.36], ["M9", 304.0, 112.86], ["M9", 304.0, 115.36], ["M9", 304.0, 117.86], ["M9", 307.0, 107.86], ["M9", 307.0, 110.36], ["M9", 307.0, 112.86], ["M9", 307.0, 115.36], ["M9", 307.0, 117.86], ["M9", 310.0, 107.86], ["M9", 310.0, 110.36], ["M9", 310.0, 112.86], ["M9", 310.0, 115.36], ["M9", 310.0, 117.86], ["M9", 313.0, 107.86], ["M9", 313.0, 110.36], ["M9", 313.0, 112.86], ["M9", 313.0, 115.36], ["M9", 313.0, 117.86], ["M9", 316.0, 107.86], ["M9", 316.0, 110.36], ["M9", 316.0, 112.86], ["M9", 316.0, 115.36], ["M9", 316.0, 117.86],
-  ["M9", 304.0, 157.86], ["M9", 304.0, 160.36], ["M9", 304.0, 162.86], ["M9", 304.0, 165.36], ["M9", 304.0, 167.86], ["M9", 307.0, 157.86], ["M9", 307.0, 160.36], ["M9", 307.0, 162.86], ["M9", 307.0, 165.36], ["M9", 307.0, 167.86], ["M9", 310.0, 157.86], ["M9", 310.0, 160.36], ["M9", 310.0, 162.86], ["M9", 310.0, 165.36], ["M9", 310.0, 167.86], ["M9", 313.0, 157.86], ["M9", 313.0, 160.36], ["M9", 313.0, 162.86], ["M9", 313.0, 165.36], ["M9", 313.0, 167.86], ["M9", 316.0, 157.86], ["M9", 316.0, 160.36], ["M9", 316.0, 162.86], ["M9", 316.0, 165.36], ["M9", 316.0, 167.86],
-  ["M9", 304.0, 207.86], ["M9", 304.0, 210.36], ["M9", 304.0, 212.86], ["M9", 304.0, 215.36], ["M9", 304.0, 217.86], ["M9", 307.0, 207.86], ["M9", 307.0, 210.36], ["M9", 307.0, 212.86], ["M9", 307.0, 215.36], ["M9", 307.0, 217.86], ["M9", 310.0, 207.86], ["M9", 310.0, 210.36], ["M9", 310.0, 212.86], ["M9", 310.0, 215.36], ["M9", 310.0, 217.86], ["M9", 313.0, 207.86], ["M9", 313.0, 210.36], ["M9", 313.0, 212.86], ["M9", 313.0, 215.36], ["M9", 313.0, 217.86], ["M9", 316.0, 207.86], ["M9", 316.0, 210.36], ["M9", 316.0, 212.86], ["M9", 316.0, 215.36], ["M9", 316.0, 217.86],
-  ["M9", 404.0, 7.86], ["M9", 404.0, 10.36], ["M9", 404.0, 12.86], ["M9", 404.0, 15.36], ["M9", 404.0, 17.86], ["M9", 407.0, 7.86], ["M9", 407.0, 10.36], ["M9", 407.0, 12.86], ["M9", 407.0, 15.36], ["M9", 407.0, 17.86], ["M9", 410.0, 7.86], ["M9", 410.0, 10.36], ["M9", 410.0, 12.86], ["M9", 410.0, 15.36], ["M9", 410.0, 17.86], ["M9", 413.0, 7.86], ["M9", 413.0, 10.36], ["M9", 413.0, 12.86], ["M9", 413.0, 15.36], ["M9", 413.0, 17.86], ["M9", 416.0, 7.86], ["M9", 416.0, 10.36], ["M9", 416.0, 12.86], ["M9", 416.0, 15.36], ["M9", 416.0, 17.86],
-  ["M9", 404.0, 57.86], ["M9", 404.0, 60.36], ["M9", 404.0, 62.86], ["M9", 404.0, 65.36], ["M9", 404.0, 67.86], ["M9", 407.0, 57.86], ["M9", 407.0, 60.36], ["M9", 407.0, 62.86], ["M9", 407.0, 65.36], ["M9", 407.0, 67.86], ["M9", 410.0, 57.86], ["M9", 410.0, 60.36], ["M9", 410.0, 62.86], ["M9", 410.0, 65.36], ["M9", 410.0, 67.86], ["M9", 413.0, 57.86], ["M9", 413.0, 60.36], ["M9", 413.0, 62.86], ["M9", 413.0, 65.36], ["M9", 413.0, 67.86], ["M9", 416.0, 57.86], ["M9", 416.0, 60.36], ["M9", 416.0, 62.86], ["M9", 416.0, 65.36], ["M9", 416.0, 67.86],
-  ["M9", 404.0, 107.86], ["M9", 404.0, 110.36], ["M9", 404.0, 112.86], ["M9", 404.0, 115.36], ["M9", 404.0, 117.86], ["M9", 407.0, 107.86], ["M9", 407.0, 110.36], ["M9", 407.0, 112.86], ["M9", 407.0, 115.36], ["M9", 407.0, 117.86], ["M9", 410.0, 107.86], ["M9", 410.0, 110.36], ["M9", 410.0, 112.86], ["M9", 410.0, 115.36], ["M9", 410.0, 117.86], ["M9", 413.0, 107.86], ["M9", 413.0, 110.36], ["M9", 413.0, 112.86], ["M9", 413.0, 115.36], ["M9", 413.0, 117.86], ["M9", 416.0, 107.86], ["M9", 416.0, 110.36], ["M9", 416.0, 112.86], ["M9", 416.0, 115.36], ["M9", 416.0, 117.86],
-  ["M9", 404.0, 157.86], ["M9", 404.0, 160.36], ["M9", 404.0, 162.86], ["M9", 404.0, 165.36], ["M9", 404.0, 167.86], ["M9", 407.0, 157.86], ["M9", 407.0, 160.36], ["M9", 407.0, 162.86], ["M9", 407.0, 165.36], ["M9", 407.0, 167.86], ["M9", 410.0, 157.86], ["M9", 410.0, 160.36], ["M9", 410.0, 162.86], ["M9", 410.0, 165.36], ["M9", 410.0, 167.86], ["M9", 413.0, 157.86], ["M9", 413.0, 160.36], ["M9", 413.0, 162.86], ["M9", 413.0, 165.36], ["M9", 413.0, 167.86], ["M9", 416.0, 157.86], ["M9", 416.0, 160.36], ["M9", 416.0, 162.86], ["M9", 416.0, 165.36], ["M9", 416.0, 167.86],
-  ["M9", 404.0, 207.86], ["M9", 404.0, 210.36], ["M9", 404.0, 212.86], ["M9", 404.0, 215.36], ["M9", 404.0, 217.86], ["M9", 407.0, 207.86], ["M9", 407.0, 210.36], ["M9", 407.0, 212.86], ["M9", 407.0, 215.36], ["M9", 407.0, 217.86], ["M9", 410.0, 207.86], ["M9", 410.0, 210.36], ["M9", 410.0, 212.86], ["M9", 410.0, 215.36], ["M9", 410.0, 217.86], ["M9", 413.0, 207.86], ["M9", 413.0, 210.36], ["M9", 413.0, 212.86], ["M9", 413.0, 215.36], ["M9", 413.0, 217.86], ["M9", 416.0, 207.86], ["M9", 416.0, 210.36], ["M9", 416.0, 212.86], ["M9", 416.0, 215.36], ["M9", 416.0, 217.86]
+  ["M9", 3.4, 7.86], ["M9", 3.4, 10.36], ["M9", 3.4, 12.86], ["M9", 3.4, 15.36], ["M9", 3.4, 17.86], ["M9", 7.8, 7.86], ["M9", 7.8, 10.36], ["M9", 7.8, 12.86], ["M9", 7.8, 15.36], ["M9", 7.8, 17.86], ["M9", 12.2, 7.86], ["M9", 12.2, 10.36], ["M9", 12.2, 12.86], ["M9", 12.2, 15.36], ["M9", 12.2, 17.86], ["M9", 16.6, 7.86], ["M9", 16.6, 10.36], ["M9", 16.6, 12.86], ["M9", 16.6, 15.36], ["M9", 16.6, 17.86],
+  ["M9", 3.4, 57.86], ["M9", 3.4, 60.36], ["M9", 3.4, 62.86], ["M9", 3.4, 65.36], ["M9", 3.4, 67.86], ["M9", 7.8, 57.86], ["M9", 7.8, 60.36], ["M9", 7.8, 62.86], ["M9", 7.8, 65.36], ["M9", 7.8, 67.86], ["M9", 12.2, 57.86], ["M9", 12.2, 60.36], ["M9", 12.2, 62.86], ["M9", 12.2, 65.36], ["M9", 12.2, 67.86], ["M9", 16.6, 57.86], ["M9", 16.6, 60.36], ["M9", 16.6, 62.86], ["M9", 16.6, 65.36], ["M9", 16.6, 67.86],
+  ["M9", 3.4, 107.86], ["M9", 3.4, 110.36], ["M9", 3.4, 112.86], ["M9", 3.4, 115.36], ["M9", 3.4, 117.86], ["M9", 7.8, 107.86], ["M9", 7.8, 110.36], ["M9", 7.8, 112.86], ["M9", 7.8, 115.36], ["M9", 7.8, 117.86], ["M9", 12.2, 107.86], ["M9", 12.2, 110.36], ["M9", 12.2, 112.86], ["M9", 12.2, 115.36], ["M9", 12.2, 117.86], ["M9", 16.6, 107.86], ["M9", 16.6, 110.36], ["M9", 16.6, 112.86], ["M9", 16.6, 115.36], ["M9", 16.6, 117.86],
+  ["M9", 3.4, 157.86], ["M9", 3.4, 160.36], ["M9", 3.4, 162.86], ["M9", 3.4, 165.36], ["M9", 3.4, 167.86], ["M9", 7.8, 157.86], ["M9", 7.8, 160.36], ["M9", 7.8, 162.86], ["M9", 7.8, 165.36], ["M9", 7.8, 167.86], ["M9", 12.2, 157.86], ["M9", 12.2, 160.36], ["M9", 12.2, 162.86], ["M9", 12.2, 165.36], ["M9", 12.2, 167.86], ["M9", 16.6, 157.86], ["M9", 16.6, 160.36], ["M9", 16.6, 162.86], ["M9", 16.6, 165.36], ["M9", 16.6, 167.86],
+  ["M9", 3.4, 207.86], ["M9", 3.4, 210.36], ["M9", 3.4, 212.86], ["M9", 3.4, 215.36], ["M9", 3.4, 217.86], ["M9", 7.8, 207.86], ["M9", 7.8, 210.36], ["M9", 7.8, 212.86], ["M9", 7.8, 215.36], ["M9", 7.8, 217.86], ["M9", 12.2, 207.86], ["M9", 12.2, 210.36], ["M9", 12.2, 212.86], ["M9", 12.2, 215.36], ["M9", 12.2, 217.86], ["M9", 16.6, 207.86], ["M9", 16.6, 210.36], ["M9", 16.6, 212.86], ["M9", 16.6, 215.36], ["M9", 16.6, 217.86],
+  ["M9", 103.4, 7.86], ["M9", 103.4, 10.36], ["M9", 103.4, 12.86], ["M9", 103.4, 15.36], ["M9", 103.4, 17.86], ["M9", 107.8, 7.86], ["M9", 107.8, 10.36], ["M9", 107.8, 12.86], ["M9", 107.8, 15.36], ["M9", 107.8, 17.86], ["M9", 112.2, 7.86], ["M9", 112.2, 10.36], ["M9", 112.2, 12.86], ["M9", 112.2, 15.36], ["M9", 112.2, 17.86], ["M9", 116.6, 7.86], ["M9", 116.6, 10.36], ["M9", 116.6, 12.86], ["M9", 116.6, 15.36], ["M9", 116.6, 17.86],
+  ["M9", 103.4, 57.86], ["M9", 103.4, 60.36], ["M9", 103.4, 62.86], ["M9", 103.4, 65.36], ["M9", 103.4, 67.86], ["M9", 107.8, 57.86], ["M9", 107.8, 60.36], ["M9", 107.8, 62.86], ["M9", 107.8, 65.36], ["M9", 107.8, 67.86], ["M9", 112.2, 57.86], ["M9", 112.2, 60.36], ["M9", 112.2, 62.86], ["M9", 112.2, 65.36], ["M9", 112.2, 67.86], ["M9", 116.6, 57.86], ["M9", 116.6, 60.36], ["M9", 116.6, 62.86], ["M9", 116.6, 65.36], ["M9", 116.6, 67.86],
+  ["M9", 103.4, 107.86], ["M9", 103.4, 110.36], ["M9", 103.4, 112.86], ["M9", 103.4, 115.36], ["M9", 103.4, 117.86], ["M9", 107.8, 107.86], ["M9", 107.8, 110.36], ["M9", 107.8, 112.86], ["M9", 107.8, 115.36], ["M9", 107.8, 117.86], ["M9", 112.2, 107.86], ["M9", 112.2, 110.36], ["M9", 112.2, 112.86], ["M9", 112.2, 115.36], ["M9", 112.2, 117.86], ["M9", 116.6, 107.86], ["M9", 116.6, 110.36], ["M9", 116.6, 112.86], ["M9", 116.6, 115.36], ["M9", 116.6, 117.86],
+  ["M9", 103.4, 157.86], ["M9", 103.4, 160.36], ["M9", 103.4, 162.86], ["M9", 103.4, 165.36], ["M9", 103.4, 167.86], ["M9", 107.8, 157.86], ["M9", 107.8, 160.36], ["M9", 107.8, 162.86], ["M9", 107.8, 165.36], ["M9", 107.8, 167.86], ["M9", 112.2, 157.86], ["M9", 112.2, 160.36], ["M9", 112.2, 162.86], ["M9", 112.2, 165.36], ["M9", 112.2, 167.86], ["M9", 116.6, 157.86], ["M9", 116.6, 160.36], ["M9", 116.6, 162.86], ["M9", 116.6, 165.36], ["M9", 116.6, 167.86],
+  ["M9", 103.4, 207.86], ["M9", 103.4, 210.36], ["M9", 103.4, 212.86], ["M9", 103.4, 215.36], ["M9", 103.4, 217.86], ["M9", 107.8, 207.86], ["M9", 107.8, 210.36], ["M9", 107.8, 212.86], ["M9", 107.8, 215.36], ["M9", 107.8, 217.86], ["M9", 112.2, 207.86], ["M9", 112.2, 210.36], ["M9", 112.2, 212.86], ["M9", 112.2, 215.36], ["M9", 112.2, 217.86], ["M9", 116.6, 207.86], ["M9", 116.6, 210.36], ["M9", 116.6, 212.86], ["M9", 116.6, 215.36], ["M9", 116.6, 217.86],
+  ["M9", 203.4, 7.86], ["M9", 203.4, 10.36], ["M9", 203.4, 12.86], ["M9", 203.4, 15.36], ["M9", 203.4, 17.86], ["M9", 207.8, 7.86], ["M9", 207.8, 10.36], ["M9", 207.8, 12.86], ["M9", 207.8, 15.36], ["M9", 207.8, 17.86], ["M9", 212.2, 7.86], ["M9", 212.2, 10.36], ["M9", 212.2, 12.86], ["M9", 212.2, 15.36], ["M9", 212.2, 17.86], ["M9", 216.6, 7.86], ["M9", 216.6, 10.36], ["M9", 216.6, 12.86], ["M9", 216.6, 15.36], ["M9", 216.6, 17.86],
+  ["M9", 203.4, 57.86], ["M9", 203.4, 60.36], ["M9", 203.4, 62.86], ["M9", 203.4, 65.36], ["M9", 203.4, 67.86], ["M9", 207.8, 57.86], ["M9", 207.8, 60.36], ["M9", 207.8, 62.86], ["M9", 207.8, 65.36], ["M9", 207.8, 67.86], ["M9", 212.2, 57.86], ["M9", 212.2, 60.36], ["M9", 212.2, 62.86], ["M9", 212.2, 65.36], ["M9", 212.2, 67.86], ["M9", 216.6, 57.86], ["M9", 216.6, 60.36], ["M9", 216.6, 62.86], ["M9", 216.6, 65.36], ["M9", 216.6, 67.86],
+  ["M9", 203.4, 107.86], ["M9", 203.4, 110.36], ["M9", 203.4, 112.86], ["M9", 203.4, 115.36], ["M9", 203.4, 117.86], ["M9", 207.8, 107.86], ["M9", 207.8, 110.36], ["M9", 207.8, 112.86], ["M9", 207.8, 115.36], ["M9", 207.8, 117.86], ["M9", 212.2, 107.86], ["M9", 212.2, 110.36], ["M9", 212.2, 112.86], ["M9", 212.2, 115.36], ["M9", 212.2, 117.86], ["M9", 216.6, 107.86], ["M9", 216.6, 110.36], ["M9", 216.6, 112.86], ["M9", 216.6, 115.36], ["M9", 216.6, 117.86],
+  ["M9", 203.4, 157.86], ["M9", 203.4, 160.36], ["M9", 203.4, 162.86], ["M9", 203.4, 165.36], ["M9", 203.4, 167.86], ["M9", 207.8, 157.86], ["M9", 207.8, 160.36], ["M9", 207.8, 162.86], ["M9", 207.8, 165.36], ["M9", 207.8, 167.86], ["M9", 212.2, 157.86], ["M9", 212.2, 160.36], ["M9", 212.2, 162.86], ["M9", 212.2, 165.36], ["M9", 212.2, 167.86], ["M9", 216.6, 157.86], ["M9", 216.6, 160.36], ["M9", 216.6, 162.86], ["M9", 216.6, 165.36], ["M9", 216.6, 167.86],
+  ["M9", 203.4, 207.86], ["M9", 203.4, 210.36], ["M9", 203.4, 212.86], ["M9", 203.4, 215.36], ["M9", 203.4, 217.86], ["M9", 207.8, 207.86], ["M9", 207.8, 210.36], ["M9", 207.8, 212.86], ["M9", 207.8, 215.36], ["M9", 207.8, 217.86], ["M9", 212.2, 207.86], ["M9", 212.2, 210.36], ["M9", 212.2, 212.86], ["M9", 212.2, 215.36], ["M9", 212.2, 217.86], ["M9", 216.6, 207.86], ["M9", 216.6, 210.36], ["M9", 216.6, 212.86], ["M9", 216.6, 215.36], ["M9", 216.6, 217.86],
+  ["M9", 303.4, 7.86], ["M9", 303.4, 10.36], ["M9", 303.4, 12.86], ["M9", 303.4, 15.36], ["M9", 303.4, 17.86], ["M9", 307.8, 7.86], ["M9", 307.8, 10.36], ["M9", 307.8, 12.86], ["M9", 307.8, 15.36], ["M9", 307.8, 17.86], ["M9", 312.2, 7.86], ["M9", 312.2, 10.36], ["M9", 312.2, 12.86], ["M9", 312.2, 15.36], ["M9", 312.2, 17.86], ["M9", 316.6, 7.86], ["M9", 316.6, 10.36], ["M9", 316.6, 12.86], ["M9", 316.6, 15.36], ["M9", 316.6, 17.86],
+  ["M9", 303.4, 57.86], ["M9", 303.4, 60.36], ["M9", 303.4, 62.86], ["M9", 303.4, 65.36], ["M9", 303.4, 67.86], ["M9", 307.8, 57.86], ["M9", 307.8, 60.36], ["M9", 307.8, 62.86], ["M9", 307.8, 65.36], ["M9", 307.8, 67.86], ["M9", 312.2, 57.86], ["M9", 312.2, 60.36], ["M9", 312.2, 62.86], ["M9", 312.2, 65.36], ["M9", 312.2, 67.86], ["M9", 316.6, 57.86], ["M9", 316.6, 60.36], ["M9", 316.6, 62.86], ["M9", 316.6, 65.36], ["M9", 316.6, 67.86],
+  ["M9", 303.4, 107.86], ["M9", 303.4, 110.36], ["M9", 303.4, 112.86], ["M9", 303.4, 115.36], ["M9", 303.4, 117.86], ["M9", 307.8, 107.86], ["M9", 307.8, 110.36], ["M9", 307.8, 112.86], ["M9", 307.8, 115.36], ["M9", 307.8, 117.86], ["M9", 312.2, 107.86], ["M9", 312.2, 110.36], ["M9", 312.2, 112.86], ["M9", 312.2, 115.36], ["M9", 312.2, 117.86], ["M9", 316.6, 107.86], ["M9", 316.6, 110.36], ["M9", 316.6, 112.86], ["M9", 316.6, 115.36], ["M9", 316.6, 117.86],
+  ["M9", 303.4, 157.86], ["M9", 303.4, 160.36], ["M9", 303.4, 162.86], ["M9", 303.4, 165.36], ["M9", 303.4, 167.86], ["M9", 307.8, 157.86], ["M9", 307.8, 160.36], ["M9", 307.8, 162.86], ["M9", 307.8, 165.36], ["M9", 307.8, 167.86], ["M9", 312.2, 157.86], ["M9", 312.2, 160.36], ["M9", 312.2, 162.86], ["M9", 312.2, 165.36], ["M9", 312.2, 167.86], ["M9", 316.6, 157.86], ["M9", 316.6, 160.36], ["M9", 316.6, 162.86], ["M9", 316.6, 165.36], ["M9", 316.6, 167.86],
+  ["M9", 303.4, 207.86], ["M9", 303.4, 210.36], ["M9", 303.4, 212.86], ["M9", 303.4, 215.36], ["M9", 303.4, 217.86], ["M9", 307.8, 207.86], ["M9", 307.8, 210.36], ["M9", 307.8, 212.86], ["M9", 307.8, 215.36], ["M9", 307.8, 217.86], ["M9", 312.2, 207.86], ["M9", 312.2, 210.36], ["M9", 312.2, 212.86], ["M9", 312.2, 215.36], ["M9", 312.2, 217.86], ["M9", 316.6, 207.86], ["M9", 316.6, 210.36], ["M9", 316.6, 212.86], ["M9", 316.6, 215.36], ["M9", 316.6, 217.86],
+  ["M9", 403.4, 7.86], ["M9", 403.4, 10.36], ["M9", 403.4, 12.86], ["M9", 403.4, 15.36], ["M9", 403.4, 17.86], ["M9", 407.8, 7.86], ["M9", 407.8, 10.36], ["M9", 407.8, 12.86], ["M9", 407.8, 15.36], ["M9", 407.8, 17.86], ["M9", 412.2, 7.86], ["M9", 412.2, 10.36], ["M9", 412.2, 12.86], ["M9", 412.2, 15.36], ["M9", 412.2, 17.86], ["M9", 416.6, 7.86], ["M9", 416.6, 10.36], ["M9", 416.6, 12.86], ["M9", 416.6, 15.36], ["M9", 416.6, 17.86],
+  ["M9", 403.4, 57.86], ["M9", 403.4, 60.36], ["M9", 403.4, 62.86], ["M9", 403.4, 65.36], ["M9", 403.4, 67.86], ["M9", 407.8, 57.86], ["M9", 407.8, 60.36], ["M9", 407.8, 62.86], ["M9", 407.8, 65.36], ["M9", 407.8, 67.86], ["M9", 412.2, 57.86], ["M9", 412.2, 60.36], ["M9", 412.2, 62.86], ["M9", 412.2, 65.36], ["M9", 412.2, 67.86], ["M9", 416.6, 57.86], ["M9", 416.6, 60.36], ["M9", 416.6, 62.86], ["M9", 416.6, 65.36], ["M9", 416.6, 67.86],
+  ["M9", 403.4, 107.86], ["M9", 403.4, 110.36], ["M9", 403.4, 112.86], ["M9", 403.4, 115.36], ["M9", 403.4, 117.86], ["M9", 407.8, 107.86], ["M9", 407.8, 110.36], ["M9", 407.8, 112.86], ["M9", 407.8, 115.36], ["M9", 407.8, 117.86], ["M9", 412.2, 107.86], ["M9", 412.2, 110.36], ["M9", 412.2, 112.86], ["M9", 412.2, 115.36], ["M9", 412.2, 117.86], ["M9", 416.6, 107.86], ["M9", 416.6, 110.36], ["M9", 416.6, 112.86], ["M9", 416.6, 115.36], ["M9", 416.6, 117.86],
+  ["M9", 403.4, 157.86], ["M9", 403.4, 160.36], ["M9", 403.4, 162.86], ["M9", 403.4, 165.36], ["M9", 403.4, 167.86], ["M9", 407.8, 157.86], ["M9", 407.8, 160.36], ["M9", 407.8, 162.86], ["M9", 407.8, 165.36], ["M9", 407.8, 167.86], ["M9", 412.2, 157.86], ["M9", 412.2, 160.36], ["M9", 412.2, 162.86], ["M9", 412.2, 165.36], ["M9", 412.2, 167.86], ["M9", 416.6, 157.86], ["M9", 416.6, 160.36], ["M9", 416.6, 162.86], ["M9", 416.6, 165.36], ["M9", 416.6, 167.86],
+  ["M9", 403.4, 207.86], ["M9", 403.4, 210.36], ["M9", 403.4, 212.86], ["M9", 403.4, 215.36], ["M9", 403.4, 217.86], ["M9", 407.8, 207.86], ["M9", 407.8, 210.36], ["M9", 407.8, 212.86], ["M9", 407.8, 215.36], ["M9", 407.8, 217.86], ["M9", 412.2, 207.86], ["M9", 412.2, 210.36], ["M9", 412.2, 212.86], ["M9", 412.2, 215.36], ["M9", 412.2, 217.86], ["M9", 416.6, 207.86], ["M9", 416.6, 210.36], ["M9", 416.6, 212.86], ["M9", 416.6, 215.36], ["M9", 416.6, 217.86]
 ]
 sources.VSS = [
-  ["M9", 54.0, 7.86], ["M9", 54.0, 10.36], ["M9", 54.0, 12.86], ["M9", 54.0, 15.36], ["M9", 54.0, 17.86], ["M9", 57.0, 7.86], ["M9", 57.0, 10.36], ["M9", 57.0, 12.86], ["M9", 57.0, 15.36], ["M9", 57.0, 17.86], ["M9", 60.0, 7.86], ["M9", 60.0, 10.36], ["M9", 60.0, 12.86], ["M9", 60.0, 15.36], ["M9", 60.0, 17.86], ["M9", 63.0, 7.86], ["M9", 63.0, 10.36], ["M9", 63.0, 12.86], ["M9", 63.0, 15.36], ["M9", 63.0, 17.86], ["M9", 66.0, 7.86], ["M9", 66.0, 10.36], ["M9", 66.0, 12.86], ["M9", 66.0, 15.36], ["M9", 66.0, 17.86],
-  ["M9", 54.0, 57.86], ["M9", 54.0, 60.36], ["M9", 54.0, 62.86], ["M9", 54.0, 65.36], ["M9", 54.0, 67.86], ["M9", 57.0, 57.86], ["M9", 57.0, 60.36], ["M9", 57.0, 62.86], ["M9", 57.0, 65.36], ["M9", 57.0, 67.86], ["M9", 60.0, 57.86], ["M9", 60.0, 60.36], ["M9", 60.0, 62.86], ["M9", 60.0, 65.36], ["M9", 60.0, 67.86], ["M9", 63.0, 57.86], ["M9", 63.0, 60.36], ["M9", 63.0, 62.86], ["M9", 63.0, 65.36], ["M9", 63.0, 67.86], ["M9", 66.0, 57.86], ["M9", 66.0, 60.36], ["M9", 66.0, 62.86], ["M9", 66.0, 65.36], ["M9", 66.0, 67.86],
-  ["M9", 54.0, 107.86], ["M9", 54.0, 110.36], ["M9", 54.0, 112.86], ["M9", 54.0, 115.36], ["M9", 54.0, 117.86], ["M9", 57.0, 107.86], ["M9", 57.0, 110.36], ["M9", 57.0, 112.86], ["M9", 57.0, 115.36], ["M9", 57.0, 117.86], ["M9", 60.0, 107.86], ["M9", 60.0, 110.36], ["M9", 60.0, 112.86], ["M9", 60.0, 115.36], ["M9", 60.0, 117.86], ["M9", 63.0, 107.86], ["M9", 63.0, 110.36], ["M9", 63.0, 112.86], ["M9", 63.0, 115.36], ["M9", 63.0, 117.86], ["M9", 66.0, 107.86], ["M9", 66.0, 110.36], ["M9", 66.0, 112.86], ["M9", 66.0, 115.36], ["M9", 66.0, 117.86],
-  ["M9", 54.0, 157.86], ["M9", 54.0, 160.36], ["M9", 54.0, 162.86], ["M9", 54.0, 165.36], ["M9", 54.0, 167.86], ["M9", 57.0, 157.86], ["M9", 57.0, 160.36], ["M9", 57.0, 162.86], ["M9", 57.0, 165.36], ["M9", 57.0, 167.86], ["M9", 60.0, 157.86], ["M9", 60.0, 160.36], ["M9", 60.0, 162.86], ["M9", 60.0, 165.36], ["M9", 60.0, 167.86], ["M9", 63.0, 157.86], ["M9", 63.0, 160.36], ["M9", 63.0, 162.86], ["M9", 63.0, 165.36], ["M9", 63.0, 167.86], ["M9", 66.0, 157.86], ["M9", 66.0, 160.36], ["M9", 66.0, 162.86], ["M9", 66.0, 165.36], ["M9", 66.0, 167.86],
-  ["M9", 54.0, 207.86], ["M9", 54.0, 210.36], ["M9", 54.0, 212.86], ["M9", 54.0, 215.36], ["M9", 54.0, 217.86], ["M9", 57.0, 207.86], ["M9", 57.0, 210.36], ["M9", 57.0, 212.86], ["M9", 57.0, 215.36], ["M9", 57.0, 217.86], ["M9", 60.0, 207.86], ["M9", 60.0, 210.36], ["M9", 60.0, 212.86], ["M9", 60.0, 215.36], ["M9", 60.0, 217.86], ["M9", 63.0, 207.86], ["M9", 63.0, 210.36], ["M9", 63.0, 212.86], ["M9", 63.0, 215.36], ["M9", 63.0, 217.86], ["M9", 66.0, 207.86], ["M9", 66.0, 210.36], ["M9", 66.0, 212.86], ["M9", 66.0, 215.36], ["M9", 66.0, 217.86],
-  ["M9", 154.0, 7.86], ["M9", 154.0, 10.36], ["M9", 154.0, 12.86], ["M9", 154.0, 15.36], ["M9", 154.0, 17.86], ["M9", 157.0, 7.86], ["M9", 157.0, 10.36], ["M9", 157.0, 12.86], ["M9", 157.0, 15.36], ["M9", 157.0, 17.86], ["M9", 160.0, 7.86], ["M9", 160.0, 10.36], ["M9", 160.0, 12.86], ["M9", 160.0, 15.36], ["M9", 160.0, 17.86], ["M9", 163.0, 7.86], ["M9", 163.0, 10.36], ["M9", 163.0, 12.86], ["M9", 163.0, 15.36], ["M9", 163.0, 17.86], ["M9", 166.0, 7.86], ["M9", 166.0, 10.36], ["M9", 166.0, 12.86], ["M9", 166.0, 15.36], ["M9", 166.0, 17.86],
-  ["M9", 154.0, 57.86], ["M9", 154.0, 60.36], ["M9", 154.0, 62.86], ["M9", 154.0, 65.36], ["M9", 154.0, 67.86], ["M9", 157.0, 57.86], ["M9", 157.0, 60.36], ["M9", 157.0, 62.86], ["M9", 157.0, 65.36], ["M9", 157.0, 67.86], ["M9", 160.0, 57.86], ["M9", 160.0, 60.36], ["M9", 160.0, 62.86], ["M9", 160.0, 65.36], ["M9", 160.0, 67.86], ["M9", 163.0, 57.86], ["M9", 163.0, 60.36], ["M9", 163.0, 62.86], ["M9", 163.0, 65.36], ["M9", 163.0, 67.86], ["M9", 166.0, 57.86], ["M9", 166.0, 60.36], ["M9", 166.0, 62.86], ["M9", 166.0, 65.36], ["M9", 166.0, 67.86],
-  ["M9", 154.0, 107.86], ["M9", 154.0, 110.36], ["M9", 154.0, 112.86], ["M9", 154.0, 115.36], ["M9", 154.0, 117.86], ["M9", 157.0, 107.86], ["M9", 157.0, 110.36], ["M9", 157.0, 112.86], ["M9", 157.0, 115.36], ["M9", 157.0, 117.86], ["M9", 160.0, 107.86], ["M9", 160.0, 110.36], ["M9", 160.0, 112.86], ["M9", 160.0, 115.36], ["M9", 160.0, 117.86], ["M9", 163.0, 107.86], ["M9", 163.0, 110.36], ["M9", 163.0, 112.86], ["M9", 163.0, 115.36], ["M9", 163.0, 117.86], ["M9", 166.0, 107.86], ["M9", 166.0, 110.36], ["M9", 166.0, 112.86], ["M9", 166.0, 115.36], ["M9", 166.0, 117.86],
-  ["M9", 154.0, 157.86], ["M9", 154.0, 160.36], ["M9", 154.0, 162.86], ["M9", 154.0, 165.36], ["M9", 154.0, 167.86], ["M9", 157.0, 157.86], ["M9", 157.0, 160.36], ["M9", 157.0, 162.86], ["M9", 157.0, 165.36], ["M9", 157.0, 167.86], ["M9", 160.0, 157.86], ["M9", 160.0, 160.36], ["M9", 160.0, 162.86], ["M9", 160.0, 165.36], ["M9", 160.0, 167.86], ["M9", 163.0, 157.86], ["M9", 163.0, 160.36], ["M9", 163.0, 162.86], ["M9", 163.0, 165.36], ["M9", 163.0, 167.86], ["M9", 166.0, 157.86], ["M9", 166.0, 160.36], ["M9", 166.0, 162.86], ["M9", 166.0, 165.36], ["M9", 166.0, 167.86],
-  ["M9", 154.0, 207.86], ["M9", 154.0, 210.36], ["M9", 154.0, 212.86], ["M9", 154.0, 215.36], ["M9", 154.0, 217.86], ["M9", 157.0, 207.86], ["M9", 157.0, 210.36], ["M9", 157.0, 212.86], ["M9", 157.0, 215.36], ["M9", 157.0, 217.86], ["M9", 160.0, 207.86], ["M9", 160.0, 210.36], ["M9", 160.0, 212.86], ["M9", 160.0, 215.36], ["M9", 160.0, 217.86], ["M9", 163.0, 207.86], ["M9", 163.0, 210.36], ["M9", 163.0, 212.86], ["M9", 163.0, 215.36], ["M9", 163.0, 217.86], ["M9", 166.0, 207.86], ["M9", 166.0, 210.36], ["M9", 166.0, 212.86], ["M9", 166.0, 215.36], ["M9", 166.0, 217.86],
-  ["M9", 254.0, 7.86], ["M9", 254.0, 10.36], ["M9", 254.0, 12.86], ["M9", 254.0, 15.36], ["M9", 254.0, 17.86], ["M9", 257.0, 7.86], ["M9", 257.0, 10.36], ["M9", 257.0, 12.86], ["M9", 257.0, 15.36], ["M9", 257.0, 17.86], ["M9", 260.0, 7.86], ["M9", 260.0, 10.36], ["M9", 260.0, 12.86], ["M9", 260.0, 15.36], ["M9", 260.0, 17.86], ["M9", 263.0, 7.86], ["M9", 263.0, 10.36], ["M9", 263.0, 12.86], ["M9", 263.0, 15.36], ["M9", 263.0, 17.86], ["M9", 266.0, 7.86], ["M9", 266.0, 10.36], ["M9", 266.0, 12.86], ["M9", 266.0, 15.36], ["M9", 266.0, 17.86],
-  ["M9", 254.0, 57.86], ["M9", 254.0, 60.36], ["M9", 254.0, 62.86], ["M9", 254.0, 65.36], ["M9", 254.0, 67.86], ["M9", 257.0, 57.86], ["M9", 257.0, 60.36], ["M9", 257.0, 62.86], ["M9", 257.0, 65.36], ["M9", 257.0, 67.86], ["M9", 260.0, 57.86], ["M9", 260.0, 60.36], ["M9", 260.0, 62.86], ["M9", 260.0, 65.36], ["M9", 260.0, 67.86], ["M9", 263.0, 57.86], ["M9", 263.0, 60.36], ["M9", 263.0, 62.86], ["M9", 263.0, 65.36], ["M9", 263.0, 67.86], ["M9", 266.0, 57.86], ["M9", 266.0, 60.36], ["M9", 266.0, 62.86], ["M9", 266.0, 65.36], ["M9", 266.0, 67.86],
-  ["M9", 254.0, 107.86], ["M9", 254.0, 110.36], ["M9", 254.0, 112.86], ["M9", 254.0, 115.36], ["M9", 254.0, 117.86], ["M9", 257.0, 107.86], ["M9", 257.0, 110.36], ["M9", 257.0, 112.86], ["M9", 257.0, 115.36], ["M9", 257.0, 117.86], ["M9", 260.0, 107.86], ["M9", 260.0, 110.36], ["M9", 260.0, 112.86], ["M9", 260.0, 115.36], ["M9", 260.0, 117.86], ["M9", 263.0, 107.86], ["M9", 263.0, 110.36], ["M9", 263.0, 112.86], ["M9", 263.0, 115.36], ["M9", 263.0, 117.86], ["M9", 266.0, 107.86], ["M9", 266.0, 110.36], ["M9", 266.0, 112.86], ["M9", 266.0, 115.36], ["M9", 266.0, 117.86],
-  ["M9", 254.0, 157.86], ["M9", 254.0, 160.36], ["M9", 254.0, 162.86], ["M9", 254.0, 165.36], ["M9", 254.0, 167.86], ["M9", 257.0, 157.86], ["M9", 257.0, 160.36], ["M9", 257.0, 162.86], ["M9", 257.0, 165.36], ["M9", 257.0, 167.86], ["M9", 260.0, 157.86], ["M9", 260.0, 160.36], ["M9", 260.0, 162.86], ["M9", 260.0, 165.36], ["M9", 260.0, 167.86], ["M9", 263.0, 157.86], ["M9", 263.0, 160.36], ["M9", 263.0, 162.86], ["M9", 263.0, 165.36], ["M9", 263.0, 167.86], ["M9", 266.0, 157.86], ["M9", 266.0, 160.36], ["M9", 266.0, 162.86], ["M9", 266.0, 165.36], ["M9", 266.0, 167.86],
-  ["M9", 254.0, 207.86], ["M9", 254.0, 210.36], ["M9", 254.0, 212.86], ["M9", 254.0, 215.36], ["M9", 254.0, 217.86], ["M9", 257.0, 207.86], ["M9", 257.0, 210.36], ["M9", 257.0, 212.86], ["M9", 257.0, 215.36], ["M9", 257.0, 217.86], ["M9", 260.0, 207.86], ["M9", 260.0, 210.36], ["M9", 260.0, 212.86], ["M9", 260.0, 215.36], ["M9", 260.0, 217.86], ["M9", 263.0, 207.86], ["M9", 263.0, 210.36], ["M9", 263.0, 212.86], ["M9", 263.0, 215.36], ["M9", 263.0, 217.86], ["M9", 266.0, 207.86], ["M9", 266.0, 210.36], ["M9", 266.0, 212.86], ["M9", 266.0, 215.36], ["M9", 266.0, 217.86],
-  ["M9", 354.0, 7.86], ["M9", 354.0, 10.36], ["M9", 354.0, 12.86], ["M9", 354.0, 15.36], ["M9", 354.0, 17.86], ["M9", 357.0, 7.86], ["M9", 357.0, 10.36], ["M9", 357.0, 12.86], ["M9", 357.0, 15.36], ["M9", 357.0, 17.86], ["M9", 360.0, 7.86], ["M9", 360.0, 10.36], ["M9", 360.0, 12.86], ["M9", 360.0, 15.36], ["M9", 360.0, 17.86], ["M9", 363.0, 7.86], ["M9", 363.0, 10.36], ["M9", 363.0, 12.86], ["M9", 363.0, 15.36], ["M9", 363.0, 17.86], ["M9", 366.0, 7.86], ["M9", 366.0, 10.36], ["M9", 366.0, 12.86], ["M9", 366.0, 15.36], ["M9", 366.0, 17.86],
-  ["M9", 354.0, 57.86], ["M9", 354.0, 60.36], ["M9", 354.0, 62.86], ["M9", 354.0, 65.36], ["M9", 354.0, 67.86], ["M9", 357.0, 57.86], ["M9", 357.0, 60.36], ["M9", 357.0, 62.86], ["M9", 357.0, 65.36], ["M9", 357.0, 67.86], ["M9", 360.0, 57.86], ["M9", 360.0, 60.36], ["M9", 360.0, 62.86], ["M9", 360.0, 65.36], ["M9", 360.0, 67.86], ["M9", 363.0, 57.86], ["M9", 363.0, 60.36], ["M9", 363.0, 62.86], ["M9", 363.0, 65.36], ["M9", 363.0, 67.86], ["M9", 366.0, 57.86], ["M9", 366.0, 60.36], ["M9", 366.0, 62.86], ["M9", 366.0, 65.36], ["M9", 366.0, 67.86],
-  ["M9", 354.0, 107.86], ["M9", 354.0, 110.36], ["M9", 354.0, 112.86], ["M9", 354.0, 115.36], ["M9", 354.0, 117.86], ["M9", 357.0, 107.86], ["M9", 357.0, 110.36], ["M9", 357.0, 112.86], ["M9", 357.0, 115.36], ["M9", 357.0, 117.86], ["M9", 360.0, 107.86], ["M9", 360.0, 110.36], ["M9", 360.0, 112.86], ["M9", 360.0, 115.36], ["M9", 360.0, 117.86], ["M9", 363.0, 107.86], ["M9", 363.0, 110.36], ["M9", 363.0, 112.86], ["M9", 363.0, 115.36], ["M9", 363.0, 117.86], ["M9", 366.0, 107.86], ["M9", 366.0, 110.36], ["M9", 366.0, 112.86], ["M9", 366.0, 115.36], ["M9", 366.0, 117.86],
-  ["M9", 354.0, 157.86], ["M9", 354.0, 160.36], ["M9", 354.0, 162.86], ["M9", 354.0, 165.36], ["M9", 354.0, 167.86], ["M9", 357.0, 157.86], ["M9", 357.0, 160.36], ["M9", 357.0, 162.86], ["M9", 357.0, 165.36], ["M9", 357.0, 167.86], ["M9", 360.0, 157.86], ["M9", 360.0, 160.36], ["M9", 360.0, 162.86], ["M9", 360.0, 165.36], ["M9", 360.0, 167.86], ["M9", 363.0, 157.86], ["M9", 363.0, 160.36], ["M9", 363.0, 162.86], ["M9", 363.0, 165.36], ["M9", 363.0, 167.86], ["M9", 366.0, 157.86], ["M9", 366.0, 160.36], ["M9", 366.0, 162.86], ["M9", 366.0, 165.36], ["M9", 366.0, 167.86],
-  ["M9", 354.0, 207.86], ["M9", 354.0, 210.36], ["M9", 354.0, 212.86], ["M9", 354.0, 215.36], ["M9", 354.0, 217.86], ["M9", 357.0, 207.86], ["M9", 357.0, 210.36], ["M9", 357.0, 212.86], ["M9", 357.0, 215.36], ["M9", 357.0, 217.86], ["M9", 360.0, 207.86], ["M9", 360.0, 210.36], ["M9", 360.0, 212.86], ["M9", 360.0, 215.36], ["M9", 360.0, 217.86], ["M9", 363.0, 207.86], ["M9", 363.0, 210.36], ["M9", 363.0, 212.86], ["M9", 363.0, 215.36], ["M9", 363.0, 217.86], ["M9", 366.0, 207.86], ["M9", 366.0, 210.36], ["M9", 366.0, 212.86], ["M9", 366.0, 215.36], ["M9", 366.0, 217.86]
+  ["M9", 53.4, 7.86], ["M9", 53.4, 10.36], ["M9", 53.4, 12.86], ["M9", 53.4, 15.36], ["M9", 53.4, 17.86], ["M9", 57.8, 7.86], ["M9", 57.8, 10.36], ["M9", 57.8, 12.86], ["M9", 57.8, 15.36], ["M9", 57.8, 17.86], ["M9", 62.2, 7.86], ["M9", 62.2, 10.36], ["M9", 62.2, 12.86], ["M9", 62.2, 15.36], ["M9", 62.2, 17.86], ["M9", 66.6, 7.86], ["M9", 66.6, 10.36], ["M9", 66.6, 12.86], ["M9", 66.6, 15.36], ["M9", 66.6, 17.86],
+  ["M9", 53.4, 57.86], ["M9", 53.4, 60.36], ["M9", 53.4, 62.86], ["M9", 53.4, 65.36], ["M9", 53.4, 67.86], ["M9", 57.8, 57.86], ["M9", 57.8, 60.36], ["M9", 57.8, 62.86], ["M9", 57.8, 65.36], ["M9", 57.8, 67.86], ["M9", 62.2, 57.86], ["M9", 62.2, 60.36], ["M9", 62.2, 62.86], ["M9", 62.2, 65.36], ["M9", 62.2, 67.86], ["M9", 66.6, 57.86], ["M9", 66.6, 60.36], ["M9", 66.6, 62.86], ["M9", 66.6, 65.36], ["M9", 66.6, 67.86],
+  ["M9", 53.4, 107.86], ["M9", 53.4, 110.36], ["M9", 53.4, 112.86], ["M9", 53.4, 115.36], ["M9", 53.4, 117.86], ["M9", 57.8, 107.86], ["M9", 57.8, 110.36], ["M9", 57.8, 112.86], ["M9", 57.8, 115.36], ["M9", 57.8, 117.86], ["M9", 62.2, 107.86], ["M9", 62.2, 110.36], ["M9", 62.2, 112.86], ["M9", 62.2, 115.36], ["M9", 62.2, 117.86], ["M9", 66.6, 107.86], ["M9", 66.6, 110.36], ["M9", 66.6, 112.86], ["M9", 66.6, 115.36], ["M9", 66.6, 117.86],
+  ["M9", 53.4, 157.86], ["M9", 53.4, 160.36], ["M9", 53.4, 162.86], ["M9", 53.4, 165.36], ["M9", 53.4, 167.86], ["M9", 57.8, 157.86], ["M9", 57.8, 160.36], ["M9", 57.8, 162.86], ["M9", 57.8, 165.36], ["M9", 57.8, 167.86], ["M9", 62.2, 157.86], ["M9", 62.2, 160.36], ["M9", 62.2, 162.86], ["M9", 62.2, 165.36], ["M9", 62.2, 167.86], ["M9", 66.6, 157.86], ["M9", 66.6, 160.36], ["M9", 66.6, 162.86], ["M9", 66.6, 165.36], ["M9", 66.6, 167.86],
+  ["M9", 53.4, 207.86], ["M9", 53.4, 210.36], ["M9", 53.4, 212.86], ["M9", 53.4, 215.36], ["M9", 53.4, 217.86], ["M9", 57.8, 207.86], ["M9", 57.8, 210.36], ["M9", 57.8, 212.86], ["M9", 57.8, 215.36], ["M9", 57.8, 217.86], ["M9", 62.2, 207.86], ["M9", 62.2, 210.36], ["M9", 62.2, 212.86], ["M9", 62.2, 215.36], ["M9", 62.2, 217.86], ["M9", 66.6, 207.86], ["M9", 66.6, 210.36], ["M9", 66.6, 212.86], ["M9", 66.6, 215.36], ["M9", 66.6, 217.86],
+  ["M9", 153.4, 7.86], ["M9", 153.4, 10.36], ["M9", 153.4, 12.86], ["M9", 153.4, 15.36], ["M9", 153.4, 17.86], ["M9", 157.8, 7.86], ["M9", 157.8, 10.36], ["M9", 157.8, 12.86], ["M9", 157.8, 15.36], ["M9", 157.8, 17.86], ["M9", 162.2, 7.86], ["M9", 162.2, 10.36], ["M9", 162.2, 12.86], ["M9", 162.2, 15.36], ["M9", 162.2, 17.86], ["M9", 166.6, 7.86], ["M9", 166.6, 10.36], ["M9", 166.6, 12.86], ["M9", 166.6, 15.36], ["M9", 166.6, 17.86],
+  ["M9", 153.4, 57.86], ["M9", 153.4, 60.36], ["M9", 153.4, 62.86], ["M9", 153.4, 65.36], ["M9", 153.4, 67.86], ["M9", 157.8, 57.86], ["M9", 157.8, 60.36], ["M9", 157.8, 62.86], ["M9", 157.8, 65.36], ["M9", 157.8, 67.86], ["M9", 162.2, 57.86], ["M9", 162.2, 60.36], ["M9", 162.2, 62.86], ["M9", 162.2, 65.36], ["M9", 162.2, 67.86], ["M9", 166.6, 57.86], ["M9", 166.6, 60.36], ["M9", 166.6, 62.86], ["M9", 166.6, 65.36], ["M9", 166.6, 67.86],
+  ["M9", 153.4, 107.86], ["M9", 153.4, 110.36], ["M9", 153.4, 112.86], ["M9", 153.4, 115.36], ["M9", 153.4, 117.86], ["M9", 157.8, 107.86], ["M9", 157.8, 110.36], ["M9", 157.8, 112.86], ["M9", 157.8, 115.36], ["M9", 157.8, 117.86], ["M9", 162.2, 107.86], ["M9", 162.2, 110.36], ["M9", 162.2, 112.86], ["M9", 162.2, 115.36], ["M9", 162.2, 117.86], ["M9", 166.6, 107.86], ["M9", 166.6, 110.36], ["M9", 166.6, 112.86], ["M9", 166.6, 115.36], ["M9", 166.6, 117.86],
+  ["M9", 153.4, 157.86], ["M9", 153.4, 160.36], ["M9", 153.4, 162.86], ["M9", 153.4, 165.36], ["M9", 153.4, 167.86], ["M9", 157.8, 157.86], ["M9", 157.8, 160.36], ["M9", 157.8, 162.86], ["M9", 157.8, 165.36], ["M9", 157.8, 167.86], ["M9", 162.2, 157.86], ["M9", 162.2, 160.36], ["M9", 162.2, 162.86], ["M9", 162.2, 165.36], ["M9", 162.2, 167.86], ["M9", 166.6, 157.86], ["M9", 166.6, 160.36], ["M9", 166.6, 162.86], ["M9", 166.6, 165.36], ["M9", 166.6, 167.86],
+  ["M9", 153.4, 207.86], ["M9", 153.4, 210.36], ["M9", 153.4, 212.86], ["M9", 153.4, 215.36], ["M9", 153.4, 217.86], ["M9", 157.8, 207.86], ["M9", 157.8, 210.36], ["M9", 157.8, 212.86], ["M9", 157.8, 215.36], ["M9", 157.8, 217.86], ["M9", 162.2, 207.86], ["M9", 162.2, 210.36], ["M9", 162.2, 212.86], ["M9", 162.2, 215.36], ["M9", 162.2, 217.86], ["M9", 166.6, 207.86], ["M9", 166.6, 210.36], ["M9", 166.6, 212.86], ["M9", 166.6, 215.36], ["M9", 166.6, 217.86],
+  ["M9", 253.4, 7.86], ["M9", 253.4, 10.36], ["M9", 253.4, 12.86], ["M9", 253.4, 15.36], ["M9", 253.4, 17.86], ["M9", 257.8, 7.86], ["M9", 257.8, 10.36], ["M9", 257.8, 12.86], ["M9", 257.8, 15.36], ["M9", 257.8, 17.86], ["M9", 262.2, 7.86], ["M9", 262.2, 10.36], ["M9", 262.2, 12.86], ["M9", 262.2, 15.36], ["M9", 262.2, 17.86], ["M9", 266.6, 7.86], ["M9", 266.6, 10.36], ["M9", 266.6, 12.86], ["M9", 266.6, 15.36], ["M9", 266.6, 17.86],
+  ["M9", 253.4, 57.86], ["M9", 253.4, 60.36], ["M9", 253.4, 62.86], ["M9", 253.4, 65.36], ["M9", 253.4, 67.86], ["M9", 257.8, 57.86], ["M9", 257.8, 60.36], ["M9", 257.8, 62.86], ["M9", 257.8, 65.36], ["M9", 257.8, 67.86], ["M9", 262.2, 57.86], ["M9", 262.2, 60.36], ["M9", 262.2, 62.86], ["M9", 262.2, 65.36], ["M9", 262.2, 67.86], ["M9", 266.6, 57.86], ["M9", 266.6, 60.36], ["M9", 266.6, 62.86], ["M9", 266.6, 65.36], ["M9", 266.6, 67.86],
+  ["M9", 253.4, 107.86], ["M9", 253.4, 110.36], ["M9", 253.4, 112.86], ["M9", 253.4, 115.36], ["M9", 253.4, 117.86], ["M9", 257.8, 107.86], ["M9", 257.8, 110.36], ["M9", 257.8, 112.86], ["M9", 257.8, 115.36], ["M9", 257.8, 117.86], ["M9", 262.2, 107.86], ["M9", 262.2, 110.36], ["M9", 262.2, 112.86], ["M9", 262.2, 115.36], ["M9", 262.2, 117.86], ["M9", 266.6, 107.86], ["M9", 266.6, 110.36], ["M9", 266.6, 112.86], ["M9", 266.6, 115.36], ["M9", 266.6, 117.86],
+  ["M9", 253.4, 157.86], ["M9", 253.4, 160.36], ["M9", 253.4, 162.86], ["M9", 253.4, 165.36], ["M9", 253.4, 167.86], ["M9", 257.8, 157.86], ["M9", 257.8, 160.36], ["M9", 257.8, 162.86], ["M9", 257.8, 165.36], ["M9", 257.8, 167.86], ["M9", 262.2, 157.86], ["M9", 262.2, 160.36], ["M9", 262.2, 162.86], ["M9", 262.2, 165.36], ["M9", 262.2, 167.86], ["M9", 266.6, 157.86], ["M9", 266.6, 160.36], ["M9", 266.6, 162.86], ["M9", 266.6, 165.36], ["M9", 266.6, 167.86],
+  ["M9", 253.4, 207.86], ["M9", 253.4, 210.36], ["M9", 253.4, 212.86], ["M9", 253.4, 215.36], ["M9", 253.4, 217.86], ["M9", 257.8, 207.86], ["M9", 257.8, 210.36], ["M9", 257.8, 212.86], ["M9", 257.8, 215.36], ["M9", 257.8, 217.86], ["M9", 262.2, 207.86], ["M9", 262.2, 210.36], ["M9", 262.2, 212.86], ["M9", 262.2, 215.36], ["M9", 262.2, 217.86], ["M9", 266.6, 207.86], ["M9", 266.6, 210.36], ["M9", 266.6, 212.86], ["M9", 266.6, 215.36], ["M9", 266.6, 217.86],
+  ["M9", 353.4, 7.86], ["M9", 353.4, 10.36], ["M9", 353.4, 12.86], ["M9", 353.4, 15.36], ["M9", 353.4, 17.86], ["M9", 357.8, 7.86], ["M9", 357.8, 10.36], ["M9", 357.8, 12.86], ["M9", 357.8, 15.36], ["M9", 357.8, 17.86], ["M9", 362.2, 7.86], ["M9", 362.2, 10.36], ["M9", 362.2, 12.86], ["M9", 362.2, 15.36], ["M9", 362.2, 17.86], ["M9", 366.6, 7.86], ["M9", 366.6, 10.36], ["M9", 366.6, 12.86], ["M9", 366.6, 15.36], ["M9", 366.6, 17.86],
+  ["M9", 353.4, 57.86], ["M9", 353.4, 60.36], ["M9", 353.4, 62.86], ["M9", 353.4, 65.36], ["M9", 353.4, 67.86], ["M9", 357.8, 57.86], ["M9", 357.8, 60.36], ["M9", 357.8, 62.86], ["M9", 357.8, 65.36], ["M9", 357.8, 67.86], ["M9", 362.2, 57.86], ["M9", 362.2, 60.36], ["M9", 362.2, 62.86], ["M9", 362.2, 65.36], ["M9", 362.2, 67.86], ["M9", 366.6, 57.86], ["M9", 366.6, 60.36], ["M9", 366.6, 62.86], ["M9", 366.6, 65.36], ["M9", 366.6, 67.86],
+  ["M9", 353.4, 107.86], ["M9", 353.4, 110.36], ["M9", 353.4, 112.86], ["M9", 353.4, 115.36], ["M9", 353.4, 117.86], ["M9", 357.8, 107.86], ["M9", 357.8, 110.36], ["M9", 357.8, 112.86], ["M9", 357.8, 115.36], ["M9", 357.8, 117.86], ["M9", 362.2, 107.86], ["M9", 362.2, 110.36], ["M9", 362.2, 112.86], ["M9", 362.2, 115.36], ["M9", 362.2, 117.86], ["M9", 366.6, 107.86], ["M9", 366.6, 110.36], ["M9", 366.6, 112.86], ["M9", 366.6, 115.36], ["M9", 366.6, 117.86],
+  ["M9", 353.4, 157.86], ["M9", 353.4, 160.36], ["M9", 353.4, 162.86], ["M9", 353.4, 165.36], ["M9", 353.4, 167.86], ["M9", 357.8, 157.86], ["M9", 357.8, 160.36], ["M9", 357.8, 162.86], ["M9", 357.8, 165.36], ["M9", 357.8, 167.86], ["M9", 362.2, 157.86], ["M9", 362.2, 160.36], ["M9", 362.2, 162.86], ["M9", 362.2, 165.36], ["M9", 362.2, 167.86], ["M9", 366.6, 157.86], ["M9", 366.6, 160.36], ["M9", 366.6, 162.86], ["M9", 366.6, 165.36], ["M9", 366.6, 167.86],
+  ["M9", 353.4, 207.86], ["M9", 353.4, 210.36], ["M9", 353.4, 212.86], ["M9", 353.4, 215.36], ["M9", 353.4, 217.86], ["M9", 357.8, 207.86], ["M9", 357.8, 210.36], ["M9", 357.8, 212.86], ["M9", 357.8, 215.36], ["M9", 357.8, 217.86], ["M9", 362.2, 207.86], ["M9", 362.2, 210.36], ["M9", 362.2, 212.86], ["M9", 362.2, 215.36], ["M9", 362.2, 217.86], ["M9", 366.6, 207.86], ["M9", 366.6, 210.36], ["M9", 366.6, 212.86], ["M9", 366.6, 215.36], ["M9", 366.6, 217.86]
 ]

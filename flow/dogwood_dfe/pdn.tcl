@@ -8,10 +8,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set bump_pitch $::env(BUMP_PITCH)
-# M9 under each bump column: five straps of 2 um, the rule deck's widest, 1 um apart across the
-# 16 um pad, VDD columns at 10 um from the west edge and every 100 um, VSS halfway between
+# M9 under each bump column: four straps of 2 um, the rule deck's widest, on a 4.4 um pitch across the
+# 16 um pad, VDD columns at 10 um from the west edge and every 100 um, VSS halfway between; the grid
+# builder dropped every second strap at a 3 or 3.2 um pitch
 set m9_width 2.0
-set m9_straps 5
+set m9_straps 4
+set m9_pitch 4.4
 
 # two M7 pairs every seventh of the column pitch, side by side over the middle of each partition,
 # because sign-off feeds a partition's current into the middle of each of its M6 pins; the straps
@@ -42,7 +44,7 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_width -pitch $
 # width, 2 um, at the 1 um spacing that the rules ask of wires that wide
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 for {set strap 0} {$strap < $m9_straps} {incr strap} {
-  set strap_offset [expr {10 - $core_left - (1.5 * $m9_straps - 0.5) * $m9_width / 2 + 1.5 * $m9_width * $strap}]
+  set strap_offset [expr {10 - $core_left + ($strap - ($m9_straps - 1) / 2.0) * $m9_pitch}]
   add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -nets VDD -offset $strap_offset
   add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -nets VSS \
     -offset [expr {$strap_offset + $bump_pitch}]
