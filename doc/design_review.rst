@@ -277,18 +277,26 @@ run. The top's clock tree, routing and sign-off ran in Top route 2.
        with a changed butterfly gate fails with a trace, and this copy fails
        without an answer.
    * - B6
-     - The layout tool's timing reads a long resistive clock wire faster than
-       sign-off's, by 30 ps of latency at the fast corner on a 3.8 kohm trunk
-       whose extraction is the same in both. A clock balanced on the layout
-       tool's extracted timing then misses sign-off's hold, and one balanced on
-       placement estimates passes sign-off but misses flat timing, which runs
-       in the layout tool, on port paths at the slow corner.
+     - The layout tool's timing read a long resistive clock wire faster than
+       sign-off's, by 30 ps of latency at the fast corner on a 3.8 kohm trunk.
+       A clock balanced on the layout tool's extracted timing then missed
+       sign-off's hold, and one balanced on placement estimates passed
+       sign-off but missed flat timing on port paths at the slow corner.
      - moderate
-     - Open. The clock is balanced on placement estimates, which serves
-       sign-off, and the flat timing miss is listed as pending. Routing the
-       trunks on wider metal is the next step.
-     - Top route 2 and its runs that were not kept, and the run record Flat
-       timing.
+     - The cause was found in the extraction, not the timer: the layout tool
+       and OpenROAD agree within 0.2 ps on the same files, and sign-off's
+       extraction keeps a long wire as few large resistors where the flow's
+       splits it (run record Clock spread). Neither timer's session sets a
+       delay calculator, and neither names the one it uses. The top's clock
+       was rebuilt with no clock net over 1.5 kohm from driver to load (plan,
+       section Top clock tree). On the rebuilt tree a register's arrival on
+       sign-off's extraction against the flow's, in the same timer at the slow
+       corner, differs by -2.2 to +5.6 ps (mean +3.1 ps, largest on
+       ``clock_htree_root_out``, 1.9 ps of wire), against 25 ps before. The
+       plan's bound is 5 ps, so B6 stays open at 5.6 ps on one register; the
+       difference is nearly common to the block, and flat timing and sign-off
+       pass on sign-off's own extraction.
+     - Top route 3, ``make clock-extraction-compare``.
 
 Review of the top clock distribution
 ------------------------------------

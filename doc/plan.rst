@@ -1006,8 +1006,9 @@ Status
 ------
 
 Every part of the plan has been built and run. RTL freeze was declared at
-commit 0951f08, and coverage runs in CI from then on. The open items are the
-misses of the whole sign-off, listed in ``signoff/pending`` and in the README
-with their figures: flat timing at the slow corner on the top's port paths, and
-the partition's mutant bar, which is met with the partition's own bench but not
-by the top's bench alone, which is what a release counts.
+commit 0951f08, and coverage runs in CI from then on. Both levels are signed
+off: the whole sign-off and the release run pass at both levels from a clean
+checkout, and every project check passes (run record Sign-off 3). The open
+items are listed in the README: finding B6 at 5.6 ps against the 5 ps bound
+of this plan, and two limitations of the clock distribution script found by
+the independent review (R-C7 and R-C8).

@@ -317,3 +317,53 @@ Not checked
   timers that find different nets were seen while the script was written, not by a fault target.
 * Registers clocked on the falling edge, macros and clock gates are not in the means, as for the
   port budgets.
+
+Rebuilt clock, Sign-off 3
+-------------------------
+
+``make project-checks`` ran the check on the netlists and extraction of the release runs of
+:doc:`signoff_3` (the layout of :doc:`top_route_3`, commit 0162cd5), with the plan's bounds, and it
+passed at both corners:
+
+.. list-table:: Clock spread of the whole block, ``func`` (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+     - Bound
+   * - mean ``core_clk`` arrival, 14,946 registers
+     - 330.1
+     - 197.3
+     -
+   * - furthest register from it
+     - 35.5
+     - 10.9
+     - 58.8
+   * - furthest of the 1,293 top port registers
+     - 35.5
+     - 10.9
+     - 58.8
+   * - ``cfg_clk`` mean from the ``core_clk`` mean
+     - 1.6
+     - 2.6
+     - 58.8
+   * - ``cfg_clk`` port registers from their mean
+     - 73.4
+     - 39.5
+     - 117.6
+
+The highest clock net from driver to furthest load is the partition's own first net,
+``clknet_0_core_clk``, at 1.25 kohm; the top's highest is ``clock_tap_west_out`` at 1.17 kohm
+(bound 1.5 kohm, against 3.7 kohm on the old trunk). The bound applies to the driver-to-load
+resistance since commit 1fbe482; the total over all branches is still reported.
+
+``make clock-spread-fault`` passed at commit 5d0d0c7 with eleven bad inputs, among them the west
+register trunk's resistors scaled 60 times (port registers 143.2 ps from the block mean, and the net
+at 37.3 kohm) and a ``cfg_clk`` mean bound of 0.01 ps. Scaled 20 times, the H-tree arm moved the bins
+registers only 50 ps on the rebuilt tree, inside the bound, so the fault input was changed.
+
+``make clock-extraction-compare`` timed the top's clock pins in the layout tool on the flow's
+extraction and on sign-off's of the same layout, at the slow corner: a register's arrival differs by
+-2.2 to +5.6 ps (mean +3.1 ps), the largest at ``u_error_input.out_data[145]``; the net with the
+largest difference is ``clock_htree_root_out``, with 1.9 ps of wire. The plan's bound is 5 ps.

@@ -371,3 +371,49 @@ Not checked
 * ``make signoff`` with ``FLAT_SIGNOFF`` was not run. The target was run on the clean checkout's
   sign-off folder by name, as shown above.
 * The port net check looks at the first instance only, since one file serves all eight.
+
+Rebuilt clock, Sign-off 3
+-------------------------
+
+``make signoff`` now runs flat timing on the netlists and per-corner parasitics of the two sign-off
+runs (``FLAT_SIGNOFF``). On the files of :doc:`signoff_3` (the layout of :doc:`top_route_3`) it passed
+in every mode at both corners:
+
+.. list-table:: Flat slack (ps), sign-off's netlists and extraction
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+     - Edge setup
+     - Edge hold
+   * - func, capture
+     - slow
+     - +14.58
+     - +18.69
+     - +205.43
+     - +90.99
+   * - func, capture
+     - fast
+     - +221.85
+     - +10.82
+     - +367.28
+     - +30.88
+   * - shift
+     - slow
+     - +4,617.43
+     - +18.69
+     - +4,617.43
+     - +90.99
+   * - shift
+     - fast
+     - +4,779.28
+     - +10.82
+     - +4,779.28
+     - +30.88
+
+Every TNS is 0 and no loaded net was left without parasitics. The worst setup path is the filter's
+loop, ``u_dfe.u_update.tap_q`` to ``u_dfe.u_loop.decisions``, inside the top, as in the top's own
+sign-off (+14.6 ps). The miss of Top route 2 on the port paths is gone, because the top's port
+registers now lie within 35.5 ps of the whole block's mean clock arrival (run record Clock spread).

@@ -120,3 +120,32 @@ unseen. The run's power is read from the log, which gives it to three digits. Th
 partitions of the top, at the node where the top sees each one, was not combined into one map, and
 how the analysis spreads a partition's current over its M6 pins was not examined. Current density
 and dynamic drop are not analyzed.
+
+Sign-off 3
+----------
+
+``make ir-maps`` ran in the project checks of :doc:`signoff_3` on its two sign-off runs, with the
+partition at 20.15 mW on its own bench and the top at 169.7 mW, and the grid of :doc:`top_route_3`
+(two M7 pairs over each partition, four 2 um M9 straps under each bump pad):
+
+.. list-table:: Static drop (mV)
+   :header-rows: 1
+
+   * - Rail
+     - Top at 1x
+     - Partition at 1x
+     - Combined at 1.25x
+     - Limit
+   * - VDD
+     - 8.53 (1.219%)
+     - 1.55 (0.221%)
+     - 12.60
+     - 19
+   * - VSS
+     - 9.07 (1.296%)
+     - 1.55 (0.222%)
+     - 13.29
+     - 19
+
+The maps above are those of this run. The top's worst points are the middles of partitions 0 and 6,
+where sign-off feeds each partition's current; the top's own cells see at most 5.57 mV at 1x.

@@ -148,10 +148,30 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      -
      -
      -
+   * - :doc:`top_route_3`
+     - top
+     - 0951f08, 0162cd5
+     - GDS, whole sign-off (release)
+     - +14.6
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 4112
+   * - :doc:`signoff_3`
+     - both, clean checkout
+     - 0951f08, 1450ec2 and 0162cd5
+     - whole sign-off with --record, then --release, SIGNOFF PASS at both levels; every project check passes
+     - +69.9, +14.6
+     - 0
+     - +10.8, +13.1
+     -
+     - 0
+     -
 
 Records of checks that are not flow runs: :doc:`partition_mutants` (the mutant draw and its
 survivors), :doc:`equiv_partition`, :doc:`scan_shift` (every chain of the final netlists),
 :doc:`flat_timing` (both levels timed flat), :doc:`clock_spread` (the clock arrivals of the whole block,
 and the two timers compared on the top), :doc:`ir_maps` (static drop at 1.25 times peak power),
 :doc:`bist_final` (the memory test of every partition on the final netlists of both levels) and
-:doc:`signoff_2` (the whole sign-off of both levels from a clean checkout).
+:doc:`signoff_2` and :doc:`signoff_3` (the whole sign-off of both levels from a clean checkout).

@@ -1,7 +1,4 @@
 name,figure,value
-butterfly_partition,bench_bist_macros_passed,48
-butterfly_partition,bench_butterfly_latency_cycles,8
-butterfly_partition,bench_symbols_per_cycle,2
 butterfly_partition,cell_area_um2,1950.19
 butterfly_partition,core_area_um2,5051.97
 butterfly_partition,die_area_um2,6030.29
@@ -9,7 +6,7 @@ butterfly_partition,excepted_endpoints,0
 butterfly_partition,exceptions,6
 butterfly_partition,hold_slack_ns,0.010827
 butterfly_partition,period_ns,1.176
-butterfly_partition,power_mw,16.8141
+butterfly_partition,power_mw,20.1483
 butterfly_partition,setup_slack_ns,0.069924
 butterfly_partition,synth_cells,11734
 butterfly_partition,timed_endpoints,11028
@@ -17,17 +14,17 @@ butterfly_partition,wire_length_um,93504.8
 dogwood_dfe,bench_bist_macros_passed,48
 dogwood_dfe,bench_butterfly_latency_cycles,8
 dogwood_dfe,bench_symbols_per_cycle,2
-dogwood_dfe,cell_area_um2,4241.67
+dogwood_dfe,cell_area_um2,4112.52
 dogwood_dfe,core_area_um2,94444.5
 dogwood_dfe,die_area_um2,94802.4
-dogwood_dfe,excepted_endpoints,258
+dogwood_dfe,excepted_endpoints,256
 dogwood_dfe,exceptions,10
-dogwood_dfe,hold_slack_ns,0.011578
+dogwood_dfe,hold_slack_ns,0.01418
 dogwood_dfe,max_delays_ns,13.528
 dogwood_dfe,period_ns,1.176
-dogwood_dfe,power_mw,143.122
-dogwood_dfe,setup_slack_ns,0.027913
+dogwood_dfe,power_mw,169.715
+dogwood_dfe,setup_slack_ns,0.01463
 dogwood_dfe,symbol_rate_gbd,1.70068
 dogwood_dfe,synth_cells,19809
-dogwood_dfe,timed_endpoints,20147
-dogwood_dfe,wire_length_um,498333
+dogwood_dfe,timed_endpoints,20146
+dogwood_dfe,wire_length_um,504315
