@@ -126,7 +126,7 @@ Project checks
    * - IR maps at 1.25 times peak power
      - pass
    * - hand-off views and their check
-     - HANDOFF_RESULT
+     - pass, 28 views (GDS, LEF, Liberty at three corners, netlists, SPEF, constraints by mode and corner, manifest)
 
 Not checked
 -----------
