@@ -37,20 +37,20 @@ one row inside the die on every side.
      - 94,802
      - M1 to M7
      - M1, M2, M5 to M9, bumps on M9
-     - Sign-off 2
+     - Top route 3
    * - ``butterfly_partition``
      - 63.45 x 95.04
      - 6,030.3
      - M1 to M6
      - M1, M2, M5, M6, pins on M6
-     - Sign-off 2
+     - Sign-off 3
 
 The partitions stand in two rows of four, 11.88 um apart and 11.88 um from the
 north and south die edges. The top row is placed R0 and the bottom row MX, so
 that the south edges of both rows face the middle channel. Partition p has
 ``partition_id`` = p.
 
-.. list-table:: Partition instances (Top route 2)
+.. list-table:: Partition instances (Top route 3)
    :header-rows: 1
 
    * - Instance
@@ -109,7 +109,7 @@ chooses each pin's position within its interface's span, and the positions
 below can move with a new layout. The LEF view gives each pin's exact
 position.
 
-.. list-table:: Top pin map (LEF of Top route 2)
+.. list-table:: Top pin map (Top route 3)
    :header-rows: 1
 
    * - Edge
@@ -237,33 +237,42 @@ block.
      - 850 MHz (1.176 ns)
      - 100 MHz (10 ns)
      - x 164.84 um
-     - 19.9 fF
+     - 2.30 fF
    * - ``cfg_clk``
      - 425 MHz (2.352 ns), divided by 2 from the source of ``core_clk``
      - 100 MHz (10 ns), in phase with ``core_clk``
      - x 15.28 um
-     - 27.6 fF
+     - 0.62 fF
 
-The pins and capacitances are those of the LEF and Liberty views of
-Top route 2. Every rising edge of ``cfg_clk`` must coincide with a rising edge of
-``core_clk``. The two edges may be offset at the block's ports, which stand
-149.6 um apart, by at most 20 ps either way, at every corner and in every
-mode. The block's constraints add that offset to the uncertainty of every path
-between the two clocks in both directions (55 ps for setup and 28 ps for hold,
-against 35 ps and 8 ps within one clock), and those paths are timed as
-synchronous paths. A larger offset is not covered by the block's timing.
+The pins and capacitances are those of the hand-off's LEF and Liberty views of
+Top route 3 (Sign-off 3), where each clock port drives a single buffer. Every
+rising edge of ``cfg_clk`` must coincide with a rising edge of ``core_clk``.
+The two edges may be offset at the block's ports, which stand 149.6 um apart,
+by at most 20 ps either way, at every corner and in every mode. The block's
+constraints add that offset to the uncertainty of every path between the two
+clocks in both directions (55 ps for setup and 28 ps for hold, against 35 ps
+and 8 ps within one clock), and those paths are timed as synchronous paths. A
+larger offset is not covered by the block's timing.
 
 In ``shift`` the chip must drive ``cfg_clk`` at the period of ``core_clk``
 and in phase with it, which means bypassing its divider. The top's scan chains
 hold flops of both clocks and shift correctly only when both clocks have the
 same edges.
 
-Inside the block, an H-tree brings ``core_clk`` from its port to the eight
-partition clock pins, which arrive within 0.4 ps of each other (Top route 2).
-The partitions' flops are balanced against the top's own registers through the
-clock latency of the partition's timing view. Port budgets count from the
-mean clock arrival at the block's registers (see Port timing), and that
-arrival lies later than the clock port by the clock insertion delay below.
+Inside the block, ``core_clk`` runs from its port through two buffers up the
+middle vertical channel to the root of an H-tree, whose arms and leaves bring
+it to the eight partition clock pins. Trunks from the arms carry it into the
+west region and into the east region, where it ends at a tap in the west
+region, a tap in each quarter of the east region and a tap in the feedback
+filter's fence. The clock gates hang on the east trunk. ``cfg_clk`` runs from
+its port through a trunk of its own. Repeaters stand at most 75 um apart on
+every trunk and arm, and the register trees start below the taps, the gates
+and the ``cfg_clk`` trunk. Every register group, ``cfg_clk`` and the
+partitions' flops included, is balanced to one mean arrival at the slow and
+the fast corner, the partitions' flops through the clock latency of the
+partition's timing view (Top route 3). Port budgets count from the mean clock
+arrival at the block's registers (see Port timing), and that arrival lies
+later than the clock port by the clock insertion delay below.
 
 .. list-table:: Clock insertion delay (ps)
    :header-rows: 1
@@ -274,52 +283,78 @@ arrival lies later than the clock port by the clock insertion delay below.
      - Fast
      - Run
    * - ``core_clk``, mean arrival at the registers, sign-off
-     - 454.2
-     - 354.2
-     - 297.4
-     - Sign-off 2
+     - 321.3
+     - 242.7
+     - 198.6
+     - Sign-off 3
    * - ``cfg_clk``, mean arrival at the registers, sign-off
-     - 270.0
-     - 193.7
-     - 151.4
-     - Sign-off 2
+     - 328.6
+     - 244.0
+     - 194.8
+     - Sign-off 3
    * - ``core_clk`` port, delay and slew of the assumed driver
-     - 68.5, 131
-     - 49.0, 86
-     - 38.5, 61
-     - Sign-off 2
+     - 7.2, 18.6
+     - 5.4, 13.0
+     - 4.2, 10.2
+     - Sign-off 3
    * - ``cfg_clk`` port, delay and slew of the assumed driver
-     - 93.7, 182
-     - 69.0, 117
-     - 55.8, 80
-     - Sign-off 2
-   * - port registers, largest offset from their clock's mean
-     - 39.8
-     - 25.3
-     - 40.8
-     - Top route 2
+     - 1.4, 8.5
+     - 1.0, 5.9
+     - 0.8, 4.5
+     - Sign-off 3
+   * - ``core_clk`` port registers, largest offset from their mean
+     - 26.6
+     - 15.5
+     - 9.6
+     - Sign-off 3
+   * - ``cfg_clk`` port registers, largest offset from their mean
+     - 73.4
+     - 51.7
+     - 39.5
+     - Sign-off 3
+   * - ``core_clk``, mean arrival over every register of the extracted block
+     - 330.1
+     -
+     - 197.3
+     - Clock spread
+   * - any register of the whole block, offset from that mean
+     - 35.5
+     -
+     - 10.9
+     - Clock spread
+   * - ``cfg_clk`` mean arrival, offset from that mean
+     - 1.7
+     -
+     - 2.6
+     - Clock spread
    * - ``core_clk``, clock tree path in the timing views
-     - 334.5 to 454.3
-     - 271.0 to 337.7
-     - 223.8 to 270.4
-     - Top route 2
+     - 283.2 to 347.4
+     - 220.1 to 258.1
+     - 184.6 to 211.0
+     - Sign-off 3
    * - ``cfg_clk``, clock tree path in the timing views
-     - 180.5 to 194.7
-     - 139.4 to 150.8
-     - 114.4 to 125.0
-     - Top route 2
+     - 252.7 to 352.8
+     - 192.0 to 263.3
+     - 155.9 to 210.5
+     - Sign-off 3
 
-Sign-off's mean arrival counts from the input of the ``BUFx2_ASAP7_75t_L``
-that the constraints place ahead of every input, the clock ports among them,
-and includes the 5% late derate. That driver alone takes the delay given in the
-table, into 19.9 fF at ``core_clk`` and 27.6 fF at ``cfg_clk``. The timing
-views are written without a driving cell and give their clock tree paths from
-the pin, here at a rising input slew of 20 ps. The chip's own clock driver and
-slew take the place of both. The two sets of figures have not been reconciled
-in detail. Without the driver's delay, sign-off's mean lies inside the views'
-range for ``core_clk`` at every corner, and 4 to 19 ps below it for
-``cfg_clk``. The limit on the port registers' offset from the mean is 58.8 ps
-(5% of the period).
+Sign-off's mean arrival counts from the input of the ``BUFx2_ASAP7_75t_L`` that
+the constraints place ahead of every input, the clock ports among them, and
+includes the 5% late derate. That driver alone takes the delay given in the
+table, into the pin capacitance above. The timing views are written without a
+driving cell and give their clock tree paths from the pin, here at a rising
+input slew of 20 ps. The chip's own clock driver and slew take the place of
+both. Without the driver's delay, sign-off's mean lies inside the views' range
+for both clocks at every corner.
+
+The whole block's figures come from its extracted layout with the partitions'
+flops included, at the slow and the fast corner only (Clock spread). The
+partitions hold most of the registers and set that mean. Sign-off reads the top
+alone, with the partitions as timing views. The limit on the offset of any
+register and of any ``core_clk`` port register from the block's mean is 58.8 ps
+(5% of the period), and so is the limit on the offset of the ``cfg_clk`` mean
+from it. A ``cfg_clk`` port register may lie 117.6 ps from the ``cfg_clk``
+mean.
 
 Port timing
 -----------
@@ -392,18 +427,14 @@ block to one period of its own clock from the port (1,176 ps and 2,352 ps, and
 10 ns in ``shift``), without clock latency and without a hold check, because
 both are asynchronous in ``func``.
 
-The block's sign-off meets every budget at every corner, with a worst setup
-slack of +27.9 ps and a worst hold slack of +11.6 ps over all paths of the top
-(Sign-off 2). Flat timing of the whole block, with each partition's
-parasitics, misses at the slow corner on port paths (Sign-off 2, Top route 2).
-Setup misses by 34.0 ps on the ``samples_data`` inputs, and hold by 21.4 ps on
-the ``time_error_data`` and ``symbols_data`` outputs. The fast corner passes.
-That timing runs in the layout tool, whose mean clock arrival on the extracted
-layout lies about 130 ps after the clock of the east output registers. Until
-the item is closed, the chip's timing should give the ``samples_data`` inputs
-34.0 ps more than their budget, and expect the ``time_error_data`` and
-``symbols_data`` outputs to change up to 21.4 ps before the minimum delay of 0
-allows, at the slow corner.
+The top's sign-off meets every budget at every corner, against the partitions'
+timing views, with a worst setup slack of +14.6 ps at the slow corner and a
+worst hold slack of +13.1 ps at the fast corner over all paths of the top, in
+every mode (Sign-off 3). Flat timing of the whole block, with the partition's
+netlist and parasitics under each instance, meets every budget in every mode at
+both corners on sign-off's files of Sign-off 3, with a worst setup slack of
++14.6 ps at the slow corner and a worst hold slack of +10.8 ps at the fast
+corner (Flat timing).
 
 Resets
 ------
@@ -715,11 +746,14 @@ measured. The timing of both test modes is in the block's sign-off.
 Power
 -----
 
-Power is read at the typical corner (0.70 V) on the testbench's workload run,
-which is the peak workload: full-rate random QPSK with the butterfly and
-feedback tap updates enabled. The register files' power is the requirement's
-estimate (2.0 mW for a 64x64 and 2.6 mW for a 128x64 at full rate on both
-ports), and every power and drop figure here is an estimate.
+Power is read at the typical corner (0.70 V) on the peak workload, full-rate
+random QPSK with the butterfly and feedback tap updates enabled. The
+partition's power comes from its own bench's workload run, and the top's
+sign-off counts each of the eight instances at that figure, because the top's
+own run dilutes the partitions' activity with reset, configuration and
+readback (16.81 mW a partition in Sign-off 2). The register files' power is the
+requirement's estimate (2.0 mW for a 64x64 and 2.6 mW for a 128x64 at full
+rate on both ports), and every power and drop figure here is an estimate.
 
 .. list-table:: Power on the peak workload, typical corner
    :header-rows: 1
@@ -728,33 +762,35 @@ ports), and every power and drop figure here is an estimate.
      - Value
      - Run
    * - whole block
-     - 143.12 mW, 204 mA (estimate)
-     - Sign-off 2
+     - 169.71 mW, 242 mA (estimate)
+     - Sign-off 3
    * - one partition
-     - 16.81 mW, of which 13.41 mW in its six register files (estimate)
-     - Sign-off 2
+     - 20.15 mW, of which 13.47 mW in its six register files (estimate)
+     - Sign-off 3
    * - eight partitions
-     - 134.51 mW (estimate)
-     - Sign-off 2
+     - 161.19 mW (estimate)
+     - Sign-off 3
    * - top's own cells
-     - 8.61 mW
-     - Sign-off 2
+     - 8.53 mW
+     - Sign-off 3
    * - whole block at 1.25 times peak power
-     - 178.9 mW, 256 mA (estimate)
-     - from Sign-off 2
+     - 212.1 mW, 303 mA (estimate)
+     - from Sign-off 3
 
 Bump map
 ~~~~~~~~
 
 Bumps stand on a 50 um area array centered on the die, nine columns by five
 rows, and columns alternate between VDD and VSS with VDD on both outer
-columns. The block draws no pad. Under each column an M9 strap 4 um wide runs
-north and carries the column's net, and its east edge lies on the column's
-center. The package's 16 um landing pads must land on these straps at the
-positions below. Sign-off feeds each bump at five points along the strap
-under its pad, at the row and 2.5 um and 5 um north and south of it.
+columns. The block draws no pad. Under each column four M9 straps, 2 um wide
+on a 4.4 um pitch and centered on the column, run north and carry the
+column's net. The rule deck allows M9 no wider than 2 um, so the straps take
+15.2 um of the 16 um landing pad between them. The package's landing pads must
+land on these straps at the positions below. Sign-off feeds each bump at five
+points on each of its four straps, at the row and 2.5 um and 5 um north and
+south of it, 20 points a bump.
 
-.. list-table:: Bump array (die 420 x 225.72 um)
+.. list-table:: Bump array (die 420 x 225.72 um, Top route 3)
    :header-rows: 1
 
    * - Net
@@ -764,12 +800,14 @@ under its pad, at the row and 2.5 um and 5 um north and south of it.
      - Bumps
    * - VDD
      - 10, 110, 210, 310, 410
-     - 6 to 10, 106 to 110, 206 to 210, 306 to 310, 406 to 410
+     - 2.4 to 4.4, 6.8 to 8.8, 11.2 to 13.2 and 15.6 to 17.6 under the column
+       at 10, and the same at each column 100 um further east
      - 4.27 to 222.27
      - 25
    * - VSS
      - 60, 160, 260, 360
-     - 56 to 60, 156 to 160, 256 to 260, 356 to 360
+     - 52.4 to 54.4, 56.8 to 58.8, 61.2 to 63.2 and 65.6 to 67.6 under the
+       column at 60, and the same at each column 100 um further east
      - 1.27 to 225.27
      - 20
 
@@ -784,7 +822,7 @@ The top's grid carries the supply from the M9 straps east and west on M8 and
 down to the partitions on M7. Its own regions and channels have the
 partition's lower grid.
 
-.. list-table:: Top grid
+.. list-table:: Top grid (Top route 3)
    :header-rows: 1
 
    * - Layer
@@ -795,9 +833,10 @@ partition's lower grid.
      - Where
    * - M9
      - north
-     - 4.0
+     - 2.0
      -
-     - 100 for each net, 50 between nets
+     - 4.4 between the four straps of a column, 100 for each net, 50 between
+       nets
      - under the bump columns
    * - M8
      - east
@@ -809,9 +848,9 @@ partition's lower grid.
      - north
      - 0.544
      - 0.544
-     - 10.761 (one seventh of the column pitch)
-     - the whole die, VSS from x = 7.985 um and VDD from x = 9.073 um, one
-       pair centered over each partition
+     - 10.759 (one seventh of the column pitch), two pairs side by side
+     - the whole die, VSS from x = 5.809 and 7.985 um and VDD from x = 6.897
+       and 9.073 um, so that two pairs stand over the middle of each partition
    * - M6
      - east
      - 0.288
@@ -862,13 +901,13 @@ partition's lower grid.
 All eight partition instances are one layout, so the partition's grid and
 supply pins are the same in every instance, and the partition's own drop
 analysis stands for each. The top meets each instance's M6 pins from its M7
-straps. Five VDD and five VSS straps cross every partition, and a via array of
-0.544 x 0.288 um stands at each crossing with a pin of the same net, 90 for
-each net in every instance (LEF of Top route 2). The straps lie within
-0.05 um of the same positions in every instance (VDD at x = 10.7 um plus
-multiples of 10.761 um from the partition's west edge, VSS 1.09 um west of
-each). In columns 2 and 3 one more VSS strap overlaps the east edge and takes
-a via 0.04 um wide on each VSS pin, 108 in all.
+straps, through via arrays of 0.544 x 0.288 um where a strap crosses a pin of
+its own net. Eleven VDD and eleven VSS straps cross every partition (floorplan
+of Top route 3). They lie within 0.05 um of the same positions in every
+instance, VDD at x = 8.30 um and 10.48 um plus multiples of 10.759 um from the
+partition's west edge and VSS 1.09 um west of each. In columns 2 and 3 one more
+VSS strap overlaps the east edge and takes a via 0.04 um wide on each VSS pin,
+72 in all.
 
 IR drop
 ~~~~~~~
@@ -880,7 +919,7 @@ the partition (pins to cells). Static drop is linear in the currents, and the
 drop at 1.25 times the power is 1.25 times the drop measured at the workload's
 power.
 
-.. list-table:: Worst static drop (IR maps, estimate)
+.. list-table:: Worst static drop (estimate)
    :header-rows: 1
 
    * - Level
@@ -893,74 +932,76 @@ power.
      - Run
    * - top
      - VDD
-     - 9.18
-     - 1.31%
+     - 8.53
+     - 1.22%
      - 1.40%
-     - 11.48
-     - ``u_partition_4``
-     - Top route 2
+     - 10.66
+     - ``u_partition_0``
+     - Sign-off 3
    * - top
      - VSS
-     - 9.50
-     - 1.36%
+     - 9.07
+     - 1.30%
      - 1.40%
-     - 11.88
+     - 11.34
      - ``u_partition_6``
-     - Top route 2
+     - Sign-off 3
    * - partition
      - VDD
-     - 1.54
+     - 1.55
      - 0.221%
      - 0.75%
-     - 1.93
-     - error register file
-     - Partition route 2
+     - 1.94
+     - tap set B high register file
+     - Sign-off 3
    * - partition
      - VSS
-     - 1.49
-     - 0.213%
+     - 1.55
+     - 0.222%
      - 0.75%
-     - 1.87
+     - 1.94
      - a clock leaf buffer
-     - Partition route 2
+     - Sign-off 3
    * - both, added
      - VDD
      -
      -
      -
-     - 13.41 (limit 19)
+     - 12.60 (limit 19)
      -
-     - IR maps
+     - Sign-off 3
    * - both, added
      - VSS
      -
      -
      -
-     - 13.75 (limit 19)
+     - 13.29 (limit 19)
      -
-     - IR maps
+     - Sign-off 3
 
-The maps below give the drop of each rail at 1.25 times the power, in bins of
-about 2 um. The analysis sees each partition instance of the top, and each
-register file of the partition, at one node, which shows as one marked bin
-inside an empty outline. The red mark on the color bar is the level's share.
-Sign-off 2 read the same combined figures from a clean checkout.
+The top's own cells drop at most 5.52 mV on VDD and 5.57 mV on VSS, at clock
+buffers in the middle channel (Sign-off 3). The maps below give the drop of
+each rail at 1.25 times the power, in bins of about 2 um, from the sign-off
+runs of Sign-off 3. The analysis sees each partition instance of the top, and
+each register file of the partition, at one node, which shows as one marked
+bin inside an empty outline. The red mark on the color bar is the level's
+share.
 
 .. figure:: ../runs/ir_top_VDD.png
 
-   Top, VDD, at 1.25 times the power of Top route 2
+   Top, VDD, at 1.25 times the power of Sign-off 3
 
 .. figure:: ../runs/ir_top_VSS.png
 
-   Top, VSS, at 1.25 times the power of Top route 2
+   Top, VSS, at 1.25 times the power of Sign-off 3
 
 .. figure:: ../runs/ir_partition_VDD.png
 
-   Partition, VDD, at 1.25 times the power of Partition route 2
+   Partition, VDD, at 1.25 times the power of Sign-off 3
 
 .. figure:: ../runs/ir_partition_VSS.png
 
-   Partition, VSS, at 1.25 times the power of Partition route 2
+   Partition, VSS, at 1.25 times the power of Sign-off 3
 
 The analysis feeds each bump as an ideal source. The drop in the package and
 the bumps comes on top and is the chip's. Current density and dynamic drop are
@@ -984,7 +1025,8 @@ The chip owner receives the following for the partition and for the top.
        partitions' GDS merged in
    * - LEF
      - the abstract, the top's with its VDD and VSS pins on the M9 landing
-       areas of its bumps (the 4 um strap under each 16 um pad)
+       areas of its bumps (the part of each of the four 2 um straps under each
+       16 um pad, 100 areas for VDD and 80 for VSS)
    * - Liberty
      - slow, typical and fast, each written from the final database in a
        session of its own, with propagated clocks and no driving cell
@@ -997,9 +1039,10 @@ The chip owner receives the following for the partition and for the top.
        corner, as plain SDC with the clock arrival written as numbers
 
 The grid description is the section Power above, and the IR maps are those
-shown there. The file list, with the commit and final databases that each
-view comes from, is in the manifest and in the run record of the hand-off
-build.
+shown there. The file list, with the commit and final databases that each view
+comes from, is in the manifest. The hand-off of the final layouts was built and
+checked after the release runs of Sign-off 3, from the top of Top route 3 and
+the partition of Partition route 2.
 
 The register files are the ASAP7 platform's ``fakeregfile`` abstracts, which
 have no layout. In the GDS they are empty cells of their names, and the chip
@@ -1023,10 +1066,17 @@ timing of the hierarchy. The following are outside it:
 * test pattern generation and fault coverage
 
 DRC on ASAP7 is judged against a stock block of the kit, and allows no class of
-error beyond those that such a block shows. At the top it ran on a sample of
-194 of the die's 966 windows (Sign-off 2).
+error beyond those that such a block shows. It runs on a sample of the die's
+windows, 36 of 70 at the partition and 194 of 966 at the top (Sign-off 3). The
+4 um M9 strap of Top route 2 broke the deck's 2 um limit on M9 width outside
+the windows that Sign-off 2 sampled, and the final layout has four straps of
+2 um under each pad instead (Top route 3).
 
-The sign-off command passes at both levels (Sign-off 2). Flat timing of the
-whole block misses at the slow corner on port paths, as given under Port
-timing, and the partition's mutant bar is met only with the partition's own
-bench. The README lists every open item with its figure.
+The sign-off command passes at both levels, at the partition in a run that
+records its figures and in a release run, both with the partition's own bench,
+and at the top in a release run (Sign-off 3). Every one of the project's own
+checks then passed on the same files, among them flat timing of the whole block
+in every mode at both corners (Flat timing), the clock spread of the whole
+block within its bounds (Clock spread), the scan shift simulation, the memory
+test on the final netlists, the IR maps and the hand-off build and check. The
+README lists every open item with its figure.
