@@ -82,19 +82,19 @@ The partition maps stand for the partition layout of :doc:`partition_route_2`.
 
 .. figure:: ir_top_VDD.png
 
-   Top, VDD, at 1.25 times the power of Top route 2.
+   Top, VDD, at 1.25 times the power of Sign-off 3 (layout of Top route 3).
 
 .. figure:: ir_top_VSS.png
 
-   Top, VSS, at 1.25 times the power of Top route 2.
+   Top, VSS, at 1.25 times the power of Sign-off 3 (layout of Top route 3).
 
 .. figure:: ir_partition_VDD.png
 
-   Partition, VDD, at 1.25 times the power of Partition route 2.
+   Partition, VDD, at 1.25 times the power of Sign-off 3 (its own bench, 20.15 mW).
 
 .. figure:: ir_partition_VSS.png
 
-   Partition, VSS, at 1.25 times the power of Partition route 2.
+   Partition, VSS, at 1.25 times the power of Sign-off 3 (its own bench, 20.15 mW).
 
 Checks on the input
 -------------------
@@ -147,5 +147,6 @@ partition at 20.15 mW on its own bench and the top at 169.7 mW, and the grid of 
      - 13.29
      - 19
 
-The maps above are those of this run. The top's worst points are the middles of partitions 0 and 6,
+The maps in this record are those of this run; the figures of the earlier sections describe the
+maps of Top route 2, which they replace. The top's worst points are the middles of partitions 0 and 6,
 where sign-off feeds each partition's current; the top's own cells see at most 5.57 mV at 1x.

@@ -9,7 +9,7 @@ partition, `butterfly_partition`, each with six register-file macros (48 in all)
 <img src="runs/partition_route_2.png" width="160" alt="routed partition">
 <img src="runs/top_route_3.png" width="300" alt="routed top level">
 
-**Status: signed off.** `make signoff` from a clean checkout gives SIGNOFF PASS at both levels, and
+**Status: signed off, Release 1.0** (the commit whose message begins with "Release 1.0"). `make signoff` from a clean checkout gives SIGNOFF PASS at both levels, and
 `signoff run --release` passes at both levels with nothing open (run record Sign-off 3: partition at
 commit 1450ec2, top at commit 0162cd5; the partition's sources did not change between them). Every
 project check passes: flat timing of the whole block in every mode at both corners, the clock spread
