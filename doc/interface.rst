@@ -437,6 +437,26 @@ not listed read 0.
      - RW
      - 362
      - bits 9:0 A, unsigned, 9 fractional bits
+   * - 0x010
+     - ``ERROR_POWER_CONTROL``
+     - RW
+     - 0
+     - bits 3:0 W, the window of the error power monitor (release 1.1)
+   * - 0x014
+     - ``ERROR_POWER_X``
+     - RO
+     - 0
+     - bits 22:0 mean error power of polarization x (release 1.1)
+   * - 0x018
+     - ``ERROR_POWER_Y``
+     - RO
+     - 0
+     - bits 22:0 mean error power of polarization y (release 1.1)
+   * - 0x01c
+     - ``ERROR_POWER_COUNT``
+     - RO
+     - 0
+     - bits 15:0 windows completed, wrapping (release 1.1)
    * - 0x040 + 4 (3 path + k - 1)
      - ``FEEDBACK_TAP``
      - RO
@@ -514,6 +534,8 @@ not listed read 0.
      - address bit 9 set (0 active, 1 shadow), bits 8:4 bin slot s, bits 3:2
        tap (0 Hxx, 1 Hxy, 2 Hyx, 3 Hyy); data bits 15:0 I, 31:16 Q
 
+In release 1.0 the offsets 0x010 to 0x01c are unmapped and answer SLVERR.
+
 The bin slot s of partition p is bin 8s + p of the block. ``BIST_STATUS``
 macro bits are, from bit 8: tap set A low, tap set A high, tap set B low, tap
 set B high, history, error.
@@ -564,6 +586,113 @@ the same tag. The ``cfg_clk`` side answers the AXI master, lowers the request,
 and waits for the acknowledge to fall before it accepts the next access. A
 response whose tag is not the awaited one is discarded. The crossing is timed
 as a synchronous path, because the two clocks come from one source.
+
+Error power monitor
+-------------------
+
+From release 1.1 the top reports the mean error power of its subcarrier for
+each polarization, so that firmware can follow the SNR of every subcarrier
+while traffic flows. The monitor reads the beats that leave on
+``time_error_valid`` and ``time_error_data`` and changes neither their values
+nor their timing.
+
+Each beat, that is each ``core_clk`` cycle in which ``time_error_valid`` is
+high, contributes for polarization a (x or y)
+
+``P_a = e_aI[n]^2 + e_aQ[n]^2 + e_aI[n + 1]^2 + e_aQ[n + 1]^2``
+
+with the four signed 11-bit errors of both symbols of the beat as they stand
+on ``time_error_data`` (section Field layout). ``P_a`` is at most 2^22 and is
+counted in units of 2^-18, since each error has 9 fractional bits. A cycle in
+which ``time_error_valid`` is low contributes nothing and is not counted, and
+its data bits are ignored.
+
+Windows
+~~~~~~~
+
+The monitor sums ``P_x`` and ``P_y`` over windows of N = 2^(W + 10) beats, W
+being the value of ``ERROR_POWER_CONTROL`` that was in force when the window
+began. Windows follow one another without a gap: the first window begins
+with the first beat after a core reset or after a write to
+``ERROR_POWER_CONTROL``, and each later window with the beat after the last
+beat of the one before. A window counts beats, not cycles, so it lasts at
+least N cycles and has no upper bound while ``time_error_valid`` stays low.
+
+When the last (N-th) beat of a window is presented in cycle t, the three
+result registers change together, and from cycle t + 3 on
+
+* ``ERROR_POWER_X`` holds floor(S_x / N) and ``ERROR_POWER_Y`` holds
+  floor(S_y / N), S_a being the sum of ``P_a`` over the window's N beats
+* ``ERROR_POWER_COUNT`` holds its previous value plus one, modulo 2^16
+
+The sums are exact (43 bits), so a window of 2^20 beats of the largest errors
+does not overflow, and each result fits in 23 bits. Between window ends the
+three registers hold their values.
+
+Control register
+~~~~~~~~~~~~~~~~
+
+Bits 3:0 of a write to ``ERROR_POWER_CONTROL`` give W. A value from 11 to 15
+is stored as 10, the largest window, and reads back as 10. Bits 31:4 are
+ignored and read 0.
+
+Every write to ``ERROR_POWER_CONTROL``, the same value included, restarts the
+monitor. With the write performed in cycle c (section Timing of a top register
+access):
+
+* from cycle c + 1 on, ``ERROR_POWER_CONTROL`` reads the new W and
+  ``ERROR_POWER_COUNT`` reads 0
+* the beats presented in cycles c - 2, c - 1 and c are dropped, and if the
+  last beat of a window is among them, that window's end is cancelled:
+  ``ERROR_POWER_X`` and ``ERROR_POWER_Y`` keep their values and the count is
+  not incremented
+* a window whose last beat was presented in cycle c - 3 or earlier has ended
+  normally, and its results stand
+* the window in progress is abandoned, and the first beat presented in cycle
+  c + 1 or later begins a new window of 2^(W + 10) beats with the new W
+* ``ERROR_POWER_X`` and ``ERROR_POWER_Y`` keep their values until the new
+  window ends
+
+Writes to ``ERROR_POWER_X``, ``ERROR_POWER_Y`` and ``ERROR_POWER_COUNT`` are
+ignored and answered OKAY, like every write to a read-only register.
+
+Timing of a top register access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access to a top register is performed in one ``core_clk`` cycle c. Cycle c
+begins at the second rising edge of ``core_clk`` after the ``cfg_clk`` rising
+edge at which the slave accepts the address (``s_axi_awvalid`` and
+``s_axi_awready`` high, or ``s_axi_arvalid`` and ``s_axi_arready`` high). A
+read returns the register as it stands in cycle c. A write's new value holds
+from cycle c + 1 on.
+
+A read that meets a window's end therefore returns either the value before it
+or the value after it, following the cycle rule above, and never a mix of
+bits. Because the three results are read in three accesses, firmware reads
+``ERROR_POWER_COUNT``, then ``ERROR_POWER_X`` and ``ERROR_POWER_Y``, then
+``ERROR_POWER_COUNT`` again, and takes the results only when both counts
+agree. Such a sequence takes far less than the shortest window (1,024
+cycles), so a second attempt succeeds.
+
+Resets and test modes
+~~~~~~~~~~~~~~~~~~~~~
+
+A core reset returns the whole monitor to its reset state: W is 0, the three
+results and the count are 0, the sums and the beat count are cleared and the
+beats in the pipeline are dropped. The first window after the reset begins
+with the first beat presented after it. An access presented in the first
+``cfg_clk`` cycle after a core reset has ended completes normally (section
+Clocks and resets) and reads the reset values, and a write of
+``ERROR_POWER_CONTROL`` made so takes effect as above.
+
+A ``cfg_clk`` reset alone changes nothing in the monitor: the window, the
+sums, the results and the count go on. A write of ``ERROR_POWER_CONTROL`` that
+had reached the core side before the reset takes effect. An access accepted
+after the reset completes normally.
+
+The monitor's registers are scan flops on the top's chains 0 to 3. In
+``capture`` and ``shift`` they hold whatever the test leaves in them, like
+every other register, and a core reset is needed before functional use.
 
 Memory BIST
 -----------

@@ -952,6 +952,130 @@ hierarchy checks each whole hop. Every hop across a partition's edge passes,
 with +145.8 ps of setup at the slow corner and +13.4 ps of hold at the fast
 corner (run record Flat timing, Top route 2).
 
+Release 1.1: error power monitor
+--------------------------------
+
+Release 1.1 adds an error power monitor to the top. For each polarization it
+reports the mean of e_I^2 + e_Q^2 over both symbols of a beat, taken over a
+window of 2^(W + 10) beats, in ``ERROR_POWER_X`` and ``ERROR_POWER_Y``, and it
+counts finished windows in ``ERROR_POWER_COUNT``. Firmware sets W in
+``ERROR_POWER_CONTROL``. The Dogwood-DFE interface gives the exact rules
+(section Error power monitor).
+
+The change is made as a functional ECO on the routed top of release 1.0. The
+partition is not touched, so its GDS, abstract and timing views, and the grid
+in every instance, stay those of release 1.0. ``rtl/``, the constraints and
+the flow scripts stay as they are, so that ``make`` still builds release 1.0
+and signs it off. The RTL, model and testbench changes are one patch in
+``eco/``, which ``make`` applies to a copy of the sources.
+
+Monitor logic
+~~~~~~~~~~~~~
+
+The monitor is a module of its own in the top's core domain, on ungated
+``core_clk``. Its input is the output of the 89 ``time_error`` port registers
+(88 data bits and the valid). Each register drives the monitor through one
+buffer of its own placed against it, so that the output port path gains only
+the buffer's input load and a few microns of wire.
+
+.. list-table:: Monitor pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Flops
+   * - squares of the eight errors of a beat, with the beat's valid and its
+       window-end flag
+     - 8 x 21 bits, 2
+     - 170
+   * - per polarization, the sum of its four squares
+     - 2 x 23 bits, 2
+     - 48
+   * - accumulators, beat count in the window
+     - 2 x 43 bits, 20 bits
+     - 106
+   * - results and window count
+     - 2 x 23 bits, 16 bits
+     - 62
+   * - W, core reset register
+     - 4, 1
+     - 5
+
+This gives about 390 flops. The squares are registered before the sums and
+the sums before the accumulators, so no stage holds more than an 11-bit
+multiplier or a 43-bit adder, which fit the 1.176 ns period with room. The
+beat count marks the window's last beat as it enters the squares. When that
+beat leaves the sums, the accumulators' new totals go to the results, shifted
+right by W + 10, and are cleared in the same cycle. W changes only with a
+write to ``ERROR_POWER_CONTROL``, which restarts the window, so the shift uses
+the W that began the window. The write clears the valid and window-end flags
+of the square and sum stages, the accumulators, the beat count and the window
+count in the cycle in which it is performed, which cancels a window end still
+in the pipeline.
+
+The top registers decode the four new words. Their read data joins the read
+multiplexer ahead of the bus master's response register, and the offsets
+0x010 to 0x01c, which answered SLVERR in release 1.0, now answer OKAY. The
+DFE loop, the tap update and every port stay as they are. Synthesis of the
+monitor and the changed read path is expected to give about 2,500 to 4,000
+cells.
+
+ECO procedure
+~~~~~~~~~~~~~
+
+The ECO starts from release 1.0's routed top database after the routing ECO
+and before filler cells (``5_2_route.odb``). Starting before fill leaves the
+free sites open, and the same database is the start of the ECO's ``[frozen]``
+table. Every step is a script that ``make`` runs.
+
+#. The patched top is synthesized with the settings of release 1.0.
+#. The fan-in cones of the added and changed registers are copied from the new
+   netlist into the database. Registers keep their names in both netlists, so
+   a cone ends at a register output, a port or a net that the start database
+   already has. Gates of the start database that then drive nothing are
+   removed.
+#. A buffer is added at the output of each ``time_error`` port register and
+   placed against it. It drives the monitor's squares.
+#. The new cells are placed in the east region beside the filter's fence. Every
+   start cell is held, and only new cells move in legalization.
+#. The new flops become scan flops and are appended to the ends of the top's
+   four chains, so the chains stay within a few flops of one another.
+#. The new flops are clocked by new leaf buffers on ungated ``core_clk``,
+   each driven from one of the east region's tap nets, above the existing
+   leaves. No existing leaf gains a sink.
+#. Setup, hold, slew and capacitance are repaired on the new and touched
+   nets, the changed nets are routed again, filler cells are inserted, and
+   the GDS is written and merged with the partition's.
+
+The start registers' clock arrivals move only by the input load of the new
+leaf buffers on the tap nets. At about 3 fF a buffer on a tap net of about
+100 fF, driven by a BUFx12f, the arrival moves by about 1 ps. A ``time_error``
+port register gains a buffer input (about 0.6 fF) and up to about 2 um of
+wire, which at the slow corner adds about 2 ps to its output path. The ECO
+therefore holds the slack of the ``time_error_*`` ports and of the loop's
+register-to-register paths to at most 10 ps below release 1.0's, at each
+corner, with room for the two timers' extraction difference (finding B6). The
+run record states the shift that was measured.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration, ``dogwood_dfe_eco1``. It includes
+the top's locked limits unchanged and adds a ``[frozen]`` table whose start is
+the database above. It keeps the ports, the pins and their order, the outline
+and the placement. Start cells that the ECO removes are listed by name with
+their reason. Its goals bound the added cells to 1.5 times the cells of the
+monitor's cones in the first ECO synthesis, and allow no start cell to move.
+The supply points of both top configurations come from one included file,
+written from the bump array by a script.
+
+``make signoff`` runs the ECO after the two configurations of release 1.0,
+and every project check runs on the changed top with the unchanged
+partitions: the four-state check, the floorplan and scan targets, flat timing,
+the clock spread, the scan shift of every chain, the memory test on the final
+netlists, the IR maps at 1.25 times peak power and the hand-off views. The
+hand-off folder of release 1.1 holds the changed top's views.
+
 Risks
 -----
 
