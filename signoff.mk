@@ -48,3 +48,10 @@ project-checks:
 	  BIST_TOP_NETLIST=$(SIGNOFF_OUT)/$(TOP)/layout/final.v BIST_PARTITION_NETLIST=$(SIGNOFF_OUT)/$(PARTITION)/layout/final.v)
 	$(call signoff_step,ir-maps,$(MAKE) --no-print-directory ir-maps)
 	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
+
+# the supply points of the top's sign-off configurations are written from the bump array
+.PHONY: supply-points-check
+supply-points-check:
+	@mkdir -p $(BUILD)
+	$(PYTHON) scripts/bump_sources.py --out $(BUILD)/supply.toml $(SUPPLY_POINTS_ARGS)
+	cmp $(BUILD)/supply.toml signoff/$(TOP).supply.toml
