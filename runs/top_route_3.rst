@@ -119,8 +119,8 @@ sign-off command and by the project's checks on sign-off's own netlists and extr
      - 2.6
      - 58.8
    * - ``cfg_clk`` port registers from the ``cfg_clk`` mean
-     - 1.6PORT
-     - 2.6PORT
+     - 73.4
+     - 39.5
      - 117.6
 
 The highest clock net from driver to furthest load is 1.25 kohm, the partition's own first clock net; the top's highest is ``clock_tap_west_out`` at 1.17 kohm (bound 1.5 kohm). On the

@@ -374,14 +374,14 @@ close $out
 lassign [lrange $by_resistance 0 1] worst_net worst_values
 set row [list $corner [dict size [dict get $arrivals core_clk]] [format %.1f $block_mean] [format %.1f $block_distance] \
     [dict size [dict get $port_registers core_clk]] [format %.1f $port_distance] [dict size [dict get $port_registers cfg_clk]] \
-    [expr {$cfg_distance eq "" ? "none" : [format %.1f $cfg_distance]}] [format %.0f [lindex $worst_values 0]] \
+    [expr {$cfg_distance eq "" ? "none" : [format %.1f $cfg_distance]}] [format %.1f [lindex $worst_values 2]] \
     [format %.1f [lindex [lindex $by_capacitance 1] 1]] [dict size $nets] [expr {[llength $failures] ? "FAIL" : "PASS"}]]
 set out [open $::env(FLAT_REPORTS)/$corner.tsv w]
 puts $out [join $row \t]
 close $out
 
-puts [format "clock-spread: %s mean %.1f ps, furthest register %.1f ps, port registers %.1f ps, highest clock net %.0f ohm, report %s" \
-    $corner $block_mean $block_distance $port_distance [lindex $worst_values 0] $report]
+puts [format "clock-spread: %s mean %.1f ps, furthest register %.1f ps, port registers %.1f ps, highest clock net %.1f ohm from driver to load (%s), report %s" \
+    $corner $block_mean $block_distance $port_distance [lindex $worst_values 2] $worst_net $report]
 if {[llength $failures]} {
     exit 1
 }
