@@ -156,7 +156,7 @@ clock-spread:
 	  echo "clock-spread: FAIL, an input was written during the sessions"; status=1; fi; \
 	{ echo "commit $$(git rev-parse --short HEAD), inputs:"; echo "$$inputs" | awk '{ print $$6, $$7, $$8 }'; \
 	  echo "bounds: $(clock_spread_bounds)"; } > $(CLOCK_SPREAD_DIR)/inputs.txt; \
-	{ printf 'corner\tregisters\tmean_ps\tfurthest_ps\tport_registers\tport_furthest_ps\tcfg_port_registers\tcfg_port_furthest_ps\tnet_max_ohm\tnet_max_ff\tclock_nets\tresult\n'; \
+	{ printf 'corner\tregisters\tmean_ps\tfurthest_ps\tport_registers\tport_furthest_ps\tcfg_port_registers\tcfg_port_furthest_ps\tnet_driver_to_load_max_ohm\tnet_max_ff\tclock_nets\tresult\n'; \
 	  for corner in $(FLAT_CORNERS); do \
 	    cat $(CLOCK_SPREAD_DIR)/reports/$$corner.tsv 2> /dev/null || printf "$$corner\tno result\n"; \
 	  done; } > $(CLOCK_SPREAD_DIR)/summary.tsv; \
