@@ -44,7 +44,7 @@ Figures are from the runs named; the run records are under `runs/`.
 | mutants, top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | Sign-off 3 |
 | coverage | 90% of lines and branches | top 98.9% and 97.7%, partition 98.9% and 99.0% | Sign-off 3 |
 | scan chains | 36 chains, each flushed | 36 of 36 on the final netlists | Sign-off 3, `make scan-shift` |
-| size | about 28,000 cells a partition (estimate) | partition 11,734 synthesized and 14,172 placed; top 19,809 and 33,444; the whole block 146,820 placed cells and 48 register files | Sign-off 3, Top route 3 |
+| size | estimates: about 28,000 cells a partition, about 18,000 of the top's own, 46,000 unique, 242,000 placed in the block | partition 11,734 synthesized and 14,172 placed; top 19,809 and 33,444; 47,616 unique placed; the whole block 146,820 placed cells and 48 register files. The estimates came before the RTL: the multipliers and the carry-save tree map to fewer, larger ASAP7 cells, and the register files are macros (plan, section Size parameter) | Sign-off 3, Top route 3 |
 
 The register files have a typical-only timing view and their power is the requirements' estimate,
 so figures that rest on them (timing into and out of the macros, power, IR drop) are estimates.
