@@ -446,12 +446,14 @@ not listed read 0.
      - ``ERROR_POWER_X``
      - RO
      - 0
-     - bits 22:0 mean error power of polarization x (release 1.1)
+     - bits 22:0 error power of polarization x, summed over a beat's two
+       symbols, mean over the window (release 1.1)
    * - 0x018
      - ``ERROR_POWER_Y``
      - RO
      - 0
-     - bits 22:0 mean error power of polarization y (release 1.1)
+     - bits 22:0 error power of polarization y, summed over a beat's two
+       symbols, mean over the window (release 1.1)
    * - 0x01c
      - ``ERROR_POWER_COUNT``
      - RO
@@ -603,7 +605,9 @@ high, contributes for polarization a (x or y)
 
 with the four signed 11-bit errors of both symbols of the beat as they stand
 on ``time_error_data`` (section Field layout). ``P_a`` is at most 2^22 and is
-counted in units of 2^-18, since each error has 9 fractional bits. A cycle in
+counted in units of 2^-18, since each error has 9 fractional bits. Because
+it sums both symbols of the beat, its mean is twice the mean error power of
+one symbol. A cycle in
 which ``time_error_valid`` is low contributes nothing and is not counted, and
 its data bits are ignored.
 
@@ -671,8 +675,11 @@ or the value after it, following the cycle rule above, and never a mix of
 bits. Because the three results are read in three accesses, firmware reads
 ``ERROR_POWER_COUNT``, then ``ERROR_POWER_X`` and ``ERROR_POWER_Y``, then
 ``ERROR_POWER_COUNT`` again, and takes the results only when both counts
-agree. Such a sequence takes far less than the shortest window (1,024
-cycles), so a second attempt succeeds.
+agree and are not 0. The sequence must end within one window, so firmware
+chooses W so that a window outlasts its four reads: at W = 0 a window lasts
+at least 1,024 cycles (1.2 us), at W = 10 at least 1.23 ms. After a restart
+``ERROR_POWER_X`` and ``ERROR_POWER_Y`` still hold the last window before it
+until the count reads 1.
 
 Resets and test modes
 ~~~~~~~~~~~~~~~~~~~~~

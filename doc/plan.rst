@@ -37,8 +37,9 @@ Levels and names
      - 19,455 for the RTL of Top placement 1
      - 28,654 before the clock tree (Top placement 2)
 
-The sign-off limits allow 56,000 cells for the partition and 36,000 for the
-top's own cells. At the top's placement the block has about 142,000 placed
+The sign-off settings plan 28,000 cells for the partition and 36,000 for the
+top's own cells, and the sign-off command allows a synthesized netlist of up
+to 1.5 times the planned cells (54,000 at the top). Placed cells have no bar. At the top's placement the block has about 142,000 placed
 cells (8 x 14,172 + 28,654) and 48 SRAM macros, against the requirements'
 estimate of about 242,000. The top's count includes its port and repair
 buffers and will grow with its clock tree and hold repair.
@@ -956,9 +957,11 @@ Release 1.1: error power monitor
 --------------------------------
 
 Release 1.1 adds an error power monitor to the top. For each polarization it
-reports the mean of e_I^2 + e_Q^2 over both symbols of a beat, taken over a
-window of 2^(W + 10) beats, in ``ERROR_POWER_X`` and ``ERROR_POWER_Y``, and it
-counts finished windows in ``ERROR_POWER_COUNT``. Firmware sets W in
+reports the error power of a beat, summed over both symbols of the beat
+(e_I^2 + e_Q^2 of each), as its mean over a window of 2^(W + 10) beats. This is
+twice the mean error power of one symbol. The results stand in
+``ERROR_POWER_X`` and ``ERROR_POWER_Y``, and ``ERROR_POWER_COUNT`` counts
+finished windows. Firmware sets W in
 ``ERROR_POWER_CONTROL``. The Dogwood-DFE interface gives the exact rules
 (section Error power monitor).
 
@@ -1008,10 +1011,12 @@ beat count marks the window's last beat as it enters the squares. When that
 beat leaves the sums, the accumulators' new totals go to the results, shifted
 right by W + 10, and are cleared in the same cycle. W changes only with a
 write to ``ERROR_POWER_CONTROL``, which restarts the window, so the shift uses
-the W that began the window. The write clears the valid and window-end flags
-of the square and sum stages, the accumulators, the beat count and the window
-count in the cycle in which it is performed, which cancels a window end still
-in the pipeline.
+the W that began the window. In the cycle in which the write is performed, it
+blocks the load of the results and of the count, and at the end of that cycle
+it clears the valid and window-end flags of the square and sum stages, the
+accumulators, the beat count and the window count. A window end whose last
+beat is in the squares or the sums, or is just being presented, is therefore
+cancelled.
 
 The top registers decode the four new words. Their read data joins the read
 multiplexer ahead of the bus master's response register, and the offsets
@@ -1029,33 +1034,50 @@ free sites open, and the same database is the start of the ECO's ``[frozen]``
 table. Every step is a script that ``make`` runs.
 
 #. The patched top is synthesized with the settings of release 1.0.
-#. The fan-in cones of the added and changed registers are copied from the new
-   netlist into the database. Registers keep their names in both netlists, so
-   a cone ends at a register output, a port or a net that the start database
-   already has. Gates of the start database that then drive nothing are
-   removed.
+#. The changed registers are found register by register: a register of the
+   new netlist is changed when it is new, or when its next-state function,
+   traced back to register outputs and ports, differs from that of the
+   register of the same name in release 1.0's synthesis. Their fan-in cones
+   are copied from the new netlist into the database. A cone ends only at a
+   register's output pin or a port, found by instance and pin name, never at
+   a net matched by name, because synthesis numbers its internal nets anew in
+   each run. Start cells whose loads the ECO has disconnected, and which then
+   drive nothing, are removed, repeatedly, and never a physical-only cell
+   (tap, end cap, filler).
 #. A buffer is added at the output of each ``time_error`` port register and
    placed against it. It drives the monitor's squares.
-#. The new cells are placed in the east region beside the filter's fence. Every
-   start cell is held, and only new cells move in legalization.
+#. Each new cell is assigned to the fence or region in which it is to stand,
+   because the placers keep a cell of no region out of every region: the
+   monitor to the east region beside the filter's fence, the port register
+   buffers to the filter's fence, and the decode and read path to the bus
+   master's fence next to the response register that they feed. Every start
+   cell is held, and only new cells move in legalization. The ECO fails when
+   a new cell belongs to no region.
 #. The new flops become scan flops and are appended to the ends of the top's
-   four chains, so the chains stay within a few flops of one another.
-#. The new flops are clocked by new leaf buffers on ungated ``core_clk``,
-   each driven from one of the east region's tap nets, above the existing
-   leaves. No existing leaf gains a sink.
+   four chains, so that the chains stay equal in length within one flop.
+#. The monitor's flops get a clock tree of their own on ungated ``core_clk``,
+   below one new buffer on the filter tap's net. No existing clock net gains
+   more than that one load, and no existing leaf gains a sink. The tree
+   builder builds the tree below the new buffer, and delay buffers ahead of
+   it, chosen by trial as in release 1.0, bring the new group's mean arrival
+   within 10 ps of the filter fence registers' mean at both corners.
 #. Setup, hold, slew and capacitance are repaired on the new and touched
-   nets, the changed nets are routed again, filler cells are inserted, and
-   the GDS is written and merged with the partition's.
+   nets. Start cells are not resized. The changed nets are routed again,
+   filler cells are inserted, and the GDS is written and merged with the
+   partition's.
 
-The start registers' clock arrivals move only by the input load of the new
-leaf buffers on the tap nets. At about 3 fF a buffer on a tap net of about
+The start registers' clock arrivals move only by the input load of the one
+new buffer on the filter tap's net. At about 3 fF on a tap net of about
 100 fF, driven by a BUFx12f, the arrival moves by about 1 ps. A ``time_error``
 port register gains a buffer input (about 0.6 fF) and up to about 2 um of
-wire, which at the slow corner adds about 2 ps to its output path. The ECO
-therefore holds the slack of the ``time_error_*`` ports and of the loop's
-register-to-register paths to at most 10 ps below release 1.0's, at each
-corner, with room for the two timers' extraction difference (finding B6). The
-run record states the shift that was measured.
+wire, which at the slow corner adds about 2 ps to its output path. The router
+may also move neighbouring wires when it routes the changed nets. The ECO
+therefore holds the worst slack of two groups, the ``time_error_*`` output
+ports and the loop's register-to-register paths, to at most 10 ps below
+release 1.0's: setup at the slow corner and hold at the fast corner in
+``func``, each taken from sign-off's timer and extraction for both releases,
+so that the two timers' extraction difference (finding B6) does not enter.
+The run record states the shift that was measured.
 
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
@@ -1066,6 +1088,7 @@ the database above. It keeps the ports, the pins and their order, the outline
 and the placement. Start cells that the ECO removes are listed by name with
 their reason. Its goals bound the added cells to 1.5 times the cells of the
 monitor's cones in the first ECO synthesis, and allow no start cell to move.
+The synthesized top stays far under the size bar of 54,000 cells.
 The supply points of both top configurations come from one included file,
 written from the bump array by a script.
 
