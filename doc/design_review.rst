@@ -679,3 +679,142 @@ open with its reason. The figures are those of the run record Top route 3.
        allowance is in every slack they report. The split of the port
        budgets does not carry it separately.
      - Closed by the slack of flat timing and sign-off (Top route 3).
+
+Review of release 1.1
+---------------------
+
+The release 1.1 plan (the error power monitor added by a functional ECO) was
+reviewed twice before its RTL was written. Findings E1 to E5 come from the
+review of the first version of the plan. Findings M1 to M9 come from a second
+review, by one reviewer who read only the Dogwood-DFE requirements, the plan
+and the interface, after E1 to E5 had been fixed. Testbench runs are named by
+their plusarg of ``dogwood_tb`` in the patched bench, and sign-off runs by
+their configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Ten monitor flops on a leaf that also clocks ``time_error`` port
+       registers add about 10 fF and 15 ps of leaf delay at the slow corner,
+       which launch those registers 15 ps later, against 14.6 ps of top
+       slack. Repair can't win it back, since the leaves and port registers
+       are held start cells.
+     - serious
+     - No existing leaf gains a sink. The monitor's flops get a tree of
+       their own below one new buffer on the filter tap's net, and each port
+       register buffer stands against its register. The ``time_error`` ports
+       and the loop keep their slack within 10 ps.
+     - ``dogwood_dfe_eco1`` sign-off, the port group comparison and the
+       clock spread check, with the start registers' arrival shift in the
+       run record ECO 1.
+   * - E2
+     - The monitor needs about 380 flops (8 squares of 21 bits, 2 sums of
+       23, 2 accumulators of 43, 2 results of 23, the count, the beat count,
+       W and valids), not 200, and about 200 fF of new clock pins.
+     - moderate
+     - The plan states about 390 flops and 2,500 to 4,000 cells, and the
+       goals follow the first ECO synthesis.
+     - The first ECO synthesis's counts in the run record ECO 1, and the
+       scan shift of every chain.
+   * - E3
+     - The filled start layout has no free sites, and every removed filler
+       would be a removed start cell under the frozen placement item.
+     - moderate
+     - The ECO and its ``[frozen]`` start are the routed database before
+       filler cells, and the ECO fills again at its end.
+     - ``dogwood_dfe_eco1`` sign-off, item ``frozen``.
+   * - E4
+     - A W = 10 write seen one cycle after a W = 0 window's last beat cleared
+       the count and restarted the window, and the load two cycles later
+       divided the 1,024-beat sum by 2^20 and counted to 1.
+     - moderate
+     - A control write cancels a window end still in the pipeline and the
+       beats in its square and sum stages, and the division uses the W that
+       began the window.
+     - ``error_power``, with a control write in each cycle around a
+       window's end.
+   * - E5
+     - The ECO adds about 390 reset flops and a new read response cone, and
+       only the four-state check would catch a flop without reset there.
+     - moderate
+     - Every project check runs on the changed top.
+     - ``make signoff``, each check's verdict in its status.
+   * - M1
+     - The top's 33,400 placed cells and 2,500 to 4,000 new ones exceed the
+       36,000 cells of the top's sign-off setting.
+     - none
+     - Not a fault. The setting is the planned count, and the size check
+       bounds the synthesized netlist at 1.5 times it (54,000). The plan's
+       wording was corrected.
+     - ``dogwood_dfe_eco1`` sign-off, item ``size``.
+   * - M2
+     - Cones that end at nets matched by name across two synthesis runs
+       connect to unrelated nets, since synthesis numbers its nets anew,
+       and a literal sweep of cells that drive nothing removes taps and end
+       caps.
+     - moderate
+     - Cones end only at register pins and ports by instance and pin name,
+       changed registers are found by next-state function, and only cells
+       that the ECO disconnected are removed.
+     - ``dogwood_dfe_eco1`` sign-off, items ``equiv`` and ``frozen``.
+   * - M3
+     - New cells that belong to no region are legalized out of every region
+       into the channels, and the read path would stand far from its
+       response register.
+     - moderate
+     - Each new cell is assigned to its fence or region, the read path to
+       the bus master's fence, and the ECO fails on a new cell of no region.
+     - The ECO's own check, and the floorplan target check on the changed
+       top.
+   * - M4
+     - New leaves hung directly on the tap nets skip the tree levels below
+       the taps, so the monitor's flops arrive early by about a level, near
+       the 58.8 ps spread bound.
+     - moderate
+     - One new buffer on the filter tap's net, the tree builder's tree below
+       it, and delay buffers ahead of it chosen by trial, to within 10 ps of
+       the filter fence registers' mean at both corners.
+     - The clock spread check on the changed top.
+   * - M5
+     - The 10 ps bound counted one new load per tap net; three leaves and
+       their wire give about 11.8 ps, and the bound named no timer.
+     - moderate
+     - One new load on one existing clock net, no start cell resized, and
+       the bound taken from sign-off's timer for both releases (setup at the
+       slow corner, hold at the fast corner).
+     - The port group comparison in the run record ECO 1.
+   * - M6
+     - A synchronous clear of the sum stage's window-end flag still lets the
+       results load at the end of the write's own cycle.
+     - minor
+     - The plan states that the write blocks the load in its own cycle.
+     - ``error_power``, write at t + 2 and t + 3.
+   * - M7
+     - The result sums both symbols of a beat, so it is twice the mean error
+       power of one symbol, and firmware that reads it as per symbol is 3 dB
+       off.
+     - minor
+     - The register table and the plan name it the error power summed over
+       a beat's two symbols, mean over the window.
+     - Specification.
+   * - M8
+     - Four reads by a slow processor can straddle every window end, and
+       after a restart a count of 0 in both reads accepts stale results.
+     - minor
+     - No snapshot registers, to keep the planned register behaviour. The
+       interface bounds the firmware sequence by the window and takes
+       results only at a count above 0.
+     - Specification.
+   * - M9
+     - Chains "within a few flops" would fail the scan target of equal
+       lengths within one flop.
+     - minor
+     - The chains stay equal within one flop.
+     - The floorplan and scan target check, and the scan shift.
