@@ -989,8 +989,8 @@ the buffer's input load and a few microns of wire.
      - Flops
    * - squares of the eight errors of a beat, with the beat's valid and its
        window-end flag
-     - 8 x 21 bits, 2
-     - 170
+     - 8 x 20 bits, 2
+     - 162
    * - per polarization, the sum of its four squares
      - 2 x 23 bits, 2
      - 48
@@ -1004,7 +1004,8 @@ the buffer's input load and a few microns of wire.
      - 4, 1
      - 5
 
-This gives about 390 flops. The squares are registered before the sums and
+This gives 383 flops. A square of an 11-bit error needs 21 bits, but its
+bit 1 is always 0, so 20 are stored and the 0 is put back in the sums. The squares are registered before the sums and
 the sums before the accumulators, so no stage holds more than an 11-bit
 multiplier or a 43-bit adder, which fit the 1.176 ns period with room. The
 beat count marks the window's last beat as it enters the squares. When that
