@@ -306,3 +306,5 @@ FORCE:
 include ci.mk
 include ir.mk
 include handoff.mk
+
+include eco/eco.mk
