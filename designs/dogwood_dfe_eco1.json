@@ -65,8 +65,7 @@
       "+test=midupdate",
       "+test=pause",
       "+test=framing",
-      "+test=readback",
-      "+test=error_power"
+      "+test=readback +then=error_power +root=build/eco1/src/"
     ]
   },
   "spec": "doc/interface.rst",
