@@ -7,12 +7,14 @@ PLATFORM_LEFS := $(addprefix $(PLATFORM_DIR)/lef/, asap7_tech_1x_201209.lef asap
 FLOORPLAN_CHECK = $(OPENROAD) -python -exit scripts/check_floorplan.py -- $(addprefix --lef ,$(PLATFORM_LEFS))
 CI_BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-xcheck ci-bench-top ci-bench-partition ci-partition-gp ci-floorplan ci-early-partition ci-early-top ci-equiv
+.PHONY: ci ci-model ci-xcheck ci-bench-top ci-bench-partition ci-partition-gp ci-floorplan ci-early-partition ci-early-top ci-equiv \
+  ci-bench-eco1 ci-early-eco1
 
 ci:
 	$(PYTHON) scripts/run_ci.py --log-dir $(CI_OUT) \
 	  --lane ci-model,ci-xcheck,ci-bench-top,ci-bench-partition \
-	  --lane ci-floorplan,ci-early-partition,ci-early-top,ci-equiv
+	  --lane ci-floorplan,ci-early-partition,ci-early-top,ci-early-eco1,ci-equiv \
+	  --lane supply-points-check,ci-bench-eco1
 
 ci-model:
 	$(PYTHON) -m pytest -q model
@@ -55,3 +57,11 @@ ci-equiv: $(PARTITION_BUILD)/place.stamp
 ci-xcheck:
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory xcheck-fault
+
+# release 1.1: the patched top's bench, mutants and coverage, and its early check on the ECO synthesis, which
+# follows the top's in its lane because both need the partition's views
+ci-bench-eco1: $(BUILD)/eco1/sources.stamp
+	signoff run signoff/$(TOP)_eco1.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/$(TOP)_eco1_bench
+
+ci-early-eco1: $(BUILD)/eco1/synth/synth.v
+	signoff run signoff/$(TOP)_eco1.toml --early $< --out $(CI_OUT)/$(TOP)_eco1_early
