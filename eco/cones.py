@@ -272,8 +272,8 @@ def symbolic(netlist, terms, compiled, cache, net):
     return cache[net]
 
 
-# each pair proved equal, or not, by the SMT solver within its time limit
-def prove(pairs, terms, timeout, threads):
+# each pair proved equal, or not, by the SMT solver within its resource limit
+def prove(pairs, terms, effort, threads):
     if not pairs:
         return []
     results = [None] * len(pairs)
@@ -285,7 +285,7 @@ def prove(pairs, terms, timeout, threads):
                 continue
             path = os.path.join(folder, f"check{number}.smt2")
             with open(path, "w") as out:
-                out.write(f"(set-option :timeout {timeout})\n")
+                out.write(f"(set-option :rlimit {effort})\n")
                 out.write("\n".join(terms.lines) + "\n")
                 for index in chunk:
                     first, second = pairs[index]
@@ -344,7 +344,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--tap-ports", nargs="*", default=[], help="output ports whose registers feed the cones through taps")
     parser.add_argument("--prefix", default="eco1_")
-    parser.add_argument("--timeout", type=int, default=5000, help="solver limit a check, in ms")
+    parser.add_argument("--effort", type=int, default=5000000,
+                        help="solver resource limit of a check, which unlike a time limit gives the same answers on every run")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
@@ -395,7 +396,7 @@ def main():
     pairs = [(symbolic(old, terms, compiled, old_terms, old_registers[name].pins[pin]),
               symbolic(new, terms, compiled, new_terms, new_registers[name].pins[pin])) for name, pin in candidates]
     undecided = []
-    for (name, pin), result in zip(candidates, prove(pairs, terms, args.timeout, args.threads)):
+    for (name, pin), result in zip(candidates, prove(pairs, terms, args.effort, args.threads)):
         if result == "different":
             changed.append((name, pin))
         elif result == "equal":
@@ -510,7 +511,7 @@ def main():
             break
         pairs = [(symbolic(new, terms, compiled, new_terms, net), symbolic(layout, terms, compiled, layout_terms, start))
                  for net, start in matches]
-        for (net, _), result in zip(matches, prove(pairs, terms, args.timeout, args.threads)):
+        for (net, _), result in zip(matches, prove(pairs, terms, args.effort, args.threads)):
             (proved if result == "equal" else refused).add(net)
 
     def pins_of(gate):
@@ -541,10 +542,14 @@ def main():
             out.write(f"  {{{{{register}}} {pin} {{{root}}} {root_pin}}}\n")
         out.write("}\n")
 
-    logic = sum(1 for gate in new.gates.values() if not gate.is_leaf())
+    def counts(netlist):
+        flops = sum(1 for gate in netlist.gates.values() if gate.cell.sequential and gate.cell.name.startswith("DFF"))
+        logic = sum(1 for gate in netlist.gates.values() if not gate.is_leaf())
+        return f"{len(netlist.gates)} cells, {flops} flops, {logic} logic cells"
+
     lines = [
-        f"new netlist: {len(new.gates)} cells, {len(new_registers)} registers and blocks, {logic} logic cells",
-        f"start netlist: {len(old.gates)} cells, {len(old_registers)} registers and blocks",
+        f"new netlist: {counts(new)}",
+        f"start netlist: {counts(old)}",
         f"added registers: {len(added)}",
         f"changed registers: {len(set(name for name, _ in changed))} ({len(changed)} pins)",
         f"register inputs: {verdicts['pattern']} told apart by a pattern or the solver, {verdicts['structure']} of equal structure, "

@@ -47,12 +47,13 @@ ECO_PREFIX := eco1_
 ECO_TAP_PORTS := time_error_valid time_error_data
 ECO_IMPORT_SETTINGS := ECO_PREFIX=$(ECO_PREFIX) ECO_TAP_CELL=BUFx2_ASAP7_75t_L ECO_TAP_INVERTER=INVx1_ASAP7_75t_L
 ECO_PLACE_SETTINGS := ECO_FENCE=filter_region ECO_REGION=east_region ECO_DENSITY=0.4 ECO_COLUMN_WIDTH=6 \
-  ECO_CLOCK_TAP=clock_tap_filter_out ECO_CLOCK_BRANCH_CELL=BUFx24_ASAP7_75t_L ECO_CLOCK_LEAF_CELL=BUFx12f_ASAP7_75t_L \
-  ECO_CLOCK_LEAF_SINKS=32 ECO_SCAN_ENABLE_CELL=BUFx4_ASAP7_75t_L ECO_MAX_DISPLACEMENT='100 50'
+  ECO_CLOCK_TAP=clock_tap_filter_out ECO_CLOCK_BRANCHES=1 ECO_CLOCK_BRANCH_PLACE=leaves ECO_CLOCK_BRANCH_CELL=BUFx24_ASAP7_75t_L ECO_CLOCK_LEAF_CELL=BUFx12f_ASAP7_75t_L \
+  ECO_CLOCK_LEAF_SINKS=40 ECO_SCAN_ENABLE_CELL=BUFx4_ASAP7_75t_L ECO_MAX_DISPLACEMENT='100 50'
 ECO_REPAIR_SETTINGS := ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=20 ECO_MAX_DISPLACEMENT='100 50'
 ECO_ROUTE_SETTINGS := ECO_ROUTE_ITERATIONS=64
 ECO_STAGE_ARGS = ECO_PREFIX=$(ECO_PREFIX) ECO_START_CELLS=$(CURDIR)/$(ECO_RESULTS)/eco_start_cells.txt \
-  ECO_REMOVED=$(CURDIR)/$(ECO_RESULTS)/eco_removed.txt ECO_TOUCHED_NETS=$(CURDIR)/$(ECO_RESULTS)/eco_touched_nets.txt
+  ECO_REMOVED=$(CURDIR)/$(ECO_RESULTS)/eco_removed.txt ECO_TOUCHED_NETS=$(CURDIR)/$(ECO_RESULTS)/eco_touched_nets.txt \
+  ECO_TAPS=$(CURDIR)/$(ECO_RESULTS)/eco_taps.txt
 
 # $(call eco_stage,SCRIPT,INPUT,OUTPUT,SETTINGS): one stage in a session of its own
 define eco_stage
@@ -86,7 +87,7 @@ $(ECO_BUILD)/import.sum: $(ECO_BUILD)/synth/cones.txt FORCE
 
 $(ECO_BUILD)/import.stamp: $(ECO_BUILD)/import.sum
 	$(call eco_stage,import.tcl,,eco_1_import.odb,$(ECO_IMPORT_SETTINGS) ECO_START=$(abspath $(ECO_START)) \
-	  ECO_CONES=$(CURDIR)/$(ECO_BUILD)/synth/cones.tcl)
+	  ECO_CONES=$(CURDIR)/$(ECO_BUILD)/synth/cones.tcl ECO_START_DEF=$(CURDIR)/$(ECO_RESULTS)/eco_0_start.def)
 	touch $@
 
 $(ECO_BUILD)/place.sum: $(ECO_BUILD)/import.stamp FORCE
@@ -123,3 +124,62 @@ $(ECO_BUILD)/final.stamp: $(ECO_BUILD)/final.sum
 	$(ECO_ORFS) do-gds
 	$(PYTHON) flow/gds_pins.py $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 	touch $@
+
+# figures of the run record: slacks in func at both corners with the flow's extraction, release 1.0's final
+# layout against the ECO's, and the clock arrivals of every register, one corner a session
+ECO_FIGURES := $(ECO_REPORTS)/figures.txt
+
+.PHONY: eco-reports
+eco-reports: $(ECO_FIGURES)
+
+$(ECO_REPORTS)/timing_eco_%.tsv: $(ECO_BUILD)/final.stamp eco/report.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/report.tcl RUN_LOG_NAME_STEM=report_eco_$* CORNERS=$* \
+	  REPORT_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb REPORT_SPEF=$(CURDIR)/$(ECO_RESULTS)/6_final.spef REPORT_OUT=$(CURDIR)/$@
+
+$(ECO_REPORTS)/timing_start_%.tsv: $(TOP_BUILD)/final.stamp eco/report.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/report.tcl RUN_LOG_NAME_STEM=report_start_$* CORNERS=$* \
+	  REPORT_DB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb REPORT_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef REPORT_OUT=$(CURDIR)/$@
+
+$(ECO_REPORTS)/clock_slew_typ.tsv: $(ECO_BUILD)/final.stamp eco/report.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/report.tcl RUN_LOG_NAME_STEM=report_clock_slew CORNERS=typ \
+	  REPORT_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb REPORT_SPEF=$(CURDIR)/$(ECO_RESULTS)/6_final.spef REPORT_OUT=$(CURDIR)/$@ \
+	  REPORT_CLOCK_SLEW=60 REPORT_NEW='u_error_power.*'
+
+$(ECO_REPORTS)/scan_hold_fast.tsv: $(ECO_BUILD)/final.stamp eco/report.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/report.tcl RUN_LOG_NAME_STEM=report_scan_hold CORNERS=fast \
+	  REPORT_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb REPORT_SPEF=$(CURDIR)/$(ECO_RESULTS)/6_final.spef REPORT_OUT=$(CURDIR)/$@ \
+	  REPORT_MODE=shift REPORT_NEW='u_error_power.*'
+
+$(ECO_FIGURES): $(ECO_REPORTS)/clock_slew_typ.tsv $(ECO_REPORTS)/scan_hold_fast.tsv $(addprefix $(ECO_REPORTS)/timing_,start_slow.tsv start_fast.tsv eco_slow.tsv eco_fast.tsv) eco/figures.py \
+  $(ECO_BUILD)/synth/cones.txt $(ECO_BUILD)/final.stamp
+	{ cat $(ECO_BUILD)/synth/cones.txt | grep -v "^changed: \|^undecided: "; \
+	  for stage in eco_1_import eco_2_place eco_3_grt eco_4_route; do cat $(ECO_REPORTS)/$$stage.txt; done; \
+	  echo "removed start cells: $$(wc -l < $(ECO_RESULTS)/eco_removed.txt)"; \
+	  tail -1 $(ECO_REPORTS)/clock_slew_typ.tsv; \
+	  sed 's/^/shift, fast: /' $(ECO_REPORTS)/scan_hold_fast.tsv; \
+	  cat $(ECO_REPORTS)/scan_chains.txt; \
+	  $(PYTHON) eco/figures.py --start $(filter %start_slow.tsv %start_fast.tsv,$^) --eco $(filter %eco_slow.tsv %eco_fast.tsv,$^) \
+	    --start-def $(ECO_RESULTS)/eco_0_start.def --eco-def $(ECO_RESULTS)/6_final.def; } > $@.new
+	mv $@.new $@
+	cat $@
+
+# the east region before and after
+ECO_PICTURE_ARGS = OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/eco/picture.tcl PICTURE_RESOLUTION=0.1 \
+  PICTURE_REGIONS='east_region filter_region access_region symbols_region'
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO_BUILD)/east_before.png $(ECO_BUILD)/east_after.png
+
+$(ECO_BUILD)/east_before.png: $(ECO_BUILD)/import.stamp eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(ECO_ORFS) run $(ECO_PICTURE_ARGS) RUN_LOG_NAME_STEM=picture_before \
+	  PICTURE_DEF=$(CURDIR)/$(ECO_RESULTS)/eco_0_start.def PICTURE_PNG=$(CURDIR)/$@
+
+$(ECO_BUILD)/east_after.png: $(ECO_BUILD)/final.stamp eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(ECO_ORFS) run $(ECO_PICTURE_ARGS) RUN_LOG_NAME_STEM=picture_after \
+	  PICTURE_DEF=$(CURDIR)/$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/$@
+
+# the project's scan shift on the ECO's top, whose stitch report the placement stage writes
+.PHONY: eco-scan-shift
+eco-scan-shift: $(ECO_BUILD)/final.stamp
+	$(MAKE) --no-print-directory scan-shift SCAN_BUILD=$(ECO_BUILD)/scan SCAN_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  SCAN_TOP_STITCH='$(SCAN_PARTITION_STITCH) $(TOP)=$(ECO_REPORTS)/scan_chains.txt'

@@ -4,6 +4,9 @@ set db [ord::get_db]
 source $::env(ECO_CONES)
 set prefix $::env(ECO_PREFIX)
 
+# the start as DEF too, for tools that read no database of the layout tool
+write_def $::env(ECO_START_DEF)
+
 # start cells by name, so that later stages tell new cells from them
 set start_file [open $::env(ECO_START_CELLS) w]
 foreach inst [$block getInsts] { puts $start_file [$inst getName] }
@@ -30,6 +33,7 @@ proc ::eco_master { name } {
 # behind it where a cone reads the register's QN
 set tap_cell $::env(ECO_TAP_CELL)
 set tap_index 0
+set taps_file [open $::env(ECO_TAPS) w]
 foreach tap $eco_taps {
   lassign $tap register pin root root_pin
   set register_inst [$block findInst $register]
@@ -44,9 +48,12 @@ foreach tap $eco_taps {
   [$buffer findITerm Y] connect [eco_net ${name}_out]
   $buffer setLocation {*}[$register_inst getLocation]
   set tap_net($register) [eco_net ${name}_out]
+  puts $taps_file [list $name $register]
   set tap_of($register) $tap_index
   incr tap_index
 }
+
+close $taps_file
 
 proc ::eco_reference { reference } {
   upvar #0 tap_net tap_net tap_of tap_of prefix prefix

@@ -148,22 +148,15 @@ foreach inst $new_cells {
   if { [string match ${prefix}tap_* [$inst getName]] } { $inst setPlacementStatus PLACED }
 }
 
-# clock: a branch buffer beside the tap, so that its net gains one input, and leaves over groups of
-# flops in each column, as deep below the tap as the tree's own leaves
+# clock: leaves over groups of flops in each column, under branch buffers on the tap net, so that the
+# flops stand as deep below the tap as the tree's own; each branch takes a run of neighbouring leaves
+# and stands at their middle or beside the tap
 set tap_net [$block findNet $::env(ECO_CLOCK_TAP)]
 if { $tap_net eq "NULL" } { utl::error FLW 1123 "no clock tap net $::env(ECO_CLOCK_TAP)" }
 set tap_driver {}
 foreach iterm [$tap_net getITerms] {
   if { [$iterm isOutputSignal] } { set tap_driver [$iterm getInst] }
 }
-set branch [odb::dbInst_create $block [$db findMaster $::env(ECO_CLOCK_BRANCH_CELL)] ${prefix}clock_branch]
-set branch_net [odb::dbNet_create $block ${prefix}clock_branch_out]
-$branch_net setSigType CLOCK
-[$branch findITerm A] connect $tap_net
-[$branch findITerm Y] connect $branch_net
-lassign [$tap_driver getLocation] tx ty
-$branch setLocation $tx [expr {$ty - [[$tap_driver getMaster] getHeight]}]
-$branch setPlacementStatus PLACED
 set leaves {}
 set group_size $::env(ECO_CLOCK_LEAF_SINKS)
 for { set column 0 } { $column < $columns } { incr column } {
@@ -175,7 +168,6 @@ for { set column 0 } { $column < $columns } { incr column } {
     set leaf [odb::dbInst_create $block [$db findMaster $::env(ECO_CLOCK_LEAF_CELL)] $name]
     set leaf_net [odb::dbNet_create $block ${name}_out]
     $leaf_net setSigType CLOCK
-    [$leaf findITerm A] connect $branch_net
     [$leaf findITerm Y] connect $leaf_net
     set sx 0.0
     set sy 0.0
@@ -188,6 +180,31 @@ for { set column 0 } { $column < $columns } { incr column } {
     $leaf setPlacementStatus PLACED
     lappend leaves [list $name [llength $members_of_group]]
   }
+}
+set branches $::env(ECO_CLOCK_BRANCHES)
+lassign [$tap_driver getLocation] tx ty
+for { set index 0 } { $index < $branches } { incr index } {
+  set branch [odb::dbInst_create $block [$db findMaster $::env(ECO_CLOCK_BRANCH_CELL)] ${prefix}clock_branch_$index]
+  set branch_net [odb::dbNet_create $block ${prefix}clock_branch_${index}_out]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect $tap_net
+  [$branch findITerm Y] connect $branch_net
+  set run [lrange $leaves [expr {$index * [llength $leaves] / $branches}] [expr {($index + 1) * [llength $leaves] / $branches - 1}]]
+  set sx 0.0
+  set sy 0.0
+  foreach leaf $run {
+    set inst [$block findInst [lindex $leaf 0]]
+    [$inst findITerm A] connect $branch_net
+    lassign [$inst getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  if { $::env(ECO_CLOCK_BRANCH_PLACE) eq "leaves" } {
+    $branch setLocation [expr {round($sx / [llength $run])}] [expr {round($sy / [llength $run])}]
+  } else {
+    $branch setLocation $tx [expr {$ty - ($index + 1) * [[$tap_driver getMaster] getHeight]}]
+  }
+  $branch setPlacementStatus PLACED
 }
 
 # scan enable: each group of flops takes a buffer of its own from the enable net of the nearest start
@@ -210,18 +227,19 @@ foreach leaf $leaves {
   }
   lassign [[$block findInst [lindex $leaf 0]] getLocation] lx ly
   set best {}
-  set best_distance {}
+  set nearest {}
+  set nearest_distance {}
   foreach flop $start_flops {
     lassign $flop x y net
     set distance [expr {abs($x - $lx) + abs($y - $ly)}]
-    if { $best_distance eq {} || $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
+    if { $nearest_distance eq {} || $distance < $nearest_distance } {
+      set nearest $net
+      set nearest_distance $distance
     }
   }
   set name ${prefix}scan_enable_$enable_index
   set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_SCAN_ENABLE_CELL)] $name]
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm A] connect $nearest
   [$buffer findITerm Y] connect [odb::dbNet_create $block ${name}_out]
   foreach inst $group {
     [$inst findITerm SE] disconnect
@@ -299,6 +317,19 @@ puts $stitch "lengths $total_lengths"
 puts $stitch "release 1.0 lengths [dict get $fields lengths], flops appended $lengths"
 close $stitch
 
+# how far each tap buffer stands from its register after legalization, in um
+set taps_file [open $::env(ECO_TAPS)]
+set tap_distance 0.0
+foreach line [split [string trim [read $taps_file]] "\n"] {
+  lassign $line tap register
+  set tap_box [[$block findInst $tap] getBBox]
+  set register_box [[$block findInst $register] getBBox]
+  set dx [expr {max([$tap_box xMin] - [$register_box xMax], [$register_box xMin] - [$tap_box xMax], 0)}]
+  set dy [expr {max([$tap_box yMin] - [$register_box yMax], [$register_box yMin] - [$tap_box yMax], 0)}]
+  set tap_distance [expr {max($tap_distance, ($dx + $dy) / double($dbu))}]
+}
+close $taps_file
+
 set moved 0
 set resized 0
 dict for { name was } $before {
@@ -308,10 +339,11 @@ dict for { name was } $before {
   if { [[$inst getMaster] getName] ne $master } { incr resized }
 }
 set report [open $::env(ECO_REPORT) w]
-puts $report "new cells [expr {[llength $new_cells] + 1 + [llength $leaves] + $enable_index}]"
+puts $report "new cells [expr {[llength $new_cells] + $branches + [llength $leaves] + $enable_index}]"
 puts $report "start cells moved $moved"
+puts $report "largest gap between a tap buffer and its register [format %.2f $tap_distance] um"
 puts $report "start cells resized $resized"
-puts $report "clock leaves [llength $leaves]: $leaves"
+puts $report "clock branches $branches, leaves [llength $leaves]: $leaves"
 puts $report "scan pieces $lengths, chain lengths $total_lengths"
 close $report
 utl::info FLW 1126 "placement: [llength $movable] cells in the monitor area, [llength $leaves] clock leaves, scan pieces $lengths, $moved start cells moved"
