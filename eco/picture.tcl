@@ -11,6 +11,11 @@ foreach net [$block getNets] {
   }
 }
 
+# filler cells out, so that the layout after the ECO compares with the start, which has none
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] in $::env(FILL_CELLS) } { odb::dbInst_destroy $inst }
+}
+
 # the box around the named regions
 set area {}
 foreach region [$block getRegions] {
