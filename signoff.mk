@@ -72,6 +72,7 @@ signoff-eco: signoff-checks
 	$(MAKE) --no-print-directory project-checks-eco
 
 project-checks-eco:
+	$(call signoff_step,eco1-frozen-list,$(MAKE) --no-print-directory eco-frozen-list)
 	$(call signoff_step,eco1-xcheck,$(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(BUILD)/xcheck_eco1 \
 	  XCHECK_RTL='$(ECO_XCHECK_RTL)' XCHECK_BENCH=$(ECO_SRC)/tests/xcheck/dogwood_xcheck_tb.sv)
 	$(call signoff_step,eco1-top-check,$(FLOORPLAN_CHECK) --level top --def $(ECO_RESULTS)/6_final.def \
@@ -105,3 +106,9 @@ port-groups-fault:
 	    --bound-ps $(ECO_PORT_GROUP_BOUND_PS) --out $(BUILD)/port_groups_fault/groups.tsv > $(BUILD)/port_groups_fault/log 2>&1; then \
 	  echo "port-groups-fault: the comparison passed a loop 11 ps slower"; exit 1; \
 	else grep "port-groups: FAIL" $(BUILD)/port_groups_fault/log; fi
+
+# the frozen table's list of removed start cells is committed, and must be the one that the ECO wrote
+.PHONY: eco-frozen-list
+eco-frozen-list:
+	$(PYTHON) eco/frozen_removed.py --removed $(ECO_RESULTS)/eco_removed.txt --out $(BUILD)/eco1_removed.toml
+	cmp $(BUILD)/eco1_removed.toml signoff/$(TOP)_eco1.removed.toml

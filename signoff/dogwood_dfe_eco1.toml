@@ -1,5 +1,5 @@
 # release 1.1: the error power monitor, added by a functional ECO on release 1.0's routed top
-include = ["signoff/dogwood_dfe.limits.toml", "signoff/dogwood_dfe.supply.toml"]
+include = ["signoff/dogwood_dfe.limits.toml", "signoff/dogwood_dfe.supply.toml", "signoff/dogwood_dfe_eco1.removed.toml"]
 design = "designs/dogwood_dfe_eco1.json"
 
 # cfg_clk is divided from the source of core_clk outside the block, so the two keep a fixed phase
@@ -75,9 +75,22 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["capture", "shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset port as a static control"
 
-# the ECO starts from release 1.0's routed top before filler cells, which leaves the free sites open
+# the ECO starts from release 1.0's routed top before filler cells, which leaves the free sites open; the start is
+# that database written as DEF by the ECO's first stage, and the removed start cells are in the included list
 [frozen]
-start = "build/dogwood_dfe/results/asap7/dogwood_dfe/base/5_2_route.odb"
+start = "build/eco1/results/asap7/dogwood_dfe/base/eco_0_start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "gates of the read path that the new netlist no longer uses are removed by the ECO"
+reason = "the ECO removes the gates of release 1.0's read path that drive nothing once the new read path is in"
+
+# cells added at most 1.5 times the 2,775 cells of the monitor's cones in the first ECO synthesis, and no start cell moved
+[[goal]]
+figure = "cells_added"
+max = 4162
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
