@@ -136,7 +136,8 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 eco_figures $report "global route, after repair"
 puts $report "nets over a limit after repair: [dict size [eco_limit_nets]]"
-puts $report "start cells moved, resized, removed: [eco_start_changes {detailed placement}]"
+set changes [eco_start_changes {detailed placement}]
+puts $report "start cells moved, resized, removed: $changes"
 report_checks -path_delay max -corner slow -group_path_count 3 -format end
 report_checks -path_delay max -corner slow
 
@@ -148,4 +149,5 @@ foreach inst [$block getInsts] {
 }
 puts $report "new cells $added"
 close $report
+if { $changes ne {0 0 0} } { utl::error FLW 1133 "start cells moved, resized or removed: $changes" }
 write_db $::env(ECO_DB)
