@@ -7,11 +7,12 @@ related_clocks = [["core_clk", "cfg_clk"]]
 
 [vars]
 partition_views = "build/butterfly_partition/results/asap7/butterfly_partition/base"
+eco_results = "build/eco1/results/asap7/dogwood_dfe/base"
 
 [files]
 synth = "build/eco1/synth/synth.v"
-def = "build/eco1/results/asap7/dogwood_dfe/base/6_final.def"
-gds = "build/eco1/results/asap7/dogwood_dfe/base/6_final.gds"
+def = "$eco_results/6_final.def"
+gds = "$eco_results/6_final.gds"
 
 # modes
 [[mode]]
@@ -78,7 +79,7 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives each 
 # the ECO starts from release 1.0's routed top before filler cells, which leaves the free sites open; the start is
 # that database written as DEF by the ECO's first stage, and the removed start cells are in the included list
 [frozen]
-start = "build/eco1/results/asap7/dogwood_dfe/base/eco_0_start.def"
+start = "$eco_results/eco_0_start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the ECO removes the gates of release 1.0's read path that drive nothing once the new read path is in"
 
