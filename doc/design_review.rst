@@ -719,8 +719,8 @@ their configuration.
        23, 2 accumulators of 43, 2 results of 23, the count, the beat count,
        W and valids), not 200, and about 200 fF of new clock pins.
      - moderate
-     - The plan states about 390 flops and 2,500 to 4,000 cells, and the
-       goals follow the first ECO synthesis.
+     - The plan states 383 flops and 2,500 to 4,000 cells, and the goals
+       follow the first ECO synthesis (2,775 cells in the monitor's cones).
      - The first ECO synthesis's counts in the run record ECO 1, and the
        scan shift of every chain.
    * - E3
@@ -778,9 +778,9 @@ their configuration.
        the taps, so the monitor's flops arrive early by about a level, near
        the 58.8 ps spread bound.
      - moderate
-     - One new buffer on the filter tap's net, the tree builder's tree below
-       it, and delay buffers ahead of it chosen by trial, to within 10 ps of
-       the filter fence registers' mean at both corners.
+     - One new branch buffer on the filter tap's net, with the monitor's
+       leaves below it, placed at the middle of its leaves so that the
+       monitor arrives near the block's mean at both corners.
      - The clock spread check on the changed top.
    * - M5
      - The 10 ps bound counted one new load per tap net; three leaves and

@@ -1057,19 +1057,26 @@ table. Every step is a script that ``make`` runs.
 #. The new flops become scan flops and are appended to the ends of the top's
    four chains, so that the chains stay equal in length within one flop.
 #. The monitor's flops get a clock tree of their own on ungated ``core_clk``,
-   below one new buffer on the filter tap's net. No existing clock net gains
-   more than that one load, and no existing leaf gains a sink. The tree
-   builder builds the tree below the new buffer, and delay buffers ahead of
-   it, chosen by trial as in release 1.0, bring the new group's mean arrival
-   within 10 ps of the filter fence registers' mean at both corners.
+   below one new branch buffer on the filter tap's net. No existing clock
+   net gains more than that one load, and no existing leaf gains a sink.
+   Leaf buffers (BUFx12f, at most 40 flops each) stand among the monitor's
+   flops below the branch, so that the monitor sits as deep below the tap as
+   the tree's own flops. The branch buffer stands at the middle of its
+   leaves, which brings the monitor's mean arrival within 12 ps of the
+   ``time_error`` port registers' and near the block's mean at both corners.
+   With the branch beside the tap, the monitor's flops arrived 31 ps after
+   the port registers, which moved the port budgets' reference register and
+   cost 10 ps of ``time_error`` hold at the fast corner.
 #. Setup, hold, slew and capacitance are repaired on the new and touched
    nets. Start cells are not resized. The changed nets are routed again,
    filler cells are inserted, and the GDS is written and merged with the
    partition's.
 
-The start registers' clock arrivals move only by the input load of the one
-new buffer on the filter tap's net. At about 3 fF on a tap net of about
-100 fF, driven by a BUFx12f, the arrival moves by about 1 ps. A ``time_error``
+The start registers' clock arrivals move only by the load of the one new
+branch buffer on the filter tap's net, its input and the wire to it. The input
+alone, about 3 fF on a tap net of about 100 fF driven by a BUFx12f, moves an
+arrival by about 1 ps, and the wire to the middle of the monitor adds a few
+ps on the filter's registers (measured in the run record ECO 1). A ``time_error``
 port register gains a buffer input (about 0.6 fF) and up to about 2 um of
 wire, which at the slow corner adds about 2 ps to its output path. The router
 may also move neighbouring wires when it routes the changed nets. The ECO
