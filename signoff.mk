@@ -73,6 +73,7 @@ signoff-eco: signoff-checks
 
 project-checks-eco:
 	$(call signoff_step,eco1-frozen-list,$(MAKE) --no-print-directory eco-frozen-list)
+	$(call signoff_step,eco1-regions,$(MAKE) --no-print-directory eco-regions)
 	$(call signoff_step,eco1-xcheck,$(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(BUILD)/xcheck_eco1 \
 	  XCHECK_RTL='$(ECO_XCHECK_RTL)' XCHECK_BENCH=$(ECO_SRC)/tests/xcheck/dogwood_xcheck_tb.sv)
 	$(call signoff_step,eco1-top-check,$(FLOORPLAN_CHECK) --level top --def $(ECO_RESULTS)/6_final.def \
@@ -112,3 +113,18 @@ port-groups-fault:
 eco-frozen-list:
 	$(PYTHON) eco/frozen_removed.py --removed $(ECO_RESULTS)/eco_removed.txt --out $(BUILD)/eco1_removed.toml
 	cmp $(BUILD)/eco1_removed.toml signoff/$(TOP)_eco1.removed.toml
+
+# every added cell that stands in a fence or region belongs to its group
+.PHONY: eco-regions eco-regions-fault
+eco-regions:
+	$(PYTHON) eco/check_regions.py --start $(ECO_RESULTS)/eco_0_start.def --final $(ECO_RESULTS)/6_final.def
+
+# a copy of the final DEF with one added flop taken out of its group must fail
+eco-regions-fault:
+	@mkdir -p $(BUILD)/eco1_regions_fault
+	awk '/^GROUPS/ { inside = 1 } /^END GROUPS/ { inside = 0 } \
+	  inside && !done && / u_error_power/ { sub(/ u_error_power[^ ;]*/, ""); done = 1 } { print }' \
+	  $(ECO_RESULTS)/6_final.def > $(BUILD)/eco1_regions_fault/6_final.def
+	@if $(PYTHON) eco/check_regions.py --start $(ECO_RESULTS)/eco_0_start.def --final $(BUILD)/eco1_regions_fault/6_final.def \
+	    > $(BUILD)/eco1_regions_fault/log 2>&1; then echo "eco-regions-fault: the check passed a flop of no region"; exit 1; \
+	else grep "FAIL" $(BUILD)/eco1_regions_fault/log; fi
