@@ -1047,13 +1047,13 @@ table. Every step is a script that ``make`` runs.
    (tap, end cap, filler).
 #. A buffer is added at the output of each ``time_error`` port register and
    placed against it. It drives the monitor's squares.
-#. Each new cell is assigned to the fence or region in which it is to stand,
-   because the placers keep a cell of no region out of every region: the
-   monitor to the east region beside the filter's fence, the port register
-   buffers to the filter's fence, and the decode and read path to the bus
-   master's fence next to the response register that they feed. Every start
-   cell is held, and only new cells move in legalization. The ECO fails when
-   a new cell belongs to no region.
+#. The new cells are placed in the east region in a strip along the filter's
+   fence, the port register buffers against their registers in the fence,
+   and each new cell joins the group of the fence or region in which it
+   stands, by release 1.0's own routine, because the placers keep a cell of
+   no region out of every region. Every start cell is held, and only new
+   cells move in legalization. ``make eco-regions`` fails when an added cell
+   stands in a fence or region but belongs to none.
 #. The new flops become scan flops and are appended to the ends of the top's
    four chains, so that the chains stay equal in length within one flop.
 #. The monitor's flops get a clock tree of their own on ungated ``core_clk``,
