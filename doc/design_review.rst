@@ -769,10 +769,13 @@ their configuration.
        into the channels, and the read path would stand far from its
        response register.
      - moderate
-     - Each new cell is assigned to its fence or region, the read path to
-       the bus master's fence, and the ECO fails on a new cell of no region.
-     - The ECO's own check, and the floorplan target check on the changed
-       top.
+     - Each new cell joins the group of the fence or region in which it
+       stands, by release 1.0's routine, and ``make eco-regions`` fails on
+       an added cell that stands in a region but belongs to none. The read
+       path stands in the strip along the filter's fence and in the bus
+       master's fence next to it.
+     - ``make eco-regions`` (3,931 added cells, none in a region without
+       its group), and the floorplan target check on the changed top.
    * - M4
      - New leaves hung directly on the tap nets skip the tree levels below
        the taps, so the monitor's flops arrive early by about a level, near
