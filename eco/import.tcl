@@ -83,10 +83,12 @@ proc ::eco_reference { reference } {
   utl::error FLW 1105 "unknown cone reference $reference"
 }
 
-# registers and gates of the cones
+# registers and gates of the cones, with brackets in a name escaped as the netlist reader stores them, so
+# that a DEF writes the name whole and not as a bus bit
 set added {}
 foreach entry [concat $eco_registers $eco_gates] {
   lassign $entry name master pins
+  set name [string map {[ \\[ ] \\]} $name]
   set inst [odb::dbInst_create $block [eco_master $master] $name]
   if { $inst eq "NULL" } { utl::error FLW 1106 "cell $name exists in the start database" }
   foreach pin $pins {
