@@ -53,6 +53,20 @@ def bumps(points):
     return [(group[0][0], (min(y for _, y in group) + max(y for _, y in group)) / 2) for group in groups]
 
 
+# the configuration's [power] sources, or those of a file that it includes, with paths from the project's root
+def power_sources(path):
+    with open(path, "rb") as source:
+        config = tomllib.load(source)
+    sources = dict(config.get("power", {}).get("sources", {}))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        for net, points in power_sources(name).items():
+            if net in sources:
+                fail(f"{path} and {name} both give [power] sources of {net}")
+            sources[net] = points
+    return sources
+
+
 def main():
     parser = argparse.ArgumentParser(description="power pins of a block's abstract on its bump landing areas")
     parser.add_argument("--lef", required=True)
@@ -60,8 +74,7 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    with open(args.config, "rb") as source:
-        sources = tomllib.load(source).get("power", {}).get("sources", {})
+    sources = power_sources(args.config)
     if not sources:
         fail(f"{args.config} has no [power] sources")
     with open(args.lef) as source:
