@@ -1,15 +1,15 @@
 {
   "top": "dogwood_dfe",
   "files": [
-    "build/eco1/src/rtl/dogwood_pkg.sv",
-    "build/eco1/src/rtl/clock_gate.sv",
-    "build/eco1/src/rtl/reset_sync.sv",
-    "build/eco1/src/rtl/butterfly_partition.sv",
-    "build/eco1/src/rtl/partition_*.sv",
-    "build/eco1/src/rtl/tap_*.sv",
-    "build/eco1/src/rtl/update_*.sv",
-    "build/eco1/src/rtl/sram_*.sv",
-    "build/eco1/src/rtl/bist_*.sv",
+    "rtl/dogwood_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/butterfly_partition.sv",
+    "rtl/partition_*.sv",
+    "rtl/tap_*.sv",
+    "rtl/update_*.sv",
+    "rtl/sram_*.sv",
+    "rtl/bist_*.sv",
     "build/eco1/src/rtl/dogwood_dfe.sv",
     "build/eco1/src/rtl/top_*.sv",
     "build/eco1/src/rtl/dfe_*.sv",
