@@ -1053,6 +1053,28 @@ partition's Liberty views give a clock tree path of 132 to 187 ps at the slow
 corner, 96 to 134 ps at the typical corner and 75 to 104 ps at the fast corner
 (Partition route 2).
 
+Release 1.1
+-----------
+
+Release 1.1 adds the error power monitor of the Dogwood-DFE interface (section
+Error power monitor) to the top. Its registers are the top's offsets 0x010 to
+0x01c, which answered SLVERR in release 1.0. The change is a functional ECO on
+release 1.0's routed top, so the block's outline, ports, pin shapes and pin
+order, the bump map, the grid and the partition's GDS, abstract and timing
+views are those of release 1.0. The top's own views change: its GDS, netlist,
+SPEF, abstract and Liberty views come from the ECO's final database, and
+``make handoff`` builds them into ``build/handoff_eco1`` with the partition's
+unchanged views (``make signoff`` builds this folder after release 1.0's).
+
+The monitor reads the beats as they leave the ``time_error`` port registers
+through one buffer beside each register, and its flops hang on a clock branch
+of their own below the filter's tap. The port timing of release 1.0 holds: the
+worst slack of the ``time_error_*`` outputs and of the filter's loop moved by
+at most +13.2 ps and never down (ECO 1), and the port registers' skew stays
+within the plan's bound. The top's own cells add 0.95 mW at the workload, 170.66 mW
+for the block with its partitions, and the static drop stays at 1.22% and
+1.30% (ECO 1).
+
 Sign-off and open items
 -----------------------
 

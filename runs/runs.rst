@@ -168,6 +168,16 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      -
      - 0
      -
+   * - :doc:`eco_1`
+     - top, release 1.1 ECO
+     - patch 208c899, ECO a53224b
+     - ECO to GDS on release 1.0's routed top, whole sign-off of ``dogwood_dfe_eco1``; every project check passes on the changed top
+     - +27.9
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 4601
 
 Records of checks that are not flow runs: :doc:`partition_mutants` (the mutant draw and its
 survivors), :doc:`equiv_partition`, :doc:`scan_shift` (every chain of the final netlists),

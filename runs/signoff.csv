@@ -28,3 +28,21 @@ dogwood_dfe,symbol_rate_gbd,1.70068
 dogwood_dfe,synth_cells,19809
 dogwood_dfe,timed_endpoints,20146
 dogwood_dfe,wire_length_um,504315
+dogwood_dfe_eco1,bench_bist_macros_passed,48
+dogwood_dfe_eco1,bench_butterfly_latency_cycles,8
+dogwood_dfe_eco1,bench_error_power_large_window_beats,32768
+dogwood_dfe_eco1,bench_symbols_per_cycle,2
+dogwood_dfe_eco1,cell_area_um2,4601.39
+dogwood_dfe_eco1,core_area_um2,94444.5
+dogwood_dfe_eco1,die_area_um2,94802.4
+dogwood_dfe_eco1,excepted_endpoints,260
+dogwood_dfe_eco1,exceptions,10
+dogwood_dfe_eco1,hold_slack_ns,0.013868
+dogwood_dfe_eco1,max_delays_ns,13.528
+dogwood_dfe_eco1,period_ns,1.176
+dogwood_dfe_eco1,power_mw,170.663
+dogwood_dfe_eco1,setup_slack_ns,0.027867
+dogwood_dfe_eco1,symbol_rate_gbd,1.70068
+dogwood_dfe_eco1,synth_cells,22533
+dogwood_dfe_eco1,timed_endpoints,22444
+dogwood_dfe_eco1,wire_length_um,541457

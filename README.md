@@ -9,15 +9,45 @@ partition, `butterfly_partition`, each with six register-file macros (48 in all)
 <img src="runs/partition_route_2.png" width="160" alt="routed partition">
 <img src="runs/top_route_3.png" width="300" alt="routed top level">
 
-**Status: signed off, Release 1.0** (the commit whose message begins with "Release 1.0"). `make signoff` from a clean checkout gives SIGNOFF PASS at both levels, and
-`signoff run --release` passes at both levels with nothing open (run record Sign-off 3: partition at
-commit 1450ec2, top at commit 0162cd5; the partition's sources did not change between them). Every
-project check passes: flat timing of the whole block in every mode at both corners, the clock spread
-of the whole block, scan shift of all 36 chains, the four-state check, equivalence, the floorplan and
-scan targets, the memory test on the final netlists, the IR maps and the hand-off views. The RTL is
-frozen at commit 0951f08. `signoff/pending` is empty.
+**Status: Release 1.1** (the commit whose message begins with "Release 1.1"). Release 1.1 adds an
+error power monitor (registers `ERROR_POWER_CONTROL`, `_X`, `_Y` and `_COUNT`) to release 1.0's
+routed top by a functional ECO, with the partition's layout and views unchanged byte for byte; its
+sign-off configuration `dogwood_dfe_eco1` gives SIGNOFF PASS (30 passed, run with `--record`) (run record ECO 1), and every
+project check passes on the changed top. Release 1.0 stays buildable and signed off as it was
+(commit 8d5bfd7, run record Sign-off 3): `make signoff` from a clean checkout gave SIGNOFF PASS at
+both levels and `signoff run --release` passed at both levels with nothing open. `make signoff` now
+runs the ECO and its checks after release 1.0's two configurations; that whole sequence has not
+yet been run as one command from a clean checkout (see Open). The RTL of release 1.0 is frozen at
+commit 0951f08, and release 1.1's RTL change is the patch `eco/error_power_monitor.patch`.
+`signoff/pending` is empty.
 
-## Targets and measured results
+## Release 1.1 targets and measured results
+
+Release 1.1 is held to the top's locked limits unchanged and to the ECO's own goals. Figures are from
+the run record ECO 1 (the ECO at commit a53224b, its sign-off configuration at 819432f, its sign-off and the project's checks on it).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| sign-off of the changed top | SIGNOFF PASS | SIGNOFF PASS, 30 passed (frozen, goals and levels among them) | ECO 1 |
+| setup, slow corner, changed top | WNS >= 0 | +27.9 ps (func and capture), shift +4.62 ns, TNS 0 | ECO 1 |
+| hold, fast corner, changed top | WNS >= 0 | +13.9 ps | ECO 1 |
+| `time_error_*` ports and the loop against release 1.0 | at most 10 ps below, on sign-off's timer | ports setup +2.2 ps (123.3 to 125.4 slow), hold +1.9 ps (45.3 to 47.2 fast); loop setup +13.2 ps (14.6 to 27.9 slow), hold 0.0 ps (34.5 fast) | ECO 1, `make port-groups` |
+| port register skew | 58.8 ps (cfg_clk 117.6 ps) | 27.8 ps slow, 10.0 ps fast (cfg_clk 73.4 ps) | ECO 1 |
+| flat timing, whole block | WNS >= 0 in every mode, slow and fast | setup +27.6 ps slow, hold +10.8 ps fast | ECO 1, `make flat-timing` |
+| clock spread, whole block | 58.8 ps from the block mean; 1.5 kohm driver to load | 36.9 ps slow, 9.7 ps fast; 1,252.6 ohm | ECO 1, `make clock-spread` |
+| start registers' clock arrival (E1) | no existing leaf gains a sink | none does; arrivals move -1.4 to +6.4 ps slow, -0.8 to +3.1 ps fast (flow's extraction) | ECO 1 |
+| scan shift | 36 chains, each flushed | 36 of 36; top chains 740, 742, 742, 742 flops (645 to 646 before) | ECO 1 |
+| static IR drop, top | 1.40% | VDD 1.219%, VSS 1.296% at 170.66 mW (estimate; release 1.0 169.71 mW) | ECO 1 |
+| static IR drop at 1.25 times peak power | 19 mV per rail | VDD 12.60 mV, VSS 13.29 mV, top and partition added (estimate) | ECO 1, `make ir-maps` |
+| memory BIST on the final netlists | 48 macros | 48 | ECO 1, `make bist-final` |
+| frozen start (ports, pins and their order, outline, placement) | unchanged but for listed removals | unchanged; 312 removed start cells listed | ECO 1 |
+| cells added, moved, resized | at most 4,162 (1.5 times the monitor's 2,775), 0, 0 | 3,931, 0, 0; 312 removed, 5,130 nets rerouted | ECO 1 |
+| first ECO synthesis (E2) | about 380 flops, 2,500 to 4,000 cells | 383 flops, 2,775 cells in the monitor's cones; top 22,541 cells | ECO 1 |
+| mutants and coverage, patched top | 26 of 30, 14 of 20; 90% | 30 of 30, 20 of 20; lines 99.0%, branches 97.9%, none uncovered in the monitor | ECO 1 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations (194 of 966 windows), LVS clean | ECO 1 |
+| throughput, latency | 1.7 GBd, at most 9 cycles | 1.7007 GBd, 8 cycles | ECO 1 |
+
+## Release 1.0 targets and measured results
 
 Figures are from the runs named; the run records are under `runs/`.
 
@@ -56,14 +86,17 @@ The test command is
     make ci
 
 It runs the reference model's tests, a four-state check after reset, the testbenches with mutants
-and coverage at both levels through the sign-off command, the partition's flow through placement
-with the floorplan and scan check, early sign-off of both levels, and equivalence of the placed
-partition netlist with its RTL. `.ci/run` installs what it needs and calls it.
+and coverage at both levels through the sign-off command, the patched top's bench with its mutants
+and coverage, the partition's flow through placement with the floorplan and scan check, early
+sign-off of both levels and of the ECO's synthesis, the supply points' check, and equivalence of
+the placed partition netlist with its RTL. `.ci/run` installs what it needs and calls it.
 
 Other targets: `make partition` (partition to GDS and views), `make top` (top to GDS),
-`make signoff` (both levels from the sources, the sign-off command on each, then the project's own
-checks, each with its verdict in `build/signoff/status`; `SIGNOFF_ARGS='--record'` renews the
-recorded figures), `make flat-timing` and `make clock-spread` (both netlists with each instance's
+`make eco-final` (release 1.1: the patch applied to a copy in `build/eco1/src`, its synthesis, and
+the ECO's stages on release 1.0's routed top, each with its own database), `make signoff` (both
+levels from the sources, the sign-off command on each, the project's own checks, then the ECO, its
+sign-off and every project check on the changed top, each with its verdict in
+`build/signoff/status`; `SIGNOFF_ARGS='--record'` renews the recorded figures), `make flat-timing` and `make clock-spread` (both netlists with each instance's
 parasitics, from the sign-off runs with `FLAT_SIGNOFF=build/signoff`), `make clock-extraction-compare`,
 `make scan-shift`, `make bist-final`, `make ir-maps`, `make handoff` (the chip owner's views in
 `build/handoff`, with their check), `make partition-equiv`, `make xcheck`, `make top-check`. Each
@@ -72,7 +105,8 @@ project check has a `-fault` target that shows it failing on a spoiled input.
 Tools: the machine's `signoff` command is the sign-off, and only its SIGNOFF PASS counts. The
 synthesis, layout, simulation and equivalence tools, their versions and which step each runs are
 in `tools/README.rst`. OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Verilator, KLayout and the
-ASAP7 platform come with the machine.
+ASAP7 platform come with the machine. The ECO's register comparison calls the SMT solver `z3` (apt
+package z3); CI does not run it.
 
 ## Layout of the repository
 
@@ -85,25 +119,50 @@ ASAP7 platform come with the machine.
 | `constraints/` | SDC of both levels by mode |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, clock distribution and balance, routing ECO, report scripts |
 | `tools/` | tool commands, synthesis script and the includes and hooks that name a tool |
-| `signoff/`, `designs/` | sign-off configurations, locked limits, design descriptions, pending list |
+| `signoff/`, `designs/` | sign-off configurations (release 1.1's is `dogwood_dfe_eco1`), locked limits, the generated supply points and frozen exceptions, design descriptions, pending list |
+| `eco/` | release 1.1: the patch of RTL, model and bench, and the ECO's make include and scripts |
 | `doc/` | plan, interface specification, design review, integration notes for the chip owner |
 | `runs/` | run table, run records, layout pictures, report excerpts, recorded sign-off figures |
 | `scripts/` | floorplan, flat timing, clock spread, hand-off and IR map scripts, cell composition, CI driver |
 
 ## Closed and open
 
-RTL freeze: the RTL is frozen at commit 0951f08. A later RTL change needs a reason from a report, a
-review or a failing test, written in its commit.
+RTL freeze: the RTL of release 1.0 is frozen at commit 0951f08. Release 1.1 changes it only through
+the patch in `eco/`, for the error power monitor that the specification adds.
 
-Closed: the specification, plan and review table (with the independent review of the top's clock
-distribution and its disposition); the reference model and vector sets; the RTL of both levels; the
-top's testbench and the partition's own bench, all passing; coverage and mutants at both levels
-with each level's own bench; constraints by mode; synthesis, floorplan, placement, scan, the top's
-clock distribution with one clock balance over the whole block, routing with a scripted hold ECO, and
-GDS of both levels; the whole sign-off and the release run at both levels; flat timing and the clock
-spread of the whole block; the memory test on the final netlists; the hand-off views; CI.
+Closed in release 1.0: the specification, plan and review table (with the independent review of the
+top's clock distribution and its disposition); the reference model and vector sets; the RTL of both
+levels; the top's testbench and the partition's own bench, all passing; coverage and mutants at
+both levels with each level's own bench; constraints by mode; synthesis, floorplan, placement, scan,
+the top's clock distribution with one clock balance over the whole block, routing with a scripted
+hold ECO, and GDS of both levels; the whole sign-off and the release run at both levels; flat timing
+and the clock spread of the whole block; the memory test on the final netlists; the hand-off views;
+CI.
+
+Closed in release 1.1: the monitor's specification and plan section with their review (E1 to E5,
+M1 to M9); the patch of RTL, reference model and bench, with the bench's `error_power` test passing
+and the patched top's mutants and coverage at the release bars; the ECO as make stages on release
+1.0's routed top (cones, port register buffers, placement in the east region, scan chains, the
+monitor's clock branch, repair, routing, fill, GDS); its sign-off configuration with the frozen
+table and goals; the sign-off of the changed top; every project check on the changed top (four-state check,
+floorplan and scan targets, scan shift, flat timing, clock spread, port groups against release 1.0,
+memory test, IR maps, hand-off views, frozen list, regions); CI with the patched top's bench.
 
 Open:
+- the release run (`--release`) of `dogwood_dfe_eco1` has not been run.
+- `make signoff` has not yet run as one command from a clean checkout over the three
+  configurations: release 1.0's two ran so in Sign-off 3, and the ECO, its sign-off and its checks
+  ran in this checkout on a rebuild of release 1.0 that is byte for byte the same database (ECO 1).
+- the start registers' clock arrivals moved by up to +6.4 ps (slow corner, flow's extraction), more
+  than the plan's 1 ps for the new branch buffer's input alone, because the filter tap's net now
+  reaches the branch at the middle of the monitor; the `time_error` ports and the loop kept their
+  slack within the 10 ps bound (run record ECO 1).
+- the ECO's own register comparison left 243 register inputs of the filter undecided within its
+  solver's work limit and kept their release 1.0 logic; sign-off's equivalence of the final netlist
+  with the new synthesis is the proof that covers them.
+- the bench simulates monitor windows up to W = 5; a W = 10 window and the count's wrap at 2^16
+  windows are checked in the model's self-tests only, and a `cfg_clk` reset between an access's
+  acceptance and its access cycle is not simulated.
 - finding B6 of the design review: a register's clock arrival on sign-off's extraction differs from
   the flow's by up to 5.6 ps on the rebuilt tree, against the plan's bound of 5 ps (25 ps on the old
   tree). It is nearly common to the block, and sign-off and flat timing pass on sign-off's own
@@ -111,4 +170,4 @@ Open:
 - two limitations of the clock distribution script from the independent review (R-C7, R-C8): a clock
   gate in the west region and a partition view of the wrong corner would not be balanced; the clock
   spread check would fail such a layout.
-- DRC runs on the sign-off command's sample of 194 of the top's 966 windows.
+- DRC runs on the sign-off command's sample of 194 of the top's 966 windows, in both releases.
