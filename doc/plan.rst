@@ -1161,9 +1161,11 @@ Status
 ------
 
 Every part of the plan has been built and run. RTL freeze was declared at
-commit 0951f08, and coverage runs in CI from then on. Both levels are signed
-off: the whole sign-off and the release run pass at both levels from a clean
-checkout, and every project check passes (run record Sign-off 3). The open
+commit 0951f08, and coverage runs in CI from then on. Both levels of release
+1.0 are signed off: the whole sign-off and the release run pass at both levels
+from a clean checkout, and every project check passes (run record Sign-off 3).
+Release 1.1 is built as planned above, and its sign-off configuration passes
+on the changed top with every project check (run record ECO 1). The open
 items are listed in the README: finding B6 at 5.6 ps against the 5 ps bound
 of this plan, and two limitations of the clock distribution script found by
 the independent review (R-C7 and R-C8).
