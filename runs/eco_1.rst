@@ -204,7 +204,11 @@ RTL)::
    PASS  goals        8 of 8 items passed, 0 s
    SIGNOFF PASS dogwood_dfe_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The release run (``--release``) of this configuration has not been run.
+The release run followed on the same saved copy, in a folder of its own, and compared the
+recorded figures::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dogwood_dfe_eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
 .. list-table:: Changed top, worst slack (ps), sign-off
    :header-rows: 1

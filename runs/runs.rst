@@ -171,7 +171,7 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
    * - :doc:`eco_1`
      - top, release 1.1 ECO
      - patch 208c899, ECO a53224b
-     - ECO to GDS on release 1.0's routed top, whole sign-off of ``dogwood_dfe_eco1``; every project check passes on the changed top
+     - ECO to GDS on release 1.0's routed top, whole sign-off of ``dogwood_dfe_eco1`` with --record, then --release, SIGNOFF PASS; every project check passes on the changed top
      - +27.9
      - 0
      - +13.9

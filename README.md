@@ -12,8 +12,9 @@ partition, `butterfly_partition`, each with six register-file macros (48 in all)
 **Status: Release 1.1** (the commit whose message begins with "Release 1.1"). Release 1.1 adds an
 error power monitor (registers `ERROR_POWER_CONTROL`, `_X`, `_Y` and `_COUNT`) to release 1.0's
 routed top by a functional ECO, with the partition's layout and views unchanged byte for byte; its
-sign-off configuration `dogwood_dfe_eco1` gives SIGNOFF PASS (30 passed, run with `--record`) (run record ECO 1), and every
-project check passes on the changed top. Release 1.0 stays buildable and signed off as it was
+sign-off configuration `dogwood_dfe_eco1` gives SIGNOFF PASS in a run that records its figures (30 passed) and
+in a release run (`--release`, 31 passed, record 20 of 20) (run record ECO 1), and every project
+check passes on the changed top. Release 1.0 stays buildable and signed off as it was
 (commit 8d5bfd7, run record Sign-off 3): `make signoff` from a clean checkout gave SIGNOFF PASS at
 both levels and `signoff run --release` passed at both levels with nothing open. `make signoff` now
 runs the ECO and its checks after release 1.0's two configurations; that whole sequence has not
@@ -28,7 +29,7 @@ the run record ECO 1 (the ECO at commit a53224b, its sign-off configuration at 8
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sign-off of the changed top | SIGNOFF PASS | SIGNOFF PASS, 30 passed (frozen, goals and levels among them) | ECO 1 |
+| sign-off of the changed top | SIGNOFF PASS | SIGNOFF PASS, 30 passed (frozen, goals and levels among them); release run PASS, 31 passed | ECO 1 |
 | setup, slow corner, changed top | WNS >= 0 | +27.9 ps (func and capture), shift +4.62 ns, TNS 0 | ECO 1 |
 | hold, fast corner, changed top | WNS >= 0 | +13.9 ps | ECO 1 |
 | `time_error_*` ports and the loop against release 1.0 | at most 10 ps below, on sign-off's timer | ports setup +2.2 ps (123.3 to 125.4 slow), hold +1.9 ps (45.3 to 47.2 fast); loop setup +13.2 ps (14.6 to 27.9 slow), hold 0.0 ps (34.5 fast) | ECO 1, `make port-groups` |
@@ -144,12 +145,11 @@ M1 to M9); the patch of RTL, reference model and bench, with the bench's `error_
 and the patched top's mutants and coverage at the release bars; the ECO as make stages on release
 1.0's routed top (cones, port register buffers, placement in the east region, scan chains, the
 monitor's clock branch, repair, routing, fill, GDS); its sign-off configuration with the frozen
-table and goals; the sign-off of the changed top; every project check on the changed top (four-state check,
+table and goals; the sign-off and the release run of the changed top; every project check on the changed top (four-state check,
 floorplan and scan targets, scan shift, flat timing, clock spread, port groups against release 1.0,
 memory test, IR maps, hand-off views, frozen list, regions); CI with the patched top's bench.
 
 Open:
-- the release run (`--release`) of `dogwood_dfe_eco1` has not been run.
 - `make signoff` has not yet run as one command from a clean checkout over the three
   configurations: release 1.0's two ran so in Sign-off 3, and the ECO, its sign-off and its checks
   ran in this checkout on a rebuild of release 1.0 that is byte for byte the same database (ECO 1).
