@@ -18,6 +18,9 @@ SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_LIBS='$(3)' SYNTH_SDC='$(4)' SYNTH_NET
 	  || { tail -20 $(6)/synth.log; exit 1; }
 endef
 
+# the synthesis log's summary of size and the clock estimate: $(call synth_summary,REPORTS)
+synth_summary = @grep -h "FLOW-040" $(1)/synth.log
+
 # the layout tool's own clock tree options: skew within 30 ps in the partition, and clock pin slew
 # aimed at the kit's 60 ps limit at the typical corner
 CTS_TOOL_ARGS = -max_skew 30 -max_slew 60
