@@ -79,7 +79,7 @@ $(PARTITION_BUILD)/synth/inputs.sum: $(MACRO_LIBS) FORCE
 $(PARTITION_BUILD)/synth/synth.v: $(PARTITION_BUILD)/synth/inputs.sum $(MACRO_LIBS)
 	$(call synthesize,$(PARTITION),$(PARTITION_RTL),$(SLOW_LIBS) $(MACRO_LIBS),$(PARTITION_SDC),$@.new,$(@D),$(SYNTH_DONT_USE))
 	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
-	@grep -h "FLOW-040" $(@D)/synth.log
+	$(call synth_summary,$(@D))
 
 $(PARTITION_BUILD)/floorplan.sum: $(PARTITION_BUILD)/synth/synth.v FORCE
 	$(call checksum,$@,$< $(PARTITION_SDC) $(PARTITION_FLOW) $(MACRO_LIBS),$(PNR_DONT_USE) $(early_settings))
@@ -208,7 +208,7 @@ $(TOP_BUILD)/synth/inputs.sum: $(MACRO_LIBS) $(TOP_VIEW_LIBS) FORCE
 $(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth/inputs.sum
 	$(call synthesize,$(TOP),$(TOP_RTL),$(SLOW_LIBS) $(MACRO_LIBS) $(TOP_VIEWS)/$(PARTITION)_slow.lib,$(TOP_SDC),$@.new,$(@D),$(SYNTH_DONT_USE))
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-	@grep -h "FLOW-040" $(@D)/synth.log
+	$(call synth_summary,$(@D))
 
 $(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth/synth.v FORCE
 	$(call checksum,$@,$< $(TOP_SDC) $(TOP_FLOW) $(TOP_VIEW_LIBS) $(TOP_VIEWS)/$(PARTITION).lef,$(PNR_DONT_USE) $(top_early_settings))

@@ -34,7 +34,7 @@ $(ECO_BUILD)/synth/inputs.sum: $(ECO_BUILD)/sources.stamp $(MACRO_LIBS) $(TOP_VI
 $(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/synth/inputs.sum
 	$(call synthesize,$(TOP),$(ECO_RTL),$(SLOW_LIBS) $(MACRO_LIBS) $(TOP_VIEWS)/$(PARTITION)_slow.lib,$(TOP_SDC),$@.new,$(@D),$(SYNTH_DONT_USE))
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-	@grep -h "FLOW-040" $(@D)/synth.log
+	$(call synth_summary,$(@D))
 
 # the layout tool runs through the top's flow, with this folder as its work area
 ECO_ORFS = $(TOP_ORFS) WORK_HOME=$(CURDIR)/$(ECO_BUILD)

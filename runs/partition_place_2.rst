@@ -9,7 +9,7 @@ the constraints.
 .. image:: partition_place_2.png
 
 Synthesis gave 11,740 cells, 1,551 of them registers, and 3,066.6 um2 with the register files
-(``FLOW-040``: the clock met with 4 ps to spare by the estimate). The die grew to 63.450 by
+(the synthesis summary gives the clock met with 4 ps to spare by its estimate). The die grew to 63.450 by
 95.040 um (1:1.498), and the core of 94.5 um now holds the three stacked register files of each
 column with 1.7 um gaps between them.
 
