@@ -56,6 +56,10 @@ foreach inst [$::block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] || ![$master isCore] || [$inst isFixed] } { continue }
   if { [string match TAPCELL* [$master getName]] } { continue }
+  # registers and clock gates keep their group, and legalization takes them back into it; before the
+  # tree, their clock pins share the core_clk port's net, so the move of a port buffer to its pin
+  # would take them to the foot of the die
+  if { [$inst findITerm CLK] ne "NULL" } { continue }
   lassign [$inst getLocation] x y
 
   # a buffer that repair put on a net from another region takes the region of its driver, wherever
