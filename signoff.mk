@@ -55,6 +55,8 @@ supply-points-check:
 	@mkdir -p $(BUILD)
 	$(PYTHON) scripts/bump_sources.py --out $(BUILD)/supply.toml $(SUPPLY_POINTS_ARGS)
 	cmp $(BUILD)/supply.toml signoff/$(TOP).supply.toml
+	$(PYTHON) scripts/bump_sources.py --die-width 370 --columns 8 --out $(BUILD)/supply_compact.toml
+	cmp $(BUILD)/supply_compact.toml signoff/$(TOP)_compact.supply.toml
 
 # release 1.1: the ECO's sign-off after release 1.0's, with the partition's run beside it for the level check, then
 # every project check on the changed top with the unchanged partitions
