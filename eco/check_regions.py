@@ -6,6 +6,7 @@ region must be a member of its group. Added cells in the channels, outside every
 Reads the start DEF and the ECO's final DEF.
 """
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -88,6 +89,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", required=True)
+    parser.add_argument("--expect", action="append", default=[], metavar="PATTERN=GROUP",
+                        help="added cells whose names match PATTERN must belong to GROUP")
     args = parser.parse_args()
 
     start = components(args.start)
@@ -116,6 +119,15 @@ def main():
         print("check-regions: FAIL %d added cells stand in a region but belong to none, e.g. %s" % (
             len(orphans), " ".join(orphans[:8])))
         return 1
+    for expectation in args.expect:
+        pattern, wanted = expectation.split("=", 1)
+        named = [name for name in added if fnmatch.fnmatchcase(name.replace("\\", ""), pattern)]
+        astray = [name for name in named if member_of.get(name.replace("\\", "")) != wanted]
+        if not named or astray:
+            print("check-regions: FAIL %d of %d added cells %s outside group %s, e.g. %s" % (
+                len(astray), len(named), pattern, wanted, " ".join(astray[:8])))
+            return 1
+        print("check-regions: %d added cells %s all in %s" % (len(named), pattern, wanted))
     print("check-regions: PASS")
     return 0
 

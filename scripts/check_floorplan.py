@@ -331,8 +331,21 @@ def check_top(checks, block, settings):
     die = block.getDieArea()
     width = microns(block, die.dx())
     columns = (width - 20) / 50
-    checks.report("die width", abs(columns - round(columns)) * 50 <= 5,
-                  "%.3f um, 50 x %d + %.1f um" % (width, round(columns), width - 50 * round(columns)))
+    pitches = round(columns)
+    if "DIE_WIDTH" in settings:
+        # the compact derivative: its own width, and the partition array where release 1.0 has it
+        target = float(settings["DIE_WIDTH"])
+        checks.report("die width", abs(width - target) < 0.001 and abs(columns - pitches) * 50 <= 5,
+                      "%.3f um against %.3f, 50 x %d + %.1f um, %d bump columns" % (width, target, pitches,
+                                                                                width - 50 * pitches, pitches + 1))
+        lefts = [inst.getBBox().xMin() for inst in block.getInsts() if inst.getMaster().getName() == "butterfly_partition"]
+        array_left = microns(block, min(lefts)) if lefts else float("nan")
+        checks.report("array place", abs(array_left - float(settings["ARRAY_LEFT"])) < 0.06,
+                      "west column at %.3f um against %s" % (array_left, settings["ARRAY_LEFT"]))
+    else:
+        # release 1.0: an even count of pitches, so an odd count of bump columns with VDD on both outer ones
+        checks.report("die width", abs(columns - pitches) * 50 <= 5 and pitches % 2 == 0,
+                      "%.3f um, 50 x %d + %.1f um, %d bump columns" % (width, pitches, width - 50 * pitches, pitches + 1))
 
     partitions = [inst for inst in block.getInsts() if inst.getMaster().getName() == "butterfly_partition"]
     problems = []
