@@ -114,7 +114,8 @@ def main():
     print("check-regions: %d added cells: %s, %d outside every region" % (
         len(added), ", ".join("%s %d" % item for item in sorted(counts.items())), len(channels)))
     if channels:
-        print("check-regions: outside every region: %s" % " ".join(channels))
+        print("check-regions: outside every region: %s%s" % (" ".join(channels[:40]),
+                                                            " and %d more" % (len(channels) - 40) if len(channels) > 40 else ""))
     if orphans:
         print("check-regions: FAIL %d added cells stand in a region but belong to none, e.g. %s" % (
             len(orphans), " ".join(orphans[:8])))
