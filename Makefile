@@ -308,3 +308,4 @@ include ir.mk
 include handoff.mk
 
 include eco/eco.mk
+include compact.mk
