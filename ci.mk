@@ -8,12 +8,12 @@ FLOORPLAN_CHECK = $(OPENROAD) -python -exit scripts/check_floorplan.py -- $(addp
 CI_BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-xcheck ci-bench-top ci-bench-partition ci-partition-gp ci-floorplan ci-early-partition ci-early-top ci-equiv \
-  ci-bench-eco1 ci-early-eco1
+  ci-bench-eco1 ci-early-eco1 ci-compact
 
 ci:
 	$(PYTHON) scripts/run_ci.py --log-dir $(CI_OUT) \
 	  --lane ci-model,ci-xcheck,ci-bench-top,ci-bench-partition \
-	  --lane ci-floorplan,ci-early-partition,ci-early-top,ci-early-eco1,ci-equiv \
+	  --lane ci-floorplan,ci-early-partition,ci-early-top,ci-early-eco1,ci-compact,ci-equiv \
 	  --lane supply-points-check,ci-bench-eco1
 
 ci-model:
@@ -65,3 +65,16 @@ ci-bench-eco1: $(BUILD)/eco1/sources.stamp
 
 ci-early-eco1: $(BUILD)/eco1/synth/synth.v
 	signoff run signoff/$(TOP)_eco1.toml --early $< --out $(CI_OUT)/$(TOP)_eco1_early
+
+# release 1.2: the derivative through placement, with its pin table, floorplan targets, regions and early check,
+# and each outline against the other's targets; it follows the ECO's synthesis in its lane
+$(COMPACT_RESULTS)/3_3_place_gp.def: $(COMPACT_BUILD)/place.stamp flow/write_stage_def.tcl
+	$(COMPACT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_stage_def.tcl RUN_LOG_NAME_STEM=3_3_def DEF_STAGE=3_3_place_gp
+
+ci-compact: $(COMPACT_RESULTS)/3_3_place_gp.def
+	$(MAKE) --no-print-directory compact-pins-check
+	$(FLOORPLAN_CHECK) --level top --def $< --lef $(TOP_VIEWS)/$(PARTITION).lef --config $(COMPACT_CONFIG)
+	$(MAKE) --no-print-directory compact-floorplan-fault
+	$(MAKE) --no-print-directory compact-regions
+	$(MAKE) --no-print-directory compact-regions-fault
+	signoff run signoff/$(COMPACT).toml --early $< --out $(CI_OUT)/$(COMPACT)_early
