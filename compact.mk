@@ -186,7 +186,7 @@ project-checks-compact:
 # worst slack by port group against release 1.1, for the run record; the plan sets no bound on the derivative
 compact-port-groups:
 	$(PYTHON) scripts/port_groups.py --reference $(ECO_SIGNOFF_OUT)/$(TOP) --changed $(COMPACT_SIGNOFF_OUT)/$(TOP) \
-	  --bound-ps $(COMPACT_PORT_GROUPS_BOUND_PS) --out $(BUILD)/port_groups_compact.tsv
+	  --bound-ps $(COMPACT_PORT_GROUPS_BOUND_PS) --all-groups --out $(BUILD)/port_groups_compact.tsv
 
 # worst slack by port and path group at a stage: make compact-group-timing GROUP_STAGE=5_1_grt
 GROUP_STAGE ?= 5_1_grt

@@ -19,6 +19,24 @@ GROUPS = {
              ("hold", "min", ("hold",), "u_dfe.u_loop.*/D", "*/*", "FF")],
 }
 
+# the other port groups, for a comparison of two layouts of the same netlist
+PORT_GROUPS = {
+    "samples inputs": [("setup", "max", ("setup",), "*", "samples_*", "SS"),
+                       ("hold", "min", ("hold",), "*", "samples_*", "FF")],
+    "freq_error inputs": [("setup", "max", ("setup",), "*", "freq_error_*", "SS"),
+                          ("hold", "min", ("hold",), "*", "freq_error_*", "FF")],
+    "bins inputs": [("setup", "max", ("setup",), "*", "bins_*", "SS"),
+                    ("hold", "min", ("hold",), "*", "bins_*", "FF")],
+    "butterfly ports": [("setup", "max", ("output setup",), "butterfly_*", "*", "SS"),
+                        ("hold", "min", ("output hold",), "butterfly_*", "*", "FF")],
+    "symbols ports": [("setup", "max", ("output setup",), "symbols_*", "*", "SS"),
+                      ("hold", "min", ("output hold",), "symbols_*", "*", "FF")],
+    "error power monitor": [("setup", "max", ("setup",), "u_error_power.*/D", "*", "SS"),
+                            ("hold", "min", ("hold",), "u_error_power.*/D", "*", "FF")],
+    "all registers": [("setup", "max", ("setup",), "*", "*", "SS"),
+                      ("hold", "min", ("hold",), "*", "*", "FF")],
+}
+
 
 def read_slacks(path):
     if not path.is_file():
@@ -55,6 +73,8 @@ def main():
     parser.add_argument("--mode", default="func")
     parser.add_argument("--bound-ps", type=float, required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--all-groups", action="store_true",
+                        help="the other port groups too, and the bound only reported, not applied")
     args = parser.parse_args()
 
     tables = {}
@@ -65,7 +85,8 @@ def main():
 
     failures = []
     rows = ["group\tside\tcorner\treference_ps\tchanged_ps\tchange_ps\treference_endpoint\tchanged_endpoint"]
-    for group, sides in GROUPS.items():
+    groups = dict(GROUPS, **PORT_GROUPS) if args.all_groups else GROUPS
+    for group, sides in groups.items():
         for side, kind, checks, pattern, start, corner in sides:
             before = worst(tables["reference", corner], kind, checks, pattern, start)
             after = worst(tables["changed", corner], kind, checks, pattern, start)
@@ -75,7 +96,7 @@ def main():
             change = 1000 * (after[2] - before[2])
             rows.append("%s\t%s\t%s\t%.1f\t%.1f\t%+.1f\t%s\t%s" % (group, side, corner, 1000 * before[2], 1000 * after[2],
                                                                  change, before[3], after[3]))
-            if change < -args.bound_ps:
+            if change < -args.bound_ps and not args.all_groups:
                 failures.append("%s %s at %s: %.1f ps below the reference, bound %g ps" % (group, side, corner, -change,
                                                                                           args.bound_ps))
             if after[2] < 0:
@@ -87,7 +108,10 @@ def main():
         print("port-groups: FAIL %s" % failure)
     if failures:
         return 1
-    print("port-groups: PASS, every group within %g ps of the reference and at or above zero" % args.bound_ps)
+    if args.all_groups:
+        print("port-groups: PASS, every group at or above zero")
+    else:
+        print("port-groups: PASS, every group within %g ps of the reference and at or above zero" % args.bound_ps)
     return 0
 
 
