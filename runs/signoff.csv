@@ -28,6 +28,24 @@ dogwood_dfe,symbol_rate_gbd,1.70068
 dogwood_dfe,synth_cells,19809
 dogwood_dfe,timed_endpoints,20146
 dogwood_dfe,wire_length_um,504315
+dogwood_dfe_compact,bench_bist_macros_passed,48
+dogwood_dfe_compact,bench_butterfly_latency_cycles,8
+dogwood_dfe_compact,bench_error_power_large_window_beats,32768
+dogwood_dfe_compact,bench_symbols_per_cycle,2
+dogwood_dfe_compact,cell_area_um2,4503.24
+dogwood_dfe_compact,core_area_um2,83184.6
+dogwood_dfe_compact,die_area_um2,83516.4
+dogwood_dfe_compact,excepted_endpoints,260
+dogwood_dfe_compact,exceptions,10
+dogwood_dfe_compact,hold_slack_ns,0.010771
+dogwood_dfe_compact,max_delays_ns,13.528
+dogwood_dfe_compact,period_ns,1.176
+dogwood_dfe_compact,power_mw,170.432
+dogwood_dfe_compact,setup_slack_ns,0.015597
+dogwood_dfe_compact,symbol_rate_gbd,1.70068
+dogwood_dfe_compact,synth_cells,22533
+dogwood_dfe_compact,timed_endpoints,22444
+dogwood_dfe_compact,wire_length_um,483596
 dogwood_dfe_eco1,bench_bist_macros_passed,48
 dogwood_dfe_eco1,bench_butterfly_latency_cycles,8
 dogwood_dfe_eco1,bench_error_power_large_window_beats,32768
