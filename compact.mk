@@ -181,7 +181,7 @@ project-checks-compact:
 	$(call signoff_step,compact-ir-maps,$(MAKE) --no-print-directory ir-maps IR_MAPS_TOP=$(COMPACT_SIGNOFF_OUT)/$(TOP) \
 	  IR_MAPS_OUT=$(BUILD)/ir_maps_compact)
 	$(call signoff_step,compact-handoff,$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(BUILD)/handoff_compact \
-	  HANDOFF_SIGNOFF=$(COMPACT_SIGNOFF_OUT) TOP_RESULTS=$(COMPACT_RESULTS))
+	  HANDOFF_SIGNOFF=$(COMPACT_SIGNOFF_OUT) HANDOFF_TOP_SOURCE=$(COMPACT_RESULTS) HANDOFF_TOP_CONFIG=signoff/$(COMPACT).toml)
 
 # worst slack by port group against release 1.1, for the run record; the plan sets no bound on the derivative
 compact-port-groups:

@@ -5,13 +5,16 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_THREADS ?= 2
+# the top's final database and its sign-off configuration, release 1.0's unless a derivative's are named
+HANDOFF_TOP_SOURCE ?= $(TOP_RESULTS)
+HANDOFF_TOP_CONFIG ?= signoff/$(TOP).toml
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func capture shift
 HANDOFF_INPUTS := 6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds
 
 # the commit, marked where the files that make the views differ from it
 HANDOFF_SOURCES = handoff.mk scripts/handoff_*.* scripts/check_handoff.py flow/abstract.tcl $(TOP_SDC) constraints/$(TOP)_*.sdc \
-  signoff/$(TOP).toml
+  $(HANDOFF_TOP_CONFIG)
 HANDOFF_COMMIT = $$(git rev-parse --short HEAD)$$(git status --porcelain -- $(HANDOFF_SOURCES) | grep -q . && echo ' with changes')
 
 HANDOFF_PARTITION_RESULTS = $(HANDOFF_WORK)/$(PARTITION)/results/asap7/$(PARTITION)/base
@@ -40,7 +43,7 @@ handoff: $(MACRO_LIBS)
 	  $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/sdc
 
 	@# final databases, with their dates
-	@for level in $(PARTITION):$(PARTITION_RESULTS):$(HANDOFF_PARTITION_RESULTS) $(TOP):$(TOP_RESULTS):$(HANDOFF_TOP_RESULTS); do \
+	@for level in $(PARTITION):$(PARTITION_RESULTS):$(HANDOFF_PARTITION_RESULTS) $(TOP):$(HANDOFF_TOP_SOURCE):$(HANDOFF_TOP_RESULTS); do \
 	  name=$${level%%:*}; rest=$${level#*:}; results=$${rest%%:*}; copy=$${rest#*:}; \
 	  for file in $(HANDOFF_INPUTS); do \
 	    cp $$results/$$file $$copy/$$file || exit 1; \
@@ -63,7 +66,7 @@ handoff: $(MACRO_LIBS)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_session,$(HANDOFF_TOP_ORFS),abstract_$$corner,RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl ABSTRACT_STAGE=6_final CORNERS=$$corner); \
 	done
-	$(PYTHON) scripts/handoff_lef.py --lef $(HANDOFF_TOP_RESULTS)/$(TOP).lef --config signoff/$(TOP).toml \
+	$(PYTHON) scripts/handoff_lef.py --lef $(HANDOFF_TOP_RESULTS)/$(TOP).lef --config $(HANDOFF_TOP_CONFIG) \
 	  --output $(HANDOFF_DIR)/lef/$(TOP).lef
 
 	@# the top's constraints of each mode with the driving cell taken off the clock ports, as in the timing views
@@ -73,7 +76,7 @@ handoff: $(MACRO_LIBS)
 	  || { echo "handoff: FAIL no set_driving_cell on all inputs in $(TOP_SDC)"; exit 1; }
 
 	@# plain constraints by mode and corner, each timed again against the project's in a session of its own
-	@source="the final database of $$(date -u -r $(TOP_RESULTS)/6_final.odb '+%F %T UTC'), commit $(HANDOFF_COMMIT)"; \
+	@source="the final database of $$(date -u -r $(HANDOFF_TOP_SOURCE)/6_final.odb '+%F %T UTC'), commit $(HANDOFF_COMMIT)"; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  out=$(abspath $(HANDOFF_WORK))/sdc/$${mode}_$$corner; \
 	  $(call handoff_session,$(HANDOFF_TOP_ORFS),sdc_$${mode}_$$corner,RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl CORNERS=$$corner \
