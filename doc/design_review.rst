@@ -821,3 +821,72 @@ their configuration.
      - minor
      - The chains stay equal within one flop.
      - The floorplan and scan target check, and the scan shift.
+
+Review of release 1.2
+---------------------
+
+The release 1.2 plan (the compact derivative at 370 um) was reviewed by one
+reviewer who read the Dogwood-DFE requirements, the plan and the interface.
+No serious fault was shown. Findings F1 to F5 were fixed in the plan before
+the derivative's layout was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The only 370 um layout on record (Top placement 1) missed setup by
+       994 ps against 695 ps at 420 um with the same netlist, and no layout
+       of the current netlist at 370 um existed before the outline was
+       fixed.
+     - moderate
+     - Release 1.1's netlist was placed at 370 um through global route and
+       compared with release 1.0 and 1.1 by port group, the loop, the east
+       hops and the channel map before detailed routing. The earlier gap was
+       reproduced and traced to paths that crossed the partition array one
+       to five times, with a run-to-run spread as large as the gap.
+     - Run record Compact placement 1.
+   * - F2
+     - The floorplan target check held every top to release 1.0's outline
+       rule, so it would fail on the derivative, or its targets would change
+       for releases 1.0 and 1.1 too.
+     - moderate
+     - The derivative's outline is set in its own configuration (die width
+       and partition array position), the plan has a section with these
+       rules, and the target check holds a configuration that sets a die
+       width to that width, while release 1.0's configuration keeps an even
+       count of bump pitches.
+     - ``make compact-floorplan-fault`` (each outline fails the other's
+       targets), and the floorplan and scan target check on the derivative
+       and on release 1.0 in ``make signoff``.
+   * - F3
+     - The monitor's module is in no region list, and the placers keep a cell
+       of no group out of every region, so its 383 flops and about 2,400
+       gates would land in the channels.
+     - moderate
+     - The derivative assigns the monitor to the east region, beside the
+       filter fence.
+     - ``make compact-regions`` (383 monitor flops in the east region's
+       group) and its fault run, and the channel map in Compact placement 1.
+   * - F4
+     - The plan named separate sample and error-block fences, where the
+       specification's filter fence holds the sample and ``time_error``
+       registers with the loop, and only 704 bits turn into the outer
+       channels.
+     - minor
+     - The specification's fence list stays, and only the filter and symbols
+       fences are placed again from the data flow.
+     - The floorplan target check, and the loop and port groups in Compact
+       placement 1 and Compact sign-off 1.
+   * - F5
+     - With an even column count a mirror in x moves the VDD columns onto
+       VSS columns, so a copy placed mirrored in x needs a second bump map.
+     - minor
+     - The integration notes state that the compact block is placed R0 or MX
+       only, as its pin edges already require.
+     - Integration notes, section Release 1.2.

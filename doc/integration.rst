@@ -1075,6 +1075,58 @@ within the plan's bound. The top's own cells add 0.95 mW at the workload, 170.66
 for the block with its partitions, and the static drop stays at 1.22% and
 1.30% (ECO 1).
 
+Release 1.2
+-----------
+
+Release 1.2 is a compact derivative of the block, ``dogwood_dfe_compact``,
+with the function, ports, registers and timing budgets of release 1.1. Its
+outline is one bump pitch narrower, and the chip owner sees the following
+differences.
+
+.. list-table:: Release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - die
+     - 420.00 x 225.72 um, 94,802 um2
+     - 370.00 x 225.72 um, 83,516 um2 (11.9% less)
+   * - bump columns
+     - 9, at 10, 60, ... 410 um, VDD on both outer columns
+     - 8, at 10, 60, ... 360 um, VDD at 10, 110, 210 and 310 um
+   * - bumps
+     - 25 VDD, 20 VSS
+     - 20 VDD, 20 VSS
+   * - west pins
+     - at x = 0
+     - same positions
+   * - east pins
+     - at x = 420 um
+     - at x = 370 um, same y
+   * - south pins
+     - at y = 0
+     - same x over the partitions; the top's own scan pins east of the
+       array (``scan_in[1]`` to ``scan_in[3]``, ``scan_out[0]`` to
+       ``scan_out[3]``) in the same order between x = 310.86 and 363.09 um
+   * - north pins (``symbols_*``)
+     - over the symbols fence, x = 407.1 to 419.1 um
+     - 50 um west, over the symbols fence
+   * - hand-off folder
+     - ``build/handoff_eco1``
+     - ``build/handoff_compact``
+
+The pin table is ``flow/dogwood_dfe_compact/pins.txt``, generated from
+release 1.0's final DEF by ``scripts/compact_pins.py``. The block must be
+placed R0 or MX. Its pin edges already require that, and with an even count
+of bump columns a mirror in x would move the VDD columns onto VSS columns,
+which would need a second bump map on the chip.
+
+The partition's GDS, abstract and timing views are release 1.0's, and the grid
+over every partition is unchanged. The top's own views come from the
+derivative's final database. Its power, static drop and port timing are given
+in the README's release 1.2 table with their run (Compact sign-off 1).
+
 Sign-off and open items
 -----------------------
 

@@ -1107,6 +1107,159 @@ the clock spread, the scan shift of every chain, the memory test on the final
 netlists, the IR maps at 1.25 times peak power and the hand-off views. The
 hand-off folder of release 1.1 holds the changed top's views.
 
+Release 1.2: compact outline
+----------------------------
+
+Release 1.2 is a derivative of the block, ``dogwood_dfe_compact``, with the
+function of release 1.1 and an outline one bump pitch narrower. The chip
+places 32 copies, so every square micron of the outline counts 32 times.
+The top's outline was fixed at its first placement, while the netlist still
+missed setup by about 700 ps on paths that the RTL fixed later, and by the rule
+of VDD on both outer bump columns. Release 1.1's top holds 4,601 um2 of its
+own cells, and its east region beyond x = 310.6 um is 15.6% full.
+
+The derivative synthesizes release 1.1's patched sources with release 1.0's
+settings, which is the netlist of the ECO's first synthesis, and lays it out
+anew with a flow configuration and build folder of its own. The partition is
+release 1.0's, byte for byte, so its GDS, abstract, timing views and the grid
+in every instance are unchanged. The RTL, model, testbench, vector sets and
+the release 1.1 patch are not changed.
+
+Outline rules
+~~~~~~~~~~~~~
+
+The derivative's outline is set in its own configuration and does not follow
+the outline rule of release 1.0. The die width is a configuration value, which
+must be 50 um times a whole number plus 20 um. The partitions keep their
+places in x and y, their orientations and the 11.88 um channels, so the west
+region keeps its release 1.0 width and the east region takes the rest of the
+core.
+
+.. list-table:: Compact outline
+   :header-rows: 1
+
+   * - Quantity
+     - Release 1.0 and 1.1
+     - Release 1.2
+   * - die
+     - 420.00 x 225.72 um, 94,802 um2
+     - 370.00 x 225.72 um, 83,516 um2
+   * - core
+     - 419.418 x 225.18 um
+     - 369.414 x 225.18 um
+   * - partition columns, west edges at x
+     - 20.088, 95.418, 170.748, 246.078 um
+     - same
+   * - west region
+     - to x = 19.008 um
+     - same
+   * - east region
+     - from x = 310.608 um, 109.1 um wide
+     - from x = 310.608 um, 59.1 um wide, 13,300 um2
+
+The east region holds the error block input and butterfly output registers,
+the monitor of release 1.1 and three fences. The fence list is that of the
+table Top logic above, and the fences stay at a utilization of 50%.
+
+.. list-table:: East region fences (Compact placement 1)
+   :header-rows: 1
+
+   * - Fence
+     - Place
+     - Cells
+   * - access
+     - 310.608 to 326.322 um, y 105.03 to 120.69 um, at the east end of the
+       middle channel
+     - 123.0 um2
+   * - filter
+     - across the east region, y 72.36 to 153.63 um, with the access fence as
+       a notch in its west side
+     - 2,270.9 um2
+   * - symbols
+     - 356.076 to 369.684 um, y 220.59 to 225.45 um, under the ``symbols_*``
+       pins
+     - 33.1 um2
+
+The filter fence takes the whole width of the region, so that it stays close
+to square (59.1 by 81.3 um, against 67.4 by 67.5 um in release 1.0) and
+spans the ``samples_*`` and ``time_error_*`` pins. A fence only as wide as the
+room east of the access fence (43.4 by 104.8 um) stretched the loop's paths
+to 70 um in height and cost the loop 37 ps at global route (Compact
+placement 1). The placers keep a cell of no group out of every region, so the
+monitor's registers and logic are assigned to the east region, where they
+stand above and below the filter fence. At the floorplan the east region's
+own cells take 667.8 um2 of the 8,435.5 um2 outside its fences, and the routed
+east region is 28.0% full with repair and hold buffers (Compact sign-off 1).
+
+Pins keep their edges and their order. West and east pins keep their
+positions along their edges, and south pins over the partition array keep
+theirs. The seven south pins of the top's own scan chains east of the array
+are spread over the narrower east region in the same order, and the
+``symbols_*`` pins move with the symbols fence, 50 um west. The pin table
+is generated from release 1.0's final DEF and committed, and a check compares
+the two.
+
+Bump map and grid
+~~~~~~~~~~~~~~~~~
+
+The bump columns stand at 10, 60, ... 360 um, eight columns with VDD at 10,
+110, 210 and 310 um and VSS at 60, 160, 260 and 360 um. The rows are release
+1.0's, so the derivative has 20 VDD and 20 VSS bumps. Only the VDD column at
+410 um goes. Every partition sees the bumps, M9 straps and M7 pairs that it
+has in release 1.0, and the grid script is unchanged. With an even column
+count each rail still has a column within 60 um of each die edge, as VSS has
+at 420 um. A narrower die that keeps the bump array on the partitions, such
+as 345 um, would leave VSS without a column within 85 um of the east edge,
+and is not planned.
+
+The supply points of the derivative's sign-off come from the same script with
+the 370 um array, in an included file of their own, and the supply points'
+check compares both files with the script's output. The IR budget is
+unchanged. The top's share is 1.40% of 0.70 V and the whole path 19 mV at
+1.25 times peak power.
+
+Channel ends
+~~~~~~~~~~~~
+
+The 704 butterfly and error-block bits turn from the outer channels into the
+east region, which is now 50 um narrower. The channel map at placement counts
+the routed wires across each channel at the array's east end (boundary B4):
+
+.. list-table:: Wires across the channels at x = 310.1 um, against tracks before the router's reserve
+   :header-rows: 1
+
+   * - Layout
+     - South
+     - Middle
+     - North
+     - Run
+   * - release 1.0
+     - 348 / 662
+     - 335 / 681
+     - 406 / 662
+     - Compact placement 1
+   * - release 1.2
+     - 345 / 662
+     - 354 / 681
+     - 399 / 662
+     - Compact placement 1
+
+Sign-off of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has its own sign-off configuration, ``dogwood_dfe_compact``.
+It includes the top's locked limits unchanged and its own supply points, and
+adds a goal of at most 83,520 um2 on the die area. ``make signoff`` runs it
+after the three earlier configurations, and every project check runs on it:
+the pin table, the region check of the monitor, the four-state check, the
+floorplan and scan targets with the derivative's own targets, the scan shift
+of all 36 chains, flat timing in every mode, the clock spread, the memory
+test on its final netlists, the IR maps at 1.25 times peak power and the
+hand-off views in ``build/handoff_compact``. The floorplan target check holds
+a configuration that sets the die width to that width and to the partition
+array's place, and holds release 1.0's configuration to an even count of bump
+pitches, and each outline fails the other's targets.
+
 Risks
 -----
 
@@ -1165,7 +1318,9 @@ commit 0951f08, and coverage runs in CI from then on. Both levels of release
 1.0 are signed off: the whole sign-off and the release run pass at both levels
 from a clean checkout, and every project check passes (run record Sign-off 3).
 Release 1.1 is built as planned above, and its sign-off configuration passes
-on the changed top with every project check (run record ECO 1). The open
+on the changed top with every project check (run record ECO 1). Release 1.2,
+the compact derivative, is built as planned above, and its sign-off
+configuration passes with every project check (run record Compact sign-off 1). The open
 items are listed in the README: finding B6 at 5.6 ps against the 5 ps bound
 of this plan, and two limitations of the clock distribution script found by
 the independent review (R-C7 and R-C8).
