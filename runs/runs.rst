@@ -178,10 +178,40 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      - 0
      - 0
      - 4601
+   * - :doc:`compact_place_1`
+     - top, release 1.2 derivative
+     - release 1.1 netlist, a5c536d without 3663844
+     - global route, two fence layouts; whole flow of release 1.0 rebuilt beside it
+     - -30.0 (loop, global route estimate)
+     -
+     - -6.0
+     - 25 edges, 26 tracks
+     -
+     - 4424
+   * - :doc:`compact_route_1`
+     - top, release 1.2 derivative
+     - release 1.1 netlist, a5c536d and 3663844
+     - GDS twice; sign-off timing and layout groups (clock slew failed, then passed)
+     - +15.6
+     - 0
+     - +10.8
+     - 16 edges, 18 tracks
+     -
+     - 4503
+   * - :doc:`compact_signoff_1`
+     - top, release 1.2 derivative
+     - release 1.1 netlist, a5c536d and 3663844; configuration ab89551
+     - whole sign-off of ``dogwood_dfe_compact`` with --record, SIGNOFF PASS; every project check passes
+     - +15.6
+     - 0
+     - +10.8
+     -
+     - 0
+     - 4503
 
 Records of checks that are not flow runs: :doc:`partition_mutants` (the mutant draw and its
 survivors), :doc:`equiv_partition`, :doc:`scan_shift` (every chain of the final netlists),
 :doc:`flat_timing` (both levels timed flat), :doc:`clock_spread` (the clock arrivals of the whole block,
 and the two timers compared on the top), :doc:`ir_maps` (static drop at 1.25 times peak power),
 :doc:`bist_final` (the memory test of every partition on the final netlists of both levels) and
-:doc:`signoff_2` and :doc:`signoff_3` (the whole sign-off of both levels from a clean checkout).
+:doc:`signoff_2`, :doc:`signoff_3` and :doc:`signoff_4` (the whole sign-off from a clean checkout).
