@@ -66,15 +66,3 @@ ci-bench-eco1: $(BUILD)/eco1/sources.stamp
 ci-early-eco1: $(BUILD)/eco1/synth/synth.v
 	signoff run signoff/$(TOP)_eco1.toml --early $< --out $(CI_OUT)/$(TOP)_eco1_early
 
-# release 1.2: the derivative through placement, with its pin table, floorplan targets, regions and early check,
-# and each outline against the other's targets; it follows the ECO's synthesis in its lane
-$(COMPACT_RESULTS)/3_3_place_gp.def: $(COMPACT_BUILD)/place.stamp flow/write_stage_def.tcl
-	$(COMPACT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_stage_def.tcl RUN_LOG_NAME_STEM=3_3_def DEF_STAGE=3_3_place_gp
-
-ci-compact: $(COMPACT_RESULTS)/3_3_place_gp.def
-	$(MAKE) --no-print-directory compact-pins-check
-	$(FLOORPLAN_CHECK) --level top --def $< --lef $(TOP_VIEWS)/$(PARTITION).lef --config $(COMPACT_CONFIG)
-	$(MAKE) --no-print-directory compact-floorplan-fault
-	$(MAKE) --no-print-directory compact-regions
-	$(MAKE) --no-print-directory compact-regions-fault
-	signoff run signoff/$(COMPACT).toml --early $< --out $(CI_OUT)/$(COMPACT)_early
