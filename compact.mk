@@ -107,13 +107,16 @@ $(COMPACT_REPORTS)/3_place_channels.txt: $(COMPACT_BUILD)/place.stamp flow/$(TOP
 compact-reports: $(COMPACT_BUILD)/place.png $(COMPACT_BUILD)/final.png $(COMPACT_REPORTS)/3_place_channels.txt
 	@cat $(COMPACT_REPORTS)/3_place_summary.txt $(COMPACT_REPORTS)/3_place_channels.txt
 
-# the committed pin table must be the one that release 1.0's final DEF gives
+# the committed pin table must be the one that release 1.0's final DEF gives, and the derivative's pins where it
+# puts them
 COMPACT_PIN_ARGS := --width 370 --east-from 310.608 --track-pitch 0.096
 
 compact-pins-check: $(TOP_BUILD)/final.stamp
 	@mkdir -p $(COMPACT_BUILD)
 	$(PYTHON) scripts/compact_pins.py --def $(TOP_RESULTS)/6_final.def $(COMPACT_PIN_ARGS) --out $(COMPACT_BUILD)/pins.txt
 	cmp $(COMPACT_BUILD)/pins.txt flow/$(COMPACT)/pins.txt
+	$(PYTHON) scripts/compact_pins.py --verify $(or $(COMPACT_PINS_DEF),$(COMPACT_RESULTS)/6_final.def) --track-pitch 0.096 \
+	  --out flow/$(COMPACT)/pins.txt
 
 # the monitor's cells must stand in the east region's group, and every placed cell in a region must belong to it
 $(COMPACT_RESULTS)/2_floorplan.def: $(COMPACT_BUILD)/floorplan.stamp flow/write_stage_def.tcl
@@ -136,6 +139,14 @@ compact-regions-fault: $(COMPACT_RESULTS)/2_floorplan.def $(COMPACT_RESULTS)/3_p
 	    $(COMPACT_REGION_ARGS) > $(BUILD)/compact_regions_fault/log 2>&1; then \
 	  echo "compact-regions-fault: the check passed a monitor flop of no group"; exit 1; \
 	else grep "FAIL" $(BUILD)/compact_regions_fault/log; fi
+
+# release 1.0's pins, 50 um east of the derivative's east edge, must fail the comparison with the table
+.PHONY: compact-pins-fault
+compact-pins-fault: $(TOP_BUILD)/final.stamp
+	@mkdir -p $(BUILD)/compact_pins_fault
+	@if $(PYTHON) scripts/compact_pins.py --verify $(TOP_RESULTS)/6_final.def --track-pitch 0.096 --out flow/$(COMPACT)/pins.txt \
+	    > $(BUILD)/compact_pins_fault/log 2>&1; then echo "compact-pins-fault: release 1.0's pins passed the table"; exit 1; \
+	else tail -1 $(BUILD)/compact_pins_fault/log; fi
 
 # each outline must fail the other's targets: the derivative's die against release 1.0's even pitch count,
 # and release 1.0's die against the derivative's width
@@ -205,7 +216,8 @@ $(COMPACT_RESULTS)/3_3_place_gp.def: $(COMPACT_BUILD)/place.stamp flow/write_sta
 	$(COMPACT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_stage_def.tcl RUN_LOG_NAME_STEM=3_3_def DEF_STAGE=3_3_place_gp
 
 ci-compact: $(COMPACT_RESULTS)/3_3_place_gp.def
-	$(MAKE) --no-print-directory compact-pins-check
+	$(MAKE) --no-print-directory compact-pins-check COMPACT_PINS_DEF=$<
+	$(MAKE) --no-print-directory compact-pins-fault
 	$(FLOORPLAN_CHECK) --level top --def $< --lef $(TOP_VIEWS)/$(PARTITION).lef --config $(COMPACT_CONFIG)
 	$(MAKE) --no-print-directory compact-floorplan-fault
 	$(MAKE) --no-print-directory compact-regions

@@ -51,16 +51,50 @@ def read_pins(path):
     return units, die, pins
 
 
+def verify(table_path, def_path, tolerance):
+    """Fail where a pin of the derivative's DEF is not where the table puts it.
+
+    The pin placer puts a pin on the nearest track of its layer, so a table position off the track
+    grid is met within half a track pitch.
+    """
+    units, _, pins = read_pins(def_path)
+    placed = {name: (layer, (x0 + x1) / 2 / units, (y0 + y1) / 2 / units, (x1 - x0) / units, (y1 - y0) / units)
+              for name, layer, x0, y0, x1, y1 in pins}
+    rows = [line.split() for line in open(table_path) if not line.startswith("#")]
+    wrong = []
+    for edge, name, layer, x, y, width, height in rows:
+        got = placed.pop(name, None)
+        want = (layer, float(x), float(y), float(width), float(height))
+        if (got is None or got[0] != layer or any(abs(a - b) > tolerance for a, b in zip(got[1:3], want[1:3]))
+                or any(abs(a - b) > 0.0015 for a, b in zip(got[3:], want[3:]))):
+            wrong.append("%s at %s, table %s" % (name, got, want))
+    wrong += ["%s is in no row of the table" % name for name in placed]
+    for line in wrong[:10]:
+        print("compact_pins: FAIL %s" % line)
+    if wrong or not rows:
+        sys.exit("compact_pins: FAIL %d of %d pins differ from the table" % (len(wrong), len(rows)))
+    print("compact_pins: PASS, %d pins where the table puts them" % len(rows))
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True, help="release 1.0's final DEF")
-    parser.add_argument("--width", type=float, required=True, help="die width of the derivative, um")
-    parser.add_argument("--east-from", type=float, required=True, help="west edge of the east region, um")
-    parser.add_argument("--track-pitch", type=float, required=True, help="pitch of the south pins' layer, um")
+    parser.add_argument("--verify", metavar="DEF",
+                        help="check the derivative's DEF against the table given by --out, within half of --track-pitch")
+    parser.add_argument("--def", dest="def_file", help="release 1.0's final DEF")
+    parser.add_argument("--width", type=float, help="die width of the derivative, um")
+    parser.add_argument("--east-from", type=float, help="west edge of the east region, um")
+    parser.add_argument("--track-pitch", type=float, help="pitch of the south pins' layer, um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.verify:
+        verify(args.out, args.verify, args.track_pitch / 2 if args.track_pitch else 0.0015)
+        return
+    if not args.def_file:
+        parser.error("--def is required")
 
     units, die, pins = read_pins(args.def_file)
+    if None in (args.width, args.east_from, args.track_pitch):
+        parser.error("--width, --east-from and --track-pitch are required with --def")
     old_width = (die[2] - die[0]) / units
     height = (die[3] - die[1]) / units
     shift = old_width - args.width
