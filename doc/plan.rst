@@ -1197,7 +1197,10 @@ theirs. The seven south pins of the top's own scan chains east of the array
 are spread over the narrower east region in the same order, and the
 ``symbols_*`` pins move with the symbols fence, 50 um west. The pin table
 is generated from release 1.0's final DEF and committed, and a check compares
-the two.
+the two. A second check compares the derivative's pins with the table. The
+50 um shift is no whole number of M5 tracks (0.096 um), so the pin placer puts
+the ``symbols_*`` pins 16 nm from the table's places, on the nearest track,
+and the check allows half a track.
 
 Bump map and grid
 ~~~~~~~~~~~~~~~~~
