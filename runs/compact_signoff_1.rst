@@ -63,7 +63,9 @@ Project checks
    * - Check
      - Result
    * - pin table (``make compact-pins-check``)
-     - equal to the one generated from release 1.0's final DEF
+     - equal to the one generated from release 1.0's final DEF; the final DEF's 1,481 pins where the
+       table puts them, within half an M5 track (this comparison was added at commit 68bf54d and run
+       on the same DEF; release 1.0's DEF fails it with 974 pins)
    * - regions (``make compact-regions``)
      - 383 monitor flops, all in the east region's group; no cell in a region without its group
    * - four-state check, patched sources
