@@ -56,23 +56,22 @@ foreach inst [$::block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] || ![$master isCore] || [$inst isFixed] } { continue }
   if { [string match TAPCELL* [$master getName]] } { continue }
-  # registers and clock gates keep their group, and legalization takes them back into it; before the
-  # tree, their clock pins share the core_clk port's net, so the move of a port buffer to its pin
-  # would take them to the foot of the die
-  if { [$inst findITerm CLK] ne "NULL" } { continue }
   lassign [$inst getLocation] x y
+  set sequential [expr {[$inst findITerm CLK] ne "NULL"}]
 
   # a buffer that repair put on a net from another region takes the region of its driver, wherever
-  # it stands, so legalization would pull it back there
+  # it stands, so legalization would pull it back there; a register or clock gate keeps its group,
+  # and legalization takes it back into it
   set group [$inst getGroup]
   if { $group ne "NULL" } {
-    if { [inside [$group getRegion] $x $y] } { continue }
+    if { [inside [$group getRegion] $x $y] || $sequential } { continue }
     $group removeInst $inst
     incr released
   }
 
-  # a port buffer goes to its pin
-  set port [port_location $inst]
+  # a port buffer goes to its pin; a register never does, since before the tree its clock pin shares
+  # the core_clk port's net, and the move would take it to the foot of the die
+  set port [expr {$sequential ? {} : [port_location $inst]}]
   if { [llength $port] } {
     lassign $port x y
   }
