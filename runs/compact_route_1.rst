@@ -52,9 +52,14 @@ place). Both were dropped.
 Fix
 ---
 
-The region step now leaves registers and clock gates in their groups, so that legalization takes
-them back into their fences. The script is shared with release 1.0, so release 1.0's top was
-rebuilt with it in a build folder of its own, from synthesis to GDS:
+The region step now leaves a register or clock gate in its group, so that legalization takes it
+back into its fence, and never moves a register to a port's pin. A register without a group still
+joins the region in which it stands, which is how the ECO of release 1.1 places its new flops. A
+first version of the fix left every register alone, and the ECO's 383 new flops then stayed
+without a group and were moved up to 150 um out of the east region, which failed the ECO's
+global route in the first run from a clean checkout (:doc:`signoff_4`). The script is shared with
+release 1.0, so release 1.0's top was rebuilt with each version in a build folder of its own,
+from synthesis to GDS, and the ECO and the derivative with the second:
 
 .. list-table::
    :header-rows: 1
@@ -69,9 +74,31 @@ rebuilt with it in a build folder of its own, from synthesis to GDS:
      - d2038523da1cf781...
      - d2038523da1cf781...
 
-Release 1.0's routed database and final DEF are byte for byte the same, so the ECO of release 1.1
-starts from the same database. The final GDS was not compared, because its header holds the
-time at which it was written.
+Release 1.0's routed database and final DEF are byte for byte the same with both versions, so the
+ECO of release 1.1 starts from the same database. The final GDS was not compared, because its
+header holds the time at which it was written. With the second version, a fresh build of release 1.0, the ECO of release 1.1
+and the derivative (``make eco-final compact-final`` in a build folder of its own, at commit
+acb6bbf) gave the same files as the runs above, which used the original script for the ECO and the
+first version for the derivative:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Earlier run
+     - Fresh build at acb6bbf
+   * - ECO ``eco_4_route.odb``
+     - 94e7ba2883534b3f...
+     - 94e7ba2883534b3f...
+   * - ECO ``6_final.def``
+     - b1ccfbc3ce92311d...
+     - b1ccfbc3ce92311d...
+   * - derivative ``5_2_route.odb``
+     - c2eb2c0745fdc860...
+     - c2eb2c0745fdc860...
+   * - derivative ``6_final.def``
+     - 86a2a8f7657f379d...
+     - 86a2a8f7657f379d...
 
 Layout C
 --------
