@@ -208,6 +208,16 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      -
      - 0
      - 4503
+   * - :doc:`signoff_4`
+     - all, clean checkout
+     - 2e2c339
+     - ``make signoff SIGNOFF_ARGS=--release`` over the partition and releases 1.0, 1.1 and 1.2, 35 of 35 steps pass
+     - +69.9, +14.6, +27.9, +15.6
+     - 0
+     - +10.8, +13.1, +13.9, +10.8
+     -
+     - 0
+     -
 
 Records of checks that are not flow runs: :doc:`partition_mutants` (the mutant draw and its
 survivors), :doc:`equiv_partition`, :doc:`scan_shift` (every chain of the final netlists),

@@ -9,18 +9,66 @@ partition, `butterfly_partition`, each with six register-file macros (48 in all)
 <img src="runs/partition_route_2.png" width="160" alt="routed partition">
 <img src="runs/top_route_3.png" width="300" alt="routed top level">
 
-**Status: Release 1.1** (the commit whose message begins with "Release 1.1"). Release 1.1 adds an
-error power monitor (registers `ERROR_POWER_CONTROL`, `_X`, `_Y` and `_COUNT`) to release 1.0's
-routed top by a functional ECO, with the partition's layout and views unchanged byte for byte; its
-sign-off configuration `dogwood_dfe_eco1` gives SIGNOFF PASS in a run that records its figures (30 passed) and
-in a release run (`--release`, 31 passed, record 20 of 20) (run record ECO 1), and every project
-check passes on the changed top. Release 1.0 stays buildable and signed off as it was
-(commit 8d5bfd7, run record Sign-off 3): `make signoff` from a clean checkout gave SIGNOFF PASS at
-both levels and `signoff run --release` passed at both levels with nothing open. `make signoff` now
-runs the ECO and its checks after release 1.0's two configurations; that whole sequence has not
-yet been run as one command from a clean checkout (see Open). The RTL of release 1.0 is frozen at
-commit 0951f08, and release 1.1's RTL change is the patch `eco/error_power_monitor.patch`.
-`signoff/pending` is empty.
+**Status: Release 1.2** (the commit whose message begins with "Release 1.2"). Release 1.2 is a
+compact derivative, `dogwood_dfe_compact`, with release 1.1's function exactly in an outline one bump
+pitch narrower: 370 x 225.72 um, 83,516 um2 against 94,802 um2 (11.9% less). Its sign-off
+configuration gives SIGNOFF PASS in a run that records its figures (29 passed, run record Compact
+sign-off 1), and every project check passes on it. Releases 1.0 and 1.1 stay buildable and signed off
+as they were: release 1.0's routed database and final DEF rebuild byte for byte the same with the one
+flow script that the derivative changed (Compact route 1), so release 1.1's ECO starts from the same
+database. `make signoff` runs the partition, release 1.0's top, release 1.1's ECO and the derivative,
+each with its sign-off and every project check. From a clean checkout of commit 2e2c339, `make signoff
+SIGNOFF_ARGS=--release` ran all four configurations as one command in 72 min, and all 35 steps
+passed: SIGNOFF PASS in the release runs of the partition (28 passed), release 1.0 (29), release 1.1
+(30) and release 1.2 (29, record 20 of 20), and every project check (run record Sign-off 4). The RTL of release 1.0 is frozen at commit 0951f08,
+release 1.1's RTL change is the patch `eco/error_power_monitor.patch`, and release 1.2 changes no RTL,
+model or bench. `signoff/pending` is empty.
+
+Release 1.1 was checked from a clean checkout with the locked limits beside it: `make signoff
+SIGNOFF_ARGS=--release` at commit f95bd6d ran the three configurations and every project check as one
+command in 107 min 20 s, and all 24 steps passed, with the figures of the tables below.
+
+## Release 1.2 targets and measured results
+
+Release 1.2 is held to the top's locked limits unchanged and to its own goal on the die area. Figures
+are from the run record Compact sign-off 1 (layout at commit a5c536d with the fix of 3663844, sign-off
+configuration at ab89551) unless the row names another run.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| sign-off of the derivative | SIGNOFF PASS, then `--release` | SIGNOFF PASS, 29 passed (levels and goals among them); release run PASS, 29 passed, record 20 of 20 | Compact sign-off 1, Sign-off 4 |
+| one `make signoff` from a clean checkout | every configuration and project check passes | 35 of 35 steps in 72 min (partition, releases 1.0, 1.1 and 1.2) | Sign-off 4 |
+| die area | at most 83,520 um2 | 83,516.4 um2 (370.00 x 225.72 um), channels 11.88 um | Compact sign-off 1 |
+| setup, slow corner | WNS >= 0 in every mode | +15.6 ps (func and capture), shift +4.59 ns, TNS 0 | Compact sign-off 1 |
+| hold, fast corner | WNS >= 0 in every mode | +10.8 ps | Compact sign-off 1 |
+| flat timing, whole block | WNS >= 0 in every mode, slow and fast | setup +15.3 ps slow, hold +9.8 ps fast | Compact sign-off 1, `make flat-timing` |
+| port register skew | 58.8 ps (cfg_clk 117.6 ps) | 19.3 ps slow, 15.9 ps fast (cfg_clk 71.5 ps) | Compact sign-off 1 |
+| clock spread, whole block | 58.8 ps from the block mean; 1.5 kohm driver to load | 26.2 ps slow, 22.3 ps fast; 1,252.6 ohm | Compact sign-off 1, `make clock-spread` |
+| static IR drop, top | 1.40% | VDD 1.219%, VSS 1.303% at 170.43 mW (estimate) | Compact sign-off 1 |
+| static IR drop at 1.25 times peak power | 19 mV per rail | VDD 12.60 mV, VSS 13.34 mV, top and partition added (estimate) | Compact sign-off 1, `make ir-maps` |
+| SLVT share | at most 25% | 8.7% of the top's placed cells | Compact sign-off 1, floorplan and scan targets |
+| signal and supply layers | signals at or below M7, M8 and M9 power only | MAX_ROUTING_LAYER M7 and every signal pin at or below M7 (floorplan targets); sign-off's routing check passes | Compact sign-off 1 |
+| memory BIST on the final netlists | 48 macros | 48 | Compact sign-off 1, `make bist-final` |
+| scan shift | 36 chains, each flushed | 36 of 36; top chains 741, 742, 741, 742 flops | Compact sign-off 1 |
+| partition | release 1.0's views byte for byte | same files; the grid over every instance unchanged | Compact sign-off 1 |
+| pins | release 1.0's edges, order and places (symbols with their fence) | every pin where the table generated from release 1.0's final DEF puts it, within half an M5 track; `symbols_*` 50 um west | Compact sign-off 1, `make compact-pins-check` |
+| release 1.0's routed database | byte for byte the same | `5_2_route.odb` and `6_final.def` equal to commit f95bd6d's | Compact route 1 |
+| mutants and coverage (the patched top's bench, locked) | 26 of 30, 14 of 20; 90% | 30 of 30, 20 of 20; lines 99.0%, branches 97.9% | Compact sign-off 1 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations (171 of 851 windows), pins traced clean | Compact sign-off 1 |
+| throughput, latency | 1.7 GBd, at most 9 cycles | 1.7007 GBd, 8 cycles | Compact sign-off 1 |
+
+Area recovery against release 1.1 (run record Compact sign-off 1):
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| die | 94,802.4 um2 | 83,516.4 um2 (-11,286 um2, -11.9%) |
+| 32 copies on the chip | 3.034 mm2 | 2.673 mm2 |
+| top's own standard cells | 4,601.4 um2 | 4,503.2 um2 |
+| utilization of the core | 55.9% | 63.4% |
+| utilization of the east region | 15.6% | 28.0% |
+| hold buffers | 4,778 | 5,323 |
+| power at the workload | 170.66 mW | 170.43 mW |
+| worst setup, the loop | +27.9 ps | +15.6 ps |
 
 ## Release 1.1 targets and measured results
 
@@ -89,15 +137,21 @@ The test command is
 It runs the reference model's tests, a four-state check after reset, the testbenches with mutants
 and coverage at both levels through the sign-off command, the patched top's bench with its mutants
 and coverage, the partition's flow through placement with the floorplan and scan check, early
-sign-off of both levels and of the ECO's synthesis, the supply points' check, and equivalence of
-the placed partition netlist with its RTL. `.ci/run` installs what it needs and calls it.
+sign-off of both levels and of the ECO's synthesis, the compact derivative through placement with
+its pin table, floorplan targets, region check and early sign-off (and each outline against the
+other's targets), the supply points' check of both bump arrays, and equivalence of the placed
+partition netlist with its RTL. `.ci/run` installs what it needs and calls it.
 
 Other targets: `make partition` (partition to GDS and views), `make top` (top to GDS),
 `make eco-final` (release 1.1: the patch applied to a copy in `build/eco1/src`, its synthesis, and
-the ECO's stages on release 1.0's routed top, each with its own database), `make signoff` (both
+the ECO's stages on release 1.0's routed top, each with its own database), `make compact`
+(release 1.2: release 1.1's netlist laid out in the 370 um outline, to GDS and timing views in
+`build/dogwood_dfe_compact`, with `compact-floorplan` to `compact-final` for each stage and
+`compact-group-timing` for the worst slack by port group at a stage), `make signoff` (both
 levels from the sources, the sign-off command on each, the project's own checks, then the ECO, its
-sign-off and every project check on the changed top, each with its verdict in
-`build/signoff/status`; `SIGNOFF_ARGS='--record'` renews the recorded figures), `make flat-timing` and `make clock-spread` (both netlists with each instance's
+sign-off and every project check on the changed top, then the derivative, its sign-off and every
+project check on it, each with its verdict in `build/signoff/status`; `SIGNOFF_ARGS='--record'`
+renews the recorded figures), `make flat-timing` and `make clock-spread` (both netlists with each instance's
 parasitics, from the sign-off runs with `FLAT_SIGNOFF=build/signoff`), `make clock-extraction-compare`,
 `make scan-shift`, `make bist-final`, `make ir-maps`, `make handoff` (the chip owner's views in
 `build/handoff`, with their check), `make partition-equiv`, `make xcheck`, `make top-check`. Each
@@ -120,8 +174,9 @@ package z3); CI does not run it.
 | `constraints/` | SDC of both levels by mode |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, clock distribution and balance, routing ECO, report scripts |
 | `tools/` | tool commands, synthesis script and the includes and hooks that name a tool |
-| `signoff/`, `designs/` | sign-off configurations (release 1.1's is `dogwood_dfe_eco1`), locked limits, the generated supply points and frozen exceptions, design descriptions, pending list |
+| `signoff/`, `designs/` | sign-off configurations (release 1.1's is `dogwood_dfe_eco1`, release 1.2's `dogwood_dfe_compact`), locked limits, the generated supply points of both bump arrays and frozen exceptions, design descriptions, pending list |
 | `eco/` | release 1.1: the patch of RTL, model and bench, and the ECO's make include and scripts |
+| `flow/dogwood_dfe_compact/`, `compact.mk` | release 1.2: the derivative's flow configuration, outline, partition and fence placement, pin table and its make include |
 | `doc/` | plan, interface specification, design review, integration notes for the chip owner |
 | `runs/` | run table, run records, layout pictures, report excerpts, recorded sign-off figures |
 | `scripts/` | floorplan, flat timing, clock spread, hand-off and IR map scripts, cell composition, CI driver |
@@ -149,10 +204,20 @@ table and goals; the sign-off and the release run of the changed top; every proj
 floorplan and scan targets, scan shift, flat timing, clock spread, port groups against release 1.0,
 memory test, IR maps, hand-off views, frozen list, regions); CI with the patched top's bench.
 
+Closed in release 1.2: the derivative's plan section with its outline rules and its review (F1 to
+F5); the 370 um trial through global route before the outline was fixed, with the cause of Top
+placement 1's 299 ps gap found and written down; the derivative's flow (outline, partition array and
+fences, pin table, monitor in the east region) and its layout to GDS; the fix of the region step
+that had moved registers to the clock pin, with release 1.0's database byte for byte the same; the
+370 um bump array's supply points and their check; the derivative's sign-off configuration with the
+die area goal and its recorded sign-off; every project check on the derivative (pin table, regions,
+four-state check, floorplan and scan targets, scan shift, flat timing, clock spread, memory test, IR
+maps, hand-off views) and each outline against the other's targets; `make signoff` with the
+derivative after the three earlier configurations, run from a clean checkout with `--release` with
+every step passing (Sign-off 4); CI with the derivative through placement; the synthesis tool's
+message code moved into `tools/`.
+
 Open:
-- `make signoff` has not yet run as one command from a clean checkout over the three
-  configurations: release 1.0's two ran so in Sign-off 3, and the ECO, its sign-off and its checks
-  ran in this checkout on a rebuild of release 1.0 that is byte for byte the same database (ECO 1).
 - the start registers' clock arrivals moved by up to +6.4 ps (slow corner, flow's extraction), more
   than the plan's 1 ps for the new branch buffer's input alone, because the filter tap's net now
   reaches the branch at the middle of the monitor; the `time_error` ports and the loop kept their
@@ -170,4 +235,17 @@ Open:
 - two limitations of the clock distribution script from the independent review (R-C7, R-C8): a clock
   gate in the west region and a partition view of the wrong corner would not be balanced; the clock
   spread check would fail such a layout.
-- DRC runs on the sign-off command's sample of 194 of the top's 966 windows, in both releases.
+- DRC runs on the sign-off command's sample of the top's windows: 194 of 966 in releases 1.0 and
+  1.1, 171 of 851 in release 1.2.
+- the derivative's equivalence check proves all but 14 of its 10,667 compare points; those 14, in
+  the monitor's square registers, rest on 20,000 random cycles (Compact sign-off 1).
+- the clock distribution places the filter's tap at the middle of the first box of the filter
+  fence; in the derivative that fence is the east region less the access fence's notch, so the tap
+  stands at the middle of its east part (347.5, 112.9 um). The trees met every bound (Compact route 1),
+  and the script would place the tap badly for a fence whose first box is a small part of it.
+- the cause of Top placement 1's gap rests on five placements at each setting; that the remaining
+  mean difference of 127 ps follows the west fence's width is suggestive, not proven (Compact
+  placement 1).
+- CI takes the derivative through placement with its checks (9 min 41 s for all of CI at commit
+  2e2c339); its clock tree, routing, sign-off and project checks run only in `make signoff`, which
+  takes 72 minutes from a clean checkout (Sign-off 4).
