@@ -18,11 +18,11 @@ OPENROAD ?= openroad
   partition-final partition-reports partition-views clean FORCE
 all: partition
 
-# $(call checksum,FILE,INPUTS,SETTINGS) rewrites FILE only when the inputs or the settings change
+# $(call checksum,FILE,INPUTS,SETTINGS) rewrites FILE only when the inputs or the settings change; the
+# temporary file is the shell's own, so that two makes in one build folder don't meet
 define checksum
 @mkdir -p $(dir $(1))
-@{ sha256sum $(2); echo '$(3)'; } > $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+@{ sha256sum $(2); echo '$(3)'; } > $(1).new.$$$$; if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 endef
 
 # register file views with the internal power taken out
@@ -309,3 +309,4 @@ include handoff.mk
 
 include eco/eco.mk
 include compact.mk
+include spares.mk
