@@ -98,7 +98,8 @@ def main():
     old_width = (die[2] - die[0]) / units
     height = (die[3] - die[1]) / units
     shift = old_width - args.width
-    scale = (args.width - args.east_from) / (old_width - args.east_from)
+    # an outline of the same width moves no pin
+    scale = (args.width - args.east_from) / (old_width - args.east_from) if old_width > args.east_from else 1.0
     pitch = round(args.track_pitch * units)
 
     rows = []
