@@ -88,13 +88,32 @@ set filter_box {}
 foreach region [$block getRegions] {
   if { [$region getName] eq "filter_region" } {
     set filter_box [lindex [$region getBoundaries] 0]
+    set filter_boxes [$region getBoundaries]
   }
 }
 if { $filter_box eq {} } {
   utl::error FLW 981 "no filter_region for the filter's clock tap"
 }
-set tap(filter) [clock_buffer clock_tap_filter BUFx12f_ASAP7_75t_L \
-  [expr {([$filter_box xMin] + [$filter_box xMax]) / 2.0 / $dbu}] [expr {([$filter_box yMin] + [$filter_box yMax]) / 2.0 / $dbu}] $net]
+set filter_x [expr {([$filter_box xMin] + [$filter_box xMax]) / 2.0 / $dbu}]
+set filter_y [expr {([$filter_box yMin] + [$filter_box yMax]) / 2.0 / $dbu}]
+
+# a fence of several boxes gets its tap at the centroid of their whole area; the earlier releases keep
+# the middle of the first box, so that their databases stay as they were
+if { [info exists ::env(CLOCK_TAP_FENCE_CENTROID)] && $::env(CLOCK_TAP_FENCE_CENTROID) } {
+  set area 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach box $filter_boxes {
+    set box_area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+    set area [expr {$area + $box_area}]
+    set sum_x [expr {$sum_x + $box_area * ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + $box_area * ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set filter_x [expr {$sum_x / $area / $dbu}]
+  set filter_y [expr {$sum_y / $area / $dbu}]
+}
+puts [format "clock distribution: filter tap at %.2f %.2f" $filter_x $filter_y]
+set tap(filter) [clock_buffer clock_tap_filter BUFx12f_ASAP7_75t_L $filter_x $filter_y $net]
 
 # clock gates hang on the east trunk, so that their trees start as early as the taps' trees; every
 # other sink moves to the tap of its quarter
