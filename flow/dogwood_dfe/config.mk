@@ -48,7 +48,6 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/dogwood_dfe/region_cells.tcl
 export POST_RESIZE_TCL = $(PROJECT_FLOW)/dogwood_dfe/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/dogwood_dfe/region_cells.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
-export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # clock tree
