@@ -17,7 +17,7 @@ if { [file exists $::env(RESULTS_DIR)/$stage.spef] } {
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# group: the points of report_checks
+# group: the points of report_checks, for the top or, with GROUP_TIMING_SET=partition, for the partition
 set groups {
   "all core_clk" {-to core_clk}
   "all cfg_clk" {-to cfg_clk}
@@ -34,6 +34,22 @@ set groups {
   "east hops, error input" {-to u_error_input.*}
   "east hops, butterfly output" {-to u_butterfly_output.*}
   "partition inputs" {-to u_partition_*}
+}
+if { [info exists ::env(GROUP_TIMING_SET)] && $::env(GROUP_TIMING_SET) eq "partition" } {
+  set groups {
+    "all core_clk" {-to core_clk}
+    "bins inputs" {-from bins_*}
+    "freq_error inputs" {-from freq_error_*}
+    "register inputs" {-from reg_req_*}
+    "butterfly outputs" {-to butterfly_*}
+    "register outputs" {-to reg_rsp_*}
+    "framing" {-to u_framing.*}
+    "butterfly" {-to u_butterfly.*}
+    "tap update" {-to {u_update_gradient.* u_update_control.*}}
+    "tap memories" {-to u_tap_memory.*}
+    "registers and readback" {-to {u_registers.* u_tap_readback.*}}
+    "memory test" {-to u_bist.*}
+  }
 }
 
 proc worst { corner kind points } {
