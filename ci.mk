@@ -8,13 +8,13 @@ FLOORPLAN_CHECK = $(OPENROAD) -python -exit scripts/check_floorplan.py -- $(addp
 CI_BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-xcheck ci-bench-top ci-bench-partition ci-partition-gp ci-floorplan ci-early-partition ci-early-top ci-equiv \
-  ci-bench-eco1 ci-early-eco1 ci-compact
+  ci-bench-eco1 ci-early-eco1 ci-compact ci-spare-partition ci-spare-top
 
 ci:
 	$(PYTHON) scripts/run_ci.py --log-dir $(CI_OUT) \
 	  --lane ci-model,ci-xcheck,ci-bench-top,ci-bench-partition \
-	  --lane ci-floorplan,ci-early-partition,ci-early-top,ci-early-eco1,ci-compact,ci-equiv \
-	  --lane supply-points-check,ci-bench-eco1
+	  --lane ci-floorplan,ci-early-partition,ci-early-top,ci-early-eco1,ci-compact,ci-spare-partition,ci-spare-top \
+	  --lane supply-points-check,ci-bench-eco1,ci-equiv
 
 ci-model:
 	$(PYTHON) -m pytest -q model
