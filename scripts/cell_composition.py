@@ -5,8 +5,9 @@ import sys
 from collections import Counter
 
 CLASSES = [
+    ("spare cells", re.compile(r"^spare_\d+_")),
     ("clock buffers", re.compile(r"^(clkbuf_|clkinv_|clock_)")),
-    ("port buffers", re.compile(r"^(input|output)\d+$")),
+    ("port buffers", re.compile(r"^(input|output)\d+$|^scan_(in|out)put_\d+$")),
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("repeaters", re.compile(r"^(load_slew|max_length|max_cap|wire)\d+$")),
     ("setup repair", re.compile(r"^(rebuffer|split|remap|gate_clone|place)\d+")),
