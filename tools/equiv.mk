@@ -2,6 +2,9 @@ EQUIV_DIR ?= $(BUILD)/equiv/$(PARTITION)
 EQUIV_STAGE ?= 3_3_place_gp
 # a netlist of one's own in place of the stage's
 EQUIV_NETLIST ?=
+# the placed layout whose stage netlist is proven, and its flow call
+EQUIV_PLACE_STAMP ?= $(PARTITION_BUILD)/place.stamp
+EQUIV_ORFS ?= $(PARTITION_ORFS)
 EQUIV_THREADS ?= 4
 EQUIV_WALL_SECONDS ?= 600
 
@@ -18,14 +21,14 @@ equiv_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: partition-equiv
 partition-equiv:
-	$(MAKE) --no-print-directory $(MACRO_LIBS) $(if $(EQUIV_NETLIST),,$(PARTITION_BUILD)/place.stamp)
+	$(MAKE) --no-print-directory $(MACRO_LIBS) $(if $(EQUIV_NETLIST),,$(EQUIV_PLACE_STAMP))
 	rm -rf $(EQUIV_CHECK)
 	mkdir -p $(EQUIV_CHECK)/in
 
 # netlist, scan outputs taken off a copy
 ifeq ($(EQUIV_NETLIST),)
 	rm -f $(EQUIV_STAGE_NETLIST)
-	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/tools/equiv_netlist.tcl RUN_LOG_NAME_STEM=$(EQUIV_STAGE)_netlist \
+	$(EQUIV_ORFS) run RUN_SCRIPT=$(CURDIR)/tools/equiv_netlist.tcl RUN_LOG_NAME_STEM=$(EQUIV_STAGE)_netlist \
 	  LOG_DIR=$(CURDIR)/$(EQUIV_DIR) EQUIV_STAGE=$(EQUIV_STAGE) EQUIV_VERILOG=$(CURDIR)/$(EQUIV_STAGE_NETLIST) > /dev/null \
 	  || { tail -20 $(EQUIV_DIR)/$(EQUIV_STAGE)_netlist.log; exit 1; }
 	$(PYTHON) tools/equiv_remove_ports.py $(EQUIV_STAGE_NETLIST) $(EQUIV_CHECK)/in/netlist.v --top $(PARTITION) --port scan_out
