@@ -5,9 +5,13 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_THREADS ?= 2
-# the top's final database and its sign-off configuration, release 1.0's unless a derivative's are named
+# the final databases of both levels and the top's sign-off configuration, release 1.0's unless a derivative's
+# are named
 HANDOFF_TOP_SOURCE ?= $(TOP_RESULTS)
 HANDOFF_TOP_CONFIG ?= signoff/$(TOP).toml
+HANDOFF_PARTITION_SOURCE ?= $(PARTITION_RESULTS)
+# lists of spare cells by level, as LEVEL=FILE, for a release that carries them
+HANDOFF_SPARE_LISTS ?=
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func capture shift
 HANDOFF_INPUTS := 6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds
@@ -33,7 +37,7 @@ $(1) run RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null 2>&1 \
 endef
 
 HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(TOP) --partition $(PARTITION) \
-  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --power-layer M9
+  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --power-layer M9$(if $(HANDOFF_SPARE_LISTS), --spare-lists)
 
 .PHONY: handoff handoff-check handoff-check-fault handoff-compare
 
@@ -43,7 +47,7 @@ handoff: $(MACRO_LIBS)
 	  $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/sdc
 
 	@# final databases, with their dates
-	@for level in $(PARTITION):$(PARTITION_RESULTS):$(HANDOFF_PARTITION_RESULTS) $(TOP):$(HANDOFF_TOP_SOURCE):$(HANDOFF_TOP_RESULTS); do \
+	@for level in $(PARTITION):$(HANDOFF_PARTITION_SOURCE):$(HANDOFF_PARTITION_RESULTS) $(TOP):$(HANDOFF_TOP_SOURCE):$(HANDOFF_TOP_RESULTS); do \
 	  name=$${level%%:*}; rest=$${level#*:}; results=$${rest%%:*}; copy=$${rest#*:}; \
 	  for file in $(HANDOFF_INPUTS); do \
 	    cp $$results/$$file $$copy/$$file || exit 1; \
@@ -94,7 +98,7 @@ handoff: $(MACRO_LIBS)
 
 	@# remaining views and the manifest
 	$(PYTHON) scripts/handoff_collect.py --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK) --top $(TOP) --partition $(PARTITION) \
-	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --commit "$(HANDOFF_COMMIT)"
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --commit "$(HANDOFF_COMMIT)"$(foreach list,$(HANDOFF_SPARE_LISTS), --spare-list $(list))
 	$(HANDOFF_CHECK) $(HANDOFF_DIR)
 
 handoff-check:

@@ -54,6 +54,13 @@ def netlist_ports(path, module):
     return ports, instances
 
 
+def netlist_instances(path, module):
+    match = re.search(rf"^module\s+{re.escape(module)}\s*\(.*?\);(.*?)^endmodule", read(path), re.S | re.M)
+    if not match:
+        return {}
+    return {name.lstrip("\\"): cell for cell, name in re.findall(r"^\s*(\S+)\s+(\S+)\s*\(", match.group(1), re.M)}
+
+
 def liberty_pins(path, cell):
     text = read(path)
     match = re.search(rf'^\s*cell\s*\(\s*"?{re.escape(cell)}"?\s*\)', text, re.M)
@@ -161,6 +168,7 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--power-layer", required=True, help="the one layer of the top's power pins")
+    parser.add_argument("--spare-lists", action="store_true", help="each level carries spare cells and their list")
     args = parser.parse_args()
     folder = args.folder
 
@@ -171,6 +179,8 @@ def main():
         expected += [f"lib/{level}_{corner}.lib" for corner in args.corners]
         expected += [f"spef/{level}_{corner}.spef" for corner in args.corners]
     expected += [f"sdc/{args.top}_{mode}_{corner}.sdc" for mode in args.modes for corner in args.corners]
+    if args.spare_lists:
+        expected += [f"spares/{level}.tsv" for level in levels]
     expected.append("manifest.tsv")
     present = []
     for name in expected:
@@ -267,6 +277,23 @@ def main():
         if have(f"gds/{level}.gds"):
             count = ports[args.top][1].get(args.partition, 0) if level == args.top and args.top in ports else 0
             gds_cells(os.path.join(folder, f"gds/{level}.gds"), level, args.partition if level == args.top else None, count)
+
+    # spare cells: each listed instance is in the level's netlist with the listed master
+    if args.spare_lists:
+        for level in levels:
+            name = f"spares/{level}.tsv"
+            if not have(name) or not have(f"netlist/{level}.v"):
+                continue
+            cells = netlist_instances(os.path.join(folder, f"netlist/{level}.v"), level)
+            rows = [line.split("\t") for line in read(os.path.join(folder, name)).split("\n") if line and not line.startswith("#")]
+            if not rows or rows[0][:2] != ["instance", "master"]:
+                fail(f"{name}: no header row of instance and master")
+                continue
+            wrong = [row[0] for row in rows[1:] if len(row) != len(rows[0]) or cells.get(row[0]) != row[1]]
+            if wrong or len(rows) < 2:
+                fail(f"{name}: {len(wrong)} of {len(rows) - 1} spare cells not in netlist/{level}.v as listed, the first {wrong[:3]}")
+            else:
+                print(f"handoff-check: {name}: {len(rows) - 1} spare cells, each in netlist/{level}.v with its master")
 
     # constraints: plain SDC, ports that exist, and the test ports of the mode
     top_ports = ports.get(args.top, ({}, {}))[0]

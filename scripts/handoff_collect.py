@@ -2,8 +2,10 @@
 
 import argparse
 import os
+import re
 import shutil
 import sys
+import time
 
 
 def fail(text):
@@ -19,17 +21,21 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--commit", required=True)
+    parser.add_argument("--spare-list", action="append", default=[], metavar="LEVEL=FILE",
+                        help="a level's list of spare cells from the spare check")
     args = parser.parse_args()
 
     rows = []
     results = {level: os.path.join(args.work, level, "results", "asap7", level, "base") for level in (args.top, args.partition)}
     logs = {level: os.path.join(args.work, level, "logs", "asap7", level, "base") for level in (args.top, args.partition)}
     origin = {}
+    source_dir = {}
     with open(os.path.join(args.work, "sources.txt")) as listing:
         for line in listing:
             level, name, date, path = line.rstrip("\n").split("\t")
             if name == "6_final.odb":
                 origin[level] = f"{path} of {date}"
+                source_dir[level] = os.path.dirname(path)
     for level in results:
         if level not in origin:
             fail(f"no source line for the {level} database")
@@ -92,6 +98,25 @@ def main():
             add(sdc, args.top, "SDC", f"{mode} {corner}", f"scripts/handoff_sdc.py from the timing session {session}",
                 f"handoff-check: plain SDC, ports exist, case analysis of the mode; port slack against the project's "
                 f"constraints in a session of its own ({compare})")
+
+    # spare cells of each level, for later metal-only changes
+    for entry in args.spare_list:
+        level, _, source = entry.partition("=")
+        if level not in results or not os.path.isfile(source):
+            fail(f"no spare list {source} of a level {level}")
+        with open(source) as listing:
+            read_from = re.search(r" from (\S+\.def)\b", listing.readline())
+        if not read_from:
+            fail(f"{source} does not name the DEF it was read from")
+        final = os.path.join(source_dir[level], "6_final.def")
+        if not os.path.isfile(read_from.group(1)) or not os.path.samefile(read_from.group(1), final):
+            fail(f"{source} was read from {read_from.group(1)}, not from {final} of the database copied above")
+        if os.path.getmtime(source) < os.path.getmtime(final):
+            fail(f"{source} is older than {final}")
+        spares = copy(source, os.path.join(args.dir, "spares", f"{level}.tsv"))
+        add(spares, level, "spare list", "", f"scripts/check_spares.py --list from {read_from.group(1)}",
+            "handoff-check: every listed cell in the netlist with its master",
+            f"{source} of {time.strftime('%Y-%m-%d %H:%M:%S', time.gmtime(os.path.getmtime(source)))} UTC")
 
     manifest = os.path.join(args.dir, "manifest.tsv")
     with open(manifest, "w") as target:
