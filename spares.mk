@@ -293,3 +293,10 @@ ci-spare-top: $(SPARE_TOP_RESULTS)/3_3_place_gp.def
 	  SPARE_CHECK_CONFIG=$(SPARE_TOP_CONFIG) SPARE_CHECK_CHAINS=$(SPARE_TOP_REPORTS)/scan_chains.txt \
 	  SPARE_CHECK_LEFS='$(SPARE_TOP_CHECK_LEFS)'
 	signoff run signoff/$(SPARE_TOP).toml --early $< --out $(CI_OUT)/$(SPARE_TOP)_early
+
+# worst slack by port group against release 1.2, from the two sign-off runs, for the run record
+.PHONY: spare-port-groups
+spare-port-groups:
+	$(PYTHON) scripts/port_groups.py --reference $(COMPACT_SIGNOFF_OUT)/$(TOP) --changed $(SPARE_SIGNOFF_OUT)/$(TOP) \
+	  --bound-ps $(COMPACT_PORT_GROUPS_BOUND_PS) --all-groups --out $(BUILD)/port_groups_spares.tsv
+include spares_project.mk
