@@ -890,3 +890,99 @@ the derivative's layout was made.
      - The integration notes state that the compact block is placed R0 or MX
        only, as its pin edges already require.
      - Integration notes, section Release 1.2.
+
+Review of release 1.3
+---------------------
+
+The release 1.3 plan (spare cells in both levels of the compact block) was
+reviewed by one reviewer who had no part in it and read the Dogwood-DFE
+requirements, the whole plan and the implemented releases. One serious fault
+was shown. Findings G1 to G6 were fixed in the plan before any design work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Every spare cell was dont_touch, and the spare flops were also to join
+       the clock tree and a chain. The top's clock distribution moves each
+       ``core_clk`` and ``cfg_clk`` sink to its tap by disconnecting and
+       connecting its clock pin, the tree builder reconnects sinks when it
+       clusters them, and the stitch connects SI and QN. The layout tool
+       refuses to connect or disconnect a pin of a dont_touch instance, so
+       the clock step stops at the first spare flop.
+     - serious
+     - Only the spare gates, tie cells and tie-low nets are dont_touch. The
+       spare flops stay free through the stitch, the clock tree and repair,
+       and the spare check holds their wiring.
+     - The clock tree stages of both levels, and the spare check on both
+       final DEFs (Spare partition 1, Spare top 1).
+   * - G2
+     - A scan flop has CLK, D, SE and SI inputs and a QN output, so "inputs
+       on tie cells only, outputs open" fails on every spare flop on a
+       chain. A tied SE fails the chain tracer, an open QN fails the
+       floorplan and scan target check, and a flop spliced into a chain
+       after the stitch makes a chain of 388 into 391, which the chain
+       tracer fails against the stitch report.
+     - moderate
+     - The flop's wiring is stated apart from the gates' (D on the tie-low
+       net, SE on ``scan_en``, SI and QN on a chain, CLK on the clock of its
+       place), and the spares are inserted before the stitch, which counts,
+       balances and reports them. The spare partition's pins come from a
+       table generated from release 1.0's final DEF, since release 1.0's pin
+       script fixes only ``core_clk`` and the pin placer would follow the
+       changed placement.
+     - Scan shift and the chain tracer on both levels, the floorplan and
+       scan target check, and the pin comparison of the spare partition's
+       abstract with release 1.0's (Spare top 1).
+   * - G3
+     - About 25 groups shared out by logic give the west region and the AXI
+       fence, 5% of the top's logic, 1.3 groups. The west region is 18.7 um
+       wide, so a group at a 30 um radius covers at most 57 um of its height,
+       and the bins input registers span 88 um. Channel repeaters stand about
+       146 um from any region, so a radius over every logic cell can never
+       hold.
+     - moderate
+     - Each box of each region and fence gets at least the grid of groups
+       that its extent needs at the radius of 25 um, and the rest follow the
+       count rule. The radius is checked over synthesized cells inside the
+       areas, leaving out the cells that the layout flow adds.
+     - The spare check on both final DEFs, with its fault run (Spare
+       partition 1, Spare top 1).
+   * - G4
+     - The spare partition keeps the module name ``butterfly_partition``,
+       and the IR maps, flat timing, scan shift, memory test and the top's
+       partition views find it by that name or by release 1.0's build
+       folder. Release 1.0's netlist links into the spare top without an
+       error, so every check would judge the spare top with the old
+       partition and pass.
+     - moderate
+     - Each check on the new levels names the spare partition's build and
+       sign-off folders, and asserts which partition it read (the spare count
+       in its netlist, or the GDS that the top's ``[[macro]]`` names).
+     - The project checks on the spare top, each printing the partition it
+       read, and a fault run that gives release 1.0's partition to one of
+       them (Spare top 1).
+   * - G5
+     - The ``cfg_clk`` reset synchronizer stands in the west region by
+       ``cfg_rst_n`` at the south edge, about 200 um from the AXI fence, the
+       only place with ``cfg_clk`` spare flops.
+     - minor
+     - One more group, with a ``cfg_clk`` flop, stands beside the
+       synchronizer, at its place after global placement. In release 1.3
+       the placer puts the synchronizer at the north end of the west region,
+       beside the AXI fence, and the group stands there.
+     - The spare check by region and clock (Spare top 1).
+   * - G6
+     - 1% of release 1.2's 36,304 placed top cells is about 363 cells, not
+       about 300.
+     - minor
+     - The count is the larger of the coverage and 1% of the level's cells
+       at insertion in groups of 12: 540 spare cells at the top, 1.5% of its
+       placed cells.
+     - The spare check's count by region (Spare top 1).

@@ -1127,6 +1127,59 @@ over every partition is unchanged. The top's own views come from the
 derivative's final database. Its power, static drop and port timing are given
 in the README's release 1.2 table with their run (Compact sign-off 1).
 
+Release 1.3
+-----------
+
+Release 1.3 is the compact block of release 1.2 laid out again with spare
+cells in the base layers of both levels, so that a later change of its logic
+can be made in metal and vias alone. Its function, ports, registers, timing
+budgets, outline, pin table, bump map and grid are those of release 1.2, and
+it is placed R0 or MX only, as release 1.2 is.
+
+The partition of release 1.3 is a different layout of the same module,
+``butterfly_partition``, with release 1.0's outline, pins, supply pins and
+grid. Its abstract therefore differs from release 1.0's only in its
+obstructions, while its GDS, netlist, parasitics and timing views are its own.
+The top of release 1.3 is built with this partition alone, and its GDS
+carries it merged.
+
+Spare cells stand in groups of 12 in one row: a tie-low cell, NAND2, NOR2,
+INV, BUF, XOR2, AOI21, OAI21, AND2 and OR2 gates, a tie-high cell and one scan
+flop (``SDFHx1``), all LVT. The groups are placed so that every synthesized
+logic cell in the partition's logic strip and in the top's regions and fences
+has a spare of each kind within 25 um, measured Manhattan, and a check holds
+each final layout to it. The Dogwood-DFE implementation plan (section
+Release 1.3: spare cells for metal-only changes) gives the masters, the radius
+and the count. The scan chains of both levels hold the spare flops, so their
+lengths differ from the table Scan chains above, and the run records of
+release 1.3 give them.
+
+The hand-off folder of release 1.3 holds the views of both levels and two
+spare lists, ``spares/butterfly_partition.tsv`` and ``spares/dogwood_dfe.tsv``,
+one line a spare cell of the level, in that level's coordinates. The
+partition's list holds for each of its eight instances. Each line gives the
+instance, the master, the placement origin in um, the region (``core`` in the
+partition), the clock of a flop, and a flop's chain (0 to 3 at its level) and
+place in it, counted from 1 at ``scan_in``. The Dogwood-DFE implementation plan
+(section Release 1.3: spare cells for metal-only changes) describes the
+columns.
+
+A metal-only change uses a group near the logic that it changes. The gates'
+inputs and the flop's D sit on the group's tie-low net
+(``spare_<group>_tie_low``) and the gate outputs are open. To use a gate, the
+change cuts the inputs that it needs from the tie-low net, connects them and
+the output to the fix, and leaves the unused inputs tied. The tie-high output
+is open and gives a constant 1. A spare flop is already on a scan chain, its
+SE on ``scan_en`` and its CLK on a balanced leaf of the clock of its place
+(``core_clk``, or ``cfg_clk`` beside the AXI fence and beside the ``cfg_clk``
+reset synchronizer). Taking it into use means cutting D from the tie-low net,
+connecting D to the fix and adding the fix's loads to its QN net, which stays
+on the chain. The flop has no reset pin, since the block resets synchronously,
+so a reset term must be built in front of D from the group's gates. The
+spare gates, tie cells and tie-low nets are dont_touch in the final database,
+and a change clears it on the cells it uses. A change in the partition's
+layout changes all eight instances.
+
 Sign-off and open items
 -----------------------
 

@@ -1202,6 +1202,11 @@ the two. A second check compares the derivative's pins with the table. The
 the ``symbols_*`` pins 16 nm from the table's places, on the nearest track,
 and the check allows half a track.
 
+Because every pin is placed from the table, the flow skips its first global
+placement, at whose hook the top stitches its chains, so release 1.2's chains
+were stitched before any cell was placed and follow netlist order rather than
+location (its stitch report counts every flop as west of the partition array).
+
 Bump map and grid
 ~~~~~~~~~~~~~~~~~
 
@@ -1262,6 +1267,432 @@ hand-off views in ``build/handoff_compact``. The floorplan target check holds
 a configuration that sets the die width to that width and to the partition
 array's place, and holds release 1.0's configuration to an even count of bump
 pitches, and each outline fails the other's targets.
+
+Release 1.3: spare cells for metal-only changes
+-----------------------------------------------
+
+A fix to the logic that is found after the masks are made needs a new base
+unless it can be made in metal and vias alone. Releases 1.0 to 1.2 hold no
+spare cells. Release 1.3 lays out the compact block of release 1.2 again with
+groups of spare cells in the base layers of both levels, so that the next
+change of its logic can be made in metal. Its function is release 1.1's, and
+the RTL, model, testbench and vector sets are not changed.
+
+Levels and folders
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 has two levels, each with its own flow configuration, build folder
+and sign-off configuration.
+
+.. list-table:: Levels of release 1.3
+   :header-rows: 1
+
+   * - Item
+     - Partition
+     - Top
+   * - sign-off configuration
+     - ``butterfly_partition_spares``
+     - ``dogwood_dfe_spares``
+   * - module
+     - ``butterfly_partition``
+     - ``dogwood_dfe``
+   * - flow configuration
+     - ``flow/butterfly_partition_spares``
+     - ``flow/dogwood_dfe_spares``
+   * - build folder
+     - ``build/butterfly_partition_spares``
+     - ``build/dogwood_dfe_spares``
+   * - sign-off runs
+     - ``build/signoff_spares/butterfly_partition``
+     - ``build/signoff_spares/dogwood_dfe``
+   * - netlist
+     - release 1.0's synthesized partition
+       (``build/butterfly_partition/synth/synth.v``)
+     - release 1.2's, synthesized from release 1.1's patched sources
+       (``build/eco1/synth/synth.v``)
+   * - outline
+     - release 1.0's outline rule on the same netlist, which gives release
+       1.0's outline
+     - release 1.2's, 370 x 225.72 um
+   * - pins
+     - every signal pin from the table
+       ``flow/butterfly_partition_spares/pins.txt``
+     - release 1.2's pin table
+   * - macros, fences and grid
+     - release 1.0's macro and grid scripts
+     - release 1.2's fences, bump array and grid
+   * - partition views
+     -
+     - the spare partition's LEF, Liberty (slow, typical, fast) and GDS from
+       ``build/butterfly_partition_spares/results/asap7/butterfly_partition_spares/base``
+
+The spare partition keeps the module name and the ports of release 1.0. The
+outline rule reads the synthesized cells at the floorplan, before any spare
+exists, so the outline is release 1.0's. The pins, supply pins and grid are
+release 1.0's too, so its abstract differs from release 1.0's only in its
+obstructions, and the grid in every instance is unchanged. Release 1.0's pin
+script fixes only ``core_clk`` and lets the pin placer follow the placement,
+which the spares change. The spare partition therefore places every signal
+pin from a table that ``scripts/compact_pins.py`` generates from release
+1.0's final DEF at the same width, and a check compares the pins of its
+abstract with release 1.0's.
+
+The top's ``[[macro]]`` for the partition names the spare partition's views
+and its sign-off report, so that the top's level check judges the spare
+partition's run. Both configurations include their level's locked limits
+unchanged, and the top adds the goal of at most 83,520 um2 on
+``die_area_um2``. Releases 1.0, 1.1 and 1.2, their databases and their
+figures stay as they are. A flow script that they share changes only where
+their final DEFs rebuild byte for byte the same.
+
+Spare group
+~~~~~~~~~~~
+
+Spare cells come in groups of 12 cells, which between them serve the usual
+fixes. Every master is LVT, the design's main threshold voltage. The gates and
+tie cells have the smallest drive that the layout may use, which is x1 since
+the ``xp`` cells are kept out of the layout. The buffer, AND and OR gates have
+no x1 in the library and are x2. The flop is ``SDFHx1``, the design's most
+common scan flop.
+
+.. list-table:: Spare group, in its order along the row
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Threshold, drive
+     - Width (um)
+     - Fixes served
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_L``
+     - LVT, x1
+     - 0.162
+     - holds the group's spare inputs low, a constant 0 for a fix
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - LVT, x1
+     - 0.324
+     - gating an enable, adding a term to an AND, inverting a signal
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - LVT, x1
+     - 0.324
+     - gating an enable, adding a term to an OR, inverting a signal
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_L``
+     - LVT, x1
+     - 0.162
+     - inverting a signal, changing a select
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - LVT, x2
+     - 0.270
+     - driving a fix's net back over the reach radius, adding hold delay
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - LVT, x1
+     - 0.648
+     - inverting a signal under control of another, changing a select
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_L``
+     - LVT, x1
+     - 0.432
+     - adding a term to an AND or OR, changing a select
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_L``
+     - LVT, x1
+     - 0.432
+     - adding a term to an AND or OR, changing a select
+   * - ``and2``
+     - ``AND2x2_ASAP7_75t_L``
+     - LVT, x2
+     - 0.324
+     - gating an enable, adding a term to an AND
+   * - ``or2``
+     - ``OR2x2_ASAP7_75t_L``
+     - LVT, x2
+     - 0.324
+     - gating an enable, adding a term to an OR
+   * - ``tiehi``
+     - ``TIEHIx1_ASAP7_75t_L``
+     - LVT, x1
+     - 0.162
+     - a constant 1 for a fix
+   * - ``sdfh``
+     - ``SDFHx1_ASAP7_75t_L``
+     - LVT, x1
+     - 1.350
+     - adding a register bit
+
+A group stands in one row and is 4.914 um wide. Its cells are named
+``spare_<group>_<kind>``, with the groups of a level numbered from 0, and its
+tie-low net is ``spare_<group>_tie_low``.
+
+Reach radius
+~~~~~~~~~~~~
+
+A fix reaches a spare over a route from the logic to the group and a route
+back. The reach radius R bounds one such hop so that it adds no more delay than
+one gate stage of the group at the slow corner. A hop of length L on M2 to M4,
+driven by an x1 gate of the group, adds its Elmore delay R_d c L + r c L^2 / 2.
+On these layers the platform's extraction gives about 34 ohm and 0.176 fF per
+um (the mean of the three layers). R_d is taken from ``NAND2x1_ASAP7_75t_L``
+in the slow corner's Liberty at 20 ps input slew, as the slope of its delay
+between 2.88 and 5.76 fF of load: 5.11 ps/fF rising and 3.35 ps/fF falling,
+4.23 kohm on the mean. One gate stage is the same gate at a fanout of four
+(2.88 fF) and 20 ps input slew, 27.9 ps rising and 18.3 ps falling, 23.1 ps on
+the mean::
+
+   4.23 kohm x 0.176 fF/um x L + 34 ohm/um x 0.176 fF/um x L^2 / 2 <= 23.1 ps
+   0.745 L + 0.003 L^2 <= 23.1 ps
+   L <= 27.9 um
+
+R is 25 um, Manhattan, at both levels. The masters and the routing layers are
+the same in the partition and at the top, so the derivation gives the same
+length for both, and the top does not get the 30 um that was estimated for it
+before the derivation.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+Groups stand only in the areas that hold logic, so that none stands in a
+channel, a macro halo or a keep-out.
+
+.. list-table:: Areas that hold spare groups
+   :header-rows: 1
+
+   * - Level
+     - Area
+     - Clock of the spare flops
+   * - partition
+     - the logic strip between the two macro columns and their hold buffer
+       keep-outs, x = 12.36 to 51.08 um over the full core height
+       (38.72 x 94.50 um)
+     - ``core_clk``
+   * - top
+     - each box of the west and east regions and of the access and filter
+       fences, and the symbols fence with its group beside it in the east region
+     - ``core_clk``
+   * - top
+     - the AXI fence, its group beside it in the west region
+     - ``cfg_clk``
+   * - top
+     - one group beside the ``cfg_clk`` reset synchronizer
+     - ``cfg_clk``
+
+A grid of nx columns and ny rows of groups over a box of w by h, with each
+group at the middle of its cell of the grid, brings every point of the box
+within (w / nx + h / ny) / 2 of a group's middle, measured Manhattan. A group is
+4.914 um wide and stands in the free run of sites nearest to its point, so the
+grids are planned to a reach of R less half a group and one row, 22.3 um, and
+every cell of the group then stays within R of the points it serves. The
+coverage of a box is the grid of fewest groups that reaches 22.3 um, and of
+equal counts the one of least reach.
+
+A level holds the coverage of every box, and at least as many groups as 1% of
+its standard cells at the insertion (tap cells left out) fills, rounded up to
+whole groups of 12. Where the coverage falls short of that count, the box with
+the most area per group takes the grid of fewest groups above its count, until
+the level reaches the count. At the top one more group, with a ``cfg_clk``
+flop, stands at the mean place of the ``cfg_clk`` reset synchronizer's flops
+(``u_reset.u_cfg_sync``) in the box nearest to them. The count is set this way,
+and not in proportion to the logic alone, because a small region with little
+logic still needs the groups that its extent asks for at the radius.
+
+The AXI and symbols fences hold 90% and 82% of their area with their own cells
+in release 1.2, and a fixed run of 91 sites left the AXI fence short of sites
+after the clock tree in the first run of the spare top (Spare top 1). Their
+groups therefore stand beside them, in the nearest box of another region at
+the point nearest to the fence's middle, within the radius of all of the
+fence, and the spare check holds every cell of the fence to the radius as
+everywhere else.
+
+In the partition the strip's coverage is a grid of 2 x 4, 8 groups, and 1% of
+its 12,796 cells at the insertion asks for 11, which a grid of 2 x 6 gives as
+12 groups. At the top the coverage is 44 groups, against 21 for 1% of its
+24,040 cells, and 45 with the group at the synchronizer.
+
+.. list-table:: Coverage of the top's boxes
+   :header-rows: 1
+
+   * - Box
+     - Size (um)
+     - Grid
+     - Reach (um)
+   * - west region
+     - 18.74 x 220.05
+     - 1 x 9
+     - 21.6
+   * - AXI fence (group beside it, in the west region)
+     - 18.74 x 5.13
+     - 1 x 1
+     - 11.9
+   * - east region, south of the filter fence
+     - 59.08 x 72.09
+     - 3 x 3
+     - 21.9
+   * - east region, north of the filter fence
+     - 45.47 x 71.82
+     - 2 x 4
+     - 20.3
+   * - east region, east strip below the symbols fence
+     - 13.61 x 66.96
+     - 1 x 3
+     - 18.0
+   * - access fence
+     - 15.71 x 15.66
+     - 1 x 1
+     - 15.7
+   * - filter fence, east of the access fence
+     - 43.36 x 81.27
+     - 2 x 4
+     - 21.0
+   * - filter fence, south and north of the access fence
+     - 15.71 x 32.67 and 15.71 x 32.94
+     - 1 x 2 each
+     - 16.0, 16.1
+   * - symbols fence (group beside it, in the east region)
+     - 13.61 x 4.86
+     - 1 x 1
+     - 9.2
+
+Each group is placed fixed in the free run of sites nearest to its point that
+lies inside its box and within one row. A site is free unless a fixed cell, a
+macro, a blockage or another group takes it. Legalization then moves the
+logic off the spares.
+
+Wiring
+~~~~~~
+
+.. list-table:: Connections of a group
+   :header-rows: 1
+
+   * - Cell
+     - Connection
+     - dont_touch
+   * - tie-low
+     - output on the group's tie-low net, which is dont_touch too
+     - yes
+   * - gates
+     - every signal input on the group's tie-low net, output open
+     - yes
+   * - tie-high
+     - output open, kept for a fix
+     - yes
+   * - flop
+     - D on the group's tie-low net, SE on ``scan_en``, SI and QN on a scan
+       chain, CLK on the clock of its area, ungated
+     - no
+
+The gates and tie cells are dont_touch so that repair and routing neither
+remove nor use them. The flop is not, because the layout tool refuses to
+connect or disconnect a pin of a dont_touch instance, and the top's clock
+distribution moves each clock sink to the tap of its quarter, the tree builder
+reconnects sinks when it clusters them, and the stitch connects SI and QN. The
+spare flop is inserted on the clock's port net and joins the tree and its
+balance with the other flops. Repair may resize it. A flop that a metal change
+takes into use is therefore already on a chain and on a balanced clock.
+
+Stage
+~~~~~
+
+The spares are inserted by ``flow/spare_cells.tcl`` in the hook after global
+placement, ahead of the scan stitch, which the script runs next in the same
+hook. The port buffers are in place by then, so ``flow/scan_port_buffers.tcl``
+follows the stitch and puts a buffer at each ``scan_in`` and ``scan_out`` pin,
+as the port buffering does for every other port, and a spare flop's SE joins
+the net that the design's scan flops have behind the ``scan_en`` buffer. At the
+top the region script follows. The script finds its
+areas by query, the boxes of the top's regions and fences, or in the partition
+the widest span of the core that no macro or blockage covers. It prints the
+groups that it placed by area with the clock of their flops, and one line with
+the total, the coverage count, the 1% count and the cells that it counted. It
+fails when a master, the scan enable of the design's scan flops, the ``core_clk`` or ``cfg_clk`` port net or
+the synchronizer is missing, or when a group finds no free run of sites.
+
+Releases 1.0 and 1.2 stitch their chains at the hook of the first global
+placement, which the flow runs only while pins are free. With every pin placed
+from a table that placement is skipped, and no cell is placed at its hook.
+Release 1.3 therefore inserts the spares and stitches its chains after the
+global placement, so that the chains follow the placement and hold the spare
+flops. The chains of each level stay equal in length within one flop with the
+spares counted.
+
+Spare check
+~~~~~~~~~~~
+
+A project check reads the final DEF of each level and the stitch report, and
+fails unless the following hold.
+
+* Every group is complete, one cell of each kind of the table Spare group,
+  named as above, and the flop an ``SDFH`` of any drive.
+* Every box holds at least its coverage, the level at least the count above,
+  and the top the group with a ``cfg_clk`` flop beside the synchronizer.
+* No spare stands outside the areas above.
+* Every synthesized logic cell inside an area has a spare of each kind within
+  25 um, Manhattan, between cell centres. The cells that the layout flow adds
+  (channel repeaters, port, repair and hold buffers, clock cells) are left
+  out, because a fix is made at the logic.
+* Gate and tie inputs are on the group's tie-low net only, gate and tie-high
+  outputs are open, and the tie-low net reaches no cell outside its group.
+* Every spare flop has D on its group's tie-low net, SE on ``scan_en`` through
+  its buffer tree, CLK on the clock of its area through the clock tree and no
+  clock gate, and SI and QN on a chain that runs from a ``scan_in`` port to a
+  ``scan_out`` port, with the chain lengths of the stitch report.
+
+It prints the count by kind, by area and by clock. Its fault run gives it DEFs
+spoiled in each of these ways, and it must fail on every one.
+
+Hand-off spare list
+~~~~~~~~~~~~~~~~~~~
+
+The hand-off of release 1.3 has a folder of its own with the views of both
+levels and two lists of spare cells for later metal-only changes, one for each
+level (``spares/butterfly_partition.tsv`` and ``spares/dogwood_dfe.tsv``),
+written by the spare check from each level's final DEF. The partition's list
+holds for each of its eight instances.
+
+.. list-table:: Spare list
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - instance
+     - instance name at its level, ``spare_<group>_<kind>``
+   * - master
+     - library cell
+   * - x_um, y_um
+     - the cell's placement origin in um, in its level's coordinates
+   * - region
+     - the top's region or fence, or ``core`` in the partition
+   * - clock
+     - ``core_clk`` or ``cfg_clk`` for a flop, ``-`` for a gate or tie cell
+   * - chain
+     - for a flop, the level's chain (0 to 3), from its ``scan_in`` port
+   * - position
+     - for a flop, its place in the chain counted from 1 at ``scan_in``
+
+Checks and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+Every project check runs on both levels of release 1.3: the partition's
+floorplan and equivalence, the four-state check, the floorplan and scan
+targets with the chain lengths that include the spares, the pin tables of both
+levels, the regions, the spare check, the scan shift of all 36 chains, flat
+timing in every mode, the clock spread, the memory test on the final netlists,
+the IR maps at 1.25 times peak power and the hand-off views.
+
+The spare partition keeps the name ``butterfly_partition``, and release 1.0's
+partition links into the spare top without an error, since its module and
+ports are the same. A check that finds the partition by its name or by
+release 1.0's build folder would then judge the spare top with the old
+partition and pass. Each check on the new levels therefore names the spare
+partition's build and sign-off folders, and asserts and prints which partition
+it read, by the spare count in the partition's netlist or by the GDS that the
+top's ``[[macro]]`` names. ``make signoff`` runs the two configurations of
+release 1.3 after the four earlier ones. The run records compare release 1.3
+with release 1.2 at both levels: setup and hold by path group, clock arrivals
+and spread, cells, utilization, chain lengths, power and static drop.
 
 Risks
 -----
