@@ -11,6 +11,18 @@ butterfly_partition,setup_slack_ns,0.069924
 butterfly_partition,synth_cells,11734
 butterfly_partition,timed_endpoints,11028
 butterfly_partition,wire_length_um,93504.8
+butterfly_partition_spares,cell_area_um2,1953.85
+butterfly_partition_spares,core_area_um2,5051.97
+butterfly_partition_spares,die_area_um2,6030.29
+butterfly_partition_spares,excepted_endpoints,0
+butterfly_partition_spares,exceptions,6
+butterfly_partition_spares,hold_slack_ns,0.008039
+butterfly_partition_spares,period_ns,1.176
+butterfly_partition_spares,power_mw,20.1076
+butterfly_partition_spares,setup_slack_ns,0.04581
+butterfly_partition_spares,synth_cells,11734
+butterfly_partition_spares,timed_endpoints,11064
+butterfly_partition_spares,wire_length_um,91983.1
 dogwood_dfe,bench_bist_macros_passed,48
 dogwood_dfe,bench_butterfly_latency_cycles,8
 dogwood_dfe,bench_symbols_per_cycle,2
@@ -64,3 +76,21 @@ dogwood_dfe_eco1,symbol_rate_gbd,1.70068
 dogwood_dfe_eco1,synth_cells,22533
 dogwood_dfe_eco1,timed_endpoints,22444
 dogwood_dfe_eco1,wire_length_um,541457
+dogwood_dfe_spares,bench_bist_macros_passed,48
+dogwood_dfe_spares,bench_butterfly_latency_cycles,8
+dogwood_dfe_spares,bench_error_power_large_window_beats,32768
+dogwood_dfe_spares,bench_symbols_per_cycle,2
+dogwood_dfe_spares,cell_area_um2,4583.18
+dogwood_dfe_spares,core_area_um2,83184.6
+dogwood_dfe_spares,die_area_um2,83516.4
+dogwood_dfe_spares,excepted_endpoints,264
+dogwood_dfe_spares,exceptions,10
+dogwood_dfe_spares,hold_slack_ns,0.011162
+dogwood_dfe_spares,max_delays_ns,13.528
+dogwood_dfe_spares,period_ns,1.176
+dogwood_dfe_spares,power_mw,169.991
+dogwood_dfe_spares,setup_slack_ns,0.043392
+dogwood_dfe_spares,symbol_rate_gbd,1.70068
+dogwood_dfe_spares,synth_cells,22533
+dogwood_dfe_spares,timed_endpoints,22581
+dogwood_dfe_spares,wire_length_um,472980
