@@ -218,10 +218,50 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      -
      - 0
      -
+   * - :doc:`spare_partition_1` run A
+     - partition, release 1.3
+     - release 1.0 netlist, working tree before d7c22b2
+     - global route, groups planned to the radius at their middle
+     - +37.2 (global route)
+     - 0
+     - +12.1 (global route)
+     - 0
+     - not run
+     -
+   * - :doc:`spare_partition_1` runs B to D
+     - partition, release 1.3
+     - release 1.0 netlist, d7c22b2
+     - sign-off with --record: B fails port buffers, C fails structure, D SIGNOFF PASS
+     - +45.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1954
+   * - :doc:`spare_top_1` run A
+     - top, release 1.3
+     - release 1.1 netlist, working tree before 36ab97c
+     - clock tree; detailed placement after the tree 7 sites short in a fence
+     -
+     -
+     -
+     -
+     - not run
+     -
+   * - :doc:`spare_top_1` run B
+     - top, release 1.3
+     - release 1.1 netlist, d7c22b2 and 36ab97c
+     - whole sign-off of ``dogwood_dfe_spares`` with --record, SIGNOFF PASS; every project check passes
+     - +43.4
+     - 0
+     - +11.2
+     - 28
+     - 0
+     - 4583
 
 Records of checks that are not flow runs: :doc:`partition_mutants` (the mutant draw and its
 survivors), :doc:`equiv_partition`, :doc:`scan_shift` (every chain of the final netlists),
 :doc:`flat_timing` (both levels timed flat), :doc:`clock_spread` (the clock arrivals of the whole block,
 and the two timers compared on the top), :doc:`ir_maps` (static drop at 1.25 times peak power),
 :doc:`bist_final` (the memory test of every partition on the final netlists of both levels) and
-:doc:`signoff_2`, :doc:`signoff_3` and :doc:`signoff_4` (the whole sign-off from a clean checkout).
+:doc:`signoff_2`, :doc:`signoff_3`, :doc:`signoff_4` and :doc:`signoff_5` (the whole sign-off from a clean checkout).
