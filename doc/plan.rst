@@ -1626,19 +1626,21 @@ fails unless the following hold.
 
 * Every group is complete, one cell of each kind of the table Spare group,
   named as above, and the flop an ``SDFH`` of any drive.
-* Every box holds at least its coverage, the level at least the count above,
-  and the top the group with a ``cfg_clk`` flop beside the synchronizer.
-* No spare stands outside the areas above.
+* Every region and fence holds a group, or, for a fence whose group stands
+  beside it, a spare flop within 25 um of all its corners, and a ``cfg_clk``
+  spare flop stands within 25 um of the ``cfg_clk`` reset synchronizer's flops.
+* Every group stands whole in one region at the top.
 * Every synthesized logic cell inside an area has a spare of each kind within
   25 um, Manhattan, between cell centres. The cells that the layout flow adds
   (channel repeaters, port, repair and hold buffers, clock cells) are left
   out, because a fix is made at the logic.
 * Gate and tie inputs are on the group's tie-low net only, gate and tie-high
   outputs are open, and the tie-low net reaches no cell outside its group.
-* Every spare flop has D on its group's tie-low net, SE on ``scan_en`` through
-  its buffer tree, CLK on the clock of its area through the clock tree and no
-  clock gate, and SI and QN on a chain that runs from a ``scan_in`` port to a
-  ``scan_out`` port, with the chain lengths of the stitch report.
+* Every spare flop has D on its group's tie-low net, SE on ``scan_en`` and CLK
+  on the clock of its area, each back through buffers and an even number of
+  inverters with no clock gate, and SI and QN on a chain that runs from a
+  ``scan_in`` port to a ``scan_out`` port, with the chain lengths of the stitch
+  report. Its QN reaches nothing beside the chain.
 
 It prints the count by kind, by area and by clock. Its fault run gives it DEFs
 spoiled in each of these ways, and it must fail on every one.
