@@ -258,6 +258,16 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      - 28
      - 0
      - 4583
+   * - :doc:`signoff_5`
+     - all, clean checkout
+     - 4600c66
+     - ``make signoff SIGNOFF_ARGS=--release`` over six configurations, 58 of 58 steps pass
+     - +69.9, +14.6, +27.9, +15.6, +45.8, +43.4
+     - 0
+     - +10.8, +13.1, +13.9, +10.8, +8.0, +11.2
+     -
+     - 0
+     -
 
 Records of checks that are not flow runs: :doc:`partition_mutants` (the mutant draw and its
 survivors), :doc:`equiv_partition`, :doc:`scan_shift` (every chain of the final netlists),

@@ -9,24 +9,67 @@ partition, `butterfly_partition`, each with six register-file macros (48 in all)
 <img src="runs/partition_route_2.png" width="160" alt="routed partition">
 <img src="runs/top_route_3.png" width="300" alt="routed top level">
 
-**Status: Release 1.2** (the commit whose message begins with "Release 1.2"). Release 1.2 is a
-compact derivative, `dogwood_dfe_compact`, with release 1.1's function exactly in an outline one bump
-pitch narrower: 370 x 225.72 um, 83,516 um2 against 94,802 um2 (11.9% less). Its sign-off
-configuration gives SIGNOFF PASS in a run that records its figures (29 passed, run record Compact
-sign-off 1), and every project check passes on it. Releases 1.0 and 1.1 stay buildable and signed off
-as they were: release 1.0's routed database and final DEF rebuild byte for byte the same with the one
-flow script that the derivative changed (Compact route 1), so release 1.1's ECO starts from the same
-database. `make signoff` runs the partition, release 1.0's top, release 1.1's ECO and the derivative,
-each with its sign-off and every project check. From a clean checkout of commit 2e2c339, `make signoff
-SIGNOFF_ARGS=--release` ran all four configurations as one command in 72 min, and all 35 steps
-passed: SIGNOFF PASS in the release runs of the partition (28 passed), release 1.0 (29), release 1.1
-(30) and release 1.2 (29, record 20 of 20), and every project check (run record Sign-off 4). The RTL of release 1.0 is frozen at commit 0951f08,
-release 1.1's RTL change is the patch `eco/error_power_monitor.patch`, and release 1.2 changes no RTL,
-model or bench. `signoff/pending` is empty.
+**Status: Release 1.3** (the commit whose message begins with "Release 1.3"). Release 1.3 is
+release 1.2's compact block with release 1.1's function exactly, laid out again at both levels with
+spare cells in the base layers, so that the next change of its logic can be made in metal and vias
+alone. Every synthesized logic cell in the partition's logic strip and in the top's regions and
+fences has a spare of each of twelve kinds within 25 um. The partition `butterfly_partition_spares`
+keeps release 1.0's outline, pins, supply pins and grid (12 groups, 144 cells), and the top
+`dogwood_dfe_spares` keeps release 1.2's outline, fences, pins, bump array and grid (45 groups, 540
+cells). Both sign-off configurations give SIGNOFF PASS in runs that record their figures (28 and 29
+passed, run records Spare partition 1 and Spare top 1), and every project check passes on both
+levels. `make signoff` now runs six configurations: the partition, release 1.0's top, release 1.1's
+ECO, release 1.2's derivative and release 1.3's two levels, each with its sign-off and every project
+check. From a clean checkout of commit 4600c66 with the locked limits beside it, `make signoff
+SIGNOFF_ARGS=--release` ran them as one command in 100 min, and all 58 steps passed
+(run record Sign-off 5), with the routed databases and final DEFs of releases 1.0, 1.1 and 1.2 byte
+for byte the same as before release 1.3. The RTL of release 1.0 is frozen at commit 0951f08, release
+1.1's RTL change is the patch `eco/error_power_monitor.patch`, and releases 1.2 and 1.3 change no
+RTL, model or bench. `signoff/pending` is empty.
 
-Release 1.1 was checked from a clean checkout with the locked limits beside it: `make signoff
-SIGNOFF_ARGS=--release` at commit f95bd6d ran the three configurations and every project check as one
-command in 107 min 20 s, and all 24 steps passed, with the figures of the tables below.
+Release 1.2 was checked from a clean checkout of commit 2e2c339 (Sign-off 4): all 35 steps passed in
+72 min. Release 1.1 was checked from a clean checkout of commit f95bd6d: all 24 steps passed in 107
+min 20 s.
+
+## Release 1.3 targets and measured results
+
+Release 1.3 is held to both levels' locked limits unchanged, to release 1.0's outline and pins at the
+partition, and to the goal on the top's die area. Figures are from the run records Spare partition 1
+and Spare top 1 (flow at commits d7c22b2 and 36ab97c, project checks at 0391e21) unless the row names
+another run.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| sign-off of both levels | SIGNOFF PASS, then `--release` | partition SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed (levels and goals among them); release runs SIGNOFF PASS for both, 29 and 30 passed, record 14 of 14 and 20 of 20, lock passed | Spare partition 1, Spare top 1, Sign-off 5 |
+| one `make signoff` from a clean checkout | every configuration and project check passes | 58 of 58 steps in 100 min (six configurations) | Sign-off 5 |
+| releases 1.0 to 1.2 | databases byte for byte the same | `5_2_route.odb` and `6_final.def` of the partition, release 1.0 and release 1.2, and release 1.1's `eco_4_route.odb` and `6_final.def`, equal before and after | Sign-off 5 |
+| spare check | every synthesized logic cell in an area within 25 um of each kind; wiring, flops on chains | partition 12 groups, 11,635 cells, worst 21.1 um; top 45 groups, 22,155 cells, worst 23.4 um; every flop on a chain | Spare top 1 |
+| partition outline and pins | release 1.0's | 63.45 x 95.04 um; the abstract's 235 pins (VDD and VSS among them) and 269 shapes equal to release 1.0's | Spare top 1, `make spares-partition-abstract` |
+| die area of the top | at most 83,520 um2 | 83,516.4 um2 (370.00 x 225.72 um) | Spare top 1 |
+| setup, slow corner | WNS >= 0 in every mode | partition +45.8 ps, top +43.4 ps (func and capture); shift +3.72 and +4.62 ns | Spare partition 1, Spare top 1 |
+| hold, fast corner | WNS >= 0 | partition +8.0 ps, top +11.2 ps | Spare partition 1, Spare top 1 |
+| flat timing, whole block | WNS >= 0 in every mode, slow and fast | setup +40.9 ps slow, hold +8.7 ps fast | Spare top 1, `make spares-top-flat-timing` |
+| port register skew | 58.8 ps (cfg_clk 117.6 ps) | 13.2 ps slow, 12.6 ps fast (cfg_clk 76.0 ps) | Spare top 1 |
+| clock spread, whole block | 58.8 ps from the block mean; 1.5 kohm driver to load | 38.9 ps slow, 17.3 ps fast; 1,250.4 ohm | Spare top 1 |
+| static IR drop | partition 0.75%, top 1.40% | partition VDD 0.234%, VSS 0.358% at 20.11 mW; top VDD 1.216%, VSS 1.300% at 169.99 mW (estimates) | Spare partition 1, Spare top 1 |
+| static IR drop at 1.25 times peak power | 19 mV per rail | VDD 12.69 mV, VSS 14.51 mV, top and partition added (estimate) | Spare top 1 |
+| SLVT share | at most 25% | partition 0.8%, top 8.2% of placed cells | Spare top 1, floorplan and scan targets |
+| signal and supply layers | partition M1 to M6; top signals to M7, M8 and M9 power only | MAX_ROUTING_LAYER M6 and M7, every signal pin at or below them; sign-off's routing check passes | Spare top 1 |
+| scan shift | 36 chains, each flushed, with the spare flops | 36 of 36; chains 390, 391, 391, 391 in the partition and 752, 753, 753, 753 at the top | Spare top 1 |
+| memory BIST on the final netlists | 48 macros | 48 | Spare top 1 |
+| mutants and coverage | 26 of 30, 14 of 20; 90% | partition 29 of 30, 19 of 20, lines 98.9%, branches 99.0%; top 30 of 30, 20 of 20, lines 99.0%, branches 97.9% | Spare partition 1, Spare top 1 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations (36 of 70 windows in the partition, 171 of 851 at the top), pins traced clean | Spare partition 1, Spare top 1 |
+| throughput, latency | 1.7 GBd, at most 9 cycles | 1.7007 GBd, 8 cycles | Spare top 1 |
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| worst setup, top / partition | +15.6 / +69.9 ps | +43.4 / +45.8 ps |
+| worst hold, top / partition | +10.8 / +10.8 ps | +11.2 / +8.0 ps |
+| spare cells, top / each partition | 0 / 0 | 540 / 144 |
+| top's standard cells | 4,503.2 um2 | 4,583.2 um2 |
+| hold buffers, top / partition | 5,323 / 1,255 | 5,692 / 1,144 |
+| top chains | 741, 742, 741, 742 in netlist order | 752, 753, 753, 753 by location |
+| power at the workload | 170.43 mW | 169.99 mW |
 
 ## Release 1.2 targets and measured results
 
@@ -139,18 +182,26 @@ and coverage at both levels through the sign-off command, the patched top's benc
 and coverage, the partition's flow through placement with the floorplan and scan check, early
 sign-off of both levels and of the ECO's synthesis, the compact derivative through placement with
 its pin table, floorplan targets, region check and early sign-off (and each outline against the
-other's targets), the supply points' check of both bump arrays, and equivalence of the placed
-partition netlist with its RTL. `.ci/run` installs what it needs and calls it.
+other's targets), release 1.3's spare partition through placement with its floorplan targets, pin
+table, spare check and its fault run and early sign-off, then through the rest of its flow to its
+views, and the spare top through placement with its floorplan targets, pins, spare check and early
+sign-off, the supply points' check of both bump arrays, and equivalence of the placed partition
+netlist with its RTL. `.ci/run` installs what it needs and calls it.
 
 Other targets: `make partition` (partition to GDS and views), `make top` (top to GDS),
 `make eco-final` (release 1.1: the patch applied to a copy in `build/eco1/src`, its synthesis, and
 the ECO's stages on release 1.0's routed top, each with its own database), `make compact`
 (release 1.2: release 1.1's netlist laid out in the 370 um outline, to GDS and timing views in
 `build/dogwood_dfe_compact`, with `compact-floorplan` to `compact-final` for each stage and
-`compact-group-timing` for the worst slack by port group at a stage), `make signoff` (both
+`compact-group-timing` for the worst slack by port group at a stage), `make spare-partition` and
+`make spare-top` (release 1.3: both levels with spare cells, to GDS and views in
+`build/butterfly_partition_spares` and `build/dogwood_dfe_spares`, with `spare-check` and
+`spare-check-fault`, `project-checks-spare-partition`, `project-checks-spare-top`,
+`spare-port-groups` and the group timing targets), `make signoff` (both
 levels from the sources, the sign-off command on each, the project's own checks, then the ECO, its
 sign-off and every project check on the changed top, then the derivative, its sign-off and every
-project check on it, each with its verdict in `build/signoff/status`; `SIGNOFF_ARGS='--record'`
+project check on it, then release 1.3's two levels, each with its sign-off and every project check,
+each with its verdict in `build/signoff/status`; `SIGNOFF_ARGS='--record'`
 renews the recorded figures), `make flat-timing` and `make clock-spread` (both netlists with each instance's
 parasitics, from the sign-off runs with `FLAT_SIGNOFF=build/signoff`), `make clock-extraction-compare`,
 `make scan-shift`, `make bist-final`, `make ir-maps`, `make handoff` (the chip owner's views in
@@ -174,9 +225,10 @@ package z3); CI does not run it.
 | `constraints/` | SDC of both levels by mode |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, clock distribution and balance, routing ECO, report scripts |
 | `tools/` | tool commands, synthesis script and the includes and hooks that name a tool |
-| `signoff/`, `designs/` | sign-off configurations (release 1.1's is `dogwood_dfe_eco1`, release 1.2's `dogwood_dfe_compact`), locked limits, the generated supply points of both bump arrays and frozen exceptions, design descriptions, pending list |
+| `signoff/`, `designs/` | sign-off configurations (release 1.1's is `dogwood_dfe_eco1`, release 1.2's `dogwood_dfe_compact`, release 1.3's `butterfly_partition_spares` and `dogwood_dfe_spares`), locked limits, the generated supply points of both bump arrays and frozen exceptions, design descriptions, pending list |
 | `eco/` | release 1.1: the patch of RTL, model and bench, and the ECO's make include and scripts |
 | `flow/dogwood_dfe_compact/`, `compact.mk` | release 1.2: the derivative's flow configuration, outline, partition and fence placement, pin table and its make include |
+| `flow/butterfly_partition_spares/`, `flow/dogwood_dfe_spares/`, `spares*.mk` | release 1.3: the flow configurations of both levels with spare cells, the partition's pin table, and the make includes of their flows, spare check and project checks |
 | `doc/` | plan, interface specification, design review, integration notes for the chip owner |
 | `runs/` | run table, run records, layout pictures, report excerpts, recorded sign-off figures |
 | `scripts/` | floorplan, flat timing, clock spread, hand-off and IR map scripts, cell composition, CI driver |
@@ -217,7 +269,38 @@ derivative after the three earlier configurations, run from a clean checkout wit
 every step passing (Sign-off 4); CI with the derivative through placement; the synthesis tool's
 message code moved into `tools/`.
 
+Closed in release 1.3: the plan section on spare cells with its review (G1 to G6) and the
+integration notes; the spare cell stage of both levels (groups over every area that holds logic,
+planned inside the 25 um radius, gates and tie cells dont_touch, the flop on scan enable, the
+ungated clock and a chain), with the stitch after global placement and buffers at the scan ports;
+the spare partition on release 1.0's outline with its pins from a table of release 1.0's final DEF,
+and the spare top on release 1.2's floorplan with the AXI and symbols fences' groups beside them and
+the filter's clock tap at the fence's centroid; both levels to GDS and views and their sign-off
+configurations, each with its recorded SIGNOFF PASS; the spare check with its fault run and the
+spare lists of the hand-off; every project check on both levels, each asserting that it read the
+spare partition, with a fault run given release 1.0's; `make signoff` with six configurations from
+a clean checkout with every step passing (Sign-off 5); CI with the spare partition through its views
+and the spare top through placement; the dead placement line `HOLD_SLACK_MARGIN = 10` dropped from
+the top configurations, with their databases byte for byte the same.
+
 Open:
+- release 1.2's chains were stitched at the hook of the first global placement, which the flow skips
+  when every pin is fixed, so they follow the netlist's order (its stitch report: west flops 2966,
+  east flops 0) and cross the die many times. The layout passes every check and stays as it is.
+  Release 1.3 stitches after global placement (Spare top 1).
+- the spare partition's setup slack is 24 ps below release 1.0's (+45.8 against +69.9 ps), in the
+  tap update's adder chains; that the fixed groups in the strip cause it, rather than another draw
+  of the placer, is not shown (Spare partition 1).
+- the top's AXI fence holds 97.7% of its area in release 1.3 (89.6% in release 1.2), so a later
+  change in that fence has little room; its spare group stands beside it in the west region.
+- the spare check reads DEFs, which do not carry dont_touch, so the spare gates' dont_touch is
+  set by the flow but not checked; the reach is the Manhattan distance between cell centres, not a
+  routed length.
+- the hand-off's partition abstract is written with release 1.0's partition flow settings on a copy
+  of the spare partition's database (the two configurations agree in every setting the abstract
+  reads); the partition's parasitics carry no identity check of their own, and the netlist beside
+  them is checked instead.
+- the top's spare picture marks the top's own groups only; the partition's groups are inside its GDS.
 - the start registers' clock arrivals moved by up to +6.4 ps (slow corner, flow's extraction), more
   than the plan's 1 ps for the new branch buffer's input alone, because the filter tap's net now
   reaches the branch at the middle of the monitor; the `time_error` ports and the loop kept their
@@ -236,16 +319,17 @@ Open:
   gate in the west region and a partition view of the wrong corner would not be balanced; the clock
   spread check would fail such a layout.
 - DRC runs on the sign-off command's sample of the top's windows: 194 of 966 in releases 1.0 and
-  1.1, 171 of 851 in release 1.2.
+  1.1, 171 of 851 in releases 1.2 and 1.3 (36 of 70 in the partition).
 - the derivative's equivalence check proves all but 14 of its 10,667 compare points; those 14, in
   the monitor's square registers, rest on 20,000 random cycles (Compact sign-off 1).
-- the clock distribution places the filter's tap at the middle of the first box of the filter
-  fence; in the derivative that fence is the east region less the access fence's notch, so the tap
-  stands at the middle of its east part (347.5, 112.9 um). The trees met every bound (Compact route 1),
-  and the script would place the tap badly for a fence whose first box is a small part of it.
+- releases 1.0 to 1.2 place the filter's tap at the middle of the first box of the filter fence; in
+  release 1.2 that fence is the east region less the access fence's notch, so the tap stands at the
+  middle of its east part (347.5, 112.9 um). The trees met every bound (Compact route 1). Release 1.3
+  places it at the centroid of the whole fence (341.3, 113.0 um), and the earlier releases keep theirs
+  so that their databases stay the same.
 - the cause of Top placement 1's gap rests on five placements at each setting; that the remaining
   mean difference of 127 ps follows the west fence's width is suggestive, not proven (Compact
   placement 1).
-- CI takes the derivative through placement with its checks (9 min 41 s for all of CI at commit
-  2e2c339); its clock tree, routing, sign-off and project checks run only in `make signoff`, which
-  takes 72 minutes from a clean checkout (Sign-off 4).
+- CI takes release 1.2's derivative and release 1.3's spare top through placement with their checks
+  (15 min 5 s for all of CI at commit 4600c66); their clock tree, routing, sign-off and project
+  checks run only in `make signoff`, which takes 100 minutes from a clean checkout (Sign-off 5).
