@@ -458,7 +458,14 @@ not listed read 0.
      - ``ERROR_POWER_COUNT``
      - RO
      - 0
-     - bits 15:0 windows completed, wrapping (release 1.1)
+     - bits 15:0 windows stored, wrapping (release 1.1; from release 1.4
+       windows dropped under ``hold`` are not counted)
+   * - 0x020
+     - ``ERROR_POWER_HOLD``
+     - RW
+     - 0
+     - bit 0 ``hold``: while 1, a window end leaves the three results as
+       they are (release 1.4)
    * - 0x040 + 4 (3 path + k - 1)
      - ``FEEDBACK_TAP``
      - RO
@@ -536,7 +543,9 @@ not listed read 0.
      - address bit 9 set (0 active, 1 shadow), bits 8:4 bin slot s, bits 3:2
        tap (0 Hxx, 1 Hxy, 2 Hyx, 3 Hyy); data bits 15:0 I, 31:16 Q
 
-In release 1.0 the offsets 0x010 to 0x01c are unmapped and answer SLVERR.
+In release 1.0 the offsets 0x010 to 0x01c are unmapped and answer SLVERR, and
+in releases 1.0 to 1.3 the offset 0x020 is. Every other offset from 0x024 to
+0x03c stays unmapped and answers SLVERR.
 
 The bin slot s of partition p is bin 8s + p of the block. ``BIST_STATUS``
 macro bits are, from bit 8: tap set A low, tap set A high, tap set B low, tap
@@ -660,6 +669,45 @@ access):
 Writes to ``ERROR_POWER_X``, ``ERROR_POWER_Y`` and ``ERROR_POWER_COUNT`` are
 ignored and answered OKAY, like every write to a read-only register.
 
+Result hold
+~~~~~~~~~~~
+
+From release 1.4 the register ``ERROR_POWER_HOLD`` keeps the three results
+still while firmware reads them. Bit 0 of a write gives ``hold``; bits 31:1
+are ignored and read 0. A write of ``ERROR_POWER_HOLD`` whose
+``s_axi_wstrb`` is not 4'hf answers SLVERR and changes nothing, as for every
+register.
+
+``hold`` is sampled in cycle t + 2, t being the cycle in which the last beat
+of a window is presented. With ``hold`` as it stands in cycle t + 2:
+
+* if ``hold`` is 0, the window ends as in release 1.1: from cycle t + 3 on
+  the three results hold the window's results and the count
+* if ``hold`` is 1, the window's results are dropped: ``ERROR_POWER_X``,
+  ``ERROR_POWER_Y`` and ``ERROR_POWER_COUNT`` keep their values, and
+  ``ERROR_POWER_COUNT`` therefore counts the windows whose results were
+  stored
+
+Since a write performed in cycle c holds its new value from cycle c + 1 on
+(section Timing of a top register access), a write of ``hold`` performed in
+cycle c decides every window whose last beat is presented in cycle c - 1 or
+later, and none whose last beat was presented in cycle c - 2 or earlier.
+
+``hold`` changes nothing else. The windows, their beats and the sums go on:
+a window whose results are dropped ends all the same, and the next window
+begins with the next beat and sums from zero. The next window's results,
+once stored, are those of that window alone. A write of ``ERROR_POWER_HOLD``,
+of either value, never restarts the monitor. A write of
+``ERROR_POWER_CONTROL`` restarts the monitor as above whatever ``hold`` is
+(``ERROR_POWER_COUNT`` reads 0 from cycle c + 1 on) and leaves ``hold`` as it
+is; a window end that such a write cancels is cancelled whatever ``hold`` is.
+
+Firmware that reads the results writes ``ERROR_POWER_HOLD`` with 1, reads
+``ERROR_POWER_COUNT``, ``ERROR_POWER_X`` and ``ERROR_POWER_Y`` once each,
+and writes ``ERROR_POWER_HOLD`` with 0. The three values then belong to one
+window, whatever the window's length, and windows that end while ``hold``
+is 1 are lost.
+
 Timing of a top register access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -681,23 +729,28 @@ at least 1,024 cycles (1.2 us), at W = 10 at least 1.23 ms. After a restart
 ``ERROR_POWER_X`` and ``ERROR_POWER_Y`` still hold the last window before it
 until the count reads 1.
 
+That sequence is the one for releases 1.1 to 1.3. From release 1.4 firmware
+holds the results instead (section Result hold), and the sequence of four
+reads still works with ``hold`` left at 0.
+
 Resets and test modes
 ~~~~~~~~~~~~~~~~~~~~~
 
-A core reset returns the whole monitor to its reset state: W is 0, the three
-results and the count are 0, the sums and the beat count are cleared and the
+A core reset returns the whole monitor to its reset state: W is 0, ``hold``
+is 0, the three results and the count are 0, the sums and the beat count are cleared and the
 beats in the pipeline are dropped. The first window after the reset begins
 with the first beat presented after it. An access presented in the first
 ``cfg_clk`` cycle after a core reset has ended completes normally (section
 Clocks and resets) and reads the reset values, and a write of
 ``ERROR_POWER_CONTROL`` made so takes effect as above.
 
-A ``cfg_clk`` reset alone changes nothing in the monitor: the window, the
-sums, the results and the count go on. A write of ``ERROR_POWER_CONTROL`` that
+A ``cfg_clk`` reset alone changes nothing in the monitor: the window,
+``hold``, the sums, the results and the count go on. A write of ``ERROR_POWER_CONTROL`` that
 had reached the core side before the reset takes effect. An access accepted
 after the reset completes normally.
 
-The monitor's registers are scan flops on the top's chains 0 to 3. In
+The monitor's registers are scan flops on the top's chains 0 to 3; from
+release 1.4 the ``hold`` register is a scan flop on one of them too. In
 ``capture`` and ``shift`` they hold whatever the test leaves in them, like
 every other register, and a core reset is needed before functional use.
 
