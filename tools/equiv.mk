@@ -68,3 +68,43 @@ endif
 	@echo "partition-equiv: PASS"
 
 .DEFAULT_GOAL := $(equiv_default_goal)
+
+# a top netlist against a synthesized one, the partitions compared at their pins: $(call top_equiv,DIR,GOLDEN,CANDIDATE)
+TOP_EQUIV_LIBS = $(EQUIV_LIBS) $(SPARE_VIEWS)/$(PARTITION)_slow.lib
+TOP_EQUIV_THREADS ?= 8
+
+define top_equiv
+rm -rf $(1) && mkdir -p $(1)/in
+$(PYTHON) tools/equiv_remove_ports.py $(2) $(1)/in/golden.v --top $(TOP) --port scan_out
+$(PYTHON) tools/equiv_remove_ports.py $(3) $(1)/in/candidate.v --top $(TOP) --port scan_out
+@{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
+  echo "verilog_design1_top: $(TOP)"; \
+  echo "verilog_design2_top: $(TOP)"; \
+  echo "liberty_files: [$$(for lib in $(TOP_EQUIV_LIBS); do printf "'%s', " $$(realpath $$lib); done | sed 's/, $$//')]"; \
+  echo "mode: replace"; \
+  echo "clock: [core_clk, cfg_clk]"; \
+  echo "control_rule: off"; \
+  echo "reset: {core_rst_n: 0, cfg_rst_n: 0}"; \
+  echo "reset_cycles: 8"; \
+  echo "constants: {scan_en: 0, test_mode: 0}"; \
+  echo "report_json: report.json"; \
+  echo "log_file: eqcheck.log"; \
+  echo "trace_vcd: difference.vcd"; \
+  echo "threads: $(TOP_EQUIV_THREADS)"; \
+  echo "budget_wall_s: $(EQUIV_WALL_SECONDS)"; \
+} > $(1)/job.yaml
+cd -P $(1) && { $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; echo $$? > status; }
+endef
+
+# $(call top_equiv_pass,DIR,NAME): only exit 0 passes; $(call top_equiv_differs,DIR,NAME): only exit 1, a difference
+define top_equiv_pass
+@grep -h -E "Verdict|diagnosis" $(1)/eqcheck.out || tail -20 $(1)/eqcheck.out
+@test "$$(cat $(1)/status)" = 0 || { echo '$(2): FAIL, exit '"$$(cat $(1)/status)"' of the equivalence checker'; exit 1; }
+@echo '$(2): PASS'
+endef
+
+define top_equiv_differs
+@grep -h -E "Verdict" $(1)/eqcheck.out || tail -20 $(1)/eqcheck.out
+@test "$$(cat $(1)/status)" = 1 || { echo '$(2): FAIL, exit '"$$(cat $(1)/status)"' of the equivalence checker, where 1 (a difference) is required'; exit 1; }
+@echo '$(2): PASS, a difference was found as required'
+endef
