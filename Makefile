@@ -310,3 +310,6 @@ include handoff.mk
 include eco/eco.mk
 include compact.mk
 include spares.mk
+include eco/result_hold.mk
+include eco/result_hold_layout.mk
+include eco/result_hold_checks.mk
