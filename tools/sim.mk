@@ -24,3 +24,14 @@ xcheck-fault:
 	@if ( $(call xcheck_run,$(XCHECK_BUILD)/fault/run,$(addprefix $(XCHECK_BUILD)/fault/,$(XCHECK_RTL))) ); then \
 	  echo "xcheck-fault: the check passed an AXI slave with a lost reset"; exit 1; \
 	else grep "^xcheck:" $(XCHECK_BUILD)/fault/run/xcheck.log; fi
+
+# a bench built in the simulator's compiled mode, for runs of tens of millions of cycles
+COMPILED_BENCH_THREADS ?= 4
+
+# $(call compiled_bench,FOLDER,TOP,FILES): the bench built as $(call compiled_bench_binary,FOLDER,TOP)
+compiled_bench_binary = $(1)/obj/V$(2)
+
+define compiled_bench
+$(SIM_EXE) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(COMPILED_BENCH_THREADS) --top-module $(2) \
+  --Mdir $(1)/obj $(3) > $(1)/build.log 2>&1
+endef
