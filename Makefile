@@ -313,3 +313,4 @@ include spares.mk
 include eco/result_hold.mk
 include eco/result_hold_layout.mk
 include eco/result_hold_checks.mk
+include eco/monitor_bench.mk
