@@ -75,3 +75,71 @@ spare-check-fault: $(SPARE_CHECK_DEF)
 	$(call spare_fault,enable,$(call spare_fault_attach,$(spare_fault_flop),SE),flop wiring,$(spare_fault_flop)/SE)
 	@sed '$$a export SPARE_CFG_SYNC = *' $(SPARE_CHECK_CONFIG) > $(SPARE_CHECK_FAULT_DIR)/cfg.mk
 	$(call spare_fault,cfg,cat,cfg_clk,cfg_clk spare flop,--config $(SPARE_CHECK_FAULT_DIR)/cfg.mk)
+
+# a changed top: the change list of a metal-only change names the used spares, and the final database's
+# dont_touch comes as a table from a session of the layout tool, since the DEF does not carry it
+SPARE_CHECK_CHANGES ?=
+SPARE_CHECK_DATABASE ?= $(basename $(SPARE_CHECK_DEF)).odb
+SPARE_CHECK_DONT_TOUCH ?=
+SPARE_DONT_TOUCH_ORFS ?= $(SPARE_TOP_ORFS)
+SPARE_DONT_TOUCH_WORK ?= $(dir $(SPARE_CHECK_DONT_TOUCH))session
+
+SPARE_CHANGED_CHECK = $(SPARE_CHECK) --changes $(SPARE_CHECK_CHANGES)
+
+.PHONY: spare-dont-touch spare-check-changed spare-check-changed-fault
+spare-dont-touch:
+	@test -n "$(SPARE_CHECK_DONT_TOUCH)" || { echo "spare-dont-touch: no table named"; exit 1; }
+	@test -f $(SPARE_CHECK_DATABASE) || { echo "spare-dont-touch: no database $(SPARE_CHECK_DATABASE)"; exit 1; }
+	@mkdir -p $(SPARE_DONT_TOUCH_WORK) && rm -f $(SPARE_CHECK_DONT_TOUCH)
+	$(SPARE_DONT_TOUCH_ORFS) run NUM_CORES=1 WORK_HOME=$(abspath $(SPARE_DONT_TOUCH_WORK)) RUN_SCRIPT=$(CURDIR)/scripts/spare_dont_touch.tcl \
+	  RUN_LOG_NAME_STEM=dont_touch SPARE_DONT_TOUCH_DB=$(abspath $(SPARE_CHECK_DATABASE)) \
+	  SPARE_DONT_TOUCH_OUT=$(abspath $(SPARE_CHECK_DONT_TOUCH)) > $(SPARE_DONT_TOUCH_WORK)/dont_touch.log 2>&1 \
+	  || { tail -5 $(SPARE_DONT_TOUCH_WORK)/dont_touch.log; exit 1; }
+	@grep "^spare-dont-touch:" $(SPARE_DONT_TOUCH_WORK)/dont_touch.log && test -s $(SPARE_CHECK_DONT_TOUCH)
+
+spare-check-changed:
+	@test -n "$(SPARE_CHECK_CHANGES)" -a -n "$(SPARE_CHECK_DONT_TOUCH)" || { echo "spare-check-changed: no change list or dont_touch table given"; exit 1; }
+	$(if $(SPARE_CHECK_LIST),@mkdir -p $(dir $(SPARE_CHECK_LIST)))
+	$(SPARE_CHANGED_CHECK) --def $(SPARE_CHECK_DEF) --dont-touch $(SPARE_CHECK_DONT_TOUCH) $(if $(SPARE_CHECK_LIST),--list $(SPARE_CHECK_LIST))
+
+# the first used gate and the used flop of the change list, an unused nand2 and a tie net of an unused group
+spare_used_gate = $(shell awk -F'\t' '$$1 ~ /^spare_[0-9]+_/ && $$1 !~ /_(sdfh|tielo|tiehi)$$/ { print $$1; exit }' $(SPARE_CHECK_CHANGES))
+spare_used_pin = $(shell awk -F'\t' -v gate=$(spare_used_gate) '$$1 == gate { print $$2; exit }' $(SPARE_CHECK_CHANGES))
+spare_used_flop = $(shell awk -F'\t' '$$1 ~ /^spare_[0-9]+_sdfh$$/ { print $$1; exit }' $(SPARE_CHECK_CHANGES))
+spare_unused_gate = $(shell awk -F'\t' 'NR == FNR { used[$$1] = 1; next } \
+  $$1 == "instance" && $$2 ~ /_nand2$$/ && !($$2 in used) { print $$2; exit }' $(SPARE_CHECK_CHANGES) $(SPARE_CHECK_DONT_TOUCH))
+spare_unused_tie_net = $(shell awk -F'\t' 'NR == FNR { if (split($$1, part, "_") == 3) used[part[2]] = 1; next } \
+  $$1 == "net" && split($$2, part, "_") == 4 && $$2 ~ /_tie_low$$/ && !(part[2] in used) { print $$2; exit }' \
+  $(SPARE_CHECK_CHANGES) $(SPARE_CHECK_DONT_TOUCH))
+
+# $(call spare_changed_fault,NAME,SPOIL,ITEM,FINDING,CHANGES,DONT_TOUCH): the DEF copy gets the database beside
+# it by a link, which the check asks of the dont_touch table
+define spare_changed_fault
+@ln -sfn $(abspath $(SPARE_CHECK_DATABASE)) $(SPARE_CHECK_FAULT_DIR)/$(1).odb
+$(call spare_fault,$(1),$(2),$(3),$(4),--changes $(5) --dont-touch $(6))
+endef
+
+# release 1.3's spoiled copies, which touch only unused spares of group SPARE_CHECK_FAULT_GROUP, and the changed
+# top's own copies of the DEF, the change list or the dont_touch table must each fail with its own finding
+SPARE_CHECK_FAULT_NAMES := count coverage output input data chain observe clock enable cfg
+
+spare-check-changed-fault:
+	@test -n "$(SPARE_CHECK_CHANGES)" -a -n "$(SPARE_CHECK_DONT_TOUCH)" || { echo "spare-check-changed-fault: no change list or dont_touch table given"; exit 1; }
+	@mkdir -p $(SPARE_CHECK_FAULT_DIR)
+	$(SPARE_CHANGED_CHECK) --def $(SPARE_CHECK_DEF) --dont-touch $(SPARE_CHECK_DONT_TOUCH) > $(SPARE_CHECK_FAULT_DIR)/clean.log
+	@for name in $(SPARE_CHECK_FAULT_NAMES); do ln -sfn $(abspath $(SPARE_CHECK_DATABASE)) $(SPARE_CHECK_FAULT_DIR)/$$name.odb; done
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) spare-check-fault \
+	  SPARE_CHECK='$(SPARE_CHANGED_CHECK) --dont-touch $(SPARE_CHECK_DONT_TOUCH)' SPARE_CHECK_FAULT_DIR=$(SPARE_CHECK_FAULT_DIR)
+	@for name in "used gate:$(spare_used_gate):$(spare_used_pin)" "used flop:$(spare_used_flop)" "unused nand2:$(spare_unused_gate)" \
+	    "tie net of an unused group:$(spare_unused_tie_net)"; do \
+	  case "$$name" in *: | *::) echo "spare-check-changed-fault: no $${name%%:*} found"; exit 1;; esac; done
+	@awk -F'\t' -v OFS='\t' '$$1 == "instance" && $$2 == "$(spare_unused_gate)" { $$4 = 0 } 1' $(SPARE_CHECK_DONT_TOUCH) \
+	  > $(SPARE_CHECK_FAULT_DIR)/cleared_gate.tsv
+	$(call spare_changed_fault,cleared_gate,cat,dont_touch,$(spare_unused_gate) is unused and lost its dont_touch,$(SPARE_CHECK_CHANGES),$(SPARE_CHECK_FAULT_DIR)/cleared_gate.tsv)
+	@awk -F'\t' -v OFS='\t' '$$1 == "net" && $$2 == "$(spare_unused_tie_net)" { $$4 = 0 } 1' $(SPARE_CHECK_DONT_TOUCH) \
+	  > $(SPARE_CHECK_FAULT_DIR)/cleared_net.tsv
+	$(call spare_changed_fault,cleared_net,cat,dont_touch,tie net $(spare_unused_tie_net) of,$(SPARE_CHECK_CHANGES),$(SPARE_CHECK_FAULT_DIR)/cleared_net.tsv)
+	$(call spare_changed_fault,miswired,$(call spare_fault_unpin,$(spare_used_gate),$(spare_used_pin)),changes,$(spare_used_gate)/$(spare_used_pin) is on no net,$(SPARE_CHECK_CHANGES),$(SPARE_CHECK_DONT_TOUCH))
+	@awk -F'\t' '$$1 != "$(spare_used_gate)"' $(SPARE_CHECK_CHANGES) > $(SPARE_CHECK_FAULT_DIR)/unlisted.tsv
+	$(call spare_changed_fault,unlisted,cat,gate wiring,which the change list does not name,$(SPARE_CHECK_FAULT_DIR)/unlisted.tsv,$(SPARE_CHECK_DONT_TOUCH))
+	$(call spare_changed_fault,used_chain,$(call spare_fault_unpin,$(spare_used_flop),SI),chains,$(spare_used_flop) is on no chain,$(SPARE_CHECK_CHANGES),$(SPARE_CHECK_DONT_TOUCH))

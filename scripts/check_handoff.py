@@ -169,6 +169,8 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--power-layer", required=True, help="the one layer of the top's power pins")
     parser.add_argument("--spare-lists", action="store_true", help="each level carries spare cells and their list")
+    parser.add_argument("--spare-changes", action="append", default=[], metavar="LEVEL=FILE",
+                        help="the change list of a metal-only change of the level, whose used spares its list must mark")
     args = parser.parse_args()
     folder = args.folder
 
@@ -294,6 +296,48 @@ def main():
                 fail(f"{name}: {len(wrong)} of {len(rows) - 1} spare cells not in netlist/{level}.v as listed, the first {wrong[:3]}")
             else:
                 print(f"handoff-check: {name}: {len(rows) - 1} spare cells, each in netlist/{level}.v with its master")
+
+    # used spares: a changed level's list marks exactly the spare cells that its change list names
+    for entry in args.spare_changes:
+        level, _, path = entry.partition("=")
+        name = f"spares/{level}.tsv"
+        if level not in levels or not have(name):
+            fail(f"{name}: no spare list of a level {level} to hold to {path}")
+            continue
+        used = set()
+        try:
+            changes = read(path).split("\n")
+        except OSError as error:
+            fail(f"{path}: {error.strerror}")
+            continue
+        for number, line in enumerate(changes, 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 3:
+                fail(f"{path}:{number}: not instance, pin and net: {line[:80]}")
+            elif re.match(r"^spare_\d+_[a-z0-9]+$", fields[0]):
+                used.add(fields[0])
+        rows = [line.split("\t") for line in read(os.path.join(folder, name)).split("\n") if line and not line.startswith("#")]
+        if not rows or "used" not in rows[0]:
+            fail(f"{name}: no used column")
+            continue
+        column = rows[0].index("used")
+        marks = {row[0]: row[column] for row in rows[1:] if len(row) == len(rows[0])}
+        unknown = sorted(cell for cell, mark in marks.items() if mark not in ("yes", "no"))
+        marked = {cell for cell, mark in marks.items() if mark == "yes"}
+        missing = sorted(used - marked)
+        extra = sorted(marked - used)
+        if unknown:
+            fail(f"{name}: {len(unknown)} spare cells marked neither yes nor no, the first {unknown[:3]}")
+        if missing:
+            fail(f"{name}: {len(missing)} spare cells used in the change list but not marked, the first {missing[:3]}")
+        if extra:
+            fail(f"{name}: {len(extra)} spare cells marked used but not in the change list, the first {extra[:3]}")
+        if not used:
+            fail(f"{path}: the change list names no spare cell")
+        elif not (unknown or missing or extra):
+            print(f"handoff-check: {name}: {len(marked)} of {len(marks)} spare cells marked used, as {path} names them")
 
     # constraints: plain SDC, ports that exist, and the test ports of the mode
     top_ports = ports.get(args.top, ({}, {}))[0]

@@ -1,8 +1,13 @@
 #!/usr/bin/env python3
-"""Hold the spare cell groups of a placed or final DEF to the rules of the specification."""
+"""Hold the spare cell groups of a placed or final DEF to the rules of the specification.
+
+After a metal-only change, the spare cells that its change list names are held to the list instead, and every
+other spare cell keeps its wiring and, in the final database, its dont_touch.
+"""
 import argparse
 import fnmatch
 import math
+import os
 import re
 import sys
 import traceback
@@ -508,7 +513,7 @@ def check_coverage(level, spares, synthesized):
         found, len(synthesized), macros, len(logic), "inside regions" if level.design.regions else "in the core"))
     if not logic:
         level.report("coverage", False, "no synthesized logic cell to check")
-        return 0
+        return logic
 
     problems = []
     worst = []
@@ -526,7 +531,7 @@ def check_coverage(level, spares, synthesized):
     print("worst distance in um / cells out of reach: %s" % ", ".join(worst))
     level.report("coverage", not problems, "%d logic cells against %d groups" % (len(logic), len(spares.cells)),
                  problems + misses[:FEW], few=len(spares.kinds) + FEW)
-    return len(logic)
+    return logic
 
 
 # cfg_clk flops beside the cfg_clk synchronizer and in the cfg_clk regions, giving the groups near the synchronizer
@@ -566,7 +571,8 @@ def check_cfg_clock(level, spares, settings):
     return near_sync
 
 
-def check_gate_wiring(level, spares):
+def check_gate_wiring(level, spares, changes=None):
+    changes = changes or {}
     problems = []
     gates = 0
     for group, members in sorted(spares.members.items()):
@@ -578,17 +584,23 @@ def check_gate_wiring(level, spares):
             gates += 1
             instance = members[kind]
             macro = level.macros[level.master(instance)]
+            listed = changes.get(instance, {})
+            unlisted = ", which the change list does not name" if changes and not listed else ""
             for pin in macro.signal_pins("INPUT"):
+                if pin in listed:
+                    continue
                 net = level.design.pin_net.get((instance, pin))
                 drivers = level.drivers.get(net, [])
                 if net is None or len(drivers) != 1 or drivers[0] not in ties:
-                    problems.append("%s/%s is on %s, driven by %s" % (
-                        instance, pin, net or "no net", ", ".join(map(level.describe, drivers)) or "nothing"))
+                    problems.append("%s/%s is on %s, driven by %s%s" % (
+                        instance, pin, net or "no net", ", ".join(map(level.describe, drivers)) or "nothing", unlisted))
             for pin in macro.signal_pins("OUTPUT"):
+                if pin in listed:
+                    continue
                 net = level.design.pin_net.get((instance, pin))
                 if net is not None and len(level.design.nets[net]) > 1:
                     others = [level.describe(connection) for connection in level.design.nets[net] if connection != (instance, pin)]
-                    problems.append("%s/%s drives %s: %s" % (instance, pin, net, ", ".join(others[:3])))
+                    problems.append("%s/%s drives %s: %s%s" % (instance, pin, net, ", ".join(others[:3]), unlisted))
 
         # a tie net reaches the group's own gate inputs and flop D only
         inputs = {members[kind] for kind in spares.gates if kind in members}
@@ -600,7 +612,7 @@ def check_gate_wiring(level, spares):
                 problems.append("tie net %s of spare_%d has %d drivers" % (net, group, len(level.drivers[net])))
             for connection in level.loads[net]:
                 instance, pin = connection
-                if instance not in inputs and connection != (members.get(spares.flop), "D"):
+                if instance not in inputs and connection != (members.get(spares.flop), "D") and pin not in changes.get(instance, {}):
                     problems.append("tie net %s of spare_%d reaches %s" % (net, group, level.describe(connection)))
         if spares.tie_low in members and level.output_net(members[spares.tie_low]) is None:
             problems.append("the tie-low cell of spare_%d drives no net" % group)
@@ -608,29 +620,35 @@ def check_gate_wiring(level, spares):
     level.report("gate wiring", not problems, "%d gates, %d tie cells" % (gates, ties), problems)
 
 
-def check_flop_wiring(level, spares, near_sync, cfg_regions):
+def check_flop_wiring(level, spares, near_sync, cfg_regions, changes=None):
+    changes = changes or {}
     problems = []
     flops = spares.flops()
     for group, flop in sorted(flops.items()):
         members = spares.members[group]
+        listed = changes.get(flop, {})
+        unlisted = ", which the change list does not name" if changes and not listed else ""
         tie_low_net = level.output_net(members[spares.tie_low]) if spares.tie_low in members else None
         data_net = level.design.pin_net.get((flop, "D"))
-        if data_net is None or data_net != tie_low_net:
-            problems.append("%s/D is on %s, not on its tie-low net %s" % (flop, data_net, tie_low_net))
+        if "D" not in listed and (data_net is None or data_net != tie_low_net):
+            problems.append("%s/D is on %s, not on its tie-low net %s%s" % (flop, data_net, tie_low_net, unlisted))
 
         enable_net = level.design.pin_net.get((flop, "SE"))
         port, problem, inversions = level.trace_back(enable_net, inverters=True) if enable_net else (None, "SE is open", 0)
         if port is not None and inversions % 2:
             port, problem = None, "%d inverters back to port %s" % (inversions, port)
-        if port != "scan_en":
+        if "SE" not in listed and port != "scan_en":
             problems.append("%s/SE: %s" % (flop, problem or "traces back to port %s" % port))
 
+        # loads that the change list adds to the chain's net are its own
         output_net = level.design.pin_net.get((flop, "QN"))
         for instance, pin, inversions in level.loads_forward(output_net) if output_net else []:
-            if pin != "SI" and not (instance == "PIN" and pin.startswith("scan_out[")):
-                problems.append("%s/QN reaches %s beside its chain" % (flop, level.describe((instance, pin))))
+            if pin != "SI" and not (instance == "PIN" and pin.startswith("scan_out[")) and pin not in changes.get(instance, {}):
+                problems.append("%s/QN reaches %s beside its chain%s" % (flop, level.describe((instance, pin)), unlisted))
 
         clock = spares.clock[group]
+        if "CLK" in listed:
+            continue
         if group in spares.clock_problem:
             problems.append("%s/CLK: %s" % (flop, spares.clock_problem[group]))
         elif clock == "cfg_clk" and spares.region[group] not in cfg_regions and group not in near_sync:
@@ -644,7 +662,7 @@ def check_flop_wiring(level, spares, near_sync, cfg_regions):
 
 # chains from scan_in through SI and QN to scan_out. Links are followed through buffers and inverters, because
 # timing repair puts inverter pairs on some of them.
-def check_chains(level, spares, lengths):
+def check_chains(level, spares, lengths, used=()):
     problems = []
     position = {}
     traced = []
@@ -679,13 +697,156 @@ def check_chains(level, spares, lengths):
     if traced != lengths:
         problems.append("chain lengths %s, the stitch report gives %s" % (" ".join(map(str, traced)), " ".join(map(str, lengths))))
     flops = spares.flops()
-    problems += ["%s is on no chain" % flop for flop in flops.values() if flop not in position]
+    problems += ["%s is on no chain" % flop for flop in sorted(flops.values(), key=lambda flop: flop not in used)
+                 if flop not in position]
     level.report("chains", not problems, "lengths %s, %d links through an odd number of inverters, %d of %d spare flops on chains" % (
         " ".join(map(str, traced)), inverting, sum(flop in position for flop in flops.values()), len(flops)), problems)
     return position, traced
 
 
-def write_list(path, def_path, level, spares, position):
+# the change list of a metal-only change: instance, pin and net on each row, '#' comments
+def read_changes(path):
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise Failure("cannot read the change list %s: %s" % (path, error.strerror))
+    changes = defaultdict(dict)
+    rows = 0
+    with handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 3 or not all(field.strip() for field in fields):
+                raise Failure("%s line %d is not instance<TAB>pin<TAB>net: %s" % (path, number, line[:80]))
+            instance, pin, net = (field.strip() for field in fields)
+            instance, pin = unescape(instance), unescape(pin)
+            if pin in changes[instance]:
+                raise Failure("%s line %d names %s/%s a second time" % (path, number, instance, pin))
+            changes[instance][pin] = net
+            rows += 1
+    if not rows:
+        raise Failure("no rows in the change list %s" % path)
+    return dict(changes)
+
+
+def check_changes(level, spares, changes):
+    problems = []
+    members = {name for names in spares.cells.values() for name in names}
+    for instance, pins in sorted(changes.items()):
+        if instance not in level.design.components:
+            problems.append("%s is not in the DEF" % instance)
+            continue
+        macro = level.macros[level.master(instance)]
+        for pin, net in sorted(pins.items()):
+            if pin not in macro.pins:
+                problems.append("%s has no pin %s (%s)" % (instance, pin, macro.name))
+                continue
+            actual = level.design.pin_net.get((instance, pin))
+            if actual is None or unescape(actual) != unescape(net):
+                problems.append("%s/%s is on %s, the change list puts it on %s" % (instance, pin, actual or "no net", net))
+    used = sorted(name for name in changes if name in members)
+    unknown = sorted(name for name in changes if SPARE_NAME.match(name) and name not in members)
+    problems += ["%s is named like a spare cell but belongs to no group" % name for name in unknown]
+    kinds = Counter(spares.kind(level.master(name)) for name in used)
+    print("used spares: %s" % (" ".join("%s (%s)" % (name, spares.region[int(SPARE_NAME.match(name).group(1))])
+                                        for name in used) or "none"))
+    level.report("changes", not problems and bool(used), "%d pins on %d cells, %d used spares (%s), %d other cells" % (
+        sum(len(pins) for pins in changes.values()), len(changes), len(used),
+        " ".join("%d %s" % (kinds[kind], kind) for kind in spares.kinds if kinds[kind]) or "none",
+        len(changes) - len(used)), problems or ([] if used else ["the change list names no spare cell"]))
+    return set(used)
+
+
+# dont_touch as the layout tool's database holds it, which the DEF does not carry
+def read_dont_touch(path, def_path):
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        raise Failure("cannot read the dont_touch table %s: %s" % (path, error.strerror))
+    if not lines[0].startswith("# database "):
+        raise Failure("%s does not name the database it was read from" % path)
+    database = lines[0][len("# database "):].strip()
+    beside = os.path.splitext(def_path)[0] + ".odb"
+    if not os.path.isfile(database) or not os.path.isfile(beside) or not os.path.samefile(database, beside):
+        raise Failure("%s was read from %s, not from %s beside the DEF" % (path, database, beside))
+    if lines[1:2] != ["kind\tname\tmaster\tdont_touch"]:
+        raise Failure("%s has no header row of kind, name, master and dont_touch" % path)
+    cells = {}
+    nets = {}
+    for number, line in enumerate(lines[2:], 3):
+        if not line:
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[0] not in ("instance", "net") or fields[3] not in ("0", "1"):
+            raise Failure("%s line %d does not parse: %s" % (path, number, line[:80]))
+        if fields[0] == "instance":
+            cells[fields[1]] = (fields[2], fields[3] == "1")
+        else:
+            nets[fields[1]] = fields[3] == "1"
+    print("check_spares: dont_touch of %d spare cells and %d nets from %s" % (len(cells), len(nets), database))
+    return cells, nets
+
+
+def check_dont_touch(level, spares, cells, nets, used):
+    problems = []
+    names = {name for group_names in spares.cells.values() for name in group_names}
+    problems += ["%s is in the DEF but not in the dont_touch table" % name for name in sorted(names - set(cells))]
+    problems += ["%s is in the dont_touch table but not in the DEF" % name for name in sorted(set(cells) - names)]
+    kept = 0
+    tie_nets = 0
+    cleared = []
+    for group, members in sorted(spares.members.items()):
+        group_used = any(name in used for name in members.values())
+        for kind in [spares.tie_low] + spares.gates + [spares.tie_high]:
+            name = members.get(kind)
+            if name is None or name not in cells:
+                continue
+            master, flag = cells[name]
+            if master != level.master(name):
+                problems.append("%s is a %s in the dont_touch table and a %s in the DEF" % (name, master, level.master(name)))
+            elif name in used:
+                if not flag:
+                    cleared.append(name)
+            elif not flag:
+                problems.append("%s is unused and lost its dont_touch" % name)
+            else:
+                kept += 1
+        for kind in (spares.tie_low, spares.tie_high):
+            net = level.output_net(members[kind]) if kind in members else None
+            if net is None or group_used:
+                continue
+            if net not in nets:
+                problems.append("tie net %s of spare_%d is not in the dont_touch table" % (net, group))
+            elif not nets[net]:
+                problems.append("tie net %s of spare_%d is unused and lost its dont_touch" % (net, group))
+            else:
+                tie_nets += 1
+    level.report("dont_touch", not problems, "%d unused gates and tie cells and %d tie nets of unused groups keep it, "
+                 "%d of %d used spares cleared" % (kept, tie_nets, len(cleared), len(used)), problems)
+
+
+# unused spares by region and kind, and how far each logic cell now is from an unused spare of each kind
+def report_left(level, spares, used, logic):
+    columns = ["groups"] + spares.kinds
+    print("%-16s" % "spares left" + "".join("%*s" % (len(column) + 1, column) for column in columns))
+    areas = sorted(set(spares.region.values()))
+    for area in areas + ["total"]:
+        groups = [group for group in spares.cells if area in (spares.region[group], "total")]
+        counts = Counter(kind for group in groups for kind, name in spares.members[group].items() if name not in used)
+        counts["groups"] = sum(not any(name in used for name in spares.members[group].values()) for group in groups)
+        print("%-16s" % area + "".join("%*d" % (len(column) + 1, counts[column]) for column in columns))
+    reach = []
+    for kind in spares.kinds:
+        points = [level.centre(name) for name in (members.get(kind) for members in spares.members.values())
+                  if name is not None and name not in used]
+        distances = nearest(points, [point for name, point in logic], level.radius) if points and logic else [math.inf]
+        reach.append("%s %.1f/%d" % (kind, max(distances), sum(distance > level.radius for distance in distances)))
+    print("worst distance to an unused spare in um / cells out of reach: %s" % ", ".join(reach))
+
+
+def write_list(path, def_path, level, spares, position, used=None, changes_path=None):
     rows = []
     for group in sorted(spares.cells):
         flop = spares.members[group].get(spares.flop)
@@ -695,10 +856,13 @@ def write_list(path, def_path, level, spares, position):
             chain, place = position.get(name, ("-", "-"))
             rows.append([name, level.master(name), "%.3f" % level.microns(x), "%.3f" % level.microns(y), spares.region[group],
                          (spares.clock.get(group) or "-") if name == flop else "-", str(chain), str(place)])
+            if used is not None:
+                rows[-1].append("yes" if name in used else "no")
     with open(path, "w") as handle:
         handle.write("# spare cells generated by scripts/check_spares.py from %s, with the cell origin in um and "
-                     "chain positions counted from scan_in\n" % def_path)
-        handle.write("instance\tmaster\tx_um\ty_um\tregion\tclock\tchain\tposition\n")
+                     "chain positions counted from scan_in" % def_path)
+        handle.write("\n" if used is None else ", used as the change list %s names\n" % changes_path)
+        handle.write("instance\tmaster\tx_um\ty_um\tregion\tclock\tchain\tposition%s\n" % ("" if used is None else "\tused"))
         for row in rows:
             handle.write("\t".join(row) + "\n")
     print("check_spares: %d spare cells listed in %s" % (len(rows), path))
@@ -707,6 +871,8 @@ def write_list(path, def_path, level, spares, position):
 def check(args):
     settings = read_settings(args.config)
     radius = float(settings["SPARE_RADIUS"])
+    changes = read_changes(args.changes) if args.changes else None
+    dont_touch = read_dont_touch(args.dont_touch, args.def_path) if args.dont_touch else None
     macros = read_lefs(args.lef)
     design = read_def(args.def_path)
     synthesized = read_netlist(args.synth, design.name)
@@ -723,13 +889,21 @@ def check(args):
         raise Failure("%d spare cells are not placed, e.g. %s" % (len(unplaced), unplaced[0]))
 
     check_groups(level, spares, settings.get("SPARE_BESIDE_REGIONS", "").split())
-    checked = check_coverage(level, spares, synthesized)
+    logic = check_coverage(level, spares, synthesized)
+    checked = len(logic)
     near_sync = check_cfg_clock(level, spares, settings)
-    check_gate_wiring(level, spares)
-    check_flop_wiring(level, spares, near_sync, settings.get("SPARE_CFG_REGIONS", "").split())
-    position, traced = check_chains(level, spares, lengths)
+
+    # a changed top: the used spares as the change list wires them, every other spare as before
+    used = check_changes(level, spares, changes) if changes is not None else None
+    if dont_touch is not None:
+        check_dont_touch(level, spares, *dont_touch, used or set())
+    check_gate_wiring(level, spares, changes)
+    check_flop_wiring(level, spares, near_sync, settings.get("SPARE_CFG_REGIONS", "").split(), changes)
+    position, traced = check_chains(level, spares, lengths, used or ())
+    if used is not None:
+        report_left(level, spares, used, logic)
     if args.list:
-        write_list(args.list, args.def_path, level, spares, position)
+        write_list(args.list, args.def_path, level, spares, position, used, args.changes)
 
     if level.failed:
         print("check_spares: FAIL %s" % ", ".join(level.failed))
@@ -747,7 +921,12 @@ def main():
     parser.add_argument("--chains", required=True, help="the stitch report, scan_chains.txt")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--list", help="spare list to write for the hand-off")
+    parser.add_argument("--changes", help="change list of a metal-only change, which names the used spares")
+    parser.add_argument("--dont-touch", help="dont_touch of the spare cells and their nets in the final database, "
+                        "from scripts/spare_dont_touch.tcl; needed with --changes")
     args = parser.parse_args()
+    if args.changes and not args.dont_touch:
+        parser.error("--changes needs --dont-touch")
     try:
         return check(args)
     except Failure as failure:

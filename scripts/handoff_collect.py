@@ -114,8 +114,13 @@ def main():
         if os.path.getmtime(source) < os.path.getmtime(final):
             fail(f"{source} is older than {final}")
         spares = copy(source, os.path.join(args.dir, "spares", f"{level}.tsv"))
-        add(spares, level, "spare list", "", f"scripts/check_spares.py --list from {read_from.group(1)}",
-            "handoff-check: every listed cell in the netlist with its master",
+        with open(source) as listing:
+            header = listing.read().split("\n")[1:2]
+        marked = "used" in "".join(header).split("\t")
+        add(spares, level, "spare list", "", f"scripts/check_spares.py --list from {read_from.group(1)}"
+            + (", with the spares that the change list uses marked" if marked else ""),
+            "handoff-check: every listed cell in the netlist with its master"
+            + (", and the used column against the change list" if marked else ""),
             f"{source} of {time.strftime('%Y-%m-%d %H:%M:%S', time.gmtime(os.path.getmtime(source)))} UTC")
 
     manifest = os.path.join(args.dir, "manifest.tsv")
