@@ -8,13 +8,13 @@ FLOORPLAN_CHECK = $(OPENROAD) -python -exit scripts/check_floorplan.py -- $(addp
 CI_BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-xcheck ci-bench-top ci-bench-partition ci-partition-gp ci-floorplan ci-early-partition ci-early-top ci-equiv \
-  ci-bench-eco1 ci-early-eco1 ci-compact ci-spare-partition ci-spare-top
+  ci-bench-eco1 ci-early-eco1 ci-compact ci-spare-partition ci-spare-top ci-bench-eco2 ci-early-eco2
 
 ci:
 	$(PYTHON) scripts/run_ci.py --log-dir $(CI_OUT) \
-	  --lane ci-model,ci-xcheck,ci-bench-top,ci-bench-partition \
-	  --lane ci-floorplan,ci-early-partition,ci-early-top,ci-early-eco1,ci-compact,ci-spare-partition,ci-spare-top \
-	  --lane supply-points-check,ci-bench-eco1,ci-equiv
+	  --lane ci-model,ci-xcheck,ci-bench-top,ci-bench-partition,ci-bench-eco2 \
+	  --lane ci-floorplan,ci-early-partition,ci-early-top,ci-early-eco1,ci-early-eco2,ci-compact,ci-spare-partition,ci-spare-top \
+	  --lane supply-points-check,ci-bench-eco1,monitor-bench,ci-equiv
 
 ci-model:
 	$(PYTHON) -m pytest -q model
@@ -66,3 +66,11 @@ ci-bench-eco1: $(BUILD)/eco1/sources.stamp
 ci-early-eco1: $(BUILD)/eco1/synth/synth.v
 	signoff run signoff/$(TOP)_eco1.toml --early $< --out $(CI_OUT)/$(TOP)_eco1_early
 
+
+# release 1.4: the patched top's bench, mutants and coverage, its early check on the new synthesis, and the
+# monitor's own bench
+ci-bench-eco2: $(BUILD)/eco2/sources.stamp
+	signoff run signoff/$(TOP)_eco2.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/$(TOP)_eco2_bench
+
+ci-early-eco2: $(BUILD)/eco2/synth/synth.v
+	signoff run signoff/$(TOP)_eco2.toml --early $< --out $(CI_OUT)/$(TOP)_eco2_early

@@ -282,7 +282,7 @@ for name in names:
                     seen.add(other)
                     frontier.append(other)
         if seen != alive:
-            sys.exit("net %s: the wiring left is in %d pieces" % (name, 1 + len(alive) - len(seen)))
+            sys.exit("net %s: the wiring left is not in one piece, %d of its %d shapes are cut off" % (name, len(alive) - len(seen), len(alive)))
 
     removed = [items[index] for index in sorted(set(range(len(items))) - alive)]
     layers = sorted({item["layer"] for item in removed} | {

@@ -78,5 +78,6 @@ project-checks-eco2-layout:
 	$(call signoff_step,eco2-final,$(MAKE) --no-print-directory eco2-final)
 	$(call signoff_step,eco2-compare,$(MAKE) --no-print-directory eco2-compare)
 	$(call signoff_step,eco2-compare-fault,$(MAKE) --no-print-directory eco2-compare-fault)
+	$(call signoff_step,eco2-prune-fault,$(MAKE) --no-print-directory eco2-prune-fault)
 	$(call signoff_step,eco2-reports,$(MAKE) --no-print-directory eco2-reports)
 	$(call signoff_step,monitor-bench,$(MAKE) --no-print-directory monitor-bench)

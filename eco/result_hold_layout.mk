@@ -36,7 +36,7 @@ $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/$(1) RUN_LOG_NAME_STEM=$(basename $(2)
 @test -f $(ECO2_RESULTS)/$(2) || { echo "eco2: $(1) wrote no $(2)"; exit 1; }
 endef
 
-.PHONY: eco2-patch eco2-route eco2-final eco2-compare eco2-compare-fault eco2-reports
+.PHONY: eco2-patch eco2-route eco2-final eco2-compare eco2-compare-fault eco2-reports eco2-prune-fault
 eco2-patch: $(ECO2_BUILD)/patch.stamp
 eco2-route: $(ECO2_BUILD)/route.stamp
 eco2-final: $(ECO2_BUILD)/final.stamp
@@ -157,7 +157,35 @@ $(ECO2_REPORTS)/drc_start.tsv: $(ECO2_REPORTS)/drc_variant.tsv $(ECO2_BUILD)/tim
 
 ECO2_TIMING := $(addprefix $(ECO2_REPORTS)/timing_,start_slow.tsv start_fast.tsv variant_slow.tsv variant_fast.tsv)
 
-eco2-reports: $(ECO2_TIMING) $(ECO2_REPORTS)/drc_start.tsv $(ECO2_REPORTS)/drc_variant.tsv $(ECO2_REPORTS)/hold_compare.txt
+eco2-reports: $(ECO2_BUILD)/change.png $(ECO2_TIMING) $(ECO2_REPORTS)/drc_start.tsv $(ECO2_REPORTS)/drc_variant.tsv $(ECO2_REPORTS)/hold_compare.txt
 	@cat $(ECO2_REPORTS)/hold_1_patch.txt $(ECO2_REPORTS)/hold_2_scratch.txt
 	@$(PYTHON) eco/hold_timing.py --start $(filter %start_slow.tsv %start_fast.tsv,$^) --variant $(filter %variant_slow.tsv %variant_fast.tsv,$^) \
 	  --drc $(ECO2_REPORTS)/hold_2_scratch_drc.rpt --area-drc $(ECO2_REPORTS)/drc_start.tsv $(ECO2_REPORTS)/drc_variant.tsv
+
+# the pruning must refuse a net that gains a pin, and a net whose wiring no longer joins its kept pins: a copy of
+# the patched DEF without one via of net51731's M7 trunk
+ECO2_PRUNE_FAULT := $(ECO2_BUILD)/prune_fault
+ECO2_PRUNE_FAULT_VIA ?= ( 336848 64400 ) VIA67
+
+eco2-prune-fault: $(ECO2_BUILD)/patch.stamp
+	@rm -rf $(ECO2_PRUNE_FAULT) && mkdir -p $(ECO2_PRUNE_FAULT)
+	@head -1 $(ECO2_RESULTS)/hold_routed.txt > $(ECO2_PRUNE_FAULT)/gained.txt
+	@grep -F -v -x "      NEW M6 $(ECO2_PRUNE_FAULT_VIA)" $(ECO2_RESULTS)/hold_1_patch.def > $(ECO2_PRUNE_FAULT)/pieces.def
+	@test $$(($$(wc -l < $(ECO2_RESULTS)/hold_1_patch.def) - $$(wc -l < $(ECO2_PRUNE_FAULT)/pieces.def))) -eq 1 \
+	  || { echo "eco2-prune-fault: the via $(ECO2_PRUNE_FAULT_VIA) is not one line of the patched DEF"; exit 1; }
+	@for case in "gained|$(ECO2_RESULTS)/hold_1_patch.def|$(ECO2_PRUNE_FAULT)/gained.txt|gained" \
+	    "pieces|$(ECO2_PRUNE_FAULT)/pieces.def|$(ECO2_RESULTS)/hold_pruned.txt|no wiring left\|not in one piece"; do \
+	  name=$${case%%|*}; rest=$${case#*|}; def=$${rest%%|*}; rest=$${rest#*|}; nets=$${rest%%|*}; expected=$${rest#*|}; \
+	  if $(PYTHON) eco/prune_wiring.py --def $$def --start $(ECO2_START_DEF) --nets $$nets $(addprefix --lef ,$(ECO2_PRUNE_LEFS)) \
+	      --out $(ECO2_PRUNE_FAULT)/$$name.out.def --report $(ECO2_PRUNE_FAULT)/$$name.txt > $(ECO2_PRUNE_FAULT)/$$name.log 2>&1; then \
+	    echo "eco2-prune-fault: $$name passed, which it must not"; exit 1; \
+	  elif found=$$(grep -m 1 -e "$$expected" $(ECO2_PRUNE_FAULT)/$$name.log); then \
+	    echo "eco2-prune-fault: $$name failed as required: $$found"; \
+	  else echo "eco2-prune-fault: $$name failed without '$$expected'"; cat $(ECO2_PRUNE_FAULT)/$$name.log; exit 1; fi; \
+	done
+
+# the change on the final GDS: used spares in yellow, the wiring routed again in blue, branches pruned in red
+$(ECO2_BUILD)/change.png: $(ECO2_BUILD)/final.stamp eco/hold_picture.py
+	$(PYTHON) eco/hold_picture.py --gds $(ECO2_RESULTS)/6_final.gds --def $(ECO2_RESULTS)/6_final.def \
+	  --start-def $(ECO2_START_DEF) --used $(ECO2_RESULTS)/hold_used.txt --routed $(ECO2_RESULTS)/hold_routed.txt \
+	  --pruned $(ECO2_RESULTS)/hold_pruned.txt --out $@ --width 600
