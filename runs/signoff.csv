@@ -76,6 +76,24 @@ dogwood_dfe_eco1,symbol_rate_gbd,1.70068
 dogwood_dfe_eco1,synth_cells,22533
 dogwood_dfe_eco1,timed_endpoints,22444
 dogwood_dfe_eco1,wire_length_um,541457
+dogwood_dfe_eco2,bench_bist_macros_passed,48
+dogwood_dfe_eco2,bench_butterfly_latency_cycles,8
+dogwood_dfe_eco2,bench_error_power_large_window_beats,32768
+dogwood_dfe_eco2,bench_symbols_per_cycle,2
+dogwood_dfe_eco2,cell_area_um2,4583.18
+dogwood_dfe_eco2,core_area_um2,83184.6
+dogwood_dfe_eco2,die_area_um2,83516.4
+dogwood_dfe_eco2,excepted_endpoints,264
+dogwood_dfe_eco2,exceptions,10
+dogwood_dfe_eco2,hold_slack_ns,0.011145
+dogwood_dfe_eco2,max_delays_ns,13.528
+dogwood_dfe_eco2,period_ns,1.176
+dogwood_dfe_eco2,power_mw,169.992
+dogwood_dfe_eco2,setup_slack_ns,0.043273
+dogwood_dfe_eco2,symbol_rate_gbd,1.70068
+dogwood_dfe_eco2,synth_cells,22351
+dogwood_dfe_eco2,timed_endpoints,22584
+dogwood_dfe_eco2,wire_length_um,473649
 dogwood_dfe_spares,bench_bist_macros_passed,48
 dogwood_dfe_spares,bench_butterfly_latency_cycles,8
 dogwood_dfe_spares,bench_error_power_large_window_beats,32768
