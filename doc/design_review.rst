@@ -986,3 +986,66 @@ was shown. Findings G1 to G6 were fixed in the plan before any design work.
        at insertion in groups of 12: 540 spare cells at the top, 1.5% of its
        placed cells.
      - The spare check's count by region (Spare top 1).
+
+Review of the release 1.4 plan
+------------------------------
+
+The release 1.4 plan (result hold by a metal-only ECO on release 1.3's spares)
+was reviewed by one reviewer who had no part in it and read the Dogwood-DFE
+requirements, the project's specification and RTL of the monitor and top
+registers, and the sign-off command's notes on frozen tables and ECOs. One
+serious fault was shown. Findings H1 to H3 were fixed in the plan before any
+design work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The spare gates, tie cells and tie nets are dont_touch, and the layout
+       tool refuses to connect a pin of a dont_touch instance. With that
+       cleared, an incremental route of the touched nets rips up and moves
+       neighbours and clock trunks whatever their wire type (release 1.1's
+       ECO rewired 45 untouched nets and moved the loop by 13.2 ps), and
+       nothing keeps the new wiring off M6 and M7.
+     - serious
+     - dont_touch is cleared on the used spares and their tie nets only. The
+       touched nets are routed in a scratch session from the written DEF,
+       with every other net special and M5 as the top layer, and their
+       wiring is spliced into the patched DEF. The two touched nets with M7
+       trunks only lose pins and are pruned, not routed. A compare of the
+       final DEF fails on any change outside the touched nets.
+     - The compare and its fault run, the sign-off command's frozen check with
+       clock tree, base layers and M7 to M9 and V6 to V9, and the goal on
+       rerouted nets (ECO 2).
+   * - H2
+     - A W = 10 window is 2^20 beats, against the monitor run's 160,000-cycle
+       watchdog, and one W = 10 run of the top would take most of the
+       sign-off bench's time. The bench already has the command's 12 runs.
+     - moderate
+     - A bench of the monitor alone runs the W = 10 window and the count's
+       wrap with ``hold``, and the top's bench tests ``hold`` at W = 0 within
+       its existing runs.
+     - The monitor's bench in make, and the top's bench on the RTL and on the
+       final netlist in the sign-off run (ECO 2).
+   * - H3
+     - Release 1.1's monitor has no single window-end net: the results take
+       it on a keep net and shift-select nets, the count on its bit 0 and
+       carry terms in both polarities, and its inverse clears the
+       accumulators. Forcing the keep net ORs old and new bits, gating the
+       last-beat flop stops the sums' clear, and gating the count's clear
+       holds it at 0 or lets a control write leave it nonzero.
+     - moderate
+     - The change list names pins, and each cut is made at the sink pins
+       that take the load: the results' keep gate and 34 pins of the count,
+       none of the accumulators'. The equivalence checker proves release
+       1.3's netlist with the list applied equal to the new synthesis before
+       routing, and a list one row short is found different.
+     - The equivalence run before routing and its fault run, sign-off's
+       equivalence of the final netlist, and the bench's ``hold`` tests
+       (ECO 2).

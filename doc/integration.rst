@@ -1180,6 +1180,42 @@ spare gates, tie cells and tie-low nets are dont_touch in the final database,
 and a change clears it on the cells it uses. A change in the partition's
 layout changes all eight instances.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with the result hold of the error power monitor
+(``ERROR_POWER_HOLD`` at top offset 0x020, interface section Result hold),
+made in metal and vias alone. Its partition is release 1.3's spare partition,
+unchanged. Its top has release 1.3's cells in their places, its clock tree,
+pins, outline, bump map and grid. Masks M1 to M6 and V1 to V5 differ from
+release 1.3's, and M7 to M9 and V6 to V9 are the same. Its ports and timing
+budgets are release 1.3's.
+
+Firmware that reads the monitor's results uses this sequence:
+
+#. write 1 to ``ERROR_POWER_HOLD``
+#. read ``ERROR_POWER_COUNT``, ``ERROR_POWER_X`` and ``ERROR_POWER_Y``, once
+   each
+#. write 0 to ``ERROR_POWER_HOLD``
+
+The three values then belong to one window, the last one stored before the
+hold took effect, and a window that ends while ``hold`` is 1 is not stored or
+counted. The windows and their sums go on under ``hold``, so the first window
+stored after the release holds that window's errors alone. A write to
+``ERROR_POWER_CONTROL`` restarts the monitor whatever ``hold`` is, and leaves
+``hold`` set. A core reset clears ``hold``, and a ``cfg_clk`` reset alone does
+not, so firmware that resets only the ``cfg_clk`` domain writes 0 to
+``ERROR_POWER_HOLD`` afterwards if it needs the results to move again. The
+sequence of release 1.1 (count, results, count again) still works with
+``hold`` left at 0.
+
+The hand-off folder of release 1.4 (``build/handoff_eco2``) holds the views of
+both levels and the two spare lists. The top's list has a last column
+``used``, ``yes`` for the 22 spare cells that release 1.4 uses and ``no`` for
+the rest. The partition's spares are all unused. The Dogwood-DFE
+implementation plan (section Release 1.4: result hold by metal-only ECO) lists
+the groups used and the nets changed.
+
 Sign-off and open items
 -----------------------
 

@@ -1696,6 +1696,182 @@ release 1.3 after the four earlier ones. The run records compare release 1.3
 with release 1.2 at both levels: setup and hold by path group, clock arrivals
 and spread, cells, utilization, chain lengths, power and static drop.
 
+Release 1.4: result hold by metal-only ECO
+------------------------------------------
+
+Release 1.4 adds the register ``ERROR_POWER_HOLD`` (interface, section Result
+hold), which keeps the three results of the error power monitor still while
+firmware reads them. It is the first change made on release 1.3 in metal and
+vias alone. Release 1.3's base layers, its spare partition, its grid and its
+clock tree stay as they are, and the new logic is built from the top's spare
+cells.
+
+Function and sources
+~~~~~~~~~~~~~~~~~~~~
+
+``hold`` is a register of ``top_registers`` in the core domain, with the
+synchronous reset of the other top registers, so a core reset clears it and a
+``cfg_clk`` reset does not. It reaches ``top_error_power`` as a gate on the
+load of ``power_x``, ``power_y`` and ``window_count`` alone. The accumulators
+clear at every window end as before. The register read by an access in cycle
+t + 2 is the one that gates the window end of a last beat in cycle t, since
+``sum_last`` is high in cycle t + 2.
+
+The RTL, model and bench change is ``eco/result_hold.patch``, applied after
+release 1.1's patch to a copy in ``build/eco2/src``. That copy is synthesized
+with release 1.1's settings (``build/eco2/synth/synth.v``), and the netlist is
+the reference of every equivalence check of the release (``files.synth``).
+``rtl/``, release 1.1's patch, the constraints and every earlier flow are
+unchanged.
+
+Change list
+~~~~~~~~~~~
+
+No tool computes the netlist change. ``eco/result_hold_changes.tsv`` lists
+100 pins, each as instance, pin and new net. It uses one spare flop and 21
+spare gates of six groups near the cells that they join.
+
+.. list-table:: Spare cells of release 1.4
+   :header-rows: 1
+
+   * - Group
+     - Region
+     - Cells used
+     - Function
+   * - 40
+     - filter fence, below the register access
+     - SDFHx1, NAND2, NOR2, OR2, AND2
+     - ``hold`` register; last stage of the word decode; response terms
+   * - 30
+     - register access
+     - NAND2, NOR2, AND2, OR2
+     - word decode; ``response_error`` and ``response_rdata[0]`` inputs
+   * - 41
+     - filter fence, above the register access
+     - NAND2, OR2, AND2
+     - word decode; bus answer
+   * - 32
+     - filter fence, east of the register access
+     - NAND2, NOR2, OR2, AND2, OAI21, INV
+     - write decode and the register's next state with its reset
+   * - 39
+     - filter fence, beside the results' keep gate
+     - NAND2
+     - window end that stores, inverted
+   * - 12
+     - east region, beside the count
+     - NAND2, AND2, INV
+     - count's window end, clear and keep terms
+
+The cells implement, with ``t`` a top access (``top_access``), ``w`` a write
+and ``b`` a bus answer (``waiting`` and ``bus_valid``), the terms below. The
+request word's flops give only QN, so the decode reads the complements.
+
+* ``a`` = word 0x08 and ``t``, from the six request word bits and ``t`` in
+  six gates
+* ``hold`` next = not reset and (``a`` and ``w`` ? write data bit 0 :
+  ``hold``), by NOR2, NAND2, OAI21, INV and AND2
+* ``response_error`` next = old next and not (``a`` and not ``b``)
+* ``response_rdata[0]`` next = old next or (``a`` and not ``b`` and not ``w``
+  and ``hold``)
+* the stored window end ``s`` = ``sum_last`` and not ``hold``, in both
+  polarities, and the count's clear ``s`` or reset or control write, in both
+  polarities from the monitor's inverted clear
+
+Release 1.1's monitor has no single window-end net (design review, finding
+H3). The keep term of ``power_x`` and ``power_y`` (46 flops) is one AO32 whose
+``sum_last`` pin is moved to the inverted stored window end, so the results
+hold under ``hold`` and the reset still clears them. The count takes
+``sum_last`` on 10 pins of its increment terms, its inverse on 4 pins, and the
+clear in both polarities on 8 and 12 pins, on nets that the 86 accumulator
+bits share. Each of these 34 sink pins moves to the new net of its polarity.
+The accumulators keep every pin, so the sums clear at each window end under
+``hold`` too. The response flops take new nets at their D pins, whose old nets
+become inputs of the new gates.
+
+The plan estimated 10 to 20 gates. The list uses 21, because a net with wiring
+on M6 or above cannot take a new load: its wiring would be routed again. The
+positive request word bits 2, 3 and 5, ``reg_req_write`` and its AND with
+``top_access``, the monitor's clear and its inverse, and a buffered copy of
+the register reset all have M6 or M7 wiring, so the list builds their
+functions from QN nets and local inverters. The inverted clear comes from
+``_05552_``, which has M1 to M3 wiring only, at the north end of the monitor.
+Its new branch to the count is 100 um long on M4 and M5.
+
+Before any routing, ``eco/change_netlist.py`` applies the list to release
+1.3's final netlist, and the equivalence checker proves the result equal to
+the new synthesis (``make eco2-preroute-equiv``), from a reset of both resets
+with ``scan_en`` and ``test_mode`` at 0 and the partitions compared at their
+pins. The same list without the row of ``response_error``'s D pin must come
+out different (``make eco2-preroute-equiv-fault``).
+
+Layout stage
+~~~~~~~~~~~~
+
+The ECO is a chain of scripted stages on release 1.3's final top database as
+make rebuilds it, in ``build/eco2`` (``eco/result_hold_layout.mk``).
+
+1. ``eco/hold_patch.tcl`` checks the list against the database, clears
+   dont_touch on the used spares and their groups' tie nets only, moves the
+   pins and writes the patched DEF. It stops on any other change of a pin.
+2. A touched net is one that the list names or that a listed pin leaves (47
+   nets). A touched net with wiring up to M5 loses it and is routed again (45
+   nets). The two touched nets with M7 trunks, ``net51731`` and ``net47169``,
+   only lose pins. ``eco/prune_wiring.py`` takes off the branches that led to
+   those pins and keeps the rest shape for shape. It fails if the wiring left
+   is in pieces, misses a kept pin or touches a pin that left the net.
+3. ``eco/hold_route.tcl`` reads the DEF in a scratch session, makes every
+   other net special with its shapes as special wires, and routes the 45 nets
+   on M1 to M5. The router would otherwise move neighbours and clock trunks
+   (finding H1). ``eco/hold_splice.py`` puts their wiring into the pruned DEF.
+4. ``eco/hold_database.tcl`` reads that DEF as the variant's database, puts
+   back dont_touch on every unused spare and tie net, and the flow writes the
+   final database, DEF, netlist, parasitics and merged GDS.
+5. ``eco/hold_compare.py`` compares the final DEF with release 1.3's. It fails
+   on any difference of a component, pin, special net, region, group or
+   untouched net, on a routed net above M5, on a pruned net with a shape the
+   start lacks, on a touched net that changed on M7 to M9 or V6 to V9, and when
+   the count of changed nets differs from the touched count. Three spoiled
+   copies must fail it (``make eco2-compare-fault``).
+
+No cell is added, removed, moved, resized or swapped, and no filler, repair
+buffer, hold buffer or antenna diode is placed. ``net51731`` reaches the
+count's keep pins from its M7 trunk through 5.6 um of M6 and two V5 cuts, and
+pruning takes that branch off. M6 and V5 therefore leave the frozen layers,
+with this reason in the sign-off configuration. M7 to M9 and V6 to V9 stay
+frozen.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/dogwood_dfe_eco2.toml`` includes the top's locked limits unchanged,
+names the spare partition's views and sign-off report in its ``[[macro]]``
+and keeps the goal of at most 83,520 um2 on ``die_area_um2``. Its ``[frozen]``
+table starts from release 1.3's final DEF and keeps ports, pins, pin order,
+outline, clock tree and base layers, and the layers M7 to M9 and V6 to V9. Its
+goals are zero cells added, removed, moved and resized, and at most 47 rerouted
+nets. The loop, the ``time_error`` ports and every port group are held within
+5 ps of release 1.3 by a project check on the two sign-off runs, since a goal
+cannot compare two runs.
+
+Checks
+~~~~~~
+
+``make signoff`` runs release 1.4 after the six earlier configurations:
+the equivalence before routing and its fault, the layout stages, the compare
+and its fault, the timing reports, the monitor's bench, the sign-off command,
+and the project checks of ``eco/result_hold_checks.mk`` on the changed top
+with the spare partition. These are the four-state check with ``hold`` among
+the watched controls, partition identity, floorplan and scan targets, pins,
+regions, scan shift with the used flop on its chain, flat timing, clock
+spread, port groups against release 1.3, memory test on the final netlist, IR
+maps at 1.25 times peak power, the spare check and hand-off views in
+``build/handoff_eco2``, each new one with a fault run. The spare check names
+the used spares from the change list, holds every other spare to release 1.3's
+rules, reads dont_touch of every unused spare and tie net from the final
+database, and reports the spares left by region and kind. The hand-off's
+spare list of the top marks the used spares.
+
 Risks
 -----
 
@@ -1756,7 +1932,12 @@ from a clean checkout, and every project check passes (run record Sign-off 3).
 Release 1.1 is built as planned above, and its sign-off configuration passes
 on the changed top with every project check (run record ECO 1). Release 1.2,
 the compact derivative, is built as planned above, and its sign-off
-configuration passes with every project check (run record Compact sign-off 1). The open
+configuration passes with every project check (run record Compact sign-off 1).
+Release 1.3, the spare cells, passes at both levels (Spare partition 1, Spare top
+1). Release 1.4, the result hold, is built as planned above with the two
+changes that its run found: the nets with M7 trunks are pruned, and M6 and V5
+leave the frozen layers. Its sign-off configuration passes with every project
+check (run record ECO 2). The open
 items are listed in the README: finding B6 at 5.6 ps against the 5 ps bound
 of this plan, and two limitations of the clock distribution script found by
 the independent review (R-C7 and R-C8).
