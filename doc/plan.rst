@@ -1857,6 +1857,11 @@ cannot compare two runs.
 Checks
 ~~~~~~
 
+The bench of the monitor alone is ``tb/error_power_monitor_tb.sv`` in the
+patched copy. ``make monitor-bench`` (``eco/monitor_bench.mk``) builds it in the
+simulator's compiled mode and runs its two tests, a W = 10 window and the
+count's wrap at 2^16 windows, each with ``hold``, on the RTL.
+
 ``make signoff`` runs release 1.4 after the six earlier configurations:
 the equivalence before routing and its fault, the layout stages, the compare
 and its fault, the timing reports, the monitor's bench, the sign-off command,
