@@ -268,10 +268,32 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      -
      - 0
      -
+   * - :doc:`eco_2`
+     - top, release 1.4 metal-only ECO
+     - patch and change list 027760b
+     - patch stage stopped on two nets with M7 trunks, then four router violations on pruned tie
+       nets; then ECO to GDS on release 1.3's final top, whole sign-off of ``dogwood_dfe_eco2`` with
+       --record, SIGNOFF PASS; every project check passes on the changed top
+     - +43.3
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 4583
+   * - :doc:`signoff_6`
+     - all, clean checkout
+     - 4a2ee2e
+     - ``make signoff SIGNOFF_ARGS=--release`` over seven configurations, 86 of 86 steps pass
+     - +69.9, +14.6, +27.9, +15.6, +45.8, +43.4, +43.3
+     - 0
+     - +10.8, +13.1, +13.9, +10.8, +8.0, +11.2, +11.1
+     -
+     - 0
+     -
 
 Records of checks that are not flow runs: :doc:`partition_mutants` (the mutant draw and its
 survivors), :doc:`equiv_partition`, :doc:`scan_shift` (every chain of the final netlists),
 :doc:`flat_timing` (both levels timed flat), :doc:`clock_spread` (the clock arrivals of the whole block,
 and the two timers compared on the top), :doc:`ir_maps` (static drop at 1.25 times peak power),
 :doc:`bist_final` (the memory test of every partition on the final netlists of both levels) and
-:doc:`signoff_2`, :doc:`signoff_3`, :doc:`signoff_4` and :doc:`signoff_5` (the whole sign-off from a clean checkout).
+:doc:`signoff_2`, :doc:`signoff_3`, :doc:`signoff_4`, :doc:`signoff_5` and :doc:`signoff_6` (the whole sign-off from a clean checkout).

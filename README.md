@@ -9,27 +9,54 @@ partition, `butterfly_partition`, each with six register-file macros (48 in all)
 <img src="runs/partition_route_2.png" width="160" alt="routed partition">
 <img src="runs/top_route_3.png" width="300" alt="routed top level">
 
-**Status: Release 1.3** (the commit whose message begins with "Release 1.3"). Release 1.3 is
-release 1.2's compact block with release 1.1's function exactly, laid out again at both levels with
-spare cells in the base layers, so that the next change of its logic can be made in metal and vias
-alone. Every synthesized logic cell in the partition's logic strip and in the top's regions and
-fences has a spare of each of twelve kinds within 25 um. The partition `butterfly_partition_spares`
-keeps release 1.0's outline, pins, supply pins and grid (12 groups, 144 cells), and the top
-`dogwood_dfe_spares` keeps release 1.2's outline, fences, pins, bump array and grid (45 groups, 540
-cells). Both sign-off configurations give SIGNOFF PASS in runs that record their figures (28 and 29
-passed, run records Spare partition 1 and Spare top 1), and every project check passes on both
-levels. `make signoff` now runs six configurations: the partition, release 1.0's top, release 1.1's
-ECO, release 1.2's derivative and release 1.3's two levels, each with its sign-off and every project
-check. From a clean checkout of commit 4600c66 with the locked limits beside it, `make signoff
-SIGNOFF_ARGS=--release` ran them as one command in 100 min, and all 58 steps passed
-(run record Sign-off 5), with the routed databases and final DEFs of releases 1.0, 1.1 and 1.2 byte
-for byte the same as before release 1.3. The RTL of release 1.0 is frozen at commit 0951f08, release
-1.1's RTL change is the patch `eco/error_power_monitor.patch`, and releases 1.2 and 1.3 change no
-RTL, model or bench. `signoff/pending` is empty.
+**Status: Release 1.4** (the commit whose message begins with "Release 1.4 (result hold)"). Release 1.4 adds
+the result hold `ERROR_POWER_HOLD` (top offset 0x020) to the error power monitor, so that firmware
+can read the three results of one window without retrying, and it is the first change made on
+release 1.3 in metal and vias alone: 21 spare gates and one spare flop of release 1.3's top are
+wired into the logic by a hand-written change list of 100 pins, on release 1.3's final database,
+with its cells, clock tree, partition, grid and layers M7 to M9 unchanged. The RTL, model and bench
+change is the second patch `eco/result_hold.patch`. Release 1.3's netlist with the change list
+applied was proved equal to the new synthesis before routing. The sign-off configuration
+`dogwood_dfe_eco2` gives SIGNOFF PASS in a run that records its figures (30 passed, frozen, goals
+and levels among them; run record ECO 2), with 0 cells added, removed, moved or resized and 47 nets
+rerouted. `make signoff` now runs seven configurations. From a clean checkout of commit 4a2ee2e with the
+locked limits beside it, `make signoff SIGNOFF_ARGS=--release` ran them as one command in 118 min,
+and all 86 steps passed (run record Sign-off 6), with the routed databases and final DEFs of
+releases 1.0 to 1.3 byte for byte the same as before release 1.4. `signoff/pending` is empty.
+
+Release 1.3 was checked from a clean checkout of commit 4600c66 (Sign-off 5): all 58 steps passed in
+100 min.
 
 Release 1.2 was checked from a clean checkout of commit 2e2c339 (Sign-off 4): all 35 steps passed in
 72 min. Release 1.1 was checked from a clean checkout of commit f95bd6d: all 24 steps passed in 107
 min 20 s.
+
+## Release 1.4 targets and measured results
+
+Figures from the sign-off run and project checks of run record ECO 2 (layout and checks at commit
+027760b, recorded at 4a2ee2e); the release run is Sign-off 6, from a clean checkout of 4a2ee2e.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| sign-off of the changed top | SIGNOFF PASS, then `--release` | SIGNOFF PASS, 30 passed (frozen, goals and levels among them) with `--record`; release run SIGNOFF PASS, 31 passed, lock 2 of 2, record 20 of 20 | ECO 2, Sign-off 6 |
+| metal-only change | no cell added, removed, moved, resized or swapped; ports, pins, outline, clock tree, base layers and M7 to M9, V6 to V9 unchanged | 0, 0, 0, 0; every frozen item 0 changes; 47 nets rerouted (goal at most 47); masks M1 to M6, V1 to V5 touched | ECO 2 |
+| change list proved before routing | equal to the new synthesis | equivalent (5 min 20 s); the list one row short not equivalent | ECO 2, `make eco2-preroute-equiv` |
+| untouched nets | the same as release 1.3's | 41,348 nets, 166,103 components, 1,481 pins and the special nets equal; 47 changed for 47 touched | ECO 2, `make eco2-compare` |
+| setup, slow corner | WNS >= 0 in every mode | +43.3 ps (func and capture; release 1.3 +43.4) | ECO 2 |
+| hold, fast corner | WNS >= 0 | +11.1 ps (release 1.3 +11.2) | ECO 2 |
+| loop, `time_error` ports, port groups | within 5 ps of release 1.3 | ports setup +0.3 ps, hold 0.0 ps; loop -0.1 ps, -0.0 ps; 14 rows within 5 ps | ECO 2, `make eco2-port-groups` |
+| flat timing, whole block | WNS >= 0 | setup +40.86 ps slow, hold +8.47 ps fast | ECO 2 |
+| port register skew; clock spread | 58.8 ps (cfg_clk 117.6 ps); 58.8 ps, 1.5 kohm | 13.2 / 12.5 ps (cfg_clk 76.0 ps); 38.8 / 17.3 ps, 1,250.4 ohm | ECO 2 |
+| static IR drop; at 1.25 times peak power | 1.40%; 19 mV | VDD 1.216%, VSS 1.300% at 169.99 mW; 12.69 / 14.51 mV (estimates) | ECO 2 |
+| scan shift | 36 chains, the used spare flop on its chain | 36 of 36; `spare_40_sdfh` flop 535 of 753 on chain 1 | ECO 2 |
+| memory BIST on the final netlists | 48 macros | 48 | ECO 2 |
+| bench | 12 runs within 40 s, on RTL and both netlists | 12 runs in 25.9 s; gate simulation 24 of 24 | ECO 2 |
+| mutants and coverage | 26 of 30, 14 of 20; 90% | 30 of 30, 20 of 20; lines 98.97%, branches 97.90%; eight hand-made hold mutants all caught | ECO 2 |
+| monitor alone | a W = 10 window and the count's wrap at 2^16 windows, with hold | both pass in 103 s | ECO 2, `make monitor-bench` |
+| one `make signoff` from a clean checkout | every configuration and project check passes | 86 of 86 steps in 118 min (seven configurations) | Sign-off 6 |
+| releases 1.0 to 1.3 | databases byte for byte the same | routed databases and final DEFs of every earlier level, and release 1.3's final top database, equal before and after | Sign-off 6 |
+| spare check | used spares as listed, unused ones as in release 1.3 with dont_touch | 22 used; 474 unused gates and tie cells and 39 tie nets keep dont_touch; 15 spoiled copies fail | ECO 2 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations (171 of 851 windows), pins traced clean | ECO 2 |
 
 ## Release 1.3 targets and measured results
 
@@ -185,8 +212,9 @@ its pin table, floorplan targets, region check and early sign-off (and each outl
 other's targets), release 1.3's spare partition through placement with its floorplan targets, pin
 table, spare check and its fault run and early sign-off, then through the rest of its flow to its
 views, and the spare top through placement with its floorplan targets, pins, spare check and early
-sign-off, the supply points' check of both bump arrays, and equivalence of the placed partition
-netlist with its RTL. `.ci/run` installs what it needs and calls it.
+sign-off, release 1.4's patched top's bench with its mutants and coverage, its early sign-off and
+the monitor's own bench, the supply points' check of both bump arrays, and equivalence of the placed
+partition netlist with its RTL. `.ci/run` installs what it needs and calls it.
 
 Other targets: `make partition` (partition to GDS and views), `make top` (top to GDS),
 `make eco-final` (release 1.1: the patch applied to a copy in `build/eco1/src`, its synthesis, and
@@ -197,11 +225,14 @@ the ECO's stages on release 1.0's routed top, each with its own database), `make
 `make spare-top` (release 1.3: both levels with spare cells, to GDS and views in
 `build/butterfly_partition_spares` and `build/dogwood_dfe_spares`, with `spare-check` and
 `spare-check-fault`, `project-checks-spare-partition`, `project-checks-spare-top`,
-`spare-port-groups` and the group timing targets), `make signoff` (both
+`spare-port-groups` and the group timing targets), `make eco2-final` (release 1.4: both patches
+applied to a copy in `build/eco2/src`, its synthesis, and the metal-only stages on release 1.3's
+final top in `build/eco2`, with `eco2-preroute-equiv`, `eco2-compare`, `eco2-reports`,
+`monitor-bench`, `project-checks-eco2-layout` and `project-checks-eco2`), `make signoff` (both
 levels from the sources, the sign-off command on each, the project's own checks, then the ECO, its
 sign-off and every project check on the changed top, then the derivative, its sign-off and every
 project check on it, then release 1.3's two levels, each with its sign-off and every project check,
-each with its verdict in `build/signoff/status`; `SIGNOFF_ARGS='--record'`
+then release 1.4's change, its sign-off and every project check on the changed top, each with its verdict in `build/signoff/status`; `SIGNOFF_ARGS='--record'`
 renews the recorded figures), `make flat-timing` and `make clock-spread` (both netlists with each instance's
 parasitics, from the sign-off runs with `FLAT_SIGNOFF=build/signoff`), `make clock-extraction-compare`,
 `make scan-shift`, `make bist-final`, `make ir-maps`, `make handoff` (the chip owner's views in
@@ -225,8 +256,8 @@ package z3); CI does not run it.
 | `constraints/` | SDC of both levels by mode |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, clock distribution and balance, routing ECO, report scripts |
 | `tools/` | tool commands, synthesis script and the includes and hooks that name a tool |
-| `signoff/`, `designs/` | sign-off configurations (release 1.1's is `dogwood_dfe_eco1`, release 1.2's `dogwood_dfe_compact`, release 1.3's `butterfly_partition_spares` and `dogwood_dfe_spares`), locked limits, the generated supply points of both bump arrays and frozen exceptions, design descriptions, pending list |
-| `eco/` | release 1.1: the patch of RTL, model and bench, and the ECO's make include and scripts |
+| `signoff/`, `designs/` | sign-off configurations (release 1.1's is `dogwood_dfe_eco1`, release 1.2's `dogwood_dfe_compact`, release 1.3's `butterfly_partition_spares` and `dogwood_dfe_spares`, release 1.4's `dogwood_dfe_eco2`), locked limits, the generated supply points of both bump arrays and frozen exceptions, design descriptions, pending list |
+| `eco/` | release 1.1: the patch of RTL, model and bench, and the ECO's make include and scripts; release 1.4: the second patch, the change list, the metal-only stage's scripts (`hold_*`, `change_netlist.py`, `prune_wiring.py`), the monitor's bench and the make includes of the stage and its checks (`result_hold*.mk`, `monitor_bench.mk`) |
 | `flow/dogwood_dfe_compact/`, `compact.mk` | release 1.2: the derivative's flow configuration, outline, partition and fence placement, pin table and its make include |
 | `flow/butterfly_partition_spares/`, `flow/dogwood_dfe_spares/`, `spares*.mk` | release 1.3: the flow configurations of both levels with spare cells, the partition's pin table, and the make includes of their flows, spare check and project checks |
 | `doc/` | plan, interface specification, design review, integration notes for the chip owner |
@@ -283,7 +314,38 @@ a clean checkout with every step passing (Sign-off 5); CI with the spare partiti
 and the spare top through placement; the dead placement line `HOLD_SLACK_MARGIN = 10` dropped from
 the top configurations, with their databases byte for byte the same.
 
+Closed in release 1.4: the specification of `ERROR_POWER_HOLD` (interface, section Result hold)
+with the firmware's sequence in the integration notes; the plan section with its review (H1 to H3);
+the second patch of RTL, model, vectors and bench, with hold tests inside the bench's 12 runs and
+the cut access under a `cfg_clk` reset, open since release 1.1; a bench of the monitor alone with a
+W = 10 window and the count's wrap under hold; the change list of 100 pins on release 1.3's spares,
+proved equal to the new synthesis before routing; the metal-only stage on release 1.3's final top
+(dont_touch cleared on the used spares and tie nets only, 45 nets routed in a scratch session with
+every other net special, two nets with M7 trunks pruned), the compare with its fault runs; the
+sign-off configuration `dogwood_dfe_eco2` with its frozen table and goals, and its recorded SIGNOFF
+PASS; every project check on the changed top, the spare check reading dont_touch from the final
+database (open since release 1.3) and the hand-off marking the used spares; `make signoff` with
+seven configurations; CI with the patched top's bench, its early check and the monitor's bench.
+
 Open:
+- M6 and V5 are not frozen in release 1.4: the count's keep pins leave `net51731`, whose branch to
+  them leaves its M7 trunk on M6, and pruning it takes off 5.6 um of M6 and two V5 cuts. No new wire
+  is above M5, and M7 to M9 and V6 to V9 are unchanged (ECO 2).
+- the change uses 21 gates against the plan's 10 to 20, because a net with wiring on M6 or above
+  cannot take a load, and the positive request word bits, `reg_req_write` and the monitor's clear
+  have M6 or M7 wiring. The monitor's inverted clear `_05552_` gained a 106.6 um branch on M4 and M5
+  to reach the count (ECO 2).
+- after release 1.4, 1,352 logic cells around the register access have no unused NAND2 within 25
+  um, 914 no OR2, 883 no AND2 and 369 no NOR2; every other kind is still within 25 um everywhere
+  (ECO 2).
+- the project checks of release 1.4 hold the loop and port groups to at most 5 ps below release
+  1.3, one-sided; every group moved by 0.3 ps at most.
+- release 1.4's database is read from the spliced DEF, so it carries no route guides, and of the
+  attributes that a DEF loses only dont_touch is put back; the layout stage's checks that no other
+  pin moved and that the router kept the special shapes have not been seen to fail.
+- the `cfg_clk` reset test cuts four writes, and all four took effect, so the bench's branch for a
+  cut write that is dropped has not run. The monitor's bench shares the top bench's reference model
+  of the monitor and does not check the module's reset.
 - release 1.2's chains were stitched at the hook of the first global placement, which the flow skips
   when every pin is fixed, so they follow the netlist's order (its stitch report: west flops 2966,
   east flops 0) and cross the die many times. The layout passes every check and stays as it is.
@@ -308,9 +370,10 @@ Open:
 - the ECO's own register comparison left 243 register inputs of the filter undecided within its
   solver's work limit and kept their release 1.0 logic; sign-off's equivalence of the final netlist
   with the new synthesis is the proof that covers them.
-- the bench simulates monitor windows up to W = 5; a W = 10 window and the count's wrap at 2^16
-  windows are checked in the model's self-tests only, and a `cfg_clk` reset between an access's
-  acceptance and its access cycle is not simulated.
+- releases 1.1 to 1.3 keep their bench: it simulates monitor windows up to W = 5, a W = 10 window
+  and the count's wrap at 2^16 windows are checked in the model's self-tests only, and a `cfg_clk`
+  reset between an access's acceptance and its access cycle is not simulated. Release 1.4's bench
+  and the monitor's own bench cover them.
 - finding B6 of the design review: a register's clock arrival on sign-off's extraction differs from
   the flow's by up to 5.6 ps on the rebuilt tree, against the plan's bound of 5 ps (25 ps on the old
   tree). It is nearly common to the block, and sign-off and flat timing pass on sign-off's own
@@ -330,6 +393,7 @@ Open:
 - the cause of Top placement 1's gap rests on five placements at each setting; that the remaining
   mean difference of 127 ps follows the west fence's width is suggestive, not proven (Compact
   placement 1).
-- CI takes release 1.2's derivative and release 1.3's spare top through placement with their checks
-  (15 min 5 s for all of CI at commit 4600c66); their clock tree, routing, sign-off and project
-  checks run only in `make signoff`, which takes 100 minutes from a clean checkout (Sign-off 5).
+- CI takes release 1.2's derivative and release 1.3's spare top through placement with their checks,
+  and release 1.4's bench, early check and monitor bench (24 min 18 s for all of CI at commit 027760b,
+  beside a sign-off run); their clock tree, routing, sign-off and project checks, and release 1.4's
+  layout stage, run only in `make signoff`, which takes 118 minutes from a clean checkout (Sign-off 6).
