@@ -108,3 +108,31 @@ define top_equiv_differs
 @test "$$(cat $(1)/status)" = 1 || { echo '$(2): FAIL, exit '"$$(cat $(1)/status)"' of the equivalence checker, where 1 (a difference) is required'; exit 1; }
 @echo '$(2): PASS, a difference was found as required'
 endef
+
+# a partition netlist against RTL, the register files as black boxes: $(call partition_equiv,DIR,RTL,NETLIST);
+# the exit status is kept for top_equiv_pass and top_equiv_differs
+define partition_equiv
+rm -rf $(1) && mkdir -p $(1)/in
+$(PYTHON) tools/equiv_remove_ports.py $(3) $(1)/in/netlist.v --top $(PARTITION) --port scan_out
+$(SYNTH_EXE) ref --top $(PARTITION) $(addprefix --lib ,$(EQUIV_LIBS)) \
+  --blackbox fakeregfile_64x64 --blackbox fakeregfile_128x64 --remove-port scan_out \
+  --findings $(1)/findings.txt -o $(1)/in/ref.v $(2) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+@{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: $(PARTITION)"; \
+  echo "verilog_design2_top: $(PARTITION)"; \
+  echo "liberty_files: [$$(for lib in $(EQUIV_LIBS); do printf "'%s', " $$(realpath $$lib); done | sed 's/, $$//')]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [core_clk]"; \
+  echo "constants: {scan_en: 0, test_mode: 0}"; \
+  echo "report_json: report.json"; \
+  echo "log_file: eqcheck.log"; \
+  echo "trace_vcd: difference.vcd"; \
+  echo "threads: $(EQUIV_THREADS)"; \
+  echo "budget_wall_s: $(EQUIV_WALL_SECONDS)"; \
+} > $(1)/job.yaml
+cd -P $(1) && { $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; echo $$? > status; }
+endef
