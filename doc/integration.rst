@@ -552,12 +552,19 @@ with RREADY held high.
      - 6 (12 ``core_clk`` cycles)
      - ``readback``, RTL and final netlist, Sign-off 2
    * - ``TAP`` read of the active set while bins flow
-     - the wait for the bin slot (up to 32 ``core_clk`` cycles) plus 11 to 12
-       ``core_clk`` cycles
+     - the wait for the bin slot (up to 32 beats) plus 11 to 12 ``core_clk``
+       cycles
      - ``readback``, Sign-off 2
 
 A ``TAP`` read of the shadow set is served at once, as the Dogwood-DFE
 interface states (section Tap readback). Write latency has not been measured.
+
+From release 1.5, a ``TAP`` read of the active set that an early block start
+cuts off answers SLVERR with data 0 (Dogwood-DFE interface, section Tap
+readback). The partition's ``FRAMING_COUNT`` then shows the cause, and the read
+can be repeated once blocks arrive whole. Releases 1.0 to 1.4 leave such a
+read unanswered, and the AXI port with it, for as long as early block starts
+keep the butterfly's reads short of the requested bin slot.
 
 Memory BIST
 -----------
@@ -565,12 +572,13 @@ Memory BIST
 Each partition has one March C- controller that tests its six register files
 in parallel through their collars, 48 macros in the block. BIST is started
 and read out over AXI4-Lite. During the test a partition accepts no bins and
-cancels every selection and update without counting them, so no butterfly
-beats leave the block. The March takes 1,408 ``core_clk`` cycles (128
-addresses, one write element and five elements of two cycles each, as the
-controller's RTL is written), and both tap sets are then initialized again.
-Adapted taps are lost. The procedure below is the one that the testbench's
-``bist`` run follows.
+cancels every selection and update without counting them. No butterfly beats
+leave the block while partition 0 is under test, and the Dogwood-DFE interface
+(section Latency) states what a partition tested alone gives. The March takes
+1,408 ``core_clk`` cycles (128 addresses, one write element and five elements
+of two cycles each, as the controller's RTL is written), and both tap sets are
+then initialized again. Adapted taps are lost. The procedure below is the one
+that the testbench's ``bist`` run follows.
 
 .. list-table:: BIST procedure
    :header-rows: 1
@@ -586,7 +594,8 @@ Adapted taps are lost. The procedure below is the one that the testbench's
    * - 2
      - start every partition
      - write 1 to ``BIST_CONTROL`` through the broadcast window (0x7024)
-     - ``UPDATE_STATUS`` reads 0x8, ``BIST_STATUS`` reads 0
+     - ``UPDATE_STATUS`` reads 0x8 (0xc if set B was active), ``BIST_STATUS``
+       reads 0
    * - 3
      - poll each partition
      - read ``BIST_STATUS`` (0x8028 + 0x1000 p) until bit 0 ``done`` is 1

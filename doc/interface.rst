@@ -163,7 +163,8 @@ order.
 After reset, after initialization and after memory BIST, the partitions
 ignore bins until a beat with ``bins_block_start`` arrives. That beat is beat
 0 of block 0, and blocks are numbered from there. The slot counter then counts
-valid beats. A framing error is either of:
+valid beats. An early block start, and the first block start after a missing
+one, begin the next block in that numbering. A framing error is either of:
 
 * A beat with ``bins_block_start`` while the slot counter is not at beat 0,
   which starts a new block at beat 0 (an early block start).
@@ -197,8 +198,10 @@ Latency
 A beat presented at ``bins_*`` in cycle t appears at ``butterfly_*`` in cycle
 t + 8, with ``butterfly_block_start`` copied from ``bins_block_start``, as
 long as the partitions accept beats. A beat that the partitions ignore gives
-no output beat. The eight partitions always agree, so ``butterfly_valid`` is
-the first partition's.
+no output beat. The partitions agree, except that a partition whose memory
+BIST was started in its own window gives an undefined field of
+``butterfly_data`` from the start until it has begun a block again.
+``butterfly_valid`` and ``butterfly_block_start`` are partition 0's.
 
 Butterfly
 ---------
@@ -265,9 +268,10 @@ Selection
 
 At beat 0 of block n, block n is selected when n is a multiple of the update
 interval (4 or 2 blocks), ``UPDATE_CONTROL.enable`` is 1 and one of the four
-history slots is free. The lowest free slot is taken. When no slot is free the
-selection is skipped and ``SKIP_COUNT`` counts it. The 32 input beats of a
-selected block are written to its history slot.
+history slots is free. The lowest free slot is taken. A history slot that a
+cancel releases can be taken by a selection in the same cycle. When no slot is
+free the selection is skipped and ``SKIP_COUNT`` counts it. The 32 input beats
+of a selected block are written to its history slot.
 
 Pairing an error block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -293,6 +297,10 @@ have arrived is short: the selection that it belongs to is cancelled and
 counted, and the new start is judged as above. ``ERROR_OFFSET`` is read when
 each error block starts, so change it only while no update is busy.
 
+An error block start presented in the same cycle as a bins beat with a framing
+error is judged first. A matching start is paired, and the framing error then
+cancels its selection (``CANCEL_COUNT`` + 1, no drop).
+
 Passes and the swap
 ~~~~~~~~~~~~~~~~~~~
 
@@ -303,13 +311,15 @@ ready. Its first pass starts with the first bins block start presented at
 update at the next block boundary after it. Pass k runs through one block. At
 beat s it takes the active tap word of bin s from the butterfly's own read,
 computes the new value of the pass's taps of bin s, and writes them into the
-shadow word of bin s. The shadow set's other taps are not changed. The active
-and shadow sets swap right after beat 31 of the last pass, so beat 0 of the
-block after the last pass is the first beat equalized with the new taps, and
-``UPDATE_COUNT`` and ``UPDATE_STATUS.active_set`` change in the cycle after
-that beat. The history and error slots are released when the swap takes
-place, and a history slot released by a swap at beat 0 can be taken by the
-selection at the same beat. ``UPDATE_COUNT`` counts swaps.
+shadow word of bin s. The shadow set's other taps are not changed.
+
+The sets swap right after beat 31 of the last pass, whether another beat
+follows at once or not. ``UPDATE_COUNT`` and ``UPDATE_STATUS.active_set``
+change in the cycle after beat 31, and beat 0 of the next block is the first
+beat equalized with the new taps. The history and error slots that a swap
+releases are free from the cycle after beat 31 of the last pass, both for the
+selection at the next beat 0 and for an error block start presented in that
+cycle or later. ``UPDATE_COUNT`` counts swaps.
 
 Each pass rewrites its taps of all 32 bins, so after the last pass every tap
 of the shadow set holds the active value plus its gradient step.
@@ -330,7 +340,8 @@ before it reads settled taps. A ``BUTTERFLY_STEP`` write takes effect at the
 next update's first pass.
 
 A framing error cancels every selection and the update whose passes are
-running, without a swap. Each is counted in ``CANCEL_COUNT``.
+running, without a swap. Each is counted in ``CANCEL_COUNT``. The block that
+an early block start begins is selected at that beat by the usual rule.
 
 Timing of the update
 ~~~~~~~~~~~~~~~~~~~~
@@ -385,16 +396,18 @@ Register map
 ------------
 
 AXI4-Lite, 32-bit data, 16-bit byte address. The low two address bits are
-ignored. The slave handles one access at a time. When a write (both
-``s_axi_awvalid`` and ``s_axi_wvalid``) and a read are presented in the same
-idle cycle, the write is accepted first. ``s_axi_awready`` and
+ignored. The slave handles one access at a time, and it accepts the next
+address only after the response handshake of the one before. When a write
+(both ``s_axi_awvalid`` and ``s_axi_wvalid``) and a read are presented in the
+same idle cycle, the write is accepted first. ``s_axi_awready`` and
 ``s_axi_wready`` rise together, for one cycle, once both valids are high.
 Responses hold until their ready. OKAY is 0 and SLVERR is 2.
 
 An access answers SLVERR, changing nothing and reading 0, when its address is
-unmapped, when a write's ``s_axi_wstrb`` is not 4'hf, or when a core reset
-cuts it. A write to a read-only register is ignored and answered OKAY. Bits
-not listed read 0.
+unmapped, when a write's ``s_axi_wstrb`` is not 4'hf, when a core reset cuts
+it, or when it is a ``TAP`` read of the active set that an early block start
+cuts off (section Tap readback). A write to a read-only register is ignored
+and answered OKAY. Bits not listed read 0.
 
 .. list-table:: Address windows
    :header-rows: 1
@@ -472,6 +485,10 @@ not listed read 0.
      - 0
      - bits 15:0 I, bits 31:16 Q of B[k], with path 0 xx, 1 xy, 2 yx, 3 yy
 
+Of the top offsets, 0x010 to 0x01c are unmapped in release 1.0 and 0x020 in
+releases 1.0 to 1.3, and they answer SLVERR there. Every other offset from
+0x024 to 0x03c stays unmapped and answers SLVERR.
+
 .. list-table:: Partition registers (offset within the partition's window)
    :header-rows: 1
 
@@ -543,10 +560,6 @@ not listed read 0.
      - address bit 9 set (0 active, 1 shadow), bits 8:4 bin slot s, bits 3:2
        tap (0 Hxx, 1 Hxy, 2 Hyx, 3 Hyy); data bits 15:0 I, 31:16 Q
 
-In release 1.0 the offsets 0x010 to 0x01c are unmapped and answer SLVERR, and
-in releases 1.0 to 1.3 the offset 0x020 is. Every other offset from 0x024 to
-0x03c stays unmapped and answers SLVERR.
-
 The bin slot s of partition p is bin 8s + p of the block. ``BIST_STATUS``
 macro bits are, from bit 8: tap set A low, tap set A high, tap set B low, tap
 set B high, history, error.
@@ -564,12 +577,27 @@ A ``TAP`` read of the active set is served by the first of:
 * A cycle with no beat entering the tap read and no update write in flight, in
   which the partition reads the word itself.
 
-It therefore waits at most 32 cycles while beats flow. It returns the word as
-the butterfly sees it, before any write to the same word in the same cycle. An
-update write is in flight for five cycles after its beat's tap read, so a read
-made by the partition itself right after a swap returns the word with the last
-pass's write in it. During initialization and memory BIST a ``TAP`` read waits until they have
-ended.
+It therefore waits for at most 32 beats while blocks arrive whole. It returns
+the word as the butterfly sees it, before any write to the same word in the
+same cycle. An update write is in flight for five cycles after its beat's tap
+read, so a read made by the partition itself right after a swap returns the
+word with the last pass's write in it.
+
+An early block start restarts the butterfly's reads at bin slot 0, so they may
+never reach the requested slot. From release 1.5, a read of the active set
+that is still waiting when an early block start enters the tap read, and is not served by that beat,
+ends there with an error. The partition answers with ``reg_rsp_error`` high
+and ``reg_rsp_rdata`` 0 two cycles after the early block start was presented
+at ``bins_*``, and the AXI read answers SLVERR. Every ``TAP`` read of the
+active set thus ends within 32 beats of its request, counting a beat in the
+cycle of the request. When the bins stop, it is served within six cycles of the
+last beat. During initialization and memory BIST a ``TAP`` read waits until
+they have ended, and no beat is counted.
+
+A served read answers two cycles after the cycle that serves it, which is at
+the earliest the cycle after its request. A shadow read therefore answers three
+cycles after its request, and a read served by the butterfly's read three
+cycles after that beat was presented at ``bins_*``.
 
 Register bus between top and partitions
 ---------------------------------------
@@ -583,8 +611,8 @@ with a one-cycle ``reg_rsp_valid``, and ``reg_rsp_error`` and
 ``reg_rsp_rdata``. For the broadcast window every partition performs a write,
 and only partition 0 answers. Partitions that do not answer drive their
 response outputs low, and the top ORs the eight responses. The top issues one
-request at a time. A register answers 2 cycles after its request, a ``TAP``
-read within 40 cycles.
+request at a time. A register answers 2 cycles after its request, and a
+``TAP`` read within 32 beats of its request (section Tap readback).
 
 Control crossing
 ~~~~~~~~~~~~~~~~
@@ -761,9 +789,13 @@ Writing 1 to ``BIST_CONTROL.start`` starts a March C- test of the partition's
 six macros in parallel, each over all its words (64 or 128) with solid
 backgrounds of all zeros and all ones. The partition stops accepting bins,
 cancels every selection and update without counting, and ``BIST_STATUS.done``
-falls. When the test ends, ``done`` rises with the pass bits, and tap
-initialization follows. The partitions then wait for the next block start. A
-start written while a test runs is ignored.
+falls. A swap that falls due in the cycle in which the test starts is counted
+in ``UPDATE_COUNT``. Error blocks that start during the test and the
+initialization after it are dropped and counted in ``DROP_COUNT``. When the
+test ends, ``done`` rises with the pass bits, and tap initialization follows.
+``UPDATE_STATUS.active_set`` keeps its value during the test, and the
+initialization after it makes set A active. The partition then waits for the
+next block start. A start written while a test runs is ignored.
 
 Scan and test ports
 -------------------
@@ -811,7 +843,8 @@ Errors and status at a glance
    * - enable cleared
      - every selection not yet in its passes cancelled and counted
    * - early or missing bins block start
-     - ``FRAMING_COUNT`` + 1, every selection and update cancelled and counted
+     - ``FRAMING_COUNT`` + 1, every selection and update in progress cancelled
+       and counted
    * - ``TAP`` read during initialization or BIST
      - waits until they end
    * - AXI access cut by a core reset
