@@ -7,6 +7,7 @@ parser.add_argument("netlist")
 parser.add_argument("changes")
 parser.add_argument("output")
 parser.add_argument("--top", required=True)
+parser.add_argument("--prefix", default="eco2_", help="start of the names of new nets")
 args = parser.parse_args()
 
 
@@ -58,7 +59,7 @@ def rewrite(match):
     ports += [(pin, net) for pin, net in sorted(listed.items()) if pin not in present]
     for pin in listed:
         applied.add((plain, pin))
-    joined = ",\n    ".join(".%s(%s)" % (pin, escape(net).rstrip() if net.startswith("eco2_") else net) for pin, net in ports)
+    joined = ",\n    ".join(".%s(%s)" % (pin, escape(net).rstrip() if net.startswith(args.prefix) else net) for pin, net in ports)
     return "%s%s %s (%s);" % (indent, cell, name, joined)
 
 
@@ -69,7 +70,7 @@ if missing:
 
 # new nets are declared as wires
 new_nets = sorted({net for net in pins.values() if net not in nets and net not in declared})
-unknown = [net for net in new_nets if not net.startswith("eco2_")]
+unknown = [net for net in new_nets if not net.startswith(args.prefix)]
 if unknown:
     sys.exit("nets neither in the netlist nor new: %s" % ", ".join(unknown))
 declarations = "".join("  wire %s;\n" % net for net in new_nets)
