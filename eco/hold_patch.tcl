@@ -95,13 +95,14 @@ dict for { inst_name group } $used {
 }
 
 # touched nets: every net that the list names, created where new, and every net that a listed pin leaves
+set prefix [expr {[info exists ::env(HOLD_NEW_PREFIX)] ? $::env(HOLD_NEW_PREFIX) : "eco2_"}]
 set touched [dict create]
 set created {}
 foreach row $rows {
   lassign $row number inst_name pin_name net_name
   set net [$block findNet $net_name]
   if { $net eq "NULL" } {
-    if { ![string match eco2_* $net_name] } { fail "line $number: no net $net_name, and a new net's name starts with eco2_" }
+    if { ![string match ${prefix}* $net_name] } { fail "line $number: no net $net_name, and a new net's name starts with $prefix" }
     set net [odb::dbNet_create $block $net_name]
     $net setSigType SIGNAL
     lappend created $net_name

@@ -28,11 +28,14 @@ set out [open $::env(REPORT_OUT) w]
 puts $out "corner\t$corner"
 puts $out "mode\t$sdc_mode"
 
-# worst slacks, the time_error ports, and the loop from registers to registers
+# worst slacks, and at the top the time_error ports and the loop from registers to registers
+set top_level [llength [get_ports -quiet time_error_valid]]
 foreach kind { max min } {
   puts $out "worst\t$kind\t[group_slack $kind]"
-  puts $out "time_error ports\t$kind\t[group_slack $kind -to [get_ports {time_error_valid time_error_data*}]]"
-  puts $out "loop\t$kind\t[group_slack $kind -from [all_registers] -to [get_pins u_dfe.u_loop.*/D]]"
+  if { $top_level } {
+    puts $out "time_error ports\t$kind\t[group_slack $kind -to [get_ports {time_error_valid time_error_data*}]]"
+    puts $out "loop\t$kind\t[group_slack $kind -from [all_registers] -to [get_pins u_dfe.u_loop.*/D]]"
+  }
 }
 
 # paths through each used spare: into a flop's data pin, out of a gate's output
