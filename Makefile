@@ -314,3 +314,6 @@ include eco/result_hold.mk
 include eco/result_hold_layout.mk
 include eco/result_hold_checks.mk
 include eco/monitor_bench.mk
+include eco/tap_cut.mk
+include eco/tap_cut_layout.mk
+include eco/tap_cut_checks.mk

@@ -8,13 +8,13 @@ FLOORPLAN_CHECK = $(OPENROAD) -python -exit scripts/check_floorplan.py -- $(addp
 CI_BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-xcheck ci-bench-top ci-bench-partition ci-partition-gp ci-floorplan ci-early-partition ci-early-top ci-equiv \
-  ci-bench-eco1 ci-early-eco1 ci-compact ci-spare-partition ci-spare-top ci-bench-eco2 ci-early-eco2
+  ci-bench-eco1 ci-early-eco1 ci-compact ci-spare-partition ci-spare-top ci-bench-eco2 ci-early-eco2 ci-bench-eco3 ci-early-eco3
 
 ci:
 	$(PYTHON) scripts/run_ci.py --log-dir $(CI_OUT) \
 	  --lane ci-model,ci-xcheck,ci-bench-top,ci-bench-partition,ci-bench-eco2 \
-	  --lane ci-floorplan,ci-early-partition,ci-early-top,ci-early-eco1,ci-early-eco2,ci-compact,ci-spare-partition,ci-spare-top \
-	  --lane supply-points-check,ci-bench-eco1,monitor-bench,ci-equiv
+	  --lane ci-floorplan,ci-early-partition,ci-early-top,ci-early-eco1,ci-early-eco2,ci-early-eco3,ci-compact,ci-spare-partition,ci-spare-top \
+	  --lane supply-points-check,ci-bench-eco1,monitor-bench,ci-bench-eco3,eco3-cut-bench,ci-equiv
 
 ci-model:
 	$(PYTHON) -m pytest -q model
@@ -74,3 +74,11 @@ ci-bench-eco2: $(BUILD)/eco2/sources.stamp
 
 ci-early-eco2: $(BUILD)/eco2/synth/synth.v
 	signoff run signoff/$(TOP)_eco2.toml --early $< --out $(CI_OUT)/$(TOP)_eco2_early
+
+# release 1.5: the changed partition's bench with the cut_read run, mutants and coverage, the run that must fail
+# on release 1.3's RTL, and the early check on the changed partition's synthesis
+ci-bench-eco3: $(BUILD)/eco3/sources.stamp
+	signoff run signoff/$(PARTITION)_eco3.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/$(PARTITION)_eco3_bench
+
+ci-early-eco3: $(BUILD)/eco3/synth/synth.v
+	signoff run signoff/$(PARTITION)_eco3.toml --early $< --out $(CI_OUT)/$(PARTITION)_eco3_early

@@ -16,7 +16,7 @@ endef
 
 .PHONY: signoff signoff-partition signoff-top signoff-checks
 
-signoff: signoff-partition signoff-top signoff-checks signoff-eco signoff-compact signoff-spares signoff-eco2
+signoff: signoff-partition signoff-top signoff-checks signoff-eco signoff-compact signoff-spares signoff-eco2 signoff-eco3
 	@cat $(SIGNOFF_STATUS)/*.txt
 	@! grep -q "^FAIL" $(SIGNOFF_STATUS)/*.txt
 

@@ -4,6 +4,8 @@ ECO2_CHANGES ?= eco/result_hold_changes.tsv
 ECO2_CHECK_RESULTS ?= $(ECO2_BUILD)/results/asap7/$(SPARE_TOP)/base
 ECO2_CHECK_SIGNOFF ?= $(BUILD)/signoff_eco2/$(TOP)
 ECO2_CHECK_DIR ?= $(BUILD)/checks_eco2
+# the folders of the checks' own runs end in this tag
+ECO2_CHECK_TAG ?= eco2
 # no chain is stitched again, so the changed top keeps release 1.3's stitch report
 ECO2_CHECK_STITCH ?= $(SPARE_TOP_STITCH)
 ECO2_CHECK_CONFIG ?= signoff/$(TOP)_eco2.toml
@@ -16,9 +18,10 @@ ECO2_XCHECK_RTL = $(sort $(ECO2_RTL) $(addprefix $(ECO2_SRC)/,$(PARTITION_RTL)))
 
 # sign-off runs of both levels side by side, as the checks that read them expect
 ECO2_SIGNOFF_LINKS = $(ECO2_CHECK_DIR)/signoff
+ECO2_PARTITION_SIGNOFF ?= $(SPARE_SIGNOFF_OUT)/$(PARTITION)
 define eco2_signoff_links
 @mkdir -p $(ECO2_SIGNOFF_LINKS)
-@ln -sfn $(abspath $(SPARE_SIGNOFF_OUT))/$(PARTITION) $(ECO2_SIGNOFF_LINKS)/$(PARTITION)
+@ln -sfn $(abspath $(ECO2_PARTITION_SIGNOFF)) $(ECO2_SIGNOFF_LINKS)/$(PARTITION)
 @ln -sfn $(abspath $(ECO2_CHECK_SIGNOFF)) $(ECO2_SIGNOFF_LINKS)/$(TOP)
 endef
 
@@ -62,10 +65,10 @@ project-checks-eco2:
 eco2-xcheck:
 	@sed -n '/assign controls =/,/;/p' $(ECO2_XCHECK_BENCH) | grep -q "error_power_hold" \
 	  || { echo "eco2-xcheck: FAIL the control outputs of $(ECO2_XCHECK_BENCH) leave out the hold register"; exit 1; }
-	$(ECO2_CHECKS_MAKE) xcheck XCHECK_BUILD=$(BUILD)/xcheck_eco2 XCHECK_RTL='$(ECO2_XCHECK_RTL)' XCHECK_BENCH=$(ECO2_XCHECK_BENCH)
+	$(ECO2_CHECKS_MAKE) xcheck XCHECK_BUILD=$(BUILD)/xcheck_$(ECO2_CHECK_TAG) XCHECK_RTL='$(ECO2_XCHECK_RTL)' XCHECK_BENCH=$(ECO2_XCHECK_BENCH)
 
 # the hold register without its reset must fail
-ECO2_XCHECK_FAULT = $(BUILD)/xcheck_eco2/fault
+ECO2_XCHECK_FAULT = $(BUILD)/xcheck_$(ECO2_CHECK_TAG)/fault
 
 eco2-xcheck-fault: XCHECK_BENCH = $(ECO2_XCHECK_BENCH)
 eco2-xcheck-fault:
@@ -118,7 +121,7 @@ eco2-regions:
 
 # scan shift through every chain of both levels; each spare flop that the change list uses must stay on the
 # chain that release 1.3's stitch report gives
-ECO2_SCAN_BUILD ?= $(BUILD)/scan_eco2
+ECO2_SCAN_BUILD ?= $(BUILD)/scan_$(ECO2_CHECK_TAG)
 
 # $(call eco2_chain_flops,CHAINS): the used spare flops and their places in the traced chains
 define eco2_chain_flops
@@ -155,17 +158,18 @@ eco2-scan-shift-fault:
 # flat timing and the clock spread on the netlists and parasitics of the two sign-off runs
 eco2-flat-timing:
 	$(eco2_signoff_links)
-	$(ECO2_CHECKS_MAKE) spares-top-flat-timing SPARE_SIGNOFF_OUT=$(ECO2_SIGNOFF_LINKS) SPARE_FLAT_DIR=$(BUILD)/flat_eco2
+	$(ECO2_CHECKS_MAKE) spares-top-flat-timing SPARE_SIGNOFF_OUT=$(ECO2_SIGNOFF_LINKS) SPARE_FLAT_DIR=$(BUILD)/flat_$(ECO2_CHECK_TAG)
 
 eco2-clock-spread:
 	$(eco2_signoff_links)
 	$(ECO2_CHECKS_MAKE) spares-top-clock-spread SPARE_SIGNOFF_OUT=$(ECO2_SIGNOFF_LINKS) \
-	  SPARE_CLOCK_SPREAD_DIR=$(BUILD)/clock_spread_eco2
+	  SPARE_CLOCK_SPREAD_DIR=$(BUILD)/clock_spread_$(ECO2_CHECK_TAG)
 
 # worst slack of the loop, the time_error ports and every port group against release 1.3, within the bound; the
 # monitor's registers and all registers are listed but not bound, because the change gates the monitor's load
-ECO2_PORT_GROUPS = $(BUILD)/port_groups_eco2
+ECO2_PORT_GROUPS = $(BUILD)/port_groups_$(ECO2_CHECK_TAG)
 ECO2_PORT_GROUPS_REFERENCE ?= $(SPARE_SIGNOFF_OUT)/$(TOP)
+ECO2_PORT_GROUPS_LABEL ?= release 1.3
 
 # $(call eco2_port_groups,CHANGED RUN,OUT): the loop and time_error ports by the script, every group by the table
 define eco2_port_groups
@@ -177,9 +181,9 @@ $(PYTHON) scripts/port_groups.py --reference $(ECO2_PORT_GROUPS_REFERENCE) --cha
 awk -F'\t' -v bound=$(ECO2_PORT_GROUP_BOUND_PS) 'NR == 1 { next } \
   NF != 8 || $$6 !~ /^[-+][0-9.]+$$/ { print "port-groups: FAIL row " NR " does not parse: " $$0; failed = 1; next } \
   $$1 == "error power monitor" || $$1 == "all registers" { next } \
-  { rows++ } $$6 < -bound { print "port-groups: FAIL " $$1 " " $$2 " at " $$3 ": " (-$$6) " ps below release 1.3, bound " bound " ps"; failed = 1 } \
+  { rows++ } $$6 < -bound { print "port-groups: FAIL " $$1 " " $$2 " at " $$3 ": " (-$$6) " ps below $(ECO2_PORT_GROUPS_LABEL), bound " bound " ps"; failed = 1 } \
   END { if (rows < 14) { print "port-groups: FAIL " rows + 0 " bound rows, 14 expected"; failed = 1 } \
-    if (!failed) print "port-groups: PASS, " rows " rows of port groups and the loop within " bound " ps of release 1.3"; exit failed }' \
+    if (!failed) print "port-groups: PASS, " rows " rows of port groups and the loop within " bound " ps of $(ECO2_PORT_GROUPS_LABEL)"; exit failed }' \
   $(2)/groups.tsv || status=1; \
 test $$status -eq 0
 endef
@@ -211,7 +215,7 @@ eco2-bist-final:
 	$(eco2_signoff_links)
 	$(call partition_identity,$(ECO2_SIGNOFF_LINKS)/$(PARTITION)/layout/final.v)
 	$(call eco2_identity,$(ECO2_SIGNOFF_LINKS)/$(TOP)/layout/final.v)
-	$(ECO2_CHECKS_MAKE) bist-final BIST_BUILD=$(BUILD)/bist_final_eco2 BIST_TOP_NETLIST=$(ECO2_SIGNOFF_LINKS)/$(TOP)/layout/final.v \
+	$(ECO2_CHECKS_MAKE) bist-final BIST_BUILD=$(BUILD)/bist_final_$(ECO2_CHECK_TAG) BIST_TOP_NETLIST=$(ECO2_SIGNOFF_LINKS)/$(TOP)/layout/final.v \
 	  BIST_PARTITION_NETLIST=$(ECO2_SIGNOFF_LINKS)/$(PARTITION)/layout/final.v
 
 # IR maps at 1.25 times peak power from the two sign-off runs
@@ -220,7 +224,7 @@ eco2-ir-maps:
 	$(call partition_identity,$(ECO2_SIGNOFF_LINKS)/$(PARTITION)/layout/final.def)
 	$(call eco2_identity,$(ECO2_SIGNOFF_LINKS)/$(TOP)/layout/final.def)
 	$(ECO2_CHECKS_MAKE) ir-maps IR_MAPS_PARTITION=$(ECO2_SIGNOFF_LINKS)/$(PARTITION) IR_MAPS_TOP=$(ECO2_SIGNOFF_LINKS)/$(TOP) \
-	  IR_MAPS_OUT=$(BUILD)/ir_maps_eco2
+	  IR_MAPS_OUT=$(BUILD)/ir_maps_$(ECO2_CHECK_TAG)
 
 # spare check of the changed top with the used spares named from the change list, and the spare lists of both
 # levels for the hand-off, the top's with the used ones marked
@@ -238,8 +242,9 @@ eco2-spares-fault:
 
 # hand-off views of both levels in a folder of their own, with the spare lists that eco2-spares wrote; the
 # top's list must mark exactly the spares that the change list uses
-ECO2_HANDOFF_DIR ?= $(BUILD)/handoff_eco2
-ECO2_HANDOFF_SPARES = --spare-lists --spare-changes $(TOP)=$(ECO2_CHANGES)
+ECO2_HANDOFF_DIR ?= $(BUILD)/handoff_$(ECO2_CHECK_TAG)
+ECO2_HANDOFF_PARTITION_SOURCE ?= $(SPARE_PARTITION_RESULTS)
+ECO2_HANDOFF_SPARES ?= --spare-lists --spare-changes $(TOP)=$(ECO2_CHANGES)
 
 eco2-handoff:
 	@for list in $(ECO2_SPARE_LISTS)/$(PARTITION).tsv $(ECO2_SPARE_LISTS)/$(TOP).tsv; do \
@@ -249,7 +254,7 @@ eco2-handoff:
 	  --lef $(SPARE_VIEWS)/$(PARTITION).lef --gds $(SPARE_PARTITION_GDS) --report $(SPARE_PARTITION_SIGNOFF)/report.json)
 	$(call eco2_identity,$(ECO2_CHECK_RESULTS)/6_final.v $(ECO2_SIGNOFF_LINKS)/$(TOP)/layout/final.v)
 	$(ECO2_CHECKS_MAKE) handoff HANDOFF_DIR=$(ECO2_HANDOFF_DIR) HANDOFF_SIGNOFF=$(ECO2_SIGNOFF_LINKS) \
-	  HANDOFF_PARTITION_SOURCE=$(SPARE_PARTITION_RESULTS) HANDOFF_TOP_SOURCE=$(ECO2_CHECK_RESULTS) \
+	  HANDOFF_PARTITION_SOURCE=$(ECO2_HANDOFF_PARTITION_SOURCE) HANDOFF_TOP_SOURCE=$(ECO2_CHECK_RESULTS) \
 	  HANDOFF_TOP_CONFIG=$(ECO2_CHECK_CONFIG) $(SPARE_TOP_SESSION) \
 	  HANDOFF_SPARE_LISTS='$(PARTITION)=$(ECO2_SPARE_LISTS)/$(PARTITION).tsv $(TOP)=$(ECO2_SPARE_LISTS)/$(TOP).tsv'
 	$(HANDOFF_CHECK) $(ECO2_HANDOFF_SPARES) $(ECO2_HANDOFF_DIR)
