@@ -1284,6 +1284,396 @@ module partition_tb;
     read_status_registers();
   endtask
 
+  // TAP reads under 16-beat blocks, where every block start after the first is early and slots 16 to 31 are
+  // never read, and then under scripted bins. Test cycles count from the first block start presented at bins_*.
+  localparam int SHORT_BLOCK = 16;
+  localparam int TAP_READ_BEATS = 32;
+  localparam int CUT_ANSWER_DELAY = 2;
+  localparam int SERVE_ANSWER_DELAY = 3;
+  localparam int TAP_ANSWER_MARGIN = 3;
+  localparam int ANSWER_QUIET = 4;
+
+  // with a beat in every cycle the 32nd beat counted from a request in cycle n is in cycle n + 31, and a read
+  // served there answers three cycles later
+  localparam int TAP_ANSWER_LAST = TAP_READ_BEATS - 1 + SERVE_ANSWER_DELAY;
+
+  longint short_origin;
+  int answers;
+  longint answer_cycle;
+  logic answer_error;
+  logic [31:0] answer_data;
+
+  // latest answer of the read in flight
+  bit bound_open;
+  int bound_beats;
+  longint read_bound;
+
+  // scripted bins, one entry a cycle: framing error, valid, block start
+  bit scripted;
+  logic [2:0] script [$];
+  int script_next;
+  longint script_origin;
+
+  function automatic longint short_cycle();
+    return cycle - short_origin;
+  endfunction
+
+  function automatic longint next_block_start(input longint after);
+    return (after / SHORT_BLOCK + 1) * SHORT_BLOCK;
+  endfunction
+
+  function automatic longint beat_after(input longint after, input int beat);
+    longint when;
+    when = (after / SHORT_BLOCK) * SHORT_BLOCK + beat;
+    if (when <= after) when += SHORT_BLOCK;
+    return when;
+  endfunction
+
+  // the start in test cycle 0 is the first one accepted, and every later one is early
+  function automatic int early_starts(input longint through);
+    return int'(through / SHORT_BLOCK);
+  endfunction
+
+  // A TAP read is decided by the first cycle without a beat or by its 32nd beat, counting from its request, and
+  // answers at most three cycles after that beat was presented. Beats that the partition ignores after a missing
+  // block start are counted as beats here, which gives the later of the two possible bounds.
+  function automatic void track_bound();
+    if (!bound_open) return;
+    if (bins_valid === 1'b1) bound_beats++;
+    if (bins_valid !== 1'b1 || bound_beats == TAP_READ_BEATS) begin
+      bound_open = 0;
+      read_bound = short_cycle() + SERVE_ANSWER_DELAY;
+    end
+  endfunction
+
+  // beat 16 is turned into the next block start before it is driven
+  function automatic void short_observe();
+    if (bins_beat == SHORT_BLOCK) bins_beat = 0;
+    if (reg_rsp_valid === 1'b1) begin
+      answers++;
+      answer_cycle = short_cycle();
+      answer_error = reg_rsp_error;
+      answer_data = reg_rsp_rdata;
+    end
+    track_bound();
+  endfunction
+
+  // the generator is off, so the entry replaces the idle bins that it drove
+  function automatic void present_script();
+    logic [2:0] entry;
+    entry = script_next < script.size() ? script[script_next] : 3'b000;
+    script_next++;
+    bins_valid = entry[1];
+    bins_block_start = entry[0];
+    if (entry[1]) bins_data = random_bins();
+  endfunction
+
+  task automatic short_step();
+    step();
+    if (scripted) present_script();
+    short_observe();
+  endtask
+
+  task automatic short_until(input longint when);
+    while (short_cycle() < when) short_step();
+  endtask
+
+  task automatic short_read(input logic [11:0] address, output longint asked);
+    asked = short_cycle();
+    bound_open = address >= 12'h800 && address <= 12'hbfc;
+    bound_beats = 0;
+    read_bound = asked + REGISTER_DELAY;
+    track_bound();
+    request(0, 0, int'(partition_id), address, $urandom);
+    if (scripted) present_script();
+    short_observe();
+  endtask
+
+  // the reference serves every TAP read, so a cut read is handed to the register responses with its error answer
+  function automatic void expect_cut(input longint due);
+    int slot;
+    slot = int'((short_origin + due) % RING);
+    tap_waiting = 0;
+    immediate_due[slot] = 1;
+    immediate_error[slot] = 1'b1;
+    immediate_data[slot] = 32'h0;
+    immediate_asked[slot] = short_origin + due - REGISTER_DELAY;
+    immediate_windowed[slot] = 0;
+  endfunction
+
+  task automatic wait_answer(input string what, input longint asked, input int count);
+    while (answers < count && (bound_open || short_cycle() < read_bound + TAP_ANSWER_MARGIN)) short_step();
+    if (answers < count) begin
+      fail($sformatf("watchdog: %s requested in test cycle %0d has no answer by test cycle %0d, %0d past its bound",
+                     what, asked, short_cycle(), TAP_ANSWER_MARGIN));
+      finish_run();
+    end
+    $display("cut_read: %s requested in test cycle %0d, answered in test cycle %0d with error %b data %08h", what,
+             asked, answer_cycle, answer_error, answer_data);
+    if (!bound_open && answer_cycle > read_bound)
+      fail($sformatf("%s answered in test cycle %0d, after test cycle %0d that the bins since its request allow",
+                     what, answer_cycle, read_bound));
+  endtask
+
+  function automatic void check_answer(input string what, input longint due, input logic error,
+                                       input logic [31:0] data);
+    if (due >= 0 && answer_cycle != due)
+      fail($sformatf("%s answered in test cycle %0d, expected in test cycle %0d", what, answer_cycle, due));
+    if (answer_error !== error || answer_data !== data)
+      fail($sformatf("%s answered error %b data %08h, expected %b %08h", what, answer_error, answer_data, error, data));
+  endfunction
+
+  // one read alone on the bus at the given beat of a block, then no other answer until its bound
+  task automatic short_tap_read(input string what, input int beat, input logic [11:0] address, input bit cut,
+                                input int latest, input logic [31:0] data);
+    longint asked;
+    longint due;
+    int previous;
+
+    previous = answers;
+    short_until(beat_after(short_cycle(), beat));
+    short_read(address, asked);
+    if (cut) begin
+      due = next_block_start(asked) + CUT_ANSWER_DELAY;
+      expect_cut(due);
+    end else if (address[9]) begin
+      due = asked + SERVE_ANSWER_DELAY;
+    end else begin
+      due = beat_after(asked - 1, int'(address[8:4])) + SERVE_ANSWER_DELAY;
+    end
+    wait_answer(what, asked, previous + 1);
+    check_answer(what, due, cut, cut ? 32'h0 : data);
+    if (latest >= 0 && answer_cycle > asked + latest)
+      fail($sformatf("%s answered in test cycle %0d, more than %0d cycles after its request", what, answer_cycle,
+                     latest));
+    short_until(asked + TAP_ANSWER_LAST + TAP_ANSWER_MARGIN);
+    if (answers != previous + 1) fail($sformatf("%s got %0d answers", what, answers - previous));
+  endtask
+
+  // script entries are appended, and each call returns the index of its first entry
+  function automatic int script_beats(input int count, input bit start, input bit framing);
+    int first;
+    first = script.size();
+    for (int k = 0; k < count; k++) script.push_back({framing && k == 0, 1'b1, start && k == 0});
+    return first;
+  endfunction
+
+  // block_start is high in a gap, where it must be ignored
+  function automatic int script_gap();
+    script.push_back(3'b001);
+    return script.size() - 1;
+  endfunction
+
+  function automatic longint script_cycle(input int index);
+    return script_origin + index;
+  endfunction
+
+  function automatic int script_framing_errors(input int last);
+    int count;
+    count = 0;
+    for (int k = 0; k <= last && k < script.size(); k++) count += int'(script[k][2]);
+    return count;
+  endfunction
+
+  // one read presented with the given script entry, answered in the due cycle or, where the specification
+  // leaves two outcomes, in the alternative one
+  task automatic script_read(input string what, input int index, input logic [11:0] address, input longint due,
+                             input longint alternative, input logic error, input logic [31:0] data);
+    longint asked;
+    int previous;
+
+    if (short_cycle() > script_cycle(index)) begin
+      fail($sformatf("%s skipped, its test cycle %0d passed while the read before it was waiting", what,
+                     script_cycle(index)));
+      return;
+    end
+    short_until(script_cycle(index));
+    previous = answers;
+    short_read(address, asked);
+    if (error) expect_cut(due);
+    wait_answer(what, asked, previous + 1);
+    if (alternative >= 0)
+      $display("cut_read: %s answered %0d cycles after its request, %s", what, answer_cycle - asked,
+               answer_cycle == alternative ? "served by a cycle without an accepted beat" : "not by the ignored beats");
+    check_answer(what, answer_cycle == alternative ? alternative : due, error, data);
+    short_until(answer_cycle + ANSWER_QUIET);
+    if (answers != previous + 1) fail($sformatf("%s got %0d answers", what, answers - previous));
+  endtask
+
+  task automatic script_count_read(input int index, input int framing_base);
+    script_read("FRAMING_COUNT read", index, FRAMING_COUNT, script_cycle(index) + REGISTER_DELAY, -1, 1'b0,
+                32'(framing_base + script_framing_errors(index)));
+  endtask
+
+  task automatic test_cut_read();
+    longint asked;
+    longint count_asked;
+    longint due;
+    logic [31:0] status;
+    int polls;
+    int previous;
+    int framing_base;
+    int whole_block;
+    int next_block;
+    int meeting_start;
+    int later_start;
+    int slot_zero_start;
+    int missed_start;
+    int missing_block;
+    int ignored_first;
+    int after_missing;
+    int ignored_second;
+    int after_second;
+    int gap_block;
+    int gap;
+    int gapped_start;
+    int cutting_start;
+    int gap_request;
+    int start_after_gap;
+
+    partition_id = 3'd1;
+    reset_partition(2);
+    wait_initialization();
+
+    // initialization done
+    polls = 0;
+    do begin
+      request(0, 0, int'(partition_id), UPDATE_STATUS, $urandom);
+      step();
+      status = reg_rsp_valid === 1'b1 ? reg_rsp_rdata : 32'h2;
+      step();
+      polls++;
+    end while (status[1] !== 1'b0 && polls < 20);
+    if (status[1] !== 1'b0) begin
+      fail($sformatf("UPDATE_STATUS.init_busy still 1 after %0d reads", polls));
+      finish_run();
+    end
+
+    // beats in every cycle and a block start every 16
+    answers = 0;
+    bound_open = 0;
+    scripted = 0;
+    start_traffic(0, 0);
+    short_origin = cycle + 1;
+    $display("cut_read: test cycle 0 is bench cycle %0d, the first block start at bins_*", short_origin);
+    short_until(100);
+
+    // active Hxx of slot 20, cut by the early block start in test cycle 112
+    short_read(tap_offset(0, 20, 0), asked);
+    due = next_block_start(asked) + CUT_ANSWER_DELAY;
+    expect_cut(due);
+    wait_answer("active Hxx read of slot 20", asked, 1);
+    check_answer("active Hxx read of slot 20", due, 1'b1, 32'h0);
+
+    // next access in the cycle after the error answer
+    short_step();
+    short_read(FRAMING_COUNT, count_asked);
+    wait_answer("FRAMING_COUNT read", count_asked, 2);
+    check_answer("FRAMING_COUNT read", count_asked + REGISTER_DELAY, 1'b0, 32'(early_starts(count_asked)));
+    short_until(asked + TAP_ANSWER_LAST + TAP_ANSWER_MARGIN);
+    if (answers != 2) fail($sformatf("%0d answers to the cut TAP read and the FRAMING_COUNT read after it", answers));
+
+    // served reads and a second cut
+    short_tap_read("active Hxx read of slot 5 at beat 1", 1, tap_offset(0, 5, 0), 0, -1, TAP_ONE);
+    short_tap_read("active Hyy read of slot 5 at beat 10", 10, tap_offset(0, 5, 3), 1, -1, 32'h0);
+    short_tap_read("active Hyy read of slot 0 at beat 8", 8, tap_offset(0, 0, 3), 0, -1, TAP_ONE);
+    // a shadow read waits for no beat, and it may take one cycle more than a register for the macro read
+    short_tap_read("shadow Hxx read of slot 20 at beat 4", 4, tap_offset(1, 20, 0), 0, REGISTER_DELAY + 1, TAP_ONE);
+
+    // count after all the reads
+    short_until(beat_after(short_cycle(), 8));
+    previous = answers;
+    short_read(FRAMING_COUNT, count_asked);
+    wait_answer("FRAMING_COUNT read", count_asked, previous + 1);
+    check_answer("FRAMING_COUNT read", count_asked + REGISTER_DELAY, 1'b0, 32'(early_starts(count_asked)));
+
+    // The script takes over after beat 15 of a 16-beat block, so its first block start is early. It must be
+    // built whole before it runs, because its entries are taken one a cycle.
+    short_until(next_block_start(short_cycle()) - 1);
+    bins_on = 0;
+    framing_base = early_starts(short_cycle());
+    script.delete();
+    script_next = 0;
+    script_origin = short_cycle() + 1;
+    scripted = 1;
+
+    // whole blocks
+    void'(script_beats(TAP_READ_BEATS, 1, 1));
+    whole_block = script_beats(TAP_READ_BEATS, 1, 0);
+    next_block = script_beats(TAP_READ_BEATS, 1, 0);
+
+    // early starts around a request
+    void'(script_beats(20, 1, 0));
+    meeting_start = script_beats(TAP_READ_BEATS, 1, 1);
+    void'(script_beats(12, 1, 0));
+    later_start = script_beats(SHORT_BLOCK, 1, 1);
+    slot_zero_start = script_beats(SHORT_BLOCK, 1, 1);
+    missed_start = script_beats(TAP_READ_BEATS, 1, 1);
+
+    // missing block starts
+    missing_block = script_beats(TAP_READ_BEATS, 1, 0);
+    ignored_first = script_beats(6, 0, 1);
+    after_missing = script_beats(TAP_READ_BEATS, 1, 0);
+    ignored_second = script_beats(8, 0, 1);
+    after_second = script_beats(TAP_READ_BEATS, 1, 0);
+
+    // 16-beat blocks with gaps
+    gap_block = script_beats(9, 1, 0);
+    gap = script_gap();
+    void'(script_beats(7, 0, 0));
+    gapped_start = script_beats(5, 1, 1);
+    void'(script_gap());
+    void'(script_beats(11, 0, 0));
+    cutting_start = script_beats(12, 1, 1);
+    gap_request = script_gap();
+    void'(script_beats(10, 1, 1));
+    void'(script_gap());
+    start_after_gap = script_beats(SHORT_BLOCK, 1, 1);
+    $display("cut_read: script of %0d cycles from test cycle %0d, %0d early or missing block starts before it",
+             script.size(), script_origin, framing_base);
+
+    // slot 5 asked with the beat of slot 6 waits for the 32nd beat
+    script_read("active Hxx read of slot 5 with the beat of slot 6", whole_block + 6, tap_offset(0, 5, 0),
+                script_cycle(next_block + 5) + SERVE_ANSWER_DELAY, -1, 1'b0, TAP_ONE);
+    script_count_read(next_block + 16, framing_base);
+
+    // a request that meets an early block start at the partition's ports is cut by it, unless it asks for slot 0
+    script_read("active Hxx read of slot 20 with an early block start", meeting_start, tap_offset(0, 20, 0),
+                script_cycle(meeting_start) + CUT_ANSWER_DELAY, -1, 1'b1, 32'h0);
+    script_read("active Hyy read of slot 20 the cycle before an early block start", later_start - 1,
+                tap_offset(0, 20, 3), script_cycle(later_start) + CUT_ANSWER_DELAY, -1, 1'b1, 32'h0);
+    script_read("active Hyy read of slot 0 with an early block start", slot_zero_start, tap_offset(0, 0, 3),
+                script_cycle(slot_zero_start) + SERVE_ANSWER_DELAY, -1, 1'b0, TAP_ONE);
+    script_read("active Hxx read of slot 20 the cycle after an early block start", missed_start + 1,
+                tap_offset(0, 20, 0), script_cycle(missed_start + 20) + SERVE_ANSWER_DELAY, -1, 1'b0, TAP_ONE);
+    script_count_read(missed_start + 28, framing_base);
+
+    // ignored beats after a missing block start, either free cycles or beats that do not serve
+    script_read("active Hxx read of slot 10 waiting at a missing block start", missing_block + 20,
+                tap_offset(0, 10, 0), script_cycle(after_missing + 10) + SERVE_ANSWER_DELAY,
+                script_cycle(ignored_first) + SERVE_ANSWER_DELAY, 1'b0, TAP_ONE);
+    script_read("active Hyy read of slot 3 among ignored beats", ignored_second + 2, tap_offset(0, 3, 3),
+                script_cycle(after_second + 3) + SERVE_ANSWER_DELAY,
+                script_cycle(ignored_second + 2) + SERVE_ANSWER_DELAY, 1'b0, TAP_ONE);
+    script_count_read(after_second + 18, framing_base);
+
+    // a gap serves a waiting read from the cycle of its request on, and only then
+    script_read("active Hxx read of slot 20 before a gap", gap_block + 4, tap_offset(0, 20, 0),
+                script_cycle(gap) + SERVE_ANSWER_DELAY, -1, 1'b0, TAP_ONE);
+    script_read("active Hyy read of slot 20 the cycle after a gap", gapped_start + 6, tap_offset(0, 20, 3),
+                script_cycle(cutting_start) + CUT_ANSWER_DELAY, -1, 1'b1, 32'h0);
+    script_read("active Hxx read of slot 20 in a gap before an early block start", gap_request,
+                tap_offset(0, 20, 0), script_cycle(gap_request) + SERVE_ANSWER_DELAY, -1, 1'b0, TAP_ONE);
+    script_read("active Hyy read of slot 20 with an early block start after a gap", start_after_gap,
+                tap_offset(0, 20, 3), script_cycle(start_after_gap) + CUT_ANSWER_DELAY, -1, 1'b1, 32'h0);
+    script_count_read(start_after_gap + 8, framing_base);
+
+    // the last block is 16 beats too
+    short_until(script_cycle(script.size()));
+    scripted = 0;
+    run_cycles(BUTTERFLY_DELAY + 2);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
     cycle = 0;
@@ -1337,6 +1727,7 @@ module partition_tb;
       "framing": test_framing();
       "sustained": test_sustained();
       "capture": test_capture();
+      "cut_read": test_cut_read();
       default: fail({"unknown test ", test_name});
     endcase
 
