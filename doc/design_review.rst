@@ -1049,3 +1049,81 @@ design work.
      - The equivalence run before routing and its fault run, sign-off's
        equivalence of the final netlist, and the bench's ``hold`` tests
        (ECO 2).
+
+Review of the release 1.5 plan
+------------------------------
+
+The release 1.5 plan (TAP reads cut off by early block starts, a metal-only
+change of release 1.3's partition) was reviewed by one reviewer who had no part
+in it and read the Dogwood-DFE requirements, the plan, the interface's sections
+on blocks, tap readback and the register bus, the patch, the change list, both
+sign-off configurations and the partition's final netlist. The reviewer ran a
+bench of their own over 15,840 reads (block lengths 1 to 40, gaps, every slot,
+shadow reads) on the patched RTL and on the changed netlist with no mismatch,
+and on release 1.3's netlist, where reads hang. No serious fault was shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - "A TAP read answers within 32 beats of its request" is false for the
+       answer: with whole blocks and a beat every cycle, slot 5 requested with
+       the beat of slot 6 is served by the 32nd beat and answers 34 cycles
+       after the request. The bench's watchdog of request + 33 would fail a
+       correct design on that read.
+     - moderate
+     - The interface states that a read is decided by one of the first 32
+       beats and gives the answer cycles, at most 34 with a beat every cycle.
+       The bench allows 3 cycles after the deciding beat.
+     - ``cut_read`` (ECO 3)
+   * - T2
+     - The meeting of a read and an early start is stated at the partition's
+       ports only. At the top the bins are registered once more, so a start
+       presented at the top's ``bins_*`` in cycle c - 1 meets a read performed
+       in cycle c, where a reader of the top's ports would expect the start to
+       come first and the read to be served.
+     - moderate
+     - The interface gives the rule at the top's ports.
+     - Interface, section Tap readback
+   * - T3
+     - No run requests a read in the cycle of an early start. A mutant with
+       ``cut = pending_q & early_start & ~serve`` passes all ten partition runs
+       and answers such a read OKAY at r + 7 instead of SLVERR at r + 2.
+     - moderate
+     - ``cut_read`` adds that read, and reads of slot 0, a shadow read, a
+       missing block start and the whole-block worst case, with exact cycles.
+     - ``cut_read`` (ECO 3)
+   * - T4
+     - The new run sits in ``tb/partition_tb.sv``, the bench of releases 1.0
+       and 1.3, and not in the release's patch.
+     - moderate
+     - None. The partition's bench is not locked, and the new runs are listed
+       only in release 1.5's design description, so releases 1.0 and 1.3 run
+       the same runs as before. The run that must fail on release 1.3's RTL
+       needs the bench beside the unchanged RTL.
+     - ``make eco3-cut-bench`` (ECO 3)
+   * - T5
+     - The plan said that a missing block start frees a cycle within six. When
+       a pass's update write is in flight after slot 31 and a block start
+       follows the ignored beat at once, no cycle is free; the read is served
+       in the new block, within 32 beats.
+     - minor
+     - The plan's reasoning is corrected; the bound is unchanged.
+     - Reasoning only
+   * - T6
+     - The interface's table of errors had no row for the cut read.
+     - minor
+     - A row is added.
+     - Interface, section Errors and status at a glance
+   * - T7
+     - The plan left out the release's own checks and cited a run record that
+       did not exist yet.
+     - minor
+     - The plan lists the checks, and the run record is ECO 3.
+     - ECO 3

@@ -585,19 +585,33 @@ word with the last pass's write in it.
 
 An early block start restarts the butterfly's reads at bin slot 0, so they may
 never reach the requested slot. From release 1.5, a read of the active set
-that is still waiting when an early block start enters the tap read, and is not served by that beat,
-ends there with an error. The partition answers with ``reg_rsp_error`` high
-and ``reg_rsp_rdata`` 0 two cycles after the early block start was presented
-at ``bins_*``, and the AXI read answers SLVERR. Every ``TAP`` read of the
-active set thus ends within 32 beats of its request, counting a beat in the
-cycle of the request. When the bins stop, it is served within six cycles of the
-last beat. During initialization and memory BIST a ``TAP`` read waits until
-they have ended, and no beat is counted.
+that is still waiting when an early block start enters the tap read, and is
+not served by that beat (a read of bin slot 0 is), ends there with an error.
+The partition answers with ``reg_rsp_error`` high and ``reg_rsp_rdata`` 0 two
+cycles after the early block start was presented at ``bins_*``, and the AXI
+read answers SLVERR.
+
+From release 1.5 every ``TAP`` read of the active set is therefore decided,
+served or cut, by one of the first 32 beats counted from the cycle of its
+request, or by a cycle without a beat. Beats that the partitions ignore after a
+missing block start are not beats here. When the bins stop, it is served within
+six cycles of the last beat. During initialization and memory BIST a ``TAP``
+read waits until they have ended, and no beat is counted. In releases 1.0 to
+1.4 a read that early block starts keep from its slot is never answered.
 
 A served read answers two cycles after the cycle that serves it, which is at
-the earliest the cycle after its request. A shadow read therefore answers three
-cycles after its request, and a read served by the butterfly's read three
-cycles after that beat was presented at ``bins_*``.
+the earliest the cycle after its request. A shadow read therefore answers
+three cycles after its request, and a read served by the butterfly's read
+three cycles after that beat was presented at ``bins_*``. With a beat in every
+cycle a ``TAP`` read of the active set answers at most 34 cycles after its
+request.
+
+At the top, a partition access reaches the partitions' ``reg_req_*`` in the
+cycle c in which a top register access would be performed (section Timing of a
+top register access), and bins reach the partitions one cycle after the top's
+``bins_*``. An early block start presented at the top's ``bins_*`` in cycle
+c - 1 or later can therefore cut a read of cycle c, and one presented in cycle
+c - 2 or earlier cannot.
 
 Register bus between top and partitions
 ---------------------------------------
@@ -612,7 +626,7 @@ with a one-cycle ``reg_rsp_valid``, and ``reg_rsp_error`` and
 and only partition 0 answers. Partitions that do not answer drive their
 response outputs low, and the top ORs the eight responses. The top issues one
 request at a time. A register answers 2 cycles after its request, and a
-``TAP`` read within 32 beats of its request (section Tap readback).
+``TAP`` read as section Tap readback states.
 
 Control crossing
 ~~~~~~~~~~~~~~~~
@@ -847,5 +861,8 @@ Errors and status at a glance
        and counted
    * - ``TAP`` read during initialization or BIST
      - waits until they end
+   * - ``TAP`` read of the active set waiting at an early block start that does
+       not serve it (from release 1.5)
+     - SLVERR, data 0
    * - AXI access cut by a core reset
      - SLVERR, exactly one response

@@ -1877,6 +1877,108 @@ rules, reads dont_touch of every unused spare and tie net from the final
 database, and reports the spares left by region and kind. The hand-off's
 spare list of the top marks the used spares.
 
+Release 1.5: TAP reads cut off by early block starts
+----------------------------------------------------
+
+In releases 1.0 to 1.4 a ``TAP`` read of the active set waits for the
+butterfly's read of its bin slot or for a free cycle. ``partition_framing``
+restarts the slot count at every block start, so with a beat in every cycle
+and early block starts at every beat 16 no cycle serves a slot from 16 to 31,
+the read is never answered and the AXI port hangs with it. Release 1.5 ends
+such a read with an error (interface, section Tap readback). It is a change of
+release 1.3's partition in metal and vias alone, on the partition's spare
+cells, and release 1.4's top carries it unchanged.
+
+Function and sources
+~~~~~~~~~~~~~~~~~~~~
+
+``partition_framing`` gives its ``early_start`` term as an output. In
+``tap_readback`` a read that is waiting when an early block start enters the
+tap read, and is not served by that beat (bin slot 0 serves a read of slot 0),
+is cut: ``pending`` clears, and ``partition_registers`` sets
+``response_valid`` and ``response_error`` in the next cycle. The response data
+flop already loads 0 when neither a served read nor a register read answers,
+so the cut answers 0 without a new term. A read is thus decided within 32
+beats. Its slot comes within 32 beats unless an early start comes first. A
+missing block start either stops the beats, which frees a cycle within six, or
+is followed by a block start that restarts the slots at 0, and the slot still
+comes within 32 beats of the request.
+
+The RTL change is ``eco/tap_cut.patch``, applied after the patches of releases
+1.1 and 1.4 to a copy in ``build/eco3/src``. The partition's bench gains the
+run ``cut_read`` in ``tb/partition_tb.sv`` itself: it fails on ``rtl/`` and
+passes on the copy (``make eco3-cut-bench``). The copy's partition is
+synthesized with the partition's settings (``build/eco3/synth/synth.v``), as
+the reference of the partition's sign-off equivalence.
+
+Change list
+~~~~~~~~~~~
+
+``eco/tap_cut_changes.tsv`` lists 21 pins. The early start is the AND of
+beat_start and framing_error, whose complements exist as ``_02105_`` and
+``_02106_`` beside the framing's flops. The NOR2 ``remap1255`` that drove
+``response_error``'s D pin computes it, and its old function moves into the
+spare OAI21. Five spare cells of group 6, which stands 5 to 9 um from the
+four flops concerned, do the rest:
+
+* ``cut`` and its complement: AND2 and NAND2 of the early start and the
+  pending flop's old next state ``_13709_``, which already holds the reset,
+  the request and the serve term
+* ``pending`` next = ``_13709_`` XOR ``cut``, by the XOR2
+* ``response_valid`` next = old next or ``cut``, by the OR2
+* ``response_error`` next = not (``_12650_`` or ``net1238``) or ``cut``, by
+  the OAI21
+
+Before any routing, ``eco/change_netlist.py`` applies the list to release
+1.3's final partition netlist, and the equivalence checker proves the result
+equal to the patched RTL (``make eco3-preroute-equiv``). The list without the
+row of ``response_error``'s D pin must come out different.
+
+Layout, views and the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stages of release 1.4 run on release 1.3's final partition in
+``build/eco3`` (``eco/tap_cut_layout.mk``). The 13 touched nets have no wiring
+above M5, so nothing is pruned, and they are routed on M2 to M5 with every
+other net special. The compare of release 1.4 holds every other net, every
+component, pin and special net, and the layers M6 and V5 (the grid's upper
+straps and the upper signal layer) to release 1.3's, with the same three
+fault copies. The partition's LEF and its three timing views follow, one
+corner a session, and the LEF must have release 1.3's outline and pins.
+
+The top keeps release 1.4's final database, DEF, netlist, parasitics and
+constraints byte for byte (``make eco3-top-same``), and only its GDS is merged
+again with the changed partition's (``make eco3-top``).
+
+Sign-off configurations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/butterfly_partition_eco3.toml`` includes the partition's locked
+limits. Its ``[frozen]`` table starts from release 1.3's final partition DEF
+and keeps ports, pins, pin order, outline, clock tree and base layers, and M6
+and V5. Its goals are zero cells added, removed, moved and resized, and at
+most 13 rerouted nets. ``signoff/dogwood_dfe_eco3.toml`` is release 1.4's
+configuration with the changed partition's views, GDS and sign-off report. The
+sign-off command refuses a start that is the final layout itself, so its
+``[frozen]`` table is release 1.4's, from release 1.3's final top, and the
+byte compare stands for the rest.
+
+Checks
+~~~~~~
+
+``make signoff`` runs release 1.5 after release 1.4: the equivalence before
+routing and its fault, the layout stages with the views, the compare and its
+fault, the timing and area reports, both sign-off runs and the project checks
+of ``eco/tap_cut_checks.mk``. These are the byte compare of the top with
+release 1.4's and its fault, the ``cut_read`` run before and after the change,
+the abstract compare, the spare checks of both levels with the used spares
+named from their change lists, and release 1.4's checks of the top run on the
+changed partition's views, netlist and sign-off run: the four-state check,
+identity, floorplan and scan targets, pins, regions, scan shift, flat timing,
+clock spread, port groups within 5 ps of release 1.4's run, memory test on the
+final netlists, IR maps and the hand-off views, whose partition spare list
+marks the five used spares.
+
 Risks
 -----
 
@@ -1942,7 +2044,8 @@ Release 1.3, the spare cells, passes at both levels (Spare partition 1, Spare to
 1). Release 1.4, the result hold, is built as planned above with the two
 changes that its run found: the nets with M7 trunks are pruned, and M6 and V5
 leave the frozen layers. Its sign-off configuration passes with every project
-check (run record ECO 2). The open
+check (run record ECO 2). Release 1.5, the cut ``TAP`` read, is built as
+planned above (run record ECO 3). The open
 items are listed in the README: finding B6 at 5.6 ps against the 5 ps bound
 of this plan, and two limitations of the clock distribution script found by
 the independent review (R-C7 and R-C8).

@@ -290,6 +290,19 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      -
      - 0
      -
+   * - :doc:`eco_3`
+     - partition and top, release 1.5 metal-only ECO
+     - patch and change list of the release commit
+     - ECO to GDS and views on release 1.3's final partition in one pass, 13 nets routed on M2 to
+       M5; whole sign-off of ``butterfly_partition_eco3`` and ``dogwood_dfe_eco3`` with --record,
+       SIGNOFF PASS (the top's first runs stopped on a frozen start equal to the final layout and
+       on a missing release 1.4 synthesis); every project check passes
+     - +45.8, +43.3
+     - 0
+     - +8.2, +11.1
+     - 0
+     - 0
+     - 1954, 4583
 
 Records of checks that are not flow runs: :doc:`partition_mutants` (the mutant draw and its
 survivors), :doc:`equiv_partition`, :doc:`scan_shift` (every chain of the final netlists),

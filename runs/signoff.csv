@@ -11,6 +11,18 @@ butterfly_partition,setup_slack_ns,0.069924
 butterfly_partition,synth_cells,11734
 butterfly_partition,timed_endpoints,11028
 butterfly_partition,wire_length_um,93504.8
+butterfly_partition_eco3,cell_area_um2,1953.85
+butterfly_partition_eco3,core_area_um2,5051.97
+butterfly_partition_eco3,die_area_um2,6030.29
+butterfly_partition_eco3,excepted_endpoints,0
+butterfly_partition_eco3,exceptions,6
+butterfly_partition_eco3,hold_slack_ns,0.008232
+butterfly_partition_eco3,period_ns,1.176
+butterfly_partition_eco3,power_mw,20.1077
+butterfly_partition_eco3,setup_slack_ns,0.045813
+butterfly_partition_eco3,synth_cells,11793
+butterfly_partition_eco3,timed_endpoints,11064
+butterfly_partition_eco3,wire_length_um,92065.2
 butterfly_partition_spares,cell_area_um2,1953.85
 butterfly_partition_spares,core_area_um2,5051.97
 butterfly_partition_spares,die_area_um2,6030.29
@@ -94,6 +106,24 @@ dogwood_dfe_eco2,symbol_rate_gbd,1.70068
 dogwood_dfe_eco2,synth_cells,22351
 dogwood_dfe_eco2,timed_endpoints,22584
 dogwood_dfe_eco2,wire_length_um,473649
+dogwood_dfe_eco3,bench_bist_macros_passed,48
+dogwood_dfe_eco3,bench_butterfly_latency_cycles,8
+dogwood_dfe_eco3,bench_error_power_large_window_beats,32768
+dogwood_dfe_eco3,bench_symbols_per_cycle,2
+dogwood_dfe_eco3,cell_area_um2,4583.18
+dogwood_dfe_eco3,core_area_um2,83184.6
+dogwood_dfe_eco3,die_area_um2,83516.4
+dogwood_dfe_eco3,excepted_endpoints,264
+dogwood_dfe_eco3,exceptions,10
+dogwood_dfe_eco3,hold_slack_ns,0.011145
+dogwood_dfe_eco3,max_delays_ns,13.528
+dogwood_dfe_eco3,period_ns,1.176
+dogwood_dfe_eco3,power_mw,169.994
+dogwood_dfe_eco3,setup_slack_ns,0.043273
+dogwood_dfe_eco3,symbol_rate_gbd,1.70068
+dogwood_dfe_eco3,synth_cells,22351
+dogwood_dfe_eco3,timed_endpoints,22584
+dogwood_dfe_eco3,wire_length_um,473649
 dogwood_dfe_spares,bench_bist_macros_passed,48
 dogwood_dfe_spares,bench_butterfly_latency_cycles,8
 dogwood_dfe_spares,bench_error_power_large_window_beats,32768

@@ -9,20 +9,21 @@ partition, `butterfly_partition`, each with six register-file macros (48 in all)
 <img src="runs/partition_route_2.png" width="160" alt="routed partition">
 <img src="runs/top_route_3.png" width="300" alt="routed top level">
 
-**Status: Release 1.4** (the commit whose message begins with "Release 1.4 (result hold)"). Release 1.4 adds
-the result hold `ERROR_POWER_HOLD` (top offset 0x020) to the error power monitor, so that firmware
-can read the three results of one window without retrying, and it is the first change made on
-release 1.3 in metal and vias alone: 21 spare gates and one spare flop of release 1.3's top are
-wired into the logic by a hand-written change list of 100 pins, on release 1.3's final database,
-with its cells, clock tree, partition, grid and layers M7 to M9 unchanged. The RTL, model and bench
-change is the second patch `eco/result_hold.patch`. Release 1.3's netlist with the change list
-applied was proved equal to the new synthesis before routing. The sign-off configuration
-`dogwood_dfe_eco2` gives SIGNOFF PASS in a run that records its figures (30 passed, frozen, goals
-and levels among them; run record ECO 2), with 0 cells added, removed, moved or resized and 47 nets
-rerouted. `make signoff` now runs seven configurations. From a clean checkout of commit 4a2ee2e with the
-locked limits beside it, `make signoff SIGNOFF_ARGS=--release` ran them as one command in 118 min,
-and all 86 steps passed (run record Sign-off 6), with the routed databases and final DEFs of
-releases 1.0 to 1.3 byte for byte the same as before release 1.4. `signoff/pending` is empty.
+**Status: Release 1.5** (the commit whose message begins with "Release 1.5 (cut TAP read)"). Release 1.5
+ends a `TAP` read of the active tap set that an early block start cuts off with SLVERR and data 0, where
+releases 1.0 to 1.4 left such a read, and the AXI port with it, unanswered (interface, section Tap
+readback). It is a change of release 1.3's partition in metal and vias alone: five spare gates and one
+freed NOR2 are wired in by a change list of 21 pins, proved equal to the patched RTL before routing, and
+13 nets are routed again on M2 to M5. Release 1.4's top carries the changed partition with its database,
+DEF, netlist and parasitics byte for byte the same. `butterfly_partition_eco3` and `dogwood_dfe_eco3`
+each give SIGNOFF PASS in a run that records its figures (29 and 30 passed; run record ECO 3), and every
+project check of release 1.5 passes. The RTL change is `eco/tap_cut.patch`, and the partition bench's
+`cut_read` run fails on release 1.3's RTL and passes on release 1.5's. `make signoff` now runs nine
+sign-off runs over eight configurations; it has not yet been run from a clean checkout with release
+1.5 in it. `signoff/pending` is empty.
+
+Release 1.4 was checked from a clean checkout of commit 4a2ee2e (Sign-off 6): all 86 steps passed in
+118 min, with the databases of releases 1.0 to 1.3 byte for byte the same.
 
 Release 1.3 was checked from a clean checkout of commit 4600c66 (Sign-off 5): all 58 steps passed in
 100 min.
@@ -30,6 +31,31 @@ Release 1.3 was checked from a clean checkout of commit 4600c66 (Sign-off 5): al
 Release 1.2 was checked from a clean checkout of commit 2e2c339 (Sign-off 4): all 35 steps passed in
 72 min. Release 1.1 was checked from a clean checkout of commit f95bd6d: all 24 steps passed in 107
 min 20 s.
+
+## Release 1.5 targets and measured results
+
+Figures from the sign-off runs and project checks of run record ECO 3, made on the files of the release
+commit, except that the partition's whole sign-off ran before `cut_read` was extended; the extended run
+then passed the sign-off's bench, mutant and coverage checks.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 29 passed; top SIGNOFF PASS, 30 passed (frozen, goals and levels among them), each with `--record` | ECO 3 |
+| a cut `TAP` read ends | within 32 beats, with SLVERR | `cut_read` fails on release 1.3's RTL (no answer by the watchdog) and passes on release 1.5's (SLVERR and data 0 two cycles after the early start) | ECO 3, `make eco3-cut-bench` |
+| metal-only change of the partition | no cell added, removed, moved or resized; ports, pins, outline, clock tree, base layers, M6 and V5 unchanged | 0, 0, 0, 0; every frozen item 0 changes; 13 nets rerouted (goal at most 13) on M2 to M5 | ECO 3 |
+| change list proved before routing | equal to the patched RTL | equivalent; the list one row short not equivalent | ECO 3, `make eco3-preroute-equiv` |
+| untouched nets of the partition | release 1.3's | 32,201 components, 235 pins, both special nets and 16,289 nets equal | ECO 3, `make eco3-compare` |
+| partition abstract | release 1.3's outline and pins | 63.45 x 95.04 um, 235 pins and 269 shapes equal | ECO 3, `make eco3-abstract` |
+| the top | release 1.4's | database, DEF, netlist, parasitics and constraints byte for byte equal; GDS merged again | ECO 3, `make eco3-top-same` |
+| setup, slow corner | WNS >= 0 in every mode | partition +45.8 ps, top +43.3 ps | ECO 3 |
+| hold, fast corner | WNS >= 0 | partition +8.2 ps, top +11.1 ps | ECO 3 |
+| port groups and loop | within 5 ps of release 1.4 | 18 rows, each +0.0 ps | ECO 3 |
+| flat timing, whole block | WNS >= 0 | setup +40.86 ps slow, hold +8.61 ps fast | ECO 3 |
+| static IR drop | partition 0.75%, top 1.40% | partition 0.234% / 0.358%, top 1.216% / 1.300% at 169.99 mW (estimates) | ECO 3 |
+| memory BIST, scan shift | 48 macros; 36 chains | 48 of 48; 36 of 36 | ECO 3 |
+| partition bench, mutants, coverage | 26 of 30, 14 of 20; 90% | 10 runs pass; 29 of 30, 19 of 20; lines 98.9%, branches 99.0% | ECO 3 |
+| spare check | used spares as listed, the others with dont_touch | partition 5 used, 127 gates and tie cells and 11 tie nets keep dont_touch; top as release 1.4 | ECO 3 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations (36 of 70 windows in the partition, 171 of 851 at the top), pins traced clean | ECO 3 |
 
 ## Release 1.4 targets and measured results
 
@@ -213,7 +239,8 @@ other's targets), release 1.3's spare partition through placement with its floor
 table, spare check and its fault run and early sign-off, then through the rest of its flow to its
 views, and the spare top through placement with its floorplan targets, pins, spare check and early
 sign-off, release 1.4's patched top's bench with its mutants and coverage, its early sign-off and
-the monitor's own bench, the supply points' check of both bump arrays, and equivalence of the placed
+the monitor's own bench, release 1.5's changed partition's bench with its mutants and coverage, its
+early sign-off and the `cut_read` run on release 1.3's and release 1.5's RTL, the supply points' check of both bump arrays, and equivalence of the placed
 partition netlist with its RTL. `.ci/run` installs what it needs and calls it.
 
 Other targets: `make partition` (partition to GDS and views), `make top` (top to GDS),
@@ -228,11 +255,18 @@ the ECO's stages on release 1.0's routed top, each with its own database), `make
 `spare-port-groups` and the group timing targets), `make eco2-final` (release 1.4: both patches
 applied to a copy in `build/eco2/src`, its synthesis, and the metal-only stages on release 1.3's
 final top in `build/eco2`, with `eco2-preroute-equiv`, `eco2-compare`, `eco2-reports`,
-`monitor-bench`, `project-checks-eco2-layout` and `project-checks-eco2`), `make signoff` (both
+`monitor-bench`, `project-checks-eco2-layout` and `project-checks-eco2`), `make eco3-final` and
+`make eco3-top` (release 1.5: the three patches applied to a copy in `build/eco3/src`, the patched
+partition's synthesis, the metal-only stages on release 1.3's final partition in `build/eco3`, its
+views, and release 1.4's top with its GDS merged again in `build/eco3/top`, with
+`eco3-preroute-equiv`, `eco3-compare`, `eco3-reports`, `eco3-cut-bench`,
+`project-checks-eco3-layout` and `project-checks-eco3`), `make signoff` (both
 levels from the sources, the sign-off command on each, the project's own checks, then the ECO, its
 sign-off and every project check on the changed top, then the derivative, its sign-off and every
 project check on it, then release 1.3's two levels, each with its sign-off and every project check,
-then release 1.4's change, its sign-off and every project check on the changed top, each with its verdict in `build/signoff/status`; `SIGNOFF_ARGS='--record'`
+then release 1.4's change, its sign-off and every project check on the changed top, then release
+1.5's change, the sign-off of both levels and every project check, each with its verdict in
+`build/signoff/status`; `SIGNOFF_ARGS='--record'`
 renews the recorded figures), `make flat-timing` and `make clock-spread` (both netlists with each instance's
 parasitics, from the sign-off runs with `FLAT_SIGNOFF=build/signoff`), `make clock-extraction-compare`,
 `make scan-shift`, `make bist-final`, `make ir-maps`, `make handoff` (the chip owner's views in
@@ -256,8 +290,8 @@ package z3); CI does not run it.
 | `constraints/` | SDC of both levels by mode |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, clock distribution and balance, routing ECO, report scripts |
 | `tools/` | tool commands, synthesis script and the includes and hooks that name a tool |
-| `signoff/`, `designs/` | sign-off configurations (release 1.1's is `dogwood_dfe_eco1`, release 1.2's `dogwood_dfe_compact`, release 1.3's `butterfly_partition_spares` and `dogwood_dfe_spares`, release 1.4's `dogwood_dfe_eco2`), locked limits, the generated supply points of both bump arrays and frozen exceptions, design descriptions, pending list |
-| `eco/` | release 1.1: the patch of RTL, model and bench, and the ECO's make include and scripts; release 1.4: the second patch, the change list, the metal-only stage's scripts (`hold_*`, `change_netlist.py`, `prune_wiring.py`), the monitor's bench and the make includes of the stage and its checks (`result_hold*.mk`, `monitor_bench.mk`) |
+| `signoff/`, `designs/` | sign-off configurations (release 1.1's is `dogwood_dfe_eco1`, release 1.2's `dogwood_dfe_compact`, release 1.3's `butterfly_partition_spares` and `dogwood_dfe_spares`, release 1.4's `dogwood_dfe_eco2`, release 1.5's `butterfly_partition_eco3` and `dogwood_dfe_eco3`), locked limits, the generated supply points of both bump arrays and frozen exceptions, design descriptions, pending list |
+| `eco/` | release 1.1: the patch of RTL, model and bench, and the ECO's make include and scripts; release 1.4: the second patch, the change list, the metal-only stage's scripts (`hold_*`, `change_netlist.py`, `prune_wiring.py`), the monitor's bench and the make includes of the stage and its checks (`result_hold*.mk`, `monitor_bench.mk`); release 1.5: the third patch, the partition's change list and the make includes of its stages and checks (`tap_cut*.mk`) |
 | `flow/dogwood_dfe_compact/`, `compact.mk` | release 1.2: the derivative's flow configuration, outline, partition and fence placement, pin table and its make include |
 | `flow/butterfly_partition_spares/`, `flow/dogwood_dfe_spares/`, `spares*.mk` | release 1.3: the flow configurations of both levels with spare cells, the partition's pin table, and the make includes of their flows, spare check and project checks |
 | `doc/` | plan, interface specification, design review, integration notes for the chip owner |
@@ -327,7 +361,33 @@ PASS; every project check on the changed top, the spare check reading dont_touch
 database (open since release 1.3) and the hand-off marking the used spares; `make signoff` with
 seven configurations; CI with the patched top's bench, its early check and the monitor's bench.
 
+Closed in release 1.5: the `TAP` read that early block starts kept from its bin slot and that hung
+the AXI port, now ended with SLVERR within 32 beats (interface, sections Tap readback, Register bus
+and Errors and status at a glance; integration notes, Read latency), and twelve corrections of the
+interface and integration notes; the plan section with its review (T1 to T7); the patch of the
+partition's RTL; the partition bench's `cut_read` run, seen failing on release 1.3's RTL; the change
+list of 21 pins on release 1.3's partition, proved equal to the patched RTL before routing; the
+metal-only stage on release 1.3's final partition with its compare and fault runs, its views and the
+abstract compare; release 1.4's top with the partition's GDS merged again, compared byte for byte;
+both sign-off configurations with their recorded SIGNOFF PASS; every project check of the top on the
+changed partition; `make signoff` with release 1.5; CI with the changed partition's bench, its early
+check and the `cut_read` run before and after.
+
 Open:
+- `make signoff` with release 1.5 in it has not been run from a clean checkout; release 1.5's stages,
+  sign-off runs and checks ran one by one on a build folder that make had rebuilt from the committed
+  files (ECO 3).
+- the spare check's spoiled copies of the changed partition are not run, because their fault list
+  needs a used spare flop and release 1.5 uses none (ECO 3).
+- the partition's mutant draw keeps two survivors, and no bench test kills them (ECO 3). Survivor 12
+  stops the memory test's compare in its third element, whose reads a fault-free register file always
+  passes; only a fault forced inside the partition shows it, which the sign-off refuses in a bench.
+  Survivor 110 sticks the slot match of history slot 1's error timeout at 1; a proof of
+  `update_control` alone, held to the interface's rule that `ERROR_OFFSET` changes only while no
+  update is busy, found it equal to the design, and that proof is not in the repository.
+- the partition bench's `cut_read` run and any other run added for release 1.5 live in
+  `tb/partition_tb.sv` itself, the bench of releases 1.0 and 1.3, and are listed only in release
+  1.5's design description (design review, finding T4).
 - M6 and V5 are not frozen in release 1.4: the count's keep pins leave `net51731`, whose branch to
   them leaves its M7 trunk on M6, and pruning it takes off 5.6 um of M6 and two V5 cuts. No new wire
   is above M5, and M7 to M9 and V6 to V9 are unchanged (ECO 2).
