@@ -90,6 +90,7 @@ eco3-spares:
 .PHONY: signoff-eco3 project-checks-eco3-layout
 signoff-eco3: signoff-eco2
 	$(MAKE) --no-print-directory project-checks-eco3-layout
+	$(MAKE) --no-print-directory eco3-synth
 	$(call signoff_step,signoff-$(PARTITION)_eco3,signoff run signoff/$(PARTITION)_eco3.toml $(SIGNOFF_ARGS) --out $(ECO3_SIGNOFF_OUT)/$(PARTITION))
 	$(MAKE) --no-print-directory eco3-top
 	$(call signoff_step,signoff-$(TOP)_eco3,signoff run signoff/$(TOP)_eco3.toml $(SIGNOFF_ARGS) --out $(ECO3_SIGNOFF_OUT)/$(TOP))

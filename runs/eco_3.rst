@@ -215,3 +215,19 @@ failing at step 10 without the rule; these files are not in the repository.
 Not run for release 1.5: the spare check's spoiled copies of the changed partition, whose fault
 list needs a used spare flop, and this change uses none. The top's spoiled copies of release 1.4
 still run.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` ran from a clean checkout of commit aaf7e02 with an empty home
+folder and the locked limits beside it. Every step of releases 1.0 to 1.4 passed (92 steps), and
+release 1.5's layout steps passed. Release 1.5's partition sign-off then failed::
+
+    ERROR equiv        0 of 1 items passed, 36 s
+            error run: files.synth: there is no file build/eco3/synth/synth.v
+    SIGNOFF FAIL butterfly_partition_eco3 (not signed off): 26 passed; failed: gatesim, size, equiv, record; not applicable: antenna, rebuilt, levels, faults
+
+The equivalence before routing compares with the patched RTL, so nothing in ``make signoff`` had
+built the patched partition's synthesis that the sign-off reads. ``signoff-eco3`` now builds it before
+the partition's sign-off. The run was not repeated after the fix, and the top's release run and
+release 1.5's project checks in it had not ended when the run was stopped.

@@ -19,8 +19,9 @@ DEF, netlist and parasitics byte for byte the same. `butterfly_partition_eco3` a
 each give SIGNOFF PASS in a run that records its figures (29 and 30 passed; run record ECO 3), and every
 project check of release 1.5 passes. The RTL change is `eco/tap_cut.patch`, and the partition bench's
 `cut_read` run fails on release 1.3's RTL and passes on release 1.5's. `make signoff` now runs nine
-sign-off runs over eight configurations; it has not yet been run from a clean checkout with release
-1.5 in it. `signoff/pending` is empty.
+sign-off runs over eight configurations; its first run from a clean checkout with release 1.5 in it
+passed releases 1.0 to 1.4 and stopped at release 1.5's partition for want of its synthesis, which
+make now builds first (see Open). `signoff/pending` is empty.
 
 Release 1.4 was checked from a clean checkout of commit 4a2ee2e (Sign-off 6): all 86 steps passed in
 118 min, with the databases of releases 1.0 to 1.3 byte for byte the same.
@@ -374,9 +375,13 @@ changed partition; `make signoff` with release 1.5; CI with the changed partitio
 check and the `cut_read` run before and after.
 
 Open:
-- `make signoff` with release 1.5 in it has not been run from a clean checkout; release 1.5's stages,
-  sign-off runs and checks ran one by one on a build folder that make had rebuilt from the committed
-  files (ECO 3).
+- `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit aaf7e02 passed every step of
+  releases 1.0 to 1.4 (92 steps), then failed release 1.5's partition sign-off, because `make
+  signoff` did not build the patched partition's synthesis (`files.synth: there is no file
+  build/eco3/synth/synth.v`; its gate simulation, size, equiv and record checks failed, every other
+  check passed). `signoff-eco3` now builds it first; the whole run has not been repeated since
+  (ECO 3). Release 1.5's stages, sign-off runs and checks passed when run one by one on a build
+  folder that make had rebuilt from the committed files.
 - the spare check's spoiled copies of the changed partition are not run, because their fault list
   needs a used spare flop and release 1.5 uses none (ECO 3).
 - the partition's mutant draw keeps two survivors, and no bench test kills them (ECO 3). Survivor 12
