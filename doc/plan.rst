@@ -2045,7 +2045,9 @@ Release 1.3, the spare cells, passes at both levels (Spare partition 1, Spare to
 changes that its run found: the nets with M7 trunks are pruned, and M6 and V5
 leave the frozen layers. Its sign-off configuration passes with every project
 check (run record ECO 2). Release 1.5, the cut ``TAP`` read, is built as
-planned above (run record ECO 3). The open
+planned above (run record ECO 3), and ``make signoff`` with all nine
+configurations of releases 1.0 to 1.5 passes every step from a clean checkout
+(run record Sign-off 7). The open
 items are listed in the README: finding B6 at 5.6 ps against the 5 ps bound
 of this plan, and two limitations of the clock distribution script found by
 the independent review (R-C7 and R-C8).

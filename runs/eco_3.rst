@@ -113,7 +113,8 @@ Partition (``signoff run signoff/butterfly_partition_eco3.toml --record``)::
 
 This run's bench had ``cut_read`` before its extension. With the extended run, ``signoff run
 signoff/butterfly_partition_eco3.toml --only bench,mutants,coverage`` passed all three checks (13,
-2 and 3 items; lines 98.9%, branches 99.0%, the same two survivors).
+2 and 3 items; lines 98.9%, branches 99.0%, the same two survivors). The whole sign-off ran on the
+extended bench in :doc:`signoff_7`.
 
 Top (``signoff run signoff/dogwood_dfe_eco3.toml --record``)::
 
@@ -229,5 +230,6 @@ release 1.5's layout steps passed. Release 1.5's partition sign-off then failed:
 
 The equivalence before routing compares with the patched RTL, so nothing in ``make signoff`` had
 built the patched partition's synthesis that the sign-off reads. ``signoff-eco3`` now builds it before
-the partition's sign-off. The run was not repeated after the fix, and the top's release run and
-release 1.5's project checks in it had not ended when the run was stopped.
+the partition's sign-off. The top's release run and release 1.5's project checks in that run had
+not ended when it was stopped. The whole run from a clean checkout of f79cc7e, with that change,
+passed all 111 steps (:doc:`signoff_7`).

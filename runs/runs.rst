@@ -303,10 +303,20 @@ of congested global-routing tiles. Area is the standard-cell area without taps a
      - 0
      - 0
      - 1954, 4583
+   * - :doc:`signoff_7`
+     - all, clean checkout
+     - f79cc7e
+     - ``make signoff SIGNOFF_ARGS=--release`` over nine configurations, 111 of 111 steps pass
+     - +69.9, +14.6, +27.9, +15.6, +45.8, +43.4, +43.3, +45.8, +43.3
+     - 0
+     - +10.8, +13.1, +13.9, +10.8, +8.0, +11.2, +11.1, +8.2, +11.1
+     -
+     - 0
+     -
 
 Records of checks that are not flow runs: :doc:`partition_mutants` (the mutant draw and its
 survivors), :doc:`equiv_partition`, :doc:`scan_shift` (every chain of the final netlists),
 :doc:`flat_timing` (both levels timed flat), :doc:`clock_spread` (the clock arrivals of the whole block,
 and the two timers compared on the top), :doc:`ir_maps` (static drop at 1.25 times peak power),
 :doc:`bist_final` (the memory test of every partition on the final netlists of both levels) and
-:doc:`signoff_2`, :doc:`signoff_3`, :doc:`signoff_4`, :doc:`signoff_5` and :doc:`signoff_6` (the whole sign-off from a clean checkout).
+:doc:`signoff_2`, :doc:`signoff_3`, :doc:`signoff_4`, :doc:`signoff_5`, :doc:`signoff_6` and :doc:`signoff_7` (the whole sign-off from a clean checkout).

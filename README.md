@@ -9,7 +9,9 @@ partition, `butterfly_partition`, each with six register-file macros (48 in all)
 <img src="runs/partition_route_2.png" width="160" alt="routed partition">
 <img src="runs/top_route_3.png" width="300" alt="routed top level">
 
-**Status: Release 1.5** (the commit whose message begins with "Release 1.5 (cut TAP read)"). Release 1.5
+**Status: Release 1.5** (release commit aaf7e02, whose message begins with "Release 1.5 (cut TAP
+read)", and f79cc7e, which makes `make signoff` build the patched partition's synthesis before its
+sign-off; the commits after f79cc7e change documents only). Release 1.5
 ends a `TAP` read of the active tap set that an early block start cuts off with SLVERR and data 0, where
 releases 1.0 to 1.4 left such a read, and the AXI port with it, unanswered (interface, section Tap
 readback). It is a change of release 1.3's partition in metal and vias alone: five spare gates and one
@@ -18,10 +20,11 @@ freed NOR2 are wired in by a change list of 21 pins, proved equal to the patched
 DEF, netlist and parasitics byte for byte the same. `butterfly_partition_eco3` and `dogwood_dfe_eco3`
 each give SIGNOFF PASS in a run that records its figures (29 and 30 passed; run record ECO 3), and every
 project check of release 1.5 passes. The RTL change is `eco/tap_cut.patch`, and the partition bench's
-`cut_read` run fails on release 1.3's RTL and passes on release 1.5's. `make signoff` now runs nine
-sign-off runs over eight configurations; its first run from a clean checkout with release 1.5 in it
-passed releases 1.0 to 1.4 and stopped at release 1.5's partition for want of its synthesis, which
-make now builds first (see Open). `signoff/pending` is empty.
+`cut_read` run fails on release 1.3's RTL and passes on release 1.5's. Release 1.5 is signed off:
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit f79cc7e, with the locked limits
+beside it, gave SIGNOFF PASS for all nine configurations of releases 1.0 to 1.5 and passed every
+project check, 111 of 111 steps in 184 min, with the databases of releases 1.0 to 1.4 byte for byte
+the same and release 1.5's equal to those of ECO 3 (Sign-off 7). `signoff/pending` is empty.
 
 Release 1.4 was checked from a clean checkout of commit 4a2ee2e (Sign-off 6): all 86 steps passed in
 118 min, with the databases of releases 1.0 to 1.3 byte for byte the same.
@@ -36,12 +39,11 @@ min 20 s.
 ## Release 1.5 targets and measured results
 
 Figures from the sign-off runs and project checks of run record ECO 3, made on the files of the release
-commit, except that the partition's whole sign-off ran before `cut_read` was extended; the extended run
-then passed the sign-off's bench, mutant and coverage checks.
+commit; the release run is Sign-off 7, from a clean checkout of f79cc7e, which gave the same figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 29 passed; top SIGNOFF PASS, 30 passed (frozen, goals and levels among them), each with `--record` | ECO 3 |
+| sign-off of both levels | SIGNOFF PASS, then `--release` | partition SIGNOFF PASS, 29 passed; top SIGNOFF PASS, 30 passed (frozen, goals and levels among them), each with `--record`; release run: partition SIGNOFF PASS, 30 passed, top SIGNOFF PASS, 31 passed, lock 2 of 2 and record 14 of 14 and 20 of 20 | ECO 3, Sign-off 7 |
 | a cut `TAP` read ends | within 32 beats, with SLVERR | `cut_read` fails on release 1.3's RTL (no answer by the watchdog) and passes on release 1.5's (SLVERR and data 0 two cycles after the early start) | ECO 3, `make eco3-cut-bench` |
 | metal-only change of the partition | no cell added, removed, moved or resized; ports, pins, outline, clock tree, base layers, M6 and V5 unchanged | 0, 0, 0, 0; every frozen item 0 changes; 13 nets rerouted (goal at most 13) on M2 to M5 | ECO 3 |
 | change list proved before routing | equal to the patched RTL | equivalent; the list one row short not equivalent | ECO 3, `make eco3-preroute-equiv` |
@@ -57,6 +59,8 @@ then passed the sign-off's bench, mutant and coverage checks.
 | partition bench, mutants, coverage | 26 of 30, 14 of 20; 90% | 10 runs pass; 29 of 30, 19 of 20; lines 98.9%, branches 99.0% | ECO 3 |
 | spare check | used spares as listed, the others with dont_touch | partition 5 used, 127 gates and tie cells and 11 tie nets keep dont_touch; top as release 1.4 | ECO 3 |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations (36 of 70 windows in the partition, 171 of 851 at the top), pins traced clean | ECO 3 |
+| one `make signoff` from a clean checkout | every configuration and project check passes | 111 of 111 steps in 184 min (nine configurations) | Sign-off 7 |
+| releases 1.0 to 1.4 | databases byte for byte the same | routed and final databases, final DEFs, netlists, parasitics and views of every earlier level equal before and after; release 1.5's equal to ECO 3's | Sign-off 7 |
 
 ## Release 1.4 targets and measured results
 
@@ -371,17 +375,11 @@ list of 21 pins on release 1.3's partition, proved equal to the patched RTL befo
 metal-only stage on release 1.3's final partition with its compare and fault runs, its views and the
 abstract compare; release 1.4's top with the partition's GDS merged again, compared byte for byte;
 both sign-off configurations with their recorded SIGNOFF PASS; every project check of the top on the
-changed partition; `make signoff` with release 1.5; CI with the changed partition's bench, its early
+changed partition; `make signoff` with nine configurations from a clean checkout with every step
+passing (Sign-off 7); CI with the changed partition's bench, its early
 check and the `cut_read` run before and after.
 
 Open:
-- `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit aaf7e02 passed every step of
-  releases 1.0 to 1.4 (92 steps), then failed release 1.5's partition sign-off, because `make
-  signoff` did not build the patched partition's synthesis (`files.synth: there is no file
-  build/eco3/synth/synth.v`; its gate simulation, size, equiv and record checks failed, every other
-  check passed). `signoff-eco3` now builds it first; the whole run has not been repeated since
-  (ECO 3). Release 1.5's stages, sign-off runs and checks passed when run one by one on a build
-  folder that make had rebuilt from the committed files.
 - the spare check's spoiled copies of the changed partition are not run, because their fault list
   needs a used spare flop and release 1.5 uses none (ECO 3).
 - the partition's mutant draw keeps two survivors, and no bench test kills them (ECO 3). Survivor 12
@@ -459,6 +457,7 @@ Open:
   mean difference of 127 ps follows the west fence's width is suggestive, not proven (Compact
   placement 1).
 - CI takes release 1.2's derivative and release 1.3's spare top through placement with their checks,
-  and release 1.4's bench, early check and monitor bench (24 min 18 s for all of CI at commit 027760b,
-  beside a sign-off run); their clock tree, routing, sign-off and project checks, and release 1.4's
-  layout stage, run only in `make signoff`, which takes 118 minutes from a clean checkout (Sign-off 6).
+  release 1.4's bench, early check and monitor bench, and release 1.5's bench, early check and
+  `cut_read` run before and after (18 min 28 s for all of CI at commit aaf7e02, beside a sign-off
+  run); their clock tree, routing, sign-off and project checks, and the layout stages of releases 1.4
+  and 1.5, run only in `make signoff`, which takes 184 minutes from a clean checkout (Sign-off 7).
