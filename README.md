@@ -458,6 +458,6 @@ Open:
   placement 1).
 - CI takes release 1.2's derivative and release 1.3's spare top through placement with their checks,
   release 1.4's bench, early check and monitor bench, and release 1.5's bench, early check and
-  `cut_read` run before and after (18 min 28 s for all of CI at commit aaf7e02, beside a sign-off
-  run); their clock tree, routing, sign-off and project checks, and the layout stages of releases 1.4
+  `cut_read` run before and after (20 lanes, 15 min 55 s for all of CI on a clean clone of commit
+  475eb4a with an empty home folder); their clock tree, routing, sign-off and project checks, and the layout stages of releases 1.4
   and 1.5, run only in `make signoff`, which takes 184 minutes from a clean checkout (Sign-off 7).
